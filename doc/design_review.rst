@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by working concrete cases through it. Each
+row gives the failing case, its severity, the fix that the plan and the design now carry, and
+the test or run that covers it. Bench runs are named by their plusargs (``test=evict``). A row
+whose cover has not run yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Four 65 um slices and three 12 um channels need 296 um in a 290 um core, and each slice
+       is 73% full while the band is 30% full.
+     - high
+     - Channels of about 5 um, slices of about 70 x 109 um, a 42 um band, and the outline
+       derived again from the first synthesis.
+     - Floorplan check in CI (utilization, channels, macro placement) and the placement run of
+       each level.
+   * - DR-2
+     - The last return of line L wins its bank, the scheduler sends the read, and the slice
+       reads and writes L on one edge while the return is still in its write stage.
+     - high
+     - A slice defers the read while any input register, port buffer or its write stage holds
+       the line.
+     - RTL assertion that no lane memory reads an address written in the same cycle, and the
+       earliest-read case in ``test=same_query`` and ``test=workload``.
+   * - DR-3
+     - A multi-cycle victim search picks a partial line that completes before the commit, so it
+       is written back, spilled and freed twice. Or a return of the victim's query is in the
+       allocation stage at the commit and its count is lost.
+     - high
+     - The commit happens in the allocation stage after a re-check (still partial, not being
+       read, same owner, no port carrying that query). The victim's read leaves a cycle later.
+     - The allocation-stage protocol model with the multi-cycle search, ``test=evict``, and the
+       RTL assertion that the free list never holds a line twice.
+   * - DR-4
+     - A query of nine lanes has lanes 0 to 7 evicted. Lane 8 opens a new line, which completes
+       and is written back with its credit while the spilled records are still draining.
+     - high
+     - Each query counts its undrained spilled parts, and a complete line is read only when that
+       count is zero.
+     - The nine-lane case in ``test=evict``, the scoreboard rule that the final line's beats are
+       a query's last, and the order property of the message model.
+   * - DR-5
+     - Under the B0 rule, with three lines free and a warp's second query at the head of every
+       port, all four ports are refused and the compactor never runs.
+     - high
+     - The eviction request is taken from the grant, after the point where B0 adds its
+       condition, and fires when a port waits and no line is complete or being read.
+     - The B0 variants of both protocol models (three free lines, every port waiting for a
+       second line). The B0 bench run follows with the B0 respin.
+   * - DR-6
+     - Two slots of one warp open lines on two ports in one cycle and both see no line held, or
+       four warps opening second lines all compare four against four.
+     - high
+     - The rule is read against the free count less the lines granted to lower ports in the
+       cycle. A0 computes both per-port conditions and counts them over APB.
+     - ``test=same_query`` (both slots in one cycle, counted in ``SECOND_LINES``), the
+       allocation-stage model. The B0 equivalence proof and gate count follow with the respin.
+   * - DR-7
+     - Random lanes meet on one lane memory in 17.7% of cycles, so A0 gives about 9.4 cycles a
+       line rather than eight.
+     - medium
+     - The limited workload presents four distinct lanes each cycle. A random-lane run records
+       its figure without a limit.
+     - ``FIGURE cycles_per_line`` of ``test=workload`` (at most 8) and the figure of
+       ``test=random_lanes`` in the run table.
+   * - DR-8
+     - Line 0, allocated first, is still receiving four lanes a cycle, while line 40 has been
+       idle for 1,000 cycles. Eviction by allocation age spills line 0.
+     - medium
+     - A line's age is the time of its last counted return.
+     - The idle-line case in ``test=evict``, which checks which query is spilled.
+   * - DR-9
+     - The core acknowledges an APB read, then ``rst_n`` pulses for 2 ns, which ``pclk`` can
+       miss. The core serves the raised request again, or a write happens twice.
+     - medium
+     - The core reset is stretched to 16 cycles. The APB side ends a pending access with
+       ``apb_pslverr`` and raises no new request until the core is out of reset with the
+       acknowledge low. The core serves a request only after seeing it low since its reset.
+     - ``test=reset_apb_access`` (reset in the middle of a read and of a write, then an access
+       in the first cycle after the reset ends).
+   * - DR-10
+     - A core reset drops the tables while the traversal unit still returns the other lanes of an
+       open query, so its warp never gets its credit.
+     - medium
+     - A core reset resets the whole core domain of the shader core, with the traversal unit and
+       the scheduler.
+     - ``test=core_reset``, where the bench resets its own models with ``rst_n`` and presents a
+       return in the first cycle after the reset ends.
+   * - DR-11
+     - With a synchronous reset, ``retP_ready`` is still high at the first edge after ``rst_n``
+       falls, so a return is taken where the logic behind the port is reset.
+     - medium
+     - Ready and valid outputs are gated by the asynchronously asserted reset, and every
+       clock-gate enable includes the reset.
+     - ``test=core_reset`` drops ``rst_n`` in mid-cycle with every ``retP_valid`` high, and the
+       bench checks that no handshake completes while a reset is asserted.
+   * - DR-12
+     - M7 is vertical, so all east-west wiring of the top stays in the band. At a spill memory in
+       a 38 um band about 527 tracks serve about 520 wires.
+     - medium
+     - The record goes straight from its input stage to the dispatch bus, so about 400 wires run
+       east-west in a 42 um band.
+     - The track count at each spill memory in the floorplan document and the top's
+       global-route congestion map in the run record (not yet routed).
+   * - DR-13
+     - The plan's tables need about 6,000 flops in the top, which brings it near 30,000 cells
+       against the 18,000 of the estimate.
+     - medium
+     - The outline uses 30,000 cells for the top, and the first synthesis decides.
+     - The first synthesis's cell count of each level in the run table.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - With ``wb_ready`` held low and every line partial, each new query forces an eviction of
+       eight records into one slice's spill memory. Sixteen evictions fill it, and the next one
+       overwrites records that have not drained.
+     - high
+     - An eviction commits only when every spill memory has room for eight records and the part
+       list has a free entry. Otherwise the return waits for a drain.
+     - ``test=wb_stall`` with a long stall while evictions pile up, and the RTL assertion that a
+       spill memory never overflows.
+   * - DR-15
+     - Port 0 carries returns of many queries in rotation and takes every freed line, while
+       port 3 waits with the first return of another query forever.
+     - high
+     - A port that has waited 32 cycles for a line stops the other ports from opening lines until
+       it has one, in rotation among such ports.
+     - ``test=starve`` and the allocation-stage model.
+   * - DR-16
+     - B0's second-line condition for port 3 depends on the grants of ports 0 to 2, may settle
+       late in the cycle, and may be merged into the APB counters by synthesis.
+     - high
+     - The per-port condition nets are kept through synthesis and named, and their arrival at
+       the grant is reported at each placement. A trial B0 ECO on the routed database comes
+       before A0 freezes.
+     - The kept nets in the synthesized netlist (run record of the first synthesis). The trial
+       ECO is not run yet.
+   * - DR-17
+     - The core acknowledges an APB read, and the core reset clears the read-data register on an
+       edge that can meet the APB side's capture, which returns a mixture of old and cleared
+       bits without an error.
+     - medium
+     - The core-side read-data holding register is outside the core reset and loads only when a
+       new request is served.
+     - ``test=reset_apb_access``, a reset asserted just after the acknowledge of a read.

@@ -1,0 +1,326 @@
+Cabinet-RCU specification
+=========================
+
+Cabinet-RCU is the ray-query return coalescer of a GPU shader core. One sits beside the
+register file of each shader core. The traversal unit returns ray hits one lane at a time on
+four ports, and the coalescer gathers them into 32-lane lines, one line for each live query.
+Each finished line is written to the register file over a 1,024-bit writeback bus, and a credit
+then tells the warp scheduler that the query's slot is free again. Each warp holds at most two
+live queries, so the credits bound the work in flight.
+
+When every line is partial and a return needs a new line, the partial line that has waited
+longest is packed into the spill memories and written out later as masked writebacks.
+
+The block is built in ASAP7 at 1.06 GHz with OpenROAD-flow-scripts, in two levels. The lane
+slice ``rcu_slice`` is hardened once and placed four times under the top ``cabinet_rcu``. The
+ports and registers are specified in *Cabinet-RCU interface*, which is the reference for
+verification. This document covers the design behind them.
+
+Parameters and formats
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Notes
+   * - ``LINES``
+     - 64
+     - Lines in the block. 48 to 64 fit the 64-deep lane memory. A larger value needs a deeper
+       lane memory and a new review.
+   * - Warps
+     - 64
+     - Warp number of 6 bits.
+   * - Query slots
+     - 2 per warp
+     - A query is named by (warp, slot), so the query table has 128 entries.
+   * - Lanes
+     - 32
+     - Four slices of eight lanes. Slice s holds lanes 8s to 8s+7.
+   * - Lane count
+     - 1 to 32
+     - 6 bits.
+   * - Destination register
+     - 8 bits
+     -
+   * - Record
+     - 64 bits
+     - FP32 hit distance in bits 63:32, hit handle in bits 31:0.
+   * - Spill memory
+     - 128 records per slice
+     - Used as a circular buffer.
+   * - Part list
+     - 16 entries
+     - Spilled parts waiting to drain.
+
+Return path
+-----------
+
+A return passes one stage a cycle.
+
+1. Input stage, at the pins of its port. A two-entry skid buffer lets ``retP_ready`` come from
+   a register.
+2. Transport. The 26 control bits (warp, slot, lane, count, register) travel to the allocator in
+   the middle of the band. The record goes from the input stage straight to the dispatch stage
+   through a delay register that keeps it in step, so it never crosses the die twice.
+3. Allocation. The stage looks up the queries of all four ports, merges returns of one query
+   that arrive together, takes new lines from the free list, counts the returns, commits an
+   eviction, and writes the tables back. This loop closes in one cycle, because a query given a
+   line in cycle N must be found in cycle N+1, and a line freed in cycle N can be given out in
+   cycle N+1.
+4. Dispatch. Each port's return, with its line number, goes to the slice of its lane on a bus
+   that runs along the band past all four slices.
+5. Slice port buffer. A slice takes up to four returns a cycle. Each of its eight lane banks
+   takes one write a cycle, granted round-robin among the ports, so a losing return wins within
+   four cycles. Losers stay in their port buffer.
+6. Lane-memory write, and the line's valid bit for that lane is set.
+
+Stalls are per port. A return that waits for a line, or whose dispatch is held by a slice, holds
+its own stage and backs up to its own skid buffer. A return that has passed allocation has been
+counted and always reaches its slice.
+
+Slice holds
+~~~~~~~~~~~
+
+Each slice drives ``dsp_hold`` from four registers, one per port. The top ORs the four slices'
+holds of each port, and presents no new return on a port in the cycle after its hold was high.
+In A0 a hold register is set when any port lost arbitration in the slice, or when its own port
+buffer cannot take the returns that may still arrive. In B0 it is set only by its own port's
+loss or its own full buffer.
+
+Tables
+------
+
+The top holds these tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Entries
+     - Fields
+   * - Query table
+     - 128 (64 warps x 2 slots)
+     - open, line, returns received, undrained spilled parts
+   * - Line table
+     - ``LINES``
+     - state, warp, slot, register, lane count, age
+   * - Free list
+     - ``LINES``
+     - free lines, with the free-line count
+   * - Part list
+     - 16
+     - warp, slot, register, 32-bit lane mask of a spilled part
+
+The received count belongs to the query, not to the line, so a query whose line was evicted keeps
+counting on its next line. A line is complete when its query's received count equals the lane
+count. A line's age is the time of its last counted return. The received count is cleared when
+the query's credit is given.
+
+Ordering rules
+--------------
+
+These rules are the hazards of the design. Each has a bench check or an RTL assertion, listed in
+*Cabinet-RCU design review*.
+
+* Returns of one query on several ports in one cycle share one new line, taken by the lowest
+  port.
+* A line is read only after every return counted for it has been written. The scheduler sends
+  no read command while a dispatch register holds that line, and a slice defers the read while
+  any of its input registers, port buffers or its write stage holds the line. The lane memory's
+  behaviour when one address is read and written in one cycle is never relied on.
+* The compactor is asked to evict when a port waits for a line and no line is complete or being
+  read. The request is taken from the grant itself, after the point where B0 adds its condition,
+  so B0's refusals also lead to an eviction and cannot deadlock.
+* The victim is the partial line whose last counted return is oldest. The search takes several
+  cycles, but the eviction is committed only inside the allocation stage. At the commit the victim
+  must still be partial, not being read, and owned by the query that was searched, no port in the
+  stage may carry that query, every spill memory must have room for eight records, and the part
+  list must have a free entry. Otherwise the commit waits a cycle, or the search starts again.
+  The victim's query entry is closed in the commit cycle, so its later returns ask for a new line,
+  and its read command leaves no earlier than the next cycle.
+* The victim is read like a writeback. Each slice's valid records are packed into that slice's
+  spill memory one record a cycle, even lanes first. The query's count of undrained spilled parts
+  rises at the commit and falls when the part's second drain beat is accepted.
+* Spill drains go ahead of line writebacks. A complete line is read only when its query has no
+  undrained spilled part, so every spilled part of a query reaches the register file before its
+  final line, and the credit that follows the final line's last beat is correct.
+* A port that has waited 32 cycles for a line stops the other ports from opening lines until it
+  has one. Several such ports are served in rotation. Evictions then also gather the four free
+  lines that B0's rule needs.
+
+Writeback path
+--------------
+
+The scheduler in the top sends a read command for a complete line to all four slices. Each slice
+reads its eight lane memories at that line into read staging, with the valid bits, and clears
+the valid bits. The line is free again in the cycle after all four slices have staged it. The top
+then sends two beats, even lanes and then odd lanes, through the writeback output register. The
+credit for the query leaves at most three cycles after the line's second beat is accepted.
+
+Four returns a cycle fill a 32-lane line every eight cycles. A line needs one read and two beats,
+so the writeback bus is a quarter busy at the full rate.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through two-stage
+synchronizers in their own domains. Functional registers use synchronous reset, because no ASAP7
+scan flop has an asynchronous one, and every clock-gate enable includes the reset. The ready and
+valid outputs are gated by the asynchronously asserted reset, so no transfer completes at the
+edge where a reset takes effect. The core reset is stretched to at least 16 ``clk`` cycles, so
+the APB side always sees it. Each slice receives the synchronized core reset on its own
+``rst_n``, through a register next to the slice.
+
+A core reset alone drops every line, the spill and the query table, and returns the core
+registers to their defaults. An APB reset alone returns the APB registers to their defaults
+while returns and writebacks go on. The behaviour of an APB access that meets a core reset is
+given in *Cabinet-RCU interface*, section Resets.
+
+APB crossing
+------------
+
+APB reaches the core registers over a four-phase request and acknowledge handshake. The request,
+write flag, address and write data are held stable while the request is high, and the read data
+and error flag while the acknowledge is high. Only the request and the acknowledge pass through
+two-stage synchronizers. The crossing is bounded with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``, never with clock groups.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - port ``clk``
+     - 0.943 ns
+     - 10 ns
+   * - ``pclk``
+     - port ``pclk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+
+Uncertainty is 28 ps for setup and 8 ps for hold, with 5% OCV. The memories have a typical view
+only and carry a 10% derate. Setup is signed off at SS (0.63 V, 100 C), and hold at SS and FF.
+
+Full scan covers both levels. Chains stay within one level and one clock domain and hold at most
+about 1,000 flops each. Every slice chain reaches its own top-level ``scan_in`` and ``scan_out``
+pins. Clock gates are ``ICGx1`` cells whose test enable is driven by ``scan_en``.
+
+Partitions
+----------
+
+``rcu_slice`` holds the 4-to-8 write crossbar with lane-bank arbitration, the eight lane
+memories, the valid bits (``LINES`` x 8) and the read staging. Every slice port is registered
+inside the slice, so no path has logic on both sides of the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Contents
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Clock, and the synchronized core reset (synchronous, active low).
+   * - ``dsp_valid``
+     - in
+     - 4
+     - Port p presents a return for this slice.
+   * - ``dsp_lane``
+     - in
+     - 12
+     - Lane within the slice, 3 bits per port.
+   * - ``dsp_line``
+     - in
+     - 24
+     - Line, 6 bits per port.
+   * - ``dsp_record``
+     - in
+     - 256
+     - Record, 64 bits per port.
+   * - ``dsp_hold``
+     - out
+     - 4
+     - Per port, present no new return next cycle.
+   * - ``rd_valid``, ``rd_line``
+     - in
+     - 1, 6
+     - Read command for a line, a one-cycle pulse to all four slices.
+   * - ``rd_staged``
+     - out
+     - 1
+     - The line is in read staging and its valid bits are cleared.
+   * - ``beat_valid``, ``beat_odd``
+     - in
+     - 1, 1
+     - Beat command, even or odd lanes.
+   * - ``beat_data``
+     - out
+     - 256
+     - Slot j holds the staged record of slice lane 2j + ``beat_odd``.
+   * - ``beat_lanes``
+     - out
+     - 4
+     - Staged valid bits of those lanes.
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, out
+     - 1, 1, 4, 4
+     - The slice's scan chains.
+
+The beat data appears two cycles after the beat command and holds until the next one. The top
+sends no new read command until it has sent both beat commands of the previous read.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Level
+   * - Lane records, one per lane
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 32
+     - slice, 8 each
+   * - Spill, one per slice
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4
+     - top
+
+Both are 1R1W with their read and write clocks tied to ``clk`` and a bit write mask. They have
+typical-only Liberty (218 ps from clock to read data), so every figure that rests on them is an
+estimate. The kit's simulation models have the wrong ports, so the project has its own, written
+from the LEF pins. Each memory is used through a wrapper (``rcu_lane_mem``, ``rcu_spill_mem``).
+Their pins are on the west edge on M4 and need about 50 ps of hold buffering on every input.
+
+Late change readiness (B0)
+--------------------------
+
+B0 is a metal-only respin. Both changes use signals that the A0 netlist already has.
+
+1. A port may open a warp's second line only if the free-line count, less the lines granted to
+   lower ports in the same cycle, is at least four. The A0 allocation stage computes, for each
+   port, ``second_line`` (the port asks for a new line, and the warp's other slot holds a line
+   or is granted one on a lower port in that cycle) and ``few_left`` (fewer than four lines are
+   left for that port). A0 counts both over APB, and the nets are kept through synthesis. B0
+   adds one gate a port to the grant.
+2. On a lane-bank conflict, a slice holds only the losing ports. The slice already has a
+   per-port ``lost`` signal, because losers stay buffered. B0 connects each hold register to its
+   own port's ``lost`` in place of the shared OR, a metal change in the one slice master.
+
+Spare-cell clusters of gates, muxes and scan flops take 2% of the cell area of every level, and
+lie so that no cell is more than 20 um from one.
