@@ -1,0 +1,2 @@
+# cells added after the grid was built: spares and repair buffers
+global_connect

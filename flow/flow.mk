@@ -1,0 +1,72 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 6
+STAGE = flow/common/stage.sh
+
+# The platform's own list bars SDF* and ICG*, which scan and clock gating need, and it overrides a
+# design's setting, so the list goes on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# rcu_slice
+SLICE_BUILD = build/rcu_slice
+SLICE_RESULTS = $(SLICE_BUILD)/results
+SLICE_KEYS = $(SLICE_BUILD)/keys
+SLICE_SETTINGS = flow/common/common.mk flow/rcu_slice/config.mk \
+  FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME)
+include flow/rcu_slice/sources.mk
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/rcu_slice/config.mk \
+  PROJECT_ROOT=. \
+  NUM_CORES=$(FLOW_CORES) \
+  WORK_HOME=$(SLICE_BUILD) \
+  RESULTS_DIR=$(SLICE_RESULTS) \
+  LOG_DIR=$(SLICE_BUILD)/logs \
+  REPORTS_DIR=$(SLICE_BUILD)/reports \
+  OBJECTS_DIR=$(SLICE_BUILD)/objects \
+  YOSYS_EXE=$(shell command -v yosys) \
+  OPENROAD_EXE=$(shell command -v openroad) \
+  OPENSTA_EXE=$(shell command -v sta) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-abstract slice-image
+
+slice-synth:
+	$(STAGE) $(SLICE_KEYS)/synth.key $(SLICE_RESULTS)/1_synth.odb \
+	  $(SLICE_SOURCES) flow/rcu_slice/sources.mk $(SLICE_SETTINGS) flow/common/synth.tcl flow/rcu_slice/func.sdc -- \
+	  $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+slice-floorplan: slice-synth
+	$(STAGE) $(SLICE_KEYS)/floorplan.key $(SLICE_RESULTS)/2_floorplan.odb \
+	  $(SLICE_KEYS)/synth.key $(SLICE_SETTINGS) \
+	  flow/rcu_slice/floorplan.tcl flow/rcu_slice/pdn.tcl \
+	  flow/common/tapcell.tcl flow/common/scan_swap.tcl -- \
+	  $(SLICE_ORFS) do-floorplan
+
+slice-place: slice-floorplan
+	$(STAGE) $(SLICE_KEYS)/place.key $(SLICE_RESULTS)/3_place.odb \
+	  $(SLICE_KEYS)/floorplan.key $(SLICE_SETTINGS) flow/common/spares.tcl -- \
+	  $(SLICE_ORFS) do-place
+	$(MAKE) --no-print-directory -f flow/flow.mk slice-check
+
+# held to the constraints, the floorplan, the scan targets and the Vt mix
+slice-check:
+	$(SLICE_ORFS) run RUN_SCRIPT=flow/common/place_check.tcl RUN_LOG_NAME_STEM=place_check
+	$(SLICE_ORFS) run RUN_SCRIPT=scripts/check_slice_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_check
+	$(SLICE_ORFS) run RUN_SCRIPT=scripts/check_vt_share.tcl RUN_LOG_NAME_STEM=vt_share_check
+
+# one corner a session, or the fast view takes the slow clock-to-output
+SLICE_VIEWS = $(SLICE_BUILD)/views
+slice-abstract: slice-place
+	for corner in SS TT FF; do \
+	  $(STAGE) $(SLICE_KEYS)/abstract_$$corner.key $(SLICE_VIEWS)/rcu_slice_$$corner.lib \
+	    $(SLICE_KEYS)/place.key $(SLICE_SETTINGS) flow/common/abstract.tcl -- \
+	    $(SLICE_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner VIEWS_DIR=$(SLICE_VIEWS) || exit 1; \
+	done
+
+# placement picture for the documents, cut to a small palette
+slice-image: slice-place
+	LAYOUT_ODB=$(SLICE_RESULTS)/3_place.odb LAYOUT_IMAGE=$(SLICE_BUILD)/rcu_slice_placement.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/layout_image.tcl
+	mkdir -p doc/images
+	convert $(SLICE_BUILD)/rcu_slice_placement.png -colors 32 PNG8:doc/images/rcu_slice_placement.png

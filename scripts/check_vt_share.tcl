@@ -1,0 +1,28 @@
+# SLVT share of the logic cells. Reads CHECK_ODB, or the flow's placed database.
+set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
+set limit 0.28
+read_db $odb_file
+set block [ord::get_db_block]
+
+set counts {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+    error "[$inst getName] ([$master getName]) has no threshold voltage in its name"
+  }
+  dict incr counts $vt
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+if {$total == 0} {
+  error "[$block getName] has no logic cells"
+}
+set share [expr {double([dict get $counts SL]) / $total}]
+puts [format "cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%)" $total \
+  [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100 * $share}]]
+if {$share > $limit} {
+  error [format "SLVT is %.1f%% of the cells, above %.0f%%" [expr {100 * $share}] [expr {100 * $limit}]]
+}
+puts "PASS [$block getName]: SLVT share"

@@ -1,0 +1,60 @@
+include = "signoff/rcu_slice.limits.toml"
+design = "designs/rcu_slice.json"
+
+[files]
+synth = "build/rcu_slice/results/1_2_yosys.v"
+odb = "build/rcu_slice/results/6_final.odb"
+gds = "build/rcu_slice/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/rcu_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/rcu_slice/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# port budgets, set by the top registers right at the slice boundary
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "dsp_*"
+modes = ["func"]
+input_ns = [0.02, 0.45]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "rd_*"
+modes = ["func"]
+input_ns = [0.02, 0.45]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "beat_*"
+modes = ["func"]
+input_ns = [0.02, 0.45]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.02, 0.15]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.02, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 2.0]
+output_ns = [0.0, 2.0]
