@@ -353,19 +353,19 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. The block
-stretches it so that the core stays in reset for at least 16 ``clk`` cycles, however short the
-pulse on ``rst_n`` is. A core reset resets the whole core domain of the shader core, the
-traversal unit and the warp scheduler included, so no return of a query issued before the reset
-arrives after it and every credit is back with the scheduler.
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer, and the
+release is then delayed by 16 ``clk`` cycles. The core therefore stays in reset for at least 16
+cycles, however short the pulse on ``rst_n`` is. A core reset resets the whole core domain of
+the shader core, the traversal unit and the warp scheduler included, so no return of a query
+issued before the reset arrives after it and every credit is back with the scheduler.
 
 * ``retP_ready``, ``wb_valid`` and ``cr_valid`` fall asynchronously with ``rst_n``, so no
   transfer completes at the edge where the reset takes effect or while it lasts.
 * Every line, every spilled part and the query table are dropped. ``CTRL`` and the counters
   return to their reset values.
-* The core leaves reset at most three cycles after ``rst_n`` rises, or 16 cycles after ``rst_n``
-  fell if that is later. ``retP_ready`` rises within four cycles after that, and a return
-  presented then is accepted as the first of a new query.
+* The core leaves reset on the 18th rising edge of ``clk`` after ``rst_n`` rises, two edges
+  through the synchronizer and 16 more for the stretch. ``retP_ready`` rises within four
+  cycles after that, and a return presented then is accepted as the first of a new query.
 
 APB reset
 ~~~~~~~~~
