@@ -1,0 +1,175 @@
+module rcu_line_table
+  import rcu_pkg::*;
+#(
+  parameter int AGE_W = 8
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // counted returns, from the allocation stage
+  input  logic [PORTS-1:0]                  update_valid,
+  input  logic [PORTS-1:0][LINE_W-1:0]      update_line,
+  input  logic [PORTS-1:0]                  update_new,
+  input  logic [PORTS-1:0]                  update_complete,
+  input  logic [PORTS-1:0][WARP_W-1:0]      update_warp,
+  input  logic [PORTS-1:0]                  update_slot,
+  input  logic [PORTS-1:0][REG_W-1:0]       update_reg,
+
+  input  logic                              commit,
+  input  logic [LINE_W-1:0]                 commit_line,
+
+  // read command sent, and line staged by every slice
+  input  logic                              start_valid,
+  input  logic [LINE_W-1:0]                 start_line,
+  input  logic                              free_valid,
+  input  logic [LINE_W-1:0]                 free_line,
+
+  input  logic [LINES-1:0]                  stale_set,
+
+  output logic [LINES-1:0]                  partial_lines,
+  output logic [LINES-1:0]                  complete_lines,
+  output logic [LINES-1:0]                  busy_lines,
+  output logic [LINES-1:0][AGE_W-1:0]       ages,
+  output logic [LINES-1:0]                  stale_lines,
+  output logic [AGE_W-1:0]                  now,
+  output logic [LINES-1:0][WARP_W-1:0]      owners_warp,
+  output logic [LINES-1:0]                  owners_slot,
+
+  // one read port, for the eviction victim while an eviction is asked for, else for the
+  // scheduler's candidate (no line is complete then)
+  input  logic                              read_victim,
+  input  logic [LINE_W-1:0]                 victim_line,
+  input  logic [LINE_W-1:0]                 candidate_line,
+  output logic [WARP_W-1:0]                 read_warp,
+  output logic                              read_slot,
+  output logic [REG_W-1:0]                  read_reg
+);
+
+  logic [LINES-1:0]              allocated;
+  logic [LINES-1:0]              complete;
+  logic [LINES-1:0]              evicted;
+  logic [LINES-1:0]              reading;
+  logic [LINES-1:0][WARP_W-1:0]  owner_warp;
+  logic [LINES-1:0]              owner_slot;
+  logic [LINES-1:0][REG_W-1:0]   owner_reg;
+  logic [LINES-1:0][AGE_W-1:0]   age;
+  logic [LINES-1:0]              stale;
+  logic [LINE_W-1:0]             read_line;
+
+  logic [LINES-1:0]              touched;
+  logic [LINES-1:0]              opened;
+  logic [LINES-1:0]              finished;
+  logic [LINES-1:0][WARP_W-1:0]  new_warp;
+  logic [LINES-1:0]              new_slot;
+  logic [LINES-1:0][REG_W-1:0]   new_reg;
+
+  // timestamp
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + AGE_W'(1);
+    end
+  end
+
+  // counted returns; ports in one cycle always name different lines
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      touched[l] = 1'b0;
+      opened[l] = 1'b0;
+      finished[l] = 1'b0;
+      new_warp[l] = '0;
+      new_slot[l] = 1'b0;
+      new_reg[l] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (update_valid[p] && update_line[p] == LINE_W'(l)) begin
+          touched[l] = 1'b1;
+          opened[l] = opened[l] | update_new[p];
+          finished[l] = finished[l] | update_complete[p];
+          new_warp[l] = new_warp[l] | update_warp[p];
+          new_slot[l] = new_slot[l] | update_slot[p];
+          new_reg[l] = new_reg[l] | update_reg[p];
+        end
+      end
+    end
+  end
+
+  // state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated <= '0;
+      complete <= '0;
+      evicted <= '0;
+      reading <= '0;
+      stale <= '0;
+    end else begin
+      for (int l = 0; l < LINES; l++) begin
+        if (free_valid && free_line == LINE_W'(l)) begin
+          allocated[l] <= 1'b0;
+          reading[l] <= 1'b0;
+        end else if (start_valid && start_line == LINE_W'(l)) begin
+          complete[l] <= 1'b0;
+          evicted[l] <= 1'b0;
+          reading[l] <= 1'b1;
+        end else if (commit && commit_line == LINE_W'(l)) begin
+          evicted[l] <= 1'b1;
+        end else if (touched[l]) begin
+          allocated[l] <= 1'b1;
+          complete[l] <= finished[l];
+        end
+        if (touched[l]) begin
+          stale[l] <= 1'b0;
+        end else if (stale_set[l]) begin
+          stale[l] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LINES; l++) begin
+      if (touched[l]) begin
+        age[l] <= now;
+      end
+      if (opened[l]) begin
+        owner_warp[l] <= new_warp[l];
+        owner_slot[l] <= new_slot[l];
+        owner_reg[l] <= new_reg[l];
+      end
+    end
+  end
+
+  assign partial_lines = allocated & ~complete & ~evicted & ~reading;
+  assign complete_lines = complete;
+  assign busy_lines = complete | evicted | reading;
+  assign ages = age;
+  assign stale_lines = stale;
+
+  // field read
+  assign read_line = read_victim ? victim_line : candidate_line;
+  assign read_warp = owner_warp[read_line];
+  assign read_slot = owner_slot[read_line];
+  assign read_reg = owner_reg[read_line];
+  assign owners_warp = owner_warp;
+  assign owners_slot = owner_slot;
+
+  // no two writers on one line
+  for (genvar l = 0; l < LINES; l++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(touched[l] && (complete[l] || evicted[l] || reading[l])));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(free_valid && free_line == LINE_W'(l) && !reading[l]));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(start_valid && start_line == LINE_W'(l) && !(complete[l] || evicted[l])));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(read_victim && complete[l]));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(commit && commit_line == LINE_W'(l) && (touched[l] || !allocated[l] || complete[l])));
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_check_new
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(update_valid[p] && update_new[p] && allocated[update_line[p]]));
+  end
+
+endmodule

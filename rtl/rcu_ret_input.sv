@@ -1,0 +1,120 @@
+module rcu_ret_input
+  import rcu_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                reset_level_n,
+
+  input  logic                ret_valid,
+  output logic                ret_ready,
+  input  logic [WARP_W-1:0]   ret_warp,
+  input  logic                ret_slot,
+  input  logic [LANE_W-1:0]   ret_lane,
+  input  logic [COUNT_W-1:0]  ret_count,
+  input  logic [REG_W-1:0]    ret_reg,
+  input  logic [RECORD_W-1:0] ret_record,
+
+  output logic                head_valid,
+  output logic [WARP_W-1:0]   head_warp,
+  output logic                head_slot,
+  output logic [LANE_W-1:0]   head_lane,
+  output logic [COUNT_W-1:0]  head_count,
+  output logic [REG_W-1:0]    head_reg,
+  input  logic                head_take,
+
+  input  logic                stage_advance,
+  output logic [RECORD_W-1:0] stage_record,
+
+  output logic                accepted
+);
+
+  localparam int CTRL_W = WARP_W + 1 + LANE_W + COUNT_W + REG_W;
+
+  logic                ready_q;
+  logic                accept;
+  logic                pop;
+  logic [1:0]          count_q;
+  logic [1:0]          count_next;
+  logic                write_ptr;
+  logic                read_ptr;
+  logic [1:0][CTRL_W-1:0] control;
+  logic [CTRL_W-1:0]   head_control;
+
+  // Records wait here until their return leaves the allocation stage: two entries of the skid
+  // buffer and one for the return held in the transport register.
+  logic [2:0][RECORD_W-1:0] record;
+  logic [1:0]          record_write;
+  logic [1:0]          record_stage;
+
+  assign ret_ready = ready_q & reset_level_n;
+  assign accept = ret_valid & ret_ready;
+  assign head_valid = count_q != 2'd0;
+  assign pop = head_valid & head_take;
+
+  // skid buffer
+  assign count_next = count_q + 2'(accept) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q <= '0;
+      ready_q <= 1'b0;
+      write_ptr <= 1'b0;
+      read_ptr <= 1'b0;
+      accepted <= 1'b0;
+    end else begin
+      count_q <= count_next;
+      ready_q <= count_next != 2'd2;
+      accepted <= accept;
+      if (accept) begin
+        write_ptr <= !write_ptr;
+      end
+      if (pop) begin
+        read_ptr <= !read_ptr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      control[write_ptr] <= {ret_reg, ret_count, ret_lane, ret_slot, ret_warp};
+    end
+  end
+
+  assign head_control = control[read_ptr];
+  assign head_warp = head_control[WARP_W-1:0];
+  assign head_slot = head_control[WARP_W];
+  assign head_lane = head_control[WARP_W+1 +: LANE_W];
+  assign head_count = head_control[WARP_W+1+LANE_W +: COUNT_W];
+  assign head_reg = head_control[WARP_W+1+LANE_W+COUNT_W +: REG_W];
+
+  // record ring
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_write <= '0;
+      record_stage <= '0;
+    end else begin
+      if (accept) begin
+        record_write <= (record_write == 2'd2) ? 2'd0 : record_write + 2'd1;
+      end
+      if (stage_advance) begin
+        record_stage <= (record_stage == 2'd2) ? 2'd0 : record_stage + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      record[record_write] <= ret_record;
+    end
+  end
+
+  assign stage_record = record[record_stage];
+
+  // the skid buffer never takes a third return
+  always_ff @(posedge clk) begin
+    if (rst_n && accept) begin
+      assert (count_q != 2'd2);
+    end
+  end
+
+endmodule
