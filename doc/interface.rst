@@ -181,7 +181,7 @@ Where requests meet
    * - Returns of one query on several ports in one cycle
      - They share one line. The new line, if one is needed, is taken by the lowest port.
    * - First returns of both slots of one warp on two ports in one cycle
-     - Each slot gets its own line. Both grants count as lines of the warp in the same cycle.
+     - Each slot gets its own line. The higher port's grant is the warp's second line.
    * - Several ports to one lane bank of a slice in one cycle
      - The bank takes one write a cycle, granted round-robin among the ports. A losing return is
        kept and wins within four cycles. No return is lost. The order of lanes within a line is
@@ -333,8 +333,9 @@ Registers
      - core
      - RO
      - 0
-     - Lines granted to a query whose warp's other slot holds a line or is granted one in the
-       same cycle.
+     - Lines granted to a query whose warp's other slot holds a line, or is granted one on a
+       lower port in the same cycle. When both slots of a warp open lines in one cycle, only
+       the higher port's grant counts.
    * - 0x124
      - ``SECOND_LINES_LOW``
      - core
