@@ -324,3 +324,46 @@ B0 is a metal-only respin. Both changes use signals that the A0 netlist already 
 
 Spare-cell clusters of gates, muxes and scan flops take 2% of the cell area of every level, and
 lie so that no cell is more than 20 um from one.
+
+Timing plan
+-----------
+
+The core cycle is 943 ps, which leaves 915 ps after the 28 ps setup uncertainty. The port
+budgets of the specification set how much of it the block may use at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Time left in the block
+   * - ``retP_*`` and ``wb_ready`` into the first register
+     - input delay 425 ps
+     - 490 ps
+   * - ``wb_*`` from the output register
+     - output delay 510 ps
+     - 405 ps
+   * - ``retP_ready`` and ``cr_*`` from their registers
+     - output delay 470 ps
+     - 445 ps
+   * - APB inputs and outputs, against ``pclk``
+     - 2.0 ns each way
+     - 2.95 ns
+
+Every output comes from a register and every return input goes straight into the skid buffer,
+so the budgets leave room for wire along the north edge. ``wb_ready`` is the exception. It
+enables about 1,071 output registers along the whole edge, so it passes through one gate into a
+buffer tree that spans about 250 um, inside its 490 ps.
+
+The paths that need care are these.
+
+* The allocation loop (query lookup, merge, free-line pick and table write) closes in one cycle.
+  About 60 ps stay free on the grant path for B0's gate.
+* ``dsp_hold`` leaves a slice register and reaches the top's dispatch and allocation stall logic
+  within the cycle. The slice's port budgets allow 600 ps outside the slice for it.
+* The lane-memory read (218 ps plus the 10% derate) feeds the beat registers inside the slice.
+* The APB crossing is bounded at one ``clk`` period by ``set_max_delay -ignore_clock_latency``
+  on the request, acknowledge and held data, with ``set_false_path -hold``.
+
+Long paths are fixed in the RTL until the placed design at SS is within about 5% of the period
+(WNS no worse than about -47 ps).

@@ -27,3 +27,16 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+
+# scan ports share the return ports' budgets in func, and every port gets the shift budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

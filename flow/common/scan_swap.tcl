@@ -53,10 +53,11 @@ foreach net [lsort -unique $tie_nets] {
   }
 }
 
-# Every other register must have a scan twin, or a chain cannot reach it.
+# Every other register must have a scan twin, or a chain cannot reach it. The asynchronously
+# cleared flops are the reset and crossing synchronizers, which stay out of the chains.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![$master isBlock] && ![regexp {^(SDF|ICG)} [$master getName]]} {
+  if {[$master isSequential] && ![$master isBlock] && ![regexp {^(SDF|ICG|DFFASRHQN)} [$master getName]]} {
     utl::error FLW 900 "[$inst getName] ([$master getName]) has no scan flop to take its place"
   }
 }

@@ -1,0 +1,94 @@
+global top
+source $::env(TOP_FLOW_DIR)/geometry.tcl
+top_geometry
+lassign $top(core) core_llx core_lly core_urx core_ury
+
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Centre lines of the slice's M6 supply pins, in die coordinates.
+proc slice_straps {net} {
+  global top
+  set master [[ord::get_db] findMaster rcu_slice]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set centers {}
+  set width 0
+  foreach mpin [[$master findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      lappend centers [expr {$top(slice_y) + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set width [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+    }
+  }
+  if {[llength $centers] < 2} {
+    error "rcu_slice has fewer than two M6 pins on $net"
+  }
+  set centers [lsort -real -unique $centers]
+  return [list $centers [expr {[lindex $centers 1] - [lindex $centers 0]}] $width]
+}
+lassign [slice_straps VDD] power_y slice_pitch slice_strap
+lassign [slice_straps VSS] ground_y
+set power_y0 [lindex $power_y 0]
+set ground_y0 [lindex $ground_y 0]
+
+# Stripes are placed by the offset of their centre line from the core's lower edge.
+proc stripe_offset {center width pitch} {
+  global top
+  set offset [expr {$center - [lindex $top(core) 1] - $width / 2.0}]
+  return [expr {$offset - floor($offset / $pitch) * $pitch}]
+}
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+# band rails and straps, as in the slice
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# the band's M6 straps continue the slice's pairs north
+set first [expr {min($power_y0, $ground_y0)}]
+set pair_gap [expr {abs($power_y0 - $ground_y0) - $slice_strap}]
+set first_net [expr {$power_y0 < $ground_y0 ? "POWER" : "GROUND"}]
+add_pdn_stripe -grid top -layer M6 -width $slice_strap -spacing $pair_gap -pitch $slice_pitch \
+  -offset [stripe_offset $first $slice_strap $slice_pitch] -starts_with $first_net
+
+# M7 straps cross the slices' M6 pins and the band's M6, and carry both up to M8. They take
+# about one M7 track in eighteen.
+set m7_width $::env(M7_STRAP_UM)
+set m7_pitch $::env(M7_PITCH_UM)
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2.0 - $m7_width}] \
+  -pitch $m7_pitch -offset $::env(M7_OFFSET_UM) -starts_with POWER
+
+# M8 over the whole die
+set m8_width $::env(M8_STRAP_UM)
+set m8_pitch $::env(M8_PITCH_UM)
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2.0 - $m8_width}] \
+  -pitch $m8_pitch -offset $::env(M8_OFFSET_UM) -starts_with POWER
+
+# M9 over the whole die, VDD and VSS alternating, under the bump columns
+set m9_width $::env(M9_STRAP_UM)
+set m9_pitch $::env(M9_PITCH_UM)
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2.0 - $m9_width}] \
+  -pitch $m9_pitch -offset $::env(M9_OFFSET_UM) -starts_with POWER
+
+add_pdn_connect -grid top -layers {M1 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# V6 and V7 cuts need 0.078 um and V8 cuts 0.114 um of pitch, beyond pdngen's default arrays.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Slices: the die's M7 straps cross their M6 supply pins. The halo ends the band's M5 straps
+# short of the slice's signal pins along its north edge.
+define_pdn_grid -name slices -macro -cells rcu_slice -voltage_domains CORE \
+  -halo "$::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# spill memories: M4 supply pins under the band's M5 straps
+define_pdn_grid -name memories -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_connect -grid memories -layers {M4 M5}

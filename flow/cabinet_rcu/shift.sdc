@@ -1,0 +1,78 @@
+current_design cabinet_rcu
+
+# shift clocks from the tester
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 28 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# shift mode: every scan flop takes its scan input, every clock gate is open
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The spill memory has only a typical view, so it carries 10% either way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+source /opt/signoff/sdc.tcl
+
+# scan chains
+# Chains 0 to 25 shift on clk and chain 26 on pclk, each against the tester's strobe.
+set core_edge [at_mean_arrival clk]
+set apb_edge [at_mean_arrival pclk]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 26} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_edge -max 2000 $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_output_delay {*}$core_edge -max 2000 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_input_delay {*}$apb_edge -max 2000 [get_ports {scan_in[26]}]
+set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[26]}]
+set_output_delay {*}$apb_edge -max 2000 [get_ports {scan_out[26]}]
+set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[26]}]
+
+# functional ports, held by the tester during shift
+set core_inputs [get_ports {ret*_valid ret*_warp* ret*_slot ret*_lane* ret*_count* ret*_reg* ret*_record* wb_ready scan_en scan_mode}]
+set core_outputs [get_ports {ret*_ready wb_valid wb_data* wb_mask* wb_warp* wb_reg* cr_*}]
+set_input_delay {*}$core_edge -max 2000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 2000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_edge -max 2000 $apb_inputs
+set_input_delay {*}$apb_edge -min 0 $apb_inputs
+set_output_delay {*}$apb_edge -max 2000 $apb_outputs
+set_output_delay {*}$apb_edge -min 0 $apb_outputs
+
+# asynchronous resets
+# rst_n asserts through the core reset synchronizer's clear pins and the gates on the ready
+# and valid outputs, and releases through two clk flops. Bound the assertion to one shift
+# period and drop its hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# presetn does the same in the pclk domain.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# apb crossing
+# The handshake from pclk to clk carries no shift data. Bound its paths to one shift period
+# and drop the hold check, as in functional mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# The same holds from clk to pclk.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
