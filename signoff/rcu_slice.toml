@@ -18,6 +18,11 @@ sdc = ["flow/rcu_slice/shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# the slice is tested where it stands, in the top's bench
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
 # port budgets, set by the top registers right at the slice boundary
 [[timing.port]]
 name = "*"
