@@ -74,6 +74,7 @@ module cabinet_rcu
 
   // core reset
   logic                                   core_reset_n;
+  logic                                   unit_reset_n;
   logic [SLICES-1:0]                      slice_reset_n;
 
   // return ports
@@ -120,16 +121,20 @@ module cabinet_rcu
   logic [LINES-1:0]                       stale_lines;
   logic [LINES-1:0]                       stale_set;
   logic [7:0]                             now;
-  logic [LINE_W-1:0]                      candidate_line;
+  logic [LINES-1:0]                       candidate_select;
   logic [LINES-1:0][WARP_W-1:0]           owners_warp;
   logic [LINES-1:0]                       owners_slot;
   logic [WARP_W-1:0]                      read_warp;
   logic                                   read_slot;
   logic [REG_W-1:0]                       read_reg;
+  logic [WARP_W-1:0]                      victim_warp;
+  logic                                   victim_slot;
+  logic [REG_W-1:0]                       victim_reg;
 
   // eviction
   logic                                   victim_valid;
   logic [LINE_W-1:0]                      victim_line;
+  logic [LINES-1:0]                       victim_select;
   logic                                   evict_request;
   logic                                   commit;
   logic [LINE_W-1:0]                      commit_line;
@@ -211,6 +216,13 @@ module cabinet_rcu
     slice_reset_n <= {SLICES{core_reset_n}};
   end
 
+  // The top's own units take the reset through a register, so that the synchronizer output
+  // drives only the gates on the ready and valid outputs and not the tree of every
+  // synchronous reset. The units then enter and leave reset a cycle after those gates.
+  always_ff @(posedge clk) begin
+    unit_reset_n <= core_reset_n;
+  end
+
   // return ports
   assign port_valid = {ret3_valid, ret2_valid, ret1_valid, ret0_valid};
   assign port_warp = {ret3_warp, ret2_warp, ret1_warp, ret0_warp};
@@ -227,7 +239,7 @@ module cabinet_rcu
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     rcu_ret_input u_input (
       .clk           (clk),
-      .rst_n         (core_reset_n),
+      .rst_n         (unit_reset_n),
       .reset_level_n (core_reset_n),
       .ret_valid     (port_valid[p]),
       .ret_ready     (port_ready[p]),
@@ -253,7 +265,7 @@ module cabinet_rcu
   // allocation
   rcu_alloc u_alloc (
     .clk                (clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (unit_reset_n),
     .in_valid           (head_valid),
     .in_warp            (head_warp),
     .in_slot            (head_slot),
@@ -276,11 +288,12 @@ module cabinet_rcu
     .busy_lines         (busy_lines),
     .owner_warp         (owners_warp),
     .owner_slot         (owners_slot),
-    .victim_warp        (read_warp),
-    .victim_slot        (read_slot),
-    .victim_reg         (read_reg),
+    .victim_warp        (victim_warp),
+    .victim_slot        (victim_slot),
+    .victim_reg         (victim_reg),
     .victim_valid       (victim_valid),
     .victim_line        (victim_line),
+    .victim_select      (victim_select),
     .space_ok           (space_ok),
     .parts_full         (parts_full),
     .evict_request      (evict_request),
@@ -300,7 +313,7 @@ module cabinet_rcu
   // line table
   rcu_line_table u_line_table (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (unit_reset_n),
     .update_valid    (update_valid),
     .update_line     (update_line),
     .update_new      (update_new),
@@ -323,18 +336,20 @@ module cabinet_rcu
     .now             (now),
     .owners_warp     (owners_warp),
     .owners_slot     (owners_slot),
-    .read_victim     (evict_request),
-    .victim_line     (victim_line),
-    .candidate_line  (candidate_line),
+    .candidate_select (candidate_select),
     .read_warp       (read_warp),
     .read_slot       (read_slot),
-    .read_reg        (read_reg)
+    .read_reg        (read_reg),
+    .victim_select   (victim_select),
+    .victim_warp     (victim_warp),
+    .victim_slot     (victim_slot),
+    .victim_reg      (victim_reg)
   );
 
   // victim search
   rcu_victim u_victim (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (unit_reset_n),
     .partial_lines (partial_lines),
     .ages          (ages),
     .stale_lines   (stale_lines),
@@ -344,13 +359,14 @@ module cabinet_rcu
     .free_line     (free_line),
     .commit        (commit),
     .victim_valid  (victim_valid),
-    .victim_line   (victim_line)
+    .victim_line   (victim_line),
+    .victim_select (victim_select)
   );
 
   // dispatch
   rcu_dispatch u_dispatch (
     .clk            (clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (unit_reset_n),
     .advance        (advance),
     .advance_line   (advance_line),
     .advance_lane   (advance_lane),
@@ -368,9 +384,9 @@ module cabinet_rcu
   // writeback scheduler
   rcu_sched u_sched (
     .clk            (clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (unit_reset_n),
     .complete_lines (complete_lines),
-    .candidate_line (candidate_line),
+    .candidate_select (candidate_select),
     .candidate_stolen (evict_request),
     .candidate_warp (read_warp),
     .candidate_slot (read_slot),
@@ -459,7 +475,7 @@ module cabinet_rcu
   // writeback output register
   rcu_wb_out u_wb_out (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (unit_reset_n),
     .reset_level_n (core_reset_n),
     .load          (wb_load),
     .drain         (wb_drain),
@@ -489,7 +505,7 @@ module cabinet_rcu
   // credit
   rcu_credit u_credit (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (unit_reset_n),
     .reset_level_n (core_reset_n),
     .accept_line   (accept_line),
     .accept_warp   (accept_warp),
@@ -526,7 +542,7 @@ module cabinet_rcu
 
   rcu_core_regs u_core_regs (
     .clk                (clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (unit_reset_n),
     .req                (reg_req),
     .write              (reg_write),
     .addr               (reg_addr),

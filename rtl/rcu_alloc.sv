@@ -40,6 +40,7 @@ module rcu_alloc
   // eviction
   input  logic                              victim_valid,
   input  logic [LINE_W-1:0]                 victim_line,
+  input  logic [LINES-1:0]                  victim_select,
   input  logic [SLICES-1:0]                 space_ok,
   input  logic                              parts_full,
   output logic                              evict_request,
@@ -62,9 +63,16 @@ module rcu_alloc
 
   localparam int QUERY_W = WARP_W + 1;
   localparam int QUERIES = 2 ** QUERY_W;
+  localparam int RECEIVED_W = COUNT_W - 1;
   localparam int WAIT_LIMIT = 32;
 
-  // transport registers, the input of the allocation stage
+  // The query state of a return is looked up while it loads the transport register, from the
+  // line table and the received counts as they stand then. What changes in that cycle and in
+  // the cycles that the return waits is applied at the start of the allocation stage, from the
+  // update registers, through match flags loaded with the return. So the allocation stage
+  // starts from registers and needs no table search.
+
+  // transport registers
   logic [PORTS-1:0]                  stage_valid;
   logic [PORTS-1:0][WARP_W-1:0]      stage_warp;
   logic [PORTS-1:0]                  stage_slot;
@@ -73,21 +81,44 @@ module rcu_alloc
   logic [PORTS-1:0][REG_W-1:0]       stage_reg;
   logic [PORTS-1:0][QUERY_W-1:0]     stage_query;
 
-  // query table: returns received, below the lane count until the query completes
-  logic [QUERIES-1:0][COUNT_W-2:0]   query_received;
-  logic [QUERIES-1:0]                write_hit;
-  logic [QUERIES-1:0][COUNT_W-2:0]   write_received;
+  // query state as of the cycle before, and the matches that bring it up to date
+  logic [PORTS-1:0]                  stage_open;
+  logic [PORTS-1:0][LINE_W-1:0]      stage_line;
+  logic [PORTS-1:0][RECEIVED_W-1:0]  stage_received;
+  logic [PORTS-1:0]                  stage_other;
+  logic [PORTS-1:0][PORTS-1:0]       stage_same_hit;
+  logic [PORTS-1:0][PORTS-1:0]       stage_other_hit;
+  logic [PORTS-1:0]                  stage_victim;
+  logic [PORTS-1:0]                  stage_other_victim;
+  logic [PORTS-1:0][PORTS-1:0]       same_next;
+  logic [PORTS-1:0][PORTS-1:0]       other_slot_next;
 
-  // open line of each query, found by owner among the partial lines
-  logic [PORTS-1:0][LINES-1:0]       owner_hit;
+  // query table: returns received, below the lane count until the query completes
+  logic [QUERIES-1:0][RECEIVED_W-1:0] query_received;
+  logic [QUERIES-1:0]                write_hit;
+  logic [QUERIES-1:0][RECEIVED_W-1:0] write_received;
+  logic [PORTS-1:0][RECEIVED_W-1:0]  update_received;
+  logic [PORTS-1:0][QUERY_W-1:0]     update_query;
+  logic                              commit_q;
+
+  // lookup of the heads
+  logic [PORTS-1:0][QUERY_W-1:0]     head_query;
+  logic [PORTS-1:0]                  head_open;
+  logic [PORTS-1:0][LINE_W-1:0]      head_line;
+  logic [PORTS-1:0][RECEIVED_W-1:0]  head_received;
+  logic [PORTS-1:0]                  head_other;
+
+  // query state in the allocation stage
   logic [PORTS-1:0]                  open;
   logic [PORTS-1:0][LINE_W-1:0]      open_line;
-  logic [PORTS-1:0][COUNT_W-2:0]     received;
+  logic [PORTS-1:0][RECEIVED_W-1:0]  received;
+  logic [PORTS-1:0]                  other_held;
   logic [PORTS-1:0]                  other_open;
 
   // merge
   logic [PORTS-1:0]                  eligible;
   logic [PORTS-1:0][PORTS-1:0]       same;
+  logic [PORTS-1:0][PORTS-1:0]       other_slot;
   logic [PORTS-1:0][PORTS-1:0]       member;
   logic [PORTS-1:0][PORTS-1:0]       leader;
   logic [PORTS-1:0][2:0]             members;
@@ -101,17 +132,26 @@ module rcu_alloc
   logic                              pool_empty;
   logic [PORTS-1:0]                  need;
   logic [PORTS-1:0]                  blocked;
-  logic [PORTS-1:0]                  request;
-  logic [PORTS:0][3:0]               taken;
+  logic [PORTS-1:0][2:0]             lower_requests;
+  logic [PORTS-1:0][2:0]             lower_claims;
+  logic [3:0]                        claims;
+  logic [3:0]                        taken;
   logic [PORTS-1:0][LINE_W-1:0]      new_line;
-  (* keep *) logic [PORTS-1:0]       grant;
+  logic [PORTS-1:0]                  grant;
   logic [PORTS-1:0]                  group_grant;
   logic [PORTS-1:0][LINE_W-1:0]      group_line;
   logic [PORTS-1:0]                  waiting;
 
-  // B0 second-line rule: B0 adds one gate a port, so that grant[p] also needs
-  // !(second_line[p] & few_left[p]). Every use of grant[p] lies behind that point, including
-  // the higher ports' line counts and the eviction request.
+  // B0 second-line rule. B0 adds one gate a port on claim, so that claim[p] also needs
+  // !(second_line[p] & few_left[p]); the grants, the lines counted below the higher ports, the
+  // lines taken and so the eviction request all follow claim. second_line and few_left are
+  // formed from the lower ports' requests rather than their grants, so that no B0 gate waits
+  // for another. The grants come out the same: a lower port that asks and gets no line leaves
+  // none for this port either, a lower port that B0 refuses had few lines left and so has this
+  // one, and a lower port that B0 refuses never carries the only other slot of this port's warp,
+  // since this port's query would then hold a line or have a lower port of its own.
+  (* keep *) logic [PORTS-1:0]       request;
+  (* keep *) logic [PORTS-1:0]       claim;
   (* keep *) logic [PORTS-1:0]       second_line;
   (* keep *) logic [PORTS-1:0]       few_left;
 
@@ -130,6 +170,57 @@ module rcu_alloc
   logic                              victim_in_stage;
   logic                              victim_updating;
   logic [QUERY_W-1:0]                victim_query;
+
+  // head lookup
+  // The line table and the received counts lag the update registers by a cycle, so an update
+  // of the head's query or of its warp's other slot overrides what the tables say.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic [LINES-1:0]  warp_hit;
+      logic [PORTS-1:0]  own_update;
+      logic [PORTS-1:0]  other_update;
+      logic              table_open;
+      logic [LINE_W-1:0] table_line;
+      logic              table_other;
+      logic [LINE_W-1:0] update_open_line;
+      logic [RECEIVED_W-1:0] update_count;
+
+      head_query[p] = {in_warp[p], in_slot[p]};
+      table_open = 1'b0;
+      table_line = '0;
+      table_other = 1'b0;
+      for (int l = 0; l < LINES; l++) begin
+        warp_hit[l] = partial_lines[l] && owner_warp[l] == in_warp[p];
+        if (warp_hit[l] && owner_slot[l] == in_slot[p]) begin
+          table_open = 1'b1;
+          table_line = table_line | LINE_W'(l);
+        end
+        if (warp_hit[l] && owner_slot[l] != in_slot[p]) begin
+          table_other = 1'b1;
+        end
+      end
+
+      update_open_line = '0;
+      update_count = '0;
+      for (int u = 0; u < PORTS; u++) begin
+        own_update[u] = update_valid[u] && update_query[u] == head_query[p];
+        other_update[u] = update_valid[u] && update_warp[u] == in_warp[p] && update_slot[u] != in_slot[p];
+        update_open_line = update_open_line | (own_update[u] ? update_line[u] : '0);
+        update_count = update_count | (own_update[u] ? update_received[u] : '0);
+      end
+
+      if (|own_update) begin
+        head_open[p] = |(own_update & ~update_complete);
+        head_line[p] = update_open_line;
+        head_received[p] = update_count;
+      end else begin
+        head_open[p] = table_open;
+        head_line[p] = table_line;
+        head_received[p] = query_received[head_query[p]];
+      end
+      head_other[p] = (|other_update) ? |(other_update & ~update_complete) : table_other;
+    end
+  end
 
   // transport stage
   assign in_take = ~stage_valid | advance;
@@ -158,31 +249,111 @@ module rcu_alloc
     end
   end
 
-  // table read
-  // A line granted in the last cycle is not yet in the line table, so the pending updates are
-  // searched as well.
+  // Which ports carry one query, and which carry the two slots of one warp, is known before
+  // the stage: the compares are made for every pairing of head and waiting return, and the
+  // take selects among them.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      stage_query[p] = {stage_warp[p], stage_slot[p]};
-      received[p] = query_received[stage_query[p]];
-      open_line[p] = '0;
-      other_open[p] = 1'b0;
-      for (int l = 0; l < LINES; l++) begin
-        owner_hit[p][l] = partial_lines[l] && owner_warp[l] == stage_warp[p] && owner_slot[l] == stage_slot[p];
-        open_line[p] = open_line[p] | (owner_hit[p][l] ? LINE_W'(l) : '0);
-        other_open[p] = other_open[p] | (partial_lines[l] && owner_warp[l] == stage_warp[p] && owner_slot[l] != stage_slot[p]);
+      same_next[p][p] = in_take[p] ? in_valid[p] : stage_valid[p];
+      other_slot_next[p][p] = 1'b0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = p + 1; q < PORTS; q++) begin
+        logic [3:0] query_equal;
+        logic [3:0] warp_equal;
+        logic [3:0] slot_differ;
+
+        query_equal = {head_query[p] == head_query[q], head_query[p] == stage_query[q],
+                       stage_query[p] == head_query[q], stage_query[p] == stage_query[q]};
+        warp_equal = {in_warp[p] == in_warp[q], in_warp[p] == stage_warp[q],
+                      stage_warp[p] == in_warp[q], stage_warp[p] == stage_warp[q]};
+        slot_differ = {in_slot[p] != in_slot[q], in_slot[p] != stage_slot[q],
+                       stage_slot[p] != in_slot[q], stage_slot[p] != stage_slot[q]};
+        same_next[p][q] = same_next[p][p] && same_next[q][q] && query_equal[{in_take[p], in_take[q]}];
+        other_slot_next[p][q] = warp_equal[{in_take[p], in_take[q]}] && slot_differ[{in_take[p], in_take[q]}];
+        same_next[q][p] = same_next[p][q];
+        other_slot_next[q][p] = other_slot_next[p][q];
       end
-      open[p] = |owner_hit[p];
-      for (int u = 0; u < PORTS; u++) begin
-        if (update_valid[u] && update_new[u] && !update_complete[u] && update_warp[u] == stage_warp[p]) begin
-          if (update_slot[u] == stage_slot[p]) begin
-            open[p] = 1'b1;
-            open_line[p] = open_line[p] | update_line[u];
-          end else begin
-            other_open[p] = 1'b1;
-          end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      same <= '0;
+    end else begin
+      same <= same_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    other_slot <= other_slot_next;
+  end
+
+  // A waiting return carries its query state forward, brought up to date as in the stage.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (in_take[p]) begin
+        stage_open[p] <= head_open[p];
+        stage_line[p] <= head_line[p];
+        stage_received[p] <= head_received[p];
+        stage_other[p] <= head_other[p];
+        stage_victim[p] <= head_query[p] == victim_query;
+        stage_other_victim[p] <= in_warp[p] == victim_warp && in_slot[p] != victim_slot;
+        for (int u = 0; u < PORTS; u++) begin
+          stage_same_hit[p][u] <= head_query[p] == stage_query[u];
+          stage_other_hit[p][u] <= in_warp[p] == stage_warp[u] && in_slot[p] != stage_slot[u];
+        end
+      end else begin
+        stage_open[p] <= open[p];
+        stage_line[p] <= open_line[p];
+        stage_received[p] <= received[p];
+        stage_other[p] <= other_held[p];
+        stage_victim[p] <= 1'b0;
+        stage_other_victim[p] <= stage_warp[p] == victim_warp && stage_slot[p] != victim_slot;
+        for (int u = 0; u < PORTS; u++) begin
+          stage_same_hit[p][u] <= same[p][u];
+          stage_other_hit[p][u] <= other_slot[p][u];
         end
       end
+    end
+  end
+
+  // query state, with the last cycle's updates and commit
+  // The other slot's line still counts as held in the cycle after its query completes, as the
+  // line table shows it then.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic [PORTS-1:0] own_update;
+      logic [PORTS-1:0] other_update;
+      logic [LINE_W-1:0] update_open_line;
+      logic [RECEIVED_W-1:0] update_count;
+
+      stage_query[p] = {stage_warp[p], stage_slot[p]};
+      update_open_line = '0;
+      update_count = '0;
+      for (int u = 0; u < PORTS; u++) begin
+        own_update[u] = stage_same_hit[p][u] && update_valid[u];
+        other_update[u] = stage_other_hit[p][u] && update_valid[u];
+        update_open_line = update_open_line | (own_update[u] ? update_line[u] : '0);
+        update_count = update_count | (own_update[u] ? update_received[u] : '0);
+      end
+
+      if (|own_update) begin
+        open[p] = |(own_update & ~update_complete);
+        open_line[p] = update_open_line;
+        received[p] = update_count;
+      end else begin
+        open[p] = stage_open[p] && !(stage_victim[p] && commit_q);
+        open_line[p] = stage_line[p];
+        received[p] = stage_received[p];
+      end
+
+      if (|other_update) begin
+        other_held[p] = |(other_update & ~update_complete);
+      end else begin
+        other_held[p] = stage_other[p] && !(stage_other_victim[p] && commit_q);
+      end
+      other_open[p] = other_held[p] || |(other_update & update_complete & ~update_new);
     end
   end
 
@@ -192,7 +363,6 @@ module rcu_alloc
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int q = 0; q < PORTS; q++) begin
-        same[p][q] = stage_valid[p] && stage_valid[q] && stage_query[p] == stage_query[q];
         member[p][q] = same[p][q] && eligible[q];
       end
     end
@@ -224,57 +394,81 @@ module rcu_alloc
     end
   end
 
-  // grant in port order, each port taking the next ready line
-  assign taken[0] = '0;
+  // A claim is a request while some line is ready; every later use of a request goes through it.
+  assign claim = request & {PORTS{ready_valid[0]}};
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_grant
-    logic [3:0] left;
-    logic       lower_other_slot;
-
-    assign left = ready_valid & ~taken[p];
-    assign grant[p] = request[p] && |left;
-    assign taken[p + 1] = grant[p] ? {taken[p][2:0], 1'b1} : taken[p];
-
-    always_comb begin
-      new_line[p] = ready_line[0];
-      for (int k = 1; k < 4; k++) begin
-        if (taken[p][k - 1]) begin
-          new_line[p] = ready_line[k];
-        end
-      end
-    end
-
-    // B0 readiness
-    always_comb begin
-      lower_other_slot = 1'b0;
-      for (int q = 0; q < p; q++) begin
-        if (grant[q] && stage_warp[q] == stage_warp[p] && stage_slot[q] != stage_slot[p]) begin
-          lower_other_slot = 1'b1;
-        end
-      end
-    end
-
-    assign second_line[p] = need[p] && (other_open[p] || lower_other_slot);
-    assign few_left[p] = taken[p][2] ? free_below[3] : taken[p][1] ? free_below[2] : taken[p][0] ? free_below[1] : free_below[0];
-  end
-
-  // the group follows its leader's grant
+  // grant: claims take the ready lines in port order
+  // A claim implies a ready first slot and the slots fill in order, so a port is granted when,
+  // for each count of lower claims that is reached, the slot at that count is ready.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      group_grant[p] = 1'b0;
-      group_line[p] = open_line[p];
-      for (int q = 0; q < PORTS; q++) begin
-        if (leader[p][q]) begin
-          group_grant[p] = grant[q];
-          if (!open[p]) begin
-            group_line[p] = new_line[q];
-          end
+      lower_requests[p] = '0;
+      lower_claims[p] = '0;
+      for (int q = 0; q < p; q++) begin
+        for (int k = 2; k >= 1; k--) begin
+          lower_requests[p][k] = lower_requests[p][k] || (lower_requests[p][k - 1] && request[q]);
+          lower_claims[p][k] = lower_claims[p][k] || (lower_claims[p][k - 1] && claim[q]);
         end
+        lower_requests[p][0] = lower_requests[p][0] || request[q];
+        lower_claims[p][0] = lower_claims[p][0] || claim[q];
       end
+      grant[p] = claim[p] && (!lower_claims[p][0] || ready_valid[1])
+                 && (!lower_claims[p][1] || ready_valid[2]) && (!lower_claims[p][2] || ready_valid[3]);
+      if (lower_claims[p][2]) begin
+        new_line[p] = ready_line[3];
+      end else if (lower_claims[p][1]) begin
+        new_line[p] = ready_line[2];
+      end else if (lower_claims[p][0]) begin
+        new_line[p] = ready_line[1];
+      end else begin
+        new_line[p] = ready_line[0];
+      end
+      waiting[p] = request[p] && !grant[p];
+    end
+  end
+
+  // claims of all ports, at least one to four
+  always_comb begin
+    claims = '0;
+    for (int q = 0; q < PORTS; q++) begin
+      for (int k = 3; k >= 1; k--) begin
+        claims[k] = claims[k] || (claims[k - 1] && claim[q]);
+      end
+      claims[0] = claims[0] || claim[q];
+    end
+  end
+
+  assign taken = claims & ready_valid;
+
+  // B0 readiness
+  // free_below is a thermometer, so the count of lower requests picks its entry as an OR.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic lower_other;
+      lower_other = 1'b0;
+      for (int q = 0; q < p; q++) begin
+        lower_other = lower_other | (request[q] && other_slot[p][q]);
+      end
+      second_line[p] = need[p] && (other_open[p] || lower_other);
+      few_left[p] = free_below[0] || (lower_requests[p][0] && free_below[1])
+                    || (lower_requests[p][1] && free_below[2]) || (lower_requests[p][2] && free_below[3]);
+    end
+  end
+
+  // the group follows the grant of its one requesting port
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic [LINE_W-1:0] granted_line;
+      group_grant[p] = 1'b0;
+      granted_line = '0;
+      for (int q = 0; q < PORTS; q++) begin
+        group_grant[p] = group_grant[p] | (same[p][q] && grant[q]);
+        granted_line = granted_line | ((same[p][q] && grant[q]) ? new_line[q] : '0);
+      end
+      group_line[p] = open[p] ? open_line[p] : granted_line;
       advance[p] = eligible[p] && (open[p] || group_grant[p]);
       advance_line[p] = group_line[p];
       advance_lane[p] = stage_lane[p];
-      waiting[p] = request[p] && !grant[p];
     end
   end
 
@@ -282,7 +476,7 @@ module rcu_alloc
   rcu_free_list u_free_list (
     .clk         (clk),
     .rst_n       (rst_n),
-    .taken       (taken[PORTS]),
+    .taken       (taken),
     .free_valid  (free_valid),
     .free_line   (free_line),
     .ready_line  (ready_line),
@@ -292,33 +486,7 @@ module rcu_alloc
     .pool_empty  (pool_empty)
   );
 
-  // query table write
-  // Every port of one query computes the same count, so the port values are ORed. A query that
-  // completes goes back to zero for the next query of its warp and slot.
-  always_comb begin
-    for (int i = 0; i < QUERIES; i++) begin
-      write_hit[i] = 1'b0;
-      write_received[i] = '0;
-      for (int p = 0; p < PORTS; p++) begin
-        if (stage_valid[p] && stage_query[p] == QUERY_W'(i)) begin
-          write_hit[i] = write_hit[i] | advance[p];
-          write_received[i] = write_received[i] | (complete[p] ? '0 : received_next[p][COUNT_W-2:0]);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUERIES; i++) begin
-      if (!rst_n) begin
-        query_received[i] <= '0;
-      end else if (write_hit[i]) begin
-        query_received[i] <= write_received[i];
-      end
-    end
-  end
-
-  // line table update, written by the leader of each group
+  // line table and query table update, written by the leader of each group
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= '0;
@@ -334,9 +502,41 @@ module rcu_alloc
       update_line[p] <= group_line[p];
       update_new[p] <= !open[p];
       update_complete[p] <= complete[p];
+      update_received[p] <= complete[p] ? '0 : received_next[p][RECEIVED_W-1:0];
       update_warp[p] <= stage_warp[p];
       update_slot[p] <= stage_slot[p];
       update_reg[p] <= stage_reg[p];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      update_query[p] = {update_warp[p], update_slot[p]};
+    end
+  end
+
+  // At most one update names a query, so the ports' values are ORed. A query that completes
+  // goes back to zero for the next query of its warp and slot.
+  always_comb begin
+    for (int i = 0; i < QUERIES; i++) begin
+      write_hit[i] = 1'b0;
+      write_received[i] = '0;
+      for (int u = 0; u < PORTS; u++) begin
+        if (update_valid[u] && update_query[u] == QUERY_W'(i)) begin
+          write_hit[i] = 1'b1;
+          write_received[i] = write_received[i] | update_received[u];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUERIES; i++) begin
+      if (!rst_n) begin
+        query_received[i] <= '0;
+      end else if (write_hit[i]) begin
+        query_received[i] <= write_received[i];
+      end
     end
   end
 
@@ -402,13 +602,16 @@ module rcu_alloc
   end
 
   // eviction commit
+  // A query in the stage is the victim's exactly when its open line is the victim line, since
+  // the victim line is partial at a commit and a partial line has one owner. That spares the
+  // commit a search of the line table's owners.
   assign victim_query = {victim_warp, victim_slot};
 
   always_comb begin
     victim_in_stage = 1'b0;
     victim_updating = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
-      if (stage_valid[p] && stage_query[p] == victim_query) begin
+      if (stage_valid[p] && open[p] && open_line[p] == victim_line) begin
         victim_in_stage = 1'b1;
       end
       if (update_valid[p] && update_line[p] == victim_line) begin
@@ -417,7 +620,7 @@ module rcu_alloc
     end
   end
 
-  assign commit = evict_request && victim_valid && partial_lines[victim_line] && lines_idle
+  assign commit = evict_request && victim_valid && |(partial_lines & victim_select) && lines_idle
                   && !victim_in_stage && !victim_updating && &space_ok && !parts_full;
   assign commit_line = victim_line;
   assign commit_warp = victim_warp;
@@ -429,19 +632,64 @@ module rcu_alloc
     if (!rst_n) begin
       ev_second_line <= '0;
       ev_second_line_low <= '0;
-      ev_eviction <= 1'b0;
+      commit_q <= 1'b0;
     end else begin
       ev_second_line <= grant & second_line;
       ev_second_line_low <= grant & second_line & few_left;
-      ev_eviction <= commit;
+      commit_q <= commit;
     end
   end
 
+  assign ev_eviction = commit_q;
+
   // checks
+  // The query state carried with each return equals a direct search of the line table with
+  // the last cycle's updates.
+  logic [PORTS-1:0]                  check_open;
+  logic [PORTS-1:0][LINE_W-1:0]      check_line;
+  logic [PORTS-1:0]                  check_other;
+  logic [PORTS-1:0][RECEIVED_W-1:0]  check_received;
+  logic [PORTS-1:0][LINES-1:0]       check_hits;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      check_open[p] = 1'b0;
+      check_line[p] = '0;
+      check_other[p] = 1'b0;
+      check_received[p] = query_received[stage_query[p]];
+      for (int l = 0; l < LINES; l++) begin
+        check_hits[p][l] = partial_lines[l] && owner_warp[l] == stage_warp[p] && owner_slot[l] == stage_slot[p];
+        if (check_hits[p][l]) begin
+          check_open[p] = 1'b1;
+          check_line[p] = check_line[p] | LINE_W'(l);
+        end
+        if (partial_lines[l] && owner_warp[l] == stage_warp[p] && owner_slot[l] != stage_slot[p]) begin
+          check_other[p] = 1'b1;
+        end
+      end
+      for (int u = 0; u < PORTS; u++) begin
+        if (update_valid[u] && update_query[u] == stage_query[p]) begin
+          check_received[p] = update_received[u];
+        end
+        if (update_valid[u] && update_new[u] && !update_complete[u] && update_warp[u] == stage_warp[p]) begin
+          if (update_slot[u] == stage_slot[p]) begin
+            check_open[p] = 1'b1;
+            check_line[p] = check_line[p] | update_line[u];
+          end else begin
+            check_other[p] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_check
     // an open query has exactly one partial line
     assert property (@(posedge clk) disable iff (!rst_n)
-      stage_valid[p] |-> $countones(owner_hit[p]) <= 1);
+      stage_valid[p] |-> $countones(check_hits[p]) <= 1);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      stage_valid[p] |-> open[p] == check_open[p] && (!open[p] || open_line[p] == check_line[p])
+                         && other_open[p] == check_other[p] && received[p] == check_received[p]);
     // a granted line is free in the line table
     assert property (@(posedge clk) disable iff (!rst_n)
       !(grant[p] && (partial_lines[new_line[p]] || busy_lines[new_line[p]])));

@@ -22,10 +22,27 @@ module rcu_free_list
   // and highest line each cycle. A freed line goes straight to a slot when one is open, so it
   // can be granted in the next cycle.
 
+  // The lines that leave the pool for a slot, and a freed line that finds no slot, reach the
+  // pool register a cycle later, through the drop and put registers. The grant then drives
+  // those few registers and not the pool's 64 bits, and the pool as seen by the picks is the
+  // register with the last cycle's changes applied.
+
+  localparam int GROUPS = (LINES + 7) / 8;
+  localparam int GROUP_W = $clog2(GROUPS);
+  localparam int PADDED = GROUPS * 8;
+
   logic [LINES-1:0]        pool_q;
+  logic [LINES-1:0]        pool;
   logic [3:0][LINE_W-1:0]  slot_line_q;
   logic [3:0]              slot_valid_q;
   logic [6:0]              count_q;
+
+  logic                    drop_low_q;
+  logic                    drop_high_q;
+  logic                    put_q;
+  logic [LINE_W-1:0]       drop_low_line_q;
+  logic [LINE_W-1:0]       drop_high_line_q;
+  logic [LINE_W-1:0]       put_line_q;
 
   logic                    low_valid;
   logic [LINE_W-1:0]       low_line;
@@ -34,39 +51,91 @@ module rcu_free_list
 
   logic [2:0][LINE_W-1:0]  fill_line;
   logic [2:0]              fill_valid;
-  logic [2:0]              ready_count;
-  logic [7:0][LINE_W-1:0]  merged_line;
-  logic [7:0]              merged_valid;
-  logic [2:0]              taken_count;
+  logic [4:0]              ready_is;
+  logic [6:0][LINE_W-1:0]  merged_line;
+  logic [6:0]              merged_valid;
+  logic [4:0]              taken_is;
   logic [3:0][LINE_W-1:0]  slot_line_next;
   logic [3:0]              slot_valid_next;
   logic [2:0]              fill_used;
   logic                    free_placed;
   logic                    low_placed;
   logic                    high_placed;
-  logic [LINES-1:0]        pool_next;
+  logic [4:0][6:0]         count_after;
+
+  // pool with the last cycle's changes
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      pool[l] = pool_q[l];
+      if (drop_low_q && drop_low_line_q == LINE_W'(l)) begin
+        pool[l] = 1'b0;
+      end
+      if (drop_high_q && drop_high_line_q == LINE_W'(l)) begin
+        pool[l] = 1'b0;
+      end
+      if (put_q && put_line_q == LINE_W'(l)) begin
+        pool[l] = 1'b1;
+      end
+    end
+  end
 
   // pool picks
+  // Lowest and highest line in two levels, eight groups of eight, and whether the pool holds
+  // two lines or more, so that no search runs along the whole vector.
   always_comb begin
-    low_line = '0;
-    for (int l = LINES - 1; l >= 0; l--) begin
-      if (pool_q[l]) begin
-        low_line = LINE_W'(l);
+    logic [PADDED-1:0]         padded;
+    logic [GROUPS-1:0]         group_any;
+    logic [GROUPS-1:0]         group_two;
+    logic [GROUPS-1:0][2:0]    group_low;
+    logic [GROUPS-1:0][2:0]    group_high;
+    logic [GROUP_W-1:0]        low_group;
+    logic [GROUP_W-1:0]        high_group;
+    logic                      groups_two;
+
+    padded = '0;
+    padded[LINES-1:0] = pool;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |padded[8 * g +: 8];
+      group_two[g] = 1'b0;
+      group_low[g] = '0;
+      group_high[g] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (padded[8 * g + i]) begin
+          group_low[g] = 3'(i);
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (padded[8 * g + i]) begin
+          group_high[g] = 3'(i);
+        end
+        for (int j = i + 1; j < 8; j++) begin
+          group_two[g] = group_two[g] || (padded[8 * g + i] && padded[8 * g + j]);
+        end
       end
     end
-  end
 
-  always_comb begin
-    high_line = '0;
-    for (int l = 0; l < LINES; l++) begin
-      if (pool_q[l]) begin
-        high_line = LINE_W'(l);
+    low_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_any[g]) begin
+        low_group = GROUP_W'(g);
       end
     end
-  end
+    high_group = '0;
+    groups_two = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_any[g]) begin
+        high_group = GROUP_W'(g);
+      end
+      for (int h = g + 1; h < GROUPS; h++) begin
+        groups_two = groups_two || (group_any[g] && group_any[h]);
+      end
+    end
 
-  assign low_valid = |pool_q;
-  assign two_lines = low_valid && low_line != high_line;
+    low_line = LINE_W'({low_group, group_low[low_group]});
+    high_line = LINE_W'({high_group, group_high[high_group]});
+    low_valid = |group_any;
+    two_lines = groups_two || |group_two;
+  end
 
   // fill candidates, freed line first
   always_comb begin
@@ -87,42 +156,68 @@ module rcu_free_list
     end
   end
 
-  // ready slots followed by the candidates
+  // ready slots followed by the candidates; the slots fill in order, so their valid bits are a
+  // thermometer
   always_comb begin
-    ready_count = 3'(slot_valid_q[0]) + 3'(slot_valid_q[1]) + 3'(slot_valid_q[2]) + 3'(slot_valid_q[3]);
+    ready_is[0] = !slot_valid_q[0];
+    for (int k = 1; k < 4; k++) begin
+      ready_is[k] = slot_valid_q[k - 1] && !slot_valid_q[k];
+    end
+    ready_is[4] = slot_valid_q[3];
+  end
+
+  always_comb begin
     merged_line = '0;
     merged_valid = '0;
-    for (int j = 0; j < 8; j++) begin
-      if (j < int'(ready_count)) begin
-        merged_line[j] = slot_line_q[j[1:0]];
-        merged_valid[j] = 1'b1;
-      end else if (j - int'(ready_count) < 3) begin
-        merged_line[j] = fill_line[2'(j - int'(ready_count))];
-        merged_valid[j] = fill_valid[2'(j - int'(ready_count))];
+    for (int j = 0; j < 7; j++) begin
+      for (int r = 0; r <= 4; r++) begin
+        if (ready_is[r]) begin
+          if (j < r) begin
+            merged_line[j] = slot_line_q[j[1:0]];
+            merged_valid[j] = 1'b1;
+          end else if (j - r < 3) begin
+            merged_line[j] = fill_line[2'(j - r)];
+            merged_valid[j] = fill_valid[2'(j - r)];
+          end
+        end
       end
     end
   end
 
   // shift out the taken slots
-  assign taken_count = 3'(taken[0]) + 3'(taken[1]) + 3'(taken[2]) + 3'(taken[3]);
+  always_comb begin
+    taken_is[0] = !taken[0];
+    for (int g = 1; g < 4; g++) begin
+      taken_is[g] = taken[g - 1] && !taken[g];
+    end
+    taken_is[4] = taken[3];
+  end
 
   always_comb begin
     slot_line_next = '0;
     slot_valid_next = '0;
     for (int i = 0; i < 4; i++) begin
       for (int g = 0; g <= 4; g++) begin
-        if (taken_count == 3'(g)) begin
-          slot_line_next[i] = merged_line[i + g];
-          slot_valid_next[i] = merged_valid[i + g];
+        if (i + g < 7) begin
+          slot_line_next[i] = slot_line_next[i] | (taken_is[g] ? merged_line[i + g] : '0);
+          slot_valid_next[i] = slot_valid_next[i] | (taken_is[g] && merged_valid[i + g]);
         end
       end
     end
   end
 
-  // candidate c lands in a slot when ready_count + c - taken_count < 4
+  // candidate c lands in a slot when ready + c - taken < 4
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      fill_used[c] = fill_valid[c] && (int'(ready_count) + c - int'(taken_count) < 4);
+      fill_used[c] = 1'b0;
+      for (int r = 0; r <= 4; r++) begin
+        for (int g = 0; g <= 4; g++) begin
+          if (r + c - g < 4) begin
+            fill_used[c] = fill_used[c] | (ready_is[r] && taken_is[g]);
+          end
+        end
+      end
+      fill_used[c] = fill_used[c] && fill_valid[c];
     end
   end
 
@@ -130,18 +225,10 @@ module rcu_free_list
   assign low_placed = free_valid ? fill_used[1] : fill_used[0];
   assign high_placed = free_valid ? fill_used[2] : fill_used[1];
 
+  // free count, one candidate for each number of lines taken
   always_comb begin
-    pool_next = pool_q;
-    for (int l = 0; l < LINES; l++) begin
-      if (low_placed && low_line == LINE_W'(l)) begin
-        pool_next[l] = 1'b0;
-      end
-      if (high_placed && high_line == LINE_W'(l)) begin
-        pool_next[l] = 1'b0;
-      end
-      if (free_valid && !free_placed && free_line == LINE_W'(l)) begin
-        pool_next[l] = 1'b1;
-      end
+    for (int g = 0; g <= 4; g++) begin
+      count_after[g] = count_q + 7'(free_valid) - 7'(g);
     end
   end
 
@@ -155,12 +242,28 @@ module rcu_free_list
         pool_q[l] <= l >= 4;
       end
       count_q <= 7'(LINES);
+      drop_low_q <= 1'b0;
+      drop_high_q <= 1'b0;
+      put_q <= 1'b0;
     end else begin
       slot_line_q <= slot_line_next;
       slot_valid_q <= slot_valid_next;
-      pool_q <= pool_next;
-      count_q <= count_q - 7'(taken_count) + 7'(free_valid);
+      pool_q <= pool;
+      for (int g = 0; g <= 4; g++) begin
+        if (taken_is[g]) begin
+          count_q <= count_after[g];
+        end
+      end
+      drop_low_q <= low_placed;
+      drop_high_q <= high_placed;
+      put_q <= free_valid && !free_placed;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_low_line_q <= low_line;
+    drop_high_line_q <= high_line;
+    put_line_q <= free_line;
   end
 
   assign ready_line = slot_line_q;
@@ -176,7 +279,7 @@ module rcu_free_list
   // every line at most once in the free list, and never freed while free
   for (genvar i = 0; i < 4; i++) begin : g_check_slot
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(slot_valid_q[i] && pool_q[slot_line_q[i]]));
+      !(slot_valid_q[i] && pool[slot_line_q[i]]));
     for (genvar j = i + 1; j < 4; j++) begin : g_pair
       assert property (@(posedge clk) disable iff (!rst_n)
         !(slot_valid_q[i] && slot_valid_q[j] && slot_line_q[i] == slot_line_q[j]));
@@ -186,12 +289,13 @@ module rcu_free_list
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(free_valid && pool_q[free_line]));
+    !(free_valid && pool[free_line]));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    int'(count_q) == $countones(pool_q) + $countones(slot_valid_q));
+    int'(count_q) == $countones(pool) + $countones(slot_valid_q));
 
+  // the slots stay a thermometer, and no more lines are taken than are ready
   assert property (@(posedge clk) disable iff (!rst_n)
-    int'(taken_count) <= int'(ready_count));
+    $onehot(ready_is) && $onehot(taken_is) && (taken & ~slot_valid_q) == '0);
 
 endmodule

@@ -35,14 +35,15 @@ module rcu_line_table
   output logic [LINES-1:0][WARP_W-1:0]      owners_warp,
   output logic [LINES-1:0]                  owners_slot,
 
-  // one read port, for the eviction victim while an eviction is asked for, else for the
-  // scheduler's candidate (no line is complete then)
-  input  logic                              read_victim,
-  input  logic [LINE_W-1:0]                 victim_line,
-  input  logic [LINE_W-1:0]                 candidate_line,
+  // owner of the scheduler's candidate and of the eviction victim
+  input  logic [LINES-1:0]                  candidate_select,
   output logic [WARP_W-1:0]                 read_warp,
   output logic                              read_slot,
-  output logic [REG_W-1:0]                  read_reg
+  output logic [REG_W-1:0]                  read_reg,
+  input  logic [LINES-1:0]                  victim_select,
+  output logic [WARP_W-1:0]                 victim_warp,
+  output logic                              victim_slot,
+  output logic [REG_W-1:0]                  victim_reg
 );
 
   logic [LINES-1:0]              allocated;
@@ -54,7 +55,10 @@ module rcu_line_table
   logic [LINES-1:0][REG_W-1:0]   owner_reg;
   logic [LINES-1:0][AGE_W-1:0]   age;
   logic [LINES-1:0]              stale;
-  logic [LINE_W-1:0]             read_line;
+
+  logic                          start_pending;
+  logic [LINE_W-1:0]             start_pending_line;
+  logic [LINES-1:0]              starting;
 
   logic [LINES-1:0]              touched;
   logic [LINES-1:0]              opened;
@@ -94,6 +98,27 @@ module rcu_line_table
     end
   end
 
+  // A read command reaches the state a cycle late, which keeps the scheduler's start off the
+  // 64 state registers; meanwhile the line is hidden from the complete lines, and it stays busy
+  // and not partial as it would have been.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+    end else begin
+      start_pending <= start_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_pending_line <= start_line;
+  end
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      starting[l] = start_pending && start_pending_line == LINE_W'(l);
+    end
+  end
+
   // state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,7 +132,7 @@ module rcu_line_table
         if (free_valid && free_line == LINE_W'(l)) begin
           allocated[l] <= 1'b0;
           reading[l] <= 1'b0;
-        end else if (start_valid && start_line == LINE_W'(l)) begin
+        end else if (starting[l]) begin
           complete[l] <= 1'b0;
           evicted[l] <= 1'b0;
           reading[l] <= 1'b1;
@@ -140,16 +165,29 @@ module rcu_line_table
   end
 
   assign partial_lines = allocated & ~complete & ~evicted & ~reading;
-  assign complete_lines = complete;
+  assign complete_lines = complete & ~starting;
   assign busy_lines = complete | evicted | reading;
   assign ages = age;
   assign stale_lines = stale;
 
-  // field read
-  assign read_line = read_victim ? victim_line : candidate_line;
-  assign read_warp = owner_warp[read_line];
-  assign read_slot = owner_slot[read_line];
-  assign read_reg = owner_reg[read_line];
+  // field reads, selected one-hot by registers
+  always_comb begin
+    read_warp = '0;
+    read_slot = 1'b0;
+    read_reg = '0;
+    victim_warp = '0;
+    victim_slot = 1'b0;
+    victim_reg = '0;
+    for (int l = 0; l < LINES; l++) begin
+      read_warp = read_warp | (candidate_select[l] ? owner_warp[l] : '0);
+      read_slot = read_slot | (candidate_select[l] && owner_slot[l]);
+      read_reg = read_reg | (candidate_select[l] ? owner_reg[l] : '0);
+      victim_warp = victim_warp | (victim_select[l] ? owner_warp[l] : '0);
+      victim_slot = victim_slot | (victim_select[l] && owner_slot[l]);
+      victim_reg = victim_reg | (victim_select[l] ? owner_reg[l] : '0);
+    end
+  end
+
   assign owners_warp = owner_warp;
   assign owners_slot = owner_slot;
 
@@ -161,8 +199,6 @@ module rcu_line_table
       !(free_valid && free_line == LINE_W'(l) && !reading[l]));
     assert property (@(posedge clk) disable iff (!rst_n)
       !(start_valid && start_line == LINE_W'(l) && !(complete[l] || evicted[l])));
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !(read_victim && complete[l]));
     assert property (@(posedge clk) disable iff (!rst_n)
       !(commit && commit_line == LINE_W'(l) && (touched[l] || !allocated[l] || complete[l])));
   end

@@ -35,10 +35,9 @@ module rcu_ret_input
   logic                pop;
   logic [1:0]          count_q;
   logic [1:0]          count_next;
-  logic                write_ptr;
-  logic                read_ptr;
-  logic [1:0][CTRL_W-1:0] control;
   logic [CTRL_W-1:0]   head_control;
+  logic [CTRL_W-1:0]   skid_control;
+  logic                head_load;
 
   // Records wait here until their return leaves the allocation stage: two entries of the skid
   // buffer and one for the return held in the transport register.
@@ -52,35 +51,33 @@ module rcu_ret_input
   assign pop = head_valid & head_take;
 
   // skid buffer
+  // The head entry sits in its own register, so the head leaves for the allocator straight from
+  // flip-flops; the second entry moves up when the head is taken.
   assign count_next = count_q + 2'(accept) - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
       ready_q <= 1'b0;
-      write_ptr <= 1'b0;
-      read_ptr <= 1'b0;
       accepted <= 1'b0;
     end else begin
       count_q <= count_next;
       ready_q <= count_next != 2'd2;
       accepted <= accept;
-      if (accept) begin
-        write_ptr <= !write_ptr;
-      end
-      if (pop) begin
-        read_ptr <= !read_ptr;
-      end
     end
   end
+
+  assign head_load = (count_q == 2'd0 && accept) || (pop && (count_q == 2'd2 || accept));
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      control[write_ptr] <= {ret_reg, ret_count, ret_lane, ret_slot, ret_warp};
+    if (head_load) begin
+      head_control <= (count_q == 2'd2) ? skid_control : {ret_reg, ret_count, ret_lane, ret_slot, ret_warp};
+    end
+    if (accept && count_q == 2'd1 && !pop) begin
+      skid_control <= {ret_reg, ret_count, ret_lane, ret_slot, ret_warp};
     end
   end
 
-  assign head_control = control[read_ptr];
   assign head_warp = head_control[WARP_W-1:0];
   assign head_slot = head_control[WARP_W];
   assign head_lane = head_control[WARP_W+1 +: LANE_W];

@@ -6,7 +6,7 @@ module rcu_sched
 
   // line table
   input  logic [LINES-1:0]                     complete_lines,
-  output logic [LINE_W-1:0]                    candidate_line,
+  output logic [LINES-1:0]                     candidate_select,
   input  logic                                 candidate_stolen,
   input  logic [WARP_W-1:0]                    candidate_warp,
   input  logic                                 candidate_slot,
@@ -170,8 +170,6 @@ module rcu_sched
       pick_line = pick_upper_line;
     end
   end
-
-  assign candidate_line = candidate_next;
 
   always_comb begin
     candidate_parts = 1'b0;
@@ -359,9 +357,14 @@ module rcu_sched
     end
   end
 
+  // The candidate is also held one-hot, so that the line table reads its owner through an
+  // AND-OR rather than a 64-way multiplexer behind a six-bit address.
   always_ff @(posedge clk) begin
     if (!candidate_valid) begin
       candidate_next <= pick_line;
+      for (int l = 0; l < LINES; l++) begin
+        candidate_select[l] <= pick_line == LINE_W'(l);
+      end
     end
   end
 

@@ -17,7 +17,8 @@ module rcu_victim
   input  logic                        commit,
 
   output logic                        victim_valid,
-  output logic [LINE_W-1:0]           victim_line
+  output logic [LINE_W-1:0]           victim_line,
+  output logic [LINES-1:0]            victim_select
 );
 
   // The search sweeps eight lines a cycle and never stops, so a result is at most two sweeps old.
@@ -129,17 +130,46 @@ module rcu_victim
   end
 
   // stage 2
+  // A tournament of three rounds; on equal distances the left side, with the lower line
+  // numbers, wins.
   always_comb begin
-    group_found = 1'b0;
-    group_index = '0;
-    group_distance = '0;
-    for (int j = 0; j < GROUP; j++) begin
-      if (first_candidate[j] && (!group_found || first_distance[j] > group_distance)) begin
-        group_found = 1'b1;
-        group_index = 3'(j);
-        group_distance = first_distance[j];
+    logic [3:0]             round1_found;
+    logic [3:0][2:0]        round1_index;
+    logic [3:0][AGE_W-1:0]  round1_distance;
+    logic [1:0]             round2_found;
+    logic [1:0][2:0]        round2_index;
+    logic [1:0][AGE_W-1:0]  round2_distance;
+
+    for (int k = 0; k < 4; k++) begin
+      if (first_candidate[2 * k] && (!first_candidate[2 * k + 1] || first_distance[2 * k] >= first_distance[2 * k + 1])) begin
+        round1_index[k] = 3'(2 * k);
+        round1_distance[k] = first_distance[2 * k];
+      end else begin
+        round1_index[k] = 3'(2 * k + 1);
+        round1_distance[k] = first_distance[2 * k + 1];
       end
+      round1_found[k] = first_candidate[2 * k] || first_candidate[2 * k + 1];
     end
+
+    for (int k = 0; k < 2; k++) begin
+      if (round1_found[2 * k] && (!round1_found[2 * k + 1] || round1_distance[2 * k] >= round1_distance[2 * k + 1])) begin
+        round2_index[k] = round1_index[2 * k];
+        round2_distance[k] = round1_distance[2 * k];
+      end else begin
+        round2_index[k] = round1_index[2 * k + 1];
+        round2_distance[k] = round1_distance[2 * k + 1];
+      end
+      round2_found[k] = round1_found[2 * k] || round1_found[2 * k + 1];
+    end
+
+    if (round2_found[0] && (!round2_found[1] || round2_distance[0] >= round2_distance[1])) begin
+      group_index = round2_index[0];
+      group_distance = round2_distance[0];
+    end else begin
+      group_index = round2_index[1];
+      group_distance = round2_distance[1];
+    end
+    group_found = round2_found[0] || round2_found[1];
   end
 
   always_ff @(posedge clk) begin
@@ -217,12 +247,19 @@ module rcu_victim
     end
   end
 
+  // the victim also one-hot, for the owner read and the partial check at the commit
   always_ff @(posedge clk) begin
     if (second_valid && second_last) begin
       victim_line <= best_next_line;
       spare_line <= runner_next_line;
+      for (int l = 0; l < LINES; l++) begin
+        victim_select[l] <= best_next_line == LINE_W'(l);
+      end
     end else if (commit) begin
       victim_line <= spare_line;
+      for (int l = 0; l < LINES; l++) begin
+        victim_select[l] <= spare_line == LINE_W'(l);
+      end
     end
     best_line <= best_next_line;
     best_distance <= best_next_distance;
