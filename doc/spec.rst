@@ -85,9 +85,14 @@ Slice holds
 
 Each slice drives ``dsp_hold`` from four registers, one per port. The top ORs the four slices'
 holds of each port, and presents no new return on a port in the cycle after its hold was high.
-In A0 a hold register is set when any port lost arbitration in the slice, or when its own port
-buffer cannot take the returns that may still arrive. In B0 it is set only by its own port's
-loss or its own full buffer.
+In A0 every hold register loads the OR of the four ports' ``lost`` signals, so a conflict on
+any bank holds all four ports for a cycle. In B0 each register loads its own port's ``lost``.
+
+Each port buffer holds three returns behind the slice's input register. A port that loses in
+cycle k is held from cycle k+1, so the returns already presented in cycles k+1 and k+2 can
+still arrive and can lose too. Three entries keep all of them. A buffer grows only when its
+port loses, and every loss holds that port under both rules, so the buffer never needs a hold of
+its own for being full, and an assertion checks that it never overflows.
 
 Tables
 ------
@@ -100,23 +105,42 @@ The top holds these tables.
    * - Table
      - Entries
      - Fields
-   * - Query table
+   * - Received counts
      - 128 (64 warps x 2 slots)
-     - open, line, returns received, undrained spilled parts
+     - 5-bit count of the query's returns so far
    * - Line table
      - ``LINES``
-     - state, warp, slot, register, lane count, age
+     - state, owner (warp and slot), register, age
    * - Free list
      - ``LINES``
-     - free lines, with the free-line count
+     - four ready lines in registers and a pool vector of the other free lines
    * - Part list
      - 16
-     - warp, slot, register, 32-bit lane mask of a spilled part
+     - warp, slot, register and 32-bit lane mask of a spilled part
 
-The received count belongs to the query, not to the line, so a query whose line was evicted keeps
-counting on its next line. A line is complete when its query's received count equals the lane
-count. A line's age is the time of its last counted return. The received count is cleared when
-the query's credit is given.
+A query's open line is found by matching its warp and slot against the owners of the partial
+lines, so the line table is the only record of which query holds which line. A query with no
+match asks for a line, whether it is new or its line was evicted. The received count belongs to
+the query, not to the line, so a query whose line was evicted keeps counting on its next line.
+A line completes when the received count plus the returns counted in the cycle equals the lane
+count, which every return carries, and the count is then cleared. The undrained spilled parts of
+a query are the part-list entries that name it.
+
+The query's open line, its received count and the state of the warp's other slot are looked up
+in the transport cycle, while the return loads the transport register. Changes made to those
+entries in that cycle or while the return waits are applied at the start of the allocation
+stage from the update registers, so the loop that must close in one cycle holds only the merge,
+the grant and the table writes.
+
+Grants are formed in parallel. Each port counts the claims of the lower ports and takes the ready
+line of that rank, so no grant waits for another. A line freed in one cycle goes straight into
+an empty ready slot, and the pool refills the ready slots with its lowest and highest free line
+each cycle.
+
+A line's age is the time of its last counted return, kept as an 8-bit stamp. A line that has
+been idle for 128 cycles or more counts as stale, and stale lines are older than every other
+line, with the lowest line number first among equals. The victim search is therefore exact
+within a window of 128 cycles and picks the lowest-numbered stale line beyond it.
 
 Ordering rules
 --------------
@@ -133,19 +157,21 @@ These rules are the hazards of the design. Each has a bench check or an RTL asse
 * The compactor is asked to evict when a port waits for a line and no line is complete or being
   read. The request is taken from the grant itself, after the point where B0 adds its condition,
   so B0's refusals also lead to an eviction and cannot deadlock.
-* The victim is the partial line whose last counted return is oldest. The search takes several
-  cycles, but the eviction is committed only inside the allocation stage. At the commit the victim
-  must still be partial, not being read, and owned by the query that was searched, no port in the
-  stage may carry that query, every spill memory must have room for eight records, and the part
-  list must have a free entry. Otherwise the commit waits a cycle, or the search starts again.
-  The victim's query entry is closed in the commit cycle, so its later returns ask for a new line,
-  and its read command leaves no earlier than the next cycle.
+* The victim is the partial line whose last counted return is oldest. The search compares eight
+  lines a cycle in a three-stage tournament and runs all the time, but the eviction is committed
+  only inside the allocation stage. At the commit the victim
+  must still be partial, have no update pending and not be being read, no port in the stage may
+  carry its query, every spill memory must have room for eight records, and the part list must
+  have a free entry. Otherwise the commit waits a cycle. A victim whose line is freed before the
+  commit is dropped, and the search offers the next oldest. At the commit the line is marked
+  evicted, which closes its query because the owner match no longer finds it, so the query's
+  later returns ask for a new line. Its read command leaves no earlier than the next cycle.
 * The victim is read like a writeback. Each slice's valid records are packed into that slice's
-  spill memory one record a cycle, even lanes first. The query's count of undrained spilled parts
-  rises at the commit and falls when the part's second drain beat is accepted.
-* Spill drains go ahead of line writebacks. A complete line is read only when its query has no
-  undrained spilled part, so every spilled part of a query reaches the register file before its
-  final line, and the credit that follows the final line's last beat is correct.
+  spill memory one record a cycle, even lanes first. The part-list entry is written at the
+  commit and removed when the part's second drain beat is accepted.
+* Spill drains go ahead of line writebacks. A complete line is read only when no part-list entry
+  names its query, so every spilled part of a query reaches the register file before its final
+  line, and the credit that follows the final line's last beat is correct.
 * A port that has waited 32 cycles for a line stops the other ports from opening lines until it
   has one. Several such ports are served in rotation. Evictions then also gather the four free
   lines that B0's rule needs.
