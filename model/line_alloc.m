@@ -125,7 +125,7 @@ var
   writeback: writeback_t;
   credit: credit_t;
 
--- helpers
+-- functions
 
 -- query q is slot q % 2 of warp q / 2
 function has_other(q: query_t): boolean;
