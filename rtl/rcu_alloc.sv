@@ -573,9 +573,9 @@ module rcu_alloc
     guard_found = 1'b0;
     guard_next = guard_port;
     for (int i = 1; i <= PORTS; i++) begin
-      if (!guard_found && guard_candidates[2'(int'(guard_port) + i)]) begin
+      if (!guard_found && guard_candidates[guard_port + 2'(i)]) begin
         guard_found = 1'b1;
-        guard_next = 2'(int'(guard_port) + i);
+        guard_next = guard_port + 2'(i);
       end
     end
   end

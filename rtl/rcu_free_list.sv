@@ -176,8 +176,8 @@ module rcu_free_list
             merged_line[j] = slot_line_q[j[1:0]];
             merged_valid[j] = 1'b1;
           end else if (j - r < 3) begin
-            merged_line[j] = fill_line[2'(j - r)];
-            merged_valid[j] = fill_valid[2'(j - r)];
+            merged_line[j] = fill_line[j - r];
+            merged_valid[j] = fill_valid[j - r];
           end
         end
       end
