@@ -28,7 +28,8 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENSTA_EXE=$(shell command -v sta) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-abstract slice-image
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-cts slice-grt slice-route \
+  slice-final slice-views slice-abstract slice-scan-sim slice-image
 
 slice-synth:
 	$(STAGE) $(SLICE_KEYS)/synth.key $(SLICE_RESULTS)/1_synth.odb \
@@ -44,7 +45,8 @@ slice-floorplan: slice-synth
 
 slice-place: slice-floorplan
 	$(STAGE) $(SLICE_KEYS)/place.key $(SLICE_RESULTS)/3_place.odb \
-	  $(SLICE_KEYS)/floorplan.key $(SLICE_SETTINGS) flow/common/spares.tcl -- \
+	  $(SLICE_KEYS)/floorplan.key $(SLICE_SETTINGS) flow/common/spares.tcl \
+	  flow/common/scan_stitch.tcl -- \
 	  $(SLICE_ORFS) do-place
 	$(MAKE) --no-print-directory -f flow/flow.mk slice-check
 
@@ -54,19 +56,54 @@ slice-check:
 	$(SLICE_ORFS) run RUN_SCRIPT=scripts/check_slice_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_check
 	$(SLICE_ORFS) run RUN_SCRIPT=scripts/check_vt_share.tcl RUN_LOG_NAME_STEM=vt_share_check
 
-# one corner a session, or the fast view takes the slow clock-to-output
+# From the clock tree on, the stages read flow/rcu_slice/layout.mk as well.
+SLICE_LAYOUT_ORFS = $(SLICE_ORFS) SLICE_LAYOUT=1
+SLICE_LAYOUT_SETTINGS = flow/rcu_slice/layout.mk flow/common/layer_rc.tcl
+
+slice-cts: slice-place
+	$(STAGE) $(SLICE_KEYS)/cts.key $(SLICE_RESULTS)/4_cts.odb \
+	  $(SLICE_KEYS)/place.key $(SLICE_LAYOUT_SETTINGS) flow/rcu_slice/func.sdc \
+	  flow/common/cts_detach.tcl flow/common/cts_post.tcl -- \
+	  $(SLICE_LAYOUT_ORFS) do-cts
+
+slice-grt: slice-cts
+	$(STAGE) $(SLICE_KEYS)/grt.key $(SLICE_RESULTS)/5_1_grt.odb \
+	  $(SLICE_KEYS)/cts.key $(SLICE_LAYOUT_SETTINGS) flow/rcu_slice/global_route.tcl -- \
+	  $(SLICE_LAYOUT_ORFS) do-5_1_grt
+
+slice-route: slice-grt
+	$(STAGE) $(SLICE_KEYS)/route.key $(SLICE_RESULTS)/5_route.odb \
+	  $(SLICE_KEYS)/grt.key $(SLICE_LAYOUT_SETTINGS) -- \
+	  $(SLICE_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, netlist, parasitics and GDS
+slice-final: slice-route
+	$(STAGE) $(SLICE_KEYS)/final.key $(SLICE_RESULTS)/6_final.gds \
+	  $(SLICE_KEYS)/route.key $(SLICE_LAYOUT_SETTINGS) -- \
+	  $(SLICE_LAYOUT_ORFS) do-finish do-gds
+
+# Views for the top from the final database, one corner a session, or the fast view takes the
+# slow clock-to-output.
 SLICE_VIEWS = $(SLICE_BUILD)/views
-slice-abstract: slice-place
+slice-views: slice-final
 	for corner in SS TT FF; do \
-	  $(STAGE) $(SLICE_KEYS)/abstract_$$corner.key $(SLICE_VIEWS)/rcu_slice_$$corner.lib \
-	    $(SLICE_KEYS)/place.key $(SLICE_SETTINGS) flow/common/abstract.tcl -- \
-	    $(SLICE_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	  $(STAGE) $(SLICE_KEYS)/views_$$corner.key $(SLICE_VIEWS)/rcu_slice_$$corner.lib \
+	    $(SLICE_KEYS)/final.key $(SLICE_LAYOUT_SETTINGS) flow/rcu_slice/func.sdc \
+	    flow/common/abstract.tcl -- \
+	    $(SLICE_LAYOUT_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    ABSTRACT_CORNER=$$corner VIEWS_DIR=$(SLICE_VIEWS) || exit 1; \
 	done
 
-# placement picture for the documents, cut to a small palette
-slice-image: slice-place
-	LAYOUT_ODB=$(SLICE_RESULTS)/3_place.odb LAYOUT_IMAGE=$(SLICE_BUILD)/rcu_slice_placement.png \
+slice-abstract: slice-views
+
+# a pattern through every chain of the final netlist
+slice-scan-sim: slice-final
+	scripts/scan_shift_sim.py $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/reports/scan_chains.txt \
+	  $(SLICE_BUILD)/scan_sim
+
+# layout picture for the documents, cut to a small palette
+slice-image: slice-final
+	LAYOUT_ODB=$(SLICE_RESULTS)/6_final.odb LAYOUT_IMAGE=$(SLICE_BUILD)/rcu_slice_layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/layout_image.tcl
 	mkdir -p doc/images
-	convert $(SLICE_BUILD)/rcu_slice_placement.png -colors 32 PNG8:doc/images/rcu_slice_placement.png
+	convert $(SLICE_BUILD)/rcu_slice_layout.png -colors 32 PNG8:doc/images/rcu_slice_layout.png

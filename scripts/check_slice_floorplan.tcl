@@ -264,12 +264,107 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$stitched == 0} {
-  puts "chains: not stitched yet, $flops scan flops"
-} elseif {$stitched != $flops} {
+if {$stitched != $flops} {
   lappend failures "$stitched of $flops scan flops are on a chain"
-} elseif {$flops > $chains * $chain_limit} {
-  lappend failures "$flops scan flops do not fit $chains chains of $chain_limit"
+}
+
+# chains, traced from each scan_in through buffers and inverters to its scan_out
+proc chain_loads {net} {
+  set loads {}
+  set inversions 0
+  set frontier [list [list $net 0]]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier entry]
+    lassign $entry net inversions
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [list port [$bterm getName] $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads [list flop $inst $inversions]
+      } elseif {[regexp {^(BUF|INV)} $master -> kind] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend frontier [list [[$inst findITerm Y] getNet] [expr {$inversions + ($kind eq "INV")}]]
+      }
+    }
+  }
+  return $loads
+}
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  return ""
+}
+set on_chain {}
+for {set c 0} {$c < $chains} {incr c} {
+  set net [[$block findBTerm "scan_in\[$c\]"] getNet]
+  set length 0
+  set inversions 0
+  set clocks {}
+  while {1} {
+    set loads [lsearch -all -inline -not -index 1 [chain_loads $net] {spare_*}]
+    if {[llength $loads] != 1} {
+      lappend failures "chain $c: [llength $loads] scan loads after $length flops: [lmap l $loads {list [lindex $l 0] [expr {[lindex $l 0] eq "flop" ? [[lindex $l 1] getName] : [lindex $l 1]}] [lindex $l 2]}]"
+      break
+    }
+    lassign [lindex $loads 0] kind load through
+    incr inversions $through
+    if {$kind eq "port"} {
+      if {$load ne "scan_out\[$c\]"} {
+        lappend failures "chain $c ends on $load"
+      }
+      break
+    }
+    if {[dict exists $on_chain [$load getName]]} {
+      lappend failures "chain $c meets [$load getName] a second time"
+      break
+    }
+    dict set on_chain [$load getName] $c
+    dict set clocks [clock_port [$load findITerm CLK]] 1
+    incr length
+    incr inversions
+    set net [[$load findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      lappend failures "chain $c stops at [$load getName]"
+      break
+    }
+  }
+  if {$length > $chain_limit} {
+    lappend failures "chain $c holds $length flops, above $chain_limit"
+  }
+  if {$inversions % 2} {
+    lappend failures "chain $c inverts its data"
+  }
+  if {[dict size $clocks] > 1} {
+    lappend failures "chain $c runs on [dict size $clocks] clocks"
+  }
+  puts "chain $c: $length flops"
+}
+if {[dict size $on_chain] != $flops} {
+  lappend failures "[dict size $on_chain] of $flops scan flops lie on the chains"
 }
 
 foreach failure $failures {

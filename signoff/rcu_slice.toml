@@ -14,6 +14,12 @@ sdc = ["flow/rcu_slice/func.sdc"]
 name = "shift"
 sdc = ["flow/rcu_slice/shift.sdc"]
 
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after synthesis and stitches the chains after global placement"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]

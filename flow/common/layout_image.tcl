@@ -1,4 +1,4 @@
-# Picture of a placed block (LAYOUT_ODB) for the documents, written to LAYOUT_IMAGE.
+# Picture of a block (LAYOUT_ODB) for the documents, written to LAYOUT_IMAGE.
 read_db $::env(LAYOUT_ODB)
 
 proc draw_layout {} {
@@ -6,7 +6,9 @@ proc draw_layout {} {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Instances/Pins" visible true
 

@@ -13,7 +13,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 # lane memory
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # floorplan
 export DIE_AREA = 0 0 60.48 80.46
@@ -26,6 +25,17 @@ export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.62
 
+# scan
+# Four chains on clk, stitched by location once the cells are placed globally.
+export PRE_RESIZE_TCL = $(PROJECT_FLOW)/common/scan_stitch.tcl
+export SCAN_CHAINS = clk {0 1 2 3}
+export SCAN_CHAIN_LIMIT = 1000
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# clock tree and later stages, which flow.mk keys apart from placement
+ifeq ($(SLICE_LAYOUT),1)
+include $(PROJECT_ROOT)/flow/rcu_slice/layout.mk
+endif

@@ -55,7 +55,9 @@ if {[lsort -integer [dict keys $slots]] ne {0 1 2 3}} {
 set memory_master [[lindex [dict get $slots 0] 0] getMaster]
 set memory_w [expr {[$memory_master getWidth] / double($dbu)}]
 set memory_h [expr {[$memory_master getHeight] / double($dbu)}]
-set channel 8.0
+# The lower pair's pin nets leave northwards through the upper pair's channel, which therefore
+# carries about 570 nets. At 8 um the east column overflowed global routing on M3 and M5.
+set channel 10.0
 set row_gap [expr {2 * $::env(MACRO_ROWS_HALO_Y)}]
 set pair_w [expr {2 * $memory_w + $channel}]
 set block_x [expr {$core_urx - 2 * $pair_w}]

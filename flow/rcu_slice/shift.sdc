@@ -21,11 +21,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # drivers and loads
-# Abstract views leave the clock port undriven, or every arc of the model carries its buffer.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports clk]]
-if {![info exists ::env(ABSTRACT_CORNER)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
 set outside [at_mean_arrival clk]

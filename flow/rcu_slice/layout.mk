@@ -1,0 +1,18 @@
+# corners
+# FF joins SS for hold repair once the clock tree is built.
+export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(PROJECT_FLOW)/common/layer_rc.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_FLOW)/common/cts_detach.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_post.tcl
+export CTS_DETACH_MASTERS = fakeregfile_64x64
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
+
+# finishing
+export GDS_ALLOW_EMPTY = fake.*
