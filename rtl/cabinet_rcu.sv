@@ -142,6 +142,7 @@ module cabinet_rcu
   logic                                   commit_slot;
   logic [REG_W-1:0]                       commit_reg;
   logic                                   parts_full;
+  logic                                   evict_pending;
   logic [4:0]                             parts_waiting;
 
   // scheduler
@@ -296,6 +297,7 @@ module cabinet_rcu
     .victim_select      (victim_select),
     .space_ok           (space_ok),
     .parts_full         (parts_full),
+    .evict_pending      (evict_pending),
     .evict_request      (evict_request),
     .commit             (commit),
     .commit_line        (commit_line),
@@ -403,6 +405,7 @@ module cabinet_rcu
     .commit_slot    (commit_slot),
     .commit_reg     (commit_reg),
     .parts_full     (parts_full),
+    .evict_pending  (evict_pending),
     .parts_waiting  (parts_waiting),
     .rd_valid       (rd_valid),
     .rd_line        (rd_line),

@@ -43,6 +43,7 @@ module rcu_alloc
   input  logic [LINES-1:0]                  victim_select,
   input  logic [SLICES-1:0]                 space_ok,
   input  logic                              parts_full,
+  input  logic                              evict_pending,
   output logic                              evict_request,
   output logic                              commit,
   output logic [LINE_W-1:0]                 commit_line,
@@ -621,7 +622,7 @@ module rcu_alloc
   end
 
   assign commit = evict_request && victim_valid && |(partial_lines & victim_select) && lines_idle
-                  && !victim_in_stage && !victim_updating && &space_ok && !parts_full;
+                  && !victim_in_stage && !victim_updating && &space_ok && !parts_full && !evict_pending;
   assign commit_line = victim_line;
   assign commit_warp = victim_warp;
   assign commit_slot = victim_slot;
@@ -696,9 +697,11 @@ module rcu_alloc
   end
 
   // eviction commit only for a partial line, with no return of its query in the stage, no line
-  // complete or being read, and room in every spill memory and in the part list
+  // complete or being read, no earlier eviction still packing, and room in every spill memory
+  // and in the part list
   assert property (@(posedge clk) disable iff (!rst_n)
     commit |-> partial_lines[victim_line] && busy_lines == '0 && space_ok == '1 && !parts_full
+               && !evict_pending
                && !(stage_valid[0] && stage_query[0] == victim_query)
                && !(stage_valid[1] && stage_query[1] == victim_query)
                && !(stage_valid[2] && stage_query[2] == victim_query)

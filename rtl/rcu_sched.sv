@@ -28,6 +28,7 @@ module rcu_sched
   input  logic [REG_W-1:0]                     commit_reg,
   output logic                                 parts_full,
   output logic [4:0]                           parts_waiting,
+  output logic                                 evict_pending,
 
   // slices
   output logic                                 rd_valid,
@@ -315,6 +316,18 @@ module rcu_sched
     end
     if (commit) begin
       spill_line <= commit_line;
+    end
+  end
+
+  // One eviction at a time: space_ok counts only the records already packed, so the next commit
+  // waits until the last half of the previous victim is in the spill memories.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_pending <= 1'b0;
+    end else if (commit) begin
+      evict_pending <= 1'b1;
+    end else if (pack_finish) begin
+      evict_pending <= 1'b0;
     end
   end
 
