@@ -166,6 +166,9 @@ These rules are the hazards of the design. Each has a bench check or an RTL asse
   commit is dropped, and the search offers the next oldest. At the commit the line is marked
   evicted, which closes its query because the owner match no longer finds it, so the query's
   later returns ask for a new line. Its read command leaves no earlier than the next cycle.
+  One eviction is in flight at a time. The next commit waits until the last half of the
+  previous victim is packed, because a spill memory's room counts only the records already in
+  it.
 * The victim is read like a writeback. Each slice's valid records are packed into that slice's
   spill memory one record a cycle, even lanes first. The part-list entry is written at the
   commit and removed when the part's second drain beat is accepted.
