@@ -139,7 +139,8 @@ Second review
        overwrites records that have not drained.
      - high
      - An eviction commits only when every spill memory has room for eight records and the part
-       list has a free entry. Otherwise the return waits for a drain.
+       list has a free entry, and only one eviction is in flight at a time, since the room counts
+       only records already packed. Otherwise the return waits for a drain.
      - ``test=wb_stall`` with a long stall while evictions pile up, and the RTL assertion that a
        spill memory never overflows.
    * - DR-15
@@ -156,8 +157,8 @@ Second review
      - The per-port condition nets are kept through synthesis and named, and their arrival at
        the grant is reported at each placement. A trial B0 ECO on the routed database comes
        before A0 freezes.
-     - The kept nets in the synthesized netlist (run record of the first synthesis). The trial
-       ECO is not run yet.
+     - Run top-alloc-01 measured the arrival of both nets: the gate would cost 175 to 260 ps,
+       not 60, so the fault still stands and is listed open. The trial ECO is not run yet.
    * - DR-17
      - The core acknowledges an APB read, and the core reset clears the read-data register on an
        edge that can meet the APB side's capture, which returns a mixture of old and cleared
