@@ -396,3 +396,64 @@ The paths that need care are these.
 
 Long paths are fixed in the RTL until the placed design at SS is within about 5% of the period
 (WNS no worse than about -47 ps).
+
+Floorplan
+---------
+
+The outline comes from the first synthesis of both levels, at 52% starting utilization
+(standard cells and memories over the core) and an aspect of about 2:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Slice cells, four copies of 1,308.6
+     - 5,234.5
+   * - Lane memories, 32 of 234.08
+     - 7,490.6
+   * - Top cells
+     - 6,996.1
+   * - Spill memories, 4 of 280.90
+     - 1,123.6
+   * - Total
+     - 20,844.7
+
+At 52% this needs a core of 40,086 um2, which at 2:1 is 283.2 x 141.6 um. On the placement grid
+the core is 283.122 x 141.75 um (51.9%) and the die 286.578 x 143.91 um.
+
+The slice is 60.48 x 80.46 um. Its eight lane memories stand in facing pairs, the even lane of
+each pair mirrored, across 10 um pin channels, and the four pairs stand two by two against the
+south and east edges of the slice. Its 582 signal pins lie on the north edge on M5, at least two
+tracks apart, which needs 56 um of edge. The memories leave the slice's cells about 53% of the
+remaining area.
+
+The four slices stand in a row along the south of the core, slice 0 at the west, 65.664 um apart,
+so the channels between them are 5.18 um (the limit is 12 um). The row of four is 257.5 um wide
+and centred, with bays of about 13 um at each end. The band above them is 61.29 um deep rather
+than the 42 um first planned, because the top's logic came out at twice its estimate and the
+slice at half of its own. Each slice's spill memory stands in the band above that slice.
+
+East-west wiring stays in the band, since M7 runs north-south and the slices block the layers
+below it. At each spill memory the band offers these tracks across its depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+   * - M2
+     - 717
+   * - M4
+     - 575
+   * - M6
+     - 815
+   * - Total
+     - 2,107
+
+The memory blocks M2 and M4 over its own height, so the demand that must pass it is counted
+against the tracks above and below it. The trial placement ran 863, 1,633, 1,874 and 580 nets
+past the memories of slices 0 to 3, against about 400 planned, because the victim search, the
+scheduler and the allocator spread along the whole band. Global routing overflowed beside the
+middle two memories, and the band logic is being held to the middle of the band between return
+ports 0 and 2.
