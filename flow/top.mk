@@ -11,12 +11,12 @@ TOP_SETTINGS = flow/common/common.mk flow/cabinet_rcu/config.mk flow/cabinet_rcu
   FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME)
 include flow/cabinet_rcu/sources.mk
 
-# the slice as the top sees it
+# The slice as the top sees it. Views that exist are taken as they stand, and the floorplan
+# reruns when their content changes. Missing views are built by slice-abstract.
 TOP_SLICE_VIEWS = $(SLICE_VIEWS)/rcu_slice.lef $(SLICE_VIEWS)/rcu_slice_SS.lib \
   $(SLICE_VIEWS)/rcu_slice_FF.lib
-# The slice's views come from slice-abstract. Set TOP_SLICE_TARGET empty to take the views
-# as they stand while that build is busy.
-TOP_SLICE_TARGET ?= slice-abstract
+$(TOP_SLICE_VIEWS) &:
+	$(MAKE) --no-print-directory slice-abstract
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/cabinet_rcu/config.mk \
@@ -32,7 +32,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENSTA_EXE=$(shell command -v sta) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-check top-grt top-ir top-image
 
 # the top's own logic, with rcu_slice a black box
 top-synth:
@@ -41,17 +41,46 @@ top-synth:
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys
 
 # Synthesis reads no constraints, so the floorplan takes the current SDC.
-top-floorplan: top-synth $(TOP_SLICE_TARGET)
+top-floorplan: top-synth $(TOP_SLICE_VIEWS)
 	cp flow/cabinet_rcu/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(STAGE) $(TOP_KEYS)/floorplan.key $(TOP_RESULTS)/2_floorplan.odb \
 	  $(TOP_RESULTS)/1_2_yosys.v $(TOP_SLICE_VIEWS) $(TOP_SETTINGS) flow/cabinet_rcu/layout.mk \
 	  flow/cabinet_rcu/func.sdc \
 	  flow/cabinet_rcu/geometry.tcl flow/cabinet_rcu/pins.tcl flow/cabinet_rcu/macros.tcl \
+	  flow/cabinet_rcu/fences.tcl \
 	  flow/cabinet_rcu/pdn.tcl flow/common/tapcell.tcl flow/common/scan_swap.tcl -- \
 	  $(TOP_ORFS) do-1_synth do-floorplan
 
 top-place: top-floorplan
 	$(STAGE) $(TOP_KEYS)/place.key $(TOP_RESULTS)/3_place.odb \
 	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) flow/cabinet_rcu/layout.mk flow/common/spares.tcl \
+	  flow/cabinet_rcu/fences_release.tcl \
 	  flow/common/scan_stitch.tcl flow/common/supplies.tcl -- \
 	  $(TOP_ORFS) do-place
+
+# held to the constraints, the floorplan, the pin plan and the band's east-west tracks
+top-check:
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/place_check.tcl RUN_LOG_NAME_STEM=place_check
+	ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit scripts/top_floorplan.tcl
+	ODB=$(TOP_RESULTS)/3_place.odb RECORD=$(TOP_BUILD)/reports/top_pin_order.txt \
+	  openroad -no_init -exit scripts/top_pin_order.tcl
+	ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit scripts/top_band_tracks.tcl
+
+# placed timing at SS in functional mode, then a global route that may overflow
+top-grt: top-place
+	$(STAGE) $(TOP_KEYS)/grt.key $(TOP_RESULTS)/3_place_grt.odb \
+	  $(TOP_KEYS)/place.key $(TOP_SETTINGS) flow/cabinet_rcu/layout.mk flow/cabinet_rcu/func.sdc \
+	  flow/cabinet_rcu/place_report.tcl -- \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/cabinet_rcu/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+# static drop at TT with the bumps of the floorplan, on the placed top
+top-ir:
+	$(TOP_ORFS) run RUN_SCRIPT=flow/cabinet_rcu/ir_report.tcl RUN_LOG_NAME_STEM=ir_report \
+	  IR_ODB=$(TOP_RESULTS)/3_place.odb
+
+# placement picture for the documents, cut to a small palette
+top-image:
+	ODB=$(TOP_RESULTS)/3_place.odb PICTURE=$(TOP_BUILD)/cabinet_rcu_placement.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/top_picture.tcl
+	mkdir -p doc/images
+	convert $(TOP_BUILD)/cabinet_rcu_placement.png -colors 32 PNG8:doc/images/cabinet_rcu_placement.png

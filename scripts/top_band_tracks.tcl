@@ -34,16 +34,26 @@ proc blockers {x layer} {
     if {![$master isBlock]} {
       continue
     }
-    if {[$inst getOrient] ne "R0"} {
-      error "[$inst getName] is placed [$inst getOrient]; only unmirrored macros are read"
+    set orient [$inst getOrient]
+    if {$orient ni {R0 R90}} {
+      error "[$inst getName] is placed $orient; only R0 and R90 are read"
     }
     lassign [$inst getOrigin] origin_x origin_y
     foreach box [$master getObstructions] {
       if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} {
         continue
       }
-      if {[$box xMin] + $origin_x <= $x && [$box xMax] + $origin_x >= $x} {
-        lappend found [list [expr {[$box yMin] + $origin_y}] [expr {[$box yMax] + $origin_y}]]
+      # R90 takes (x, y) to (-y, x) about the origin
+      if {$orient eq "R0"} {
+        set span [list [expr {[$box xMin] + $origin_x}] [expr {[$box xMax] + $origin_x}] \
+          [expr {[$box yMin] + $origin_y}] [expr {[$box yMax] + $origin_y}]]
+      } else {
+        set span [list [expr {$origin_x - [$box yMax]}] [expr {$origin_x - [$box yMin]}] \
+          [expr {[$box xMin] + $origin_y}] [expr {[$box xMax] + $origin_y}]]
+      }
+      lassign $span low_x high_x low_y high_y
+      if {$low_x <= $x && $high_x >= $x} {
+        lappend found [list $low_y $high_y]
       }
     }
   }

@@ -1,7 +1,7 @@
 # usage: ODB=DESIGN.odb openroad -no_init -exit scripts/top_floorplan.tcl
 # Utilization, outline, channels between slices, band depth and macro placement of the top,
 # against the floorplan: about 2:1, 52% at the start, channels of at most 12 um, each spill
-# memory unmirrored in the band above its own slice.
+# memory turned (R90) along the north edge of the band above its own slice.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -89,8 +89,11 @@ foreach inst $memories {
   if {$center < [$slice xMin] || $center > [$slice xMax] || [$box yMin] < $band_bottom} {
     lappend failures "[$inst getName] is not in the band over slice $index"
   }
-  if {[$inst getOrient] ne "R0"} {
-    lappend failures "[$inst getName] is placed [$inst getOrient], pins away from the west"
+  if {[$inst getOrient] ne "R90"} {
+    lappend failures "[$inst getName] is placed [$inst getOrient], not turned with its pins to the south"
+  }
+  if {[um [expr {[$core yMax] - [$box yMax]}]] > 0.048} {
+    lappend failures "[$inst getName] does not reach the core's north edge"
   }
 }
 

@@ -39,17 +39,35 @@ proc top_geometry {} {
   set top(band_bottom) [expr {$core_lly + $top(slice_h)}]
   set top(band_top) $core_ury
 
-  # spill memory of each slice, at the north edge above the middle of its slice
+  # Each spill memory lies turned (R90) along the north edge, centred over its slice, so it
+  # closes 8.4 um of the band's depth to east-west wiring instead of 33.6 um. Its pins, on the
+  # west edge of the unturned macro, then face south towards the packer. The origin puts
+  # every pin on an M5 track (x) and an M4 track (y).
   set memory [[ord::get_db] findMaster fakeregfile_128x64]
-  set top(memory_w) [expr {[$memory getWidth] / double($dbu)}]
-  set top(memory_h) [expr {[$memory getHeight] / double($dbu)}]
+  set top(memory_w) [expr {[$memory getHeight] / double($dbu)}]
+  set top(memory_h) [expr {[$memory getWidth] / double($dbu)}]
   set top(memory_x) {}
   foreach x $top(slice_x) {
-    set center [expr {$x + $top(slice_w) / 2.0}]
-    lappend top(memory_x) [snap_down [expr {$center - $top(memory_w) / 2.0}] 0.576]
+    set west [expr {$x + ($top(slice_w) - $top(memory_w)) / 2.0}]
+    lappend top(memory_x) [expr {0.024 + round(($west - 0.024) / 0.048) * 0.048}]
   }
-  # memory pins sit on M4 tracks (0.048 um) when the origin does
   set top(memory_y) [snap_down [expr {$core_ury - $top(memory_h)}] 0.048]
+
+  # Fences. The middle fences stand between return ports 0 and 2, under the north strip,
+  # and the allocator and line table gather round them. In that strip each slice's spill unit,
+  # drain registers and writeback output registers have a fence above the slice, and the
+  # return ports' input stages the gaps between them. A strip along the slices' north edges
+  # stays free for the dispatch registers.
+  set top(strip_bottom) [expr {$top(memory_y) - $::env(NORTH_STRIP_UM)}]
+  set west_port [expr {([lindex $top(slice_x) 0] + $top(slice_w) + [lindex $top(slice_x) 1]) / 2.0}]
+  set east_port [expr {([lindex $top(slice_x) 2] + $top(slice_w) + [lindex $top(slice_x) 3]) / 2.0}]
+  set top(middle_fence) [list $west_port [expr {$top(band_bottom) + $::env(DISPATCH_STRIP_UM)}] \
+    $east_port $top(strip_bottom)]
+  set top(spill_fences) {}
+  foreach x $top(slice_x) {
+    lappend top(spill_fences) [list [expr {$x + $::env(PORT_GAP_UM)}] $top(strip_bottom) \
+      [expr {$x + $top(slice_w) - $::env(PORT_GAP_UM)}] $core_ury]
+  }
 }
 
 # Instances of a master, in the order of the first number in their names (the slice

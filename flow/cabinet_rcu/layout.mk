@@ -14,10 +14,27 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.7
 export MACRO_ROWS_HALO_Y = 1.08
 
+# fences
+# FENCES lists the fences that guide global placement: spill (each slice's spill unit and
+# writeback registers in the north strip above it, PORT_GAP_UM in from the slice's edges) and
+# the middle units victim and scheduler, side by side between return ports 0 and 2, each as
+# wide as its cells need at FENCE_USE. The global placer keeps all other cells out of every
+# region. With the middle fences it diverged, and with the spill fences alone it inflated the
+# cells by 128% and scattered the free units along the band (runs top-01 and top-02), so the
+# list is empty and the turned memories carry the fix for the band's congestion.
+export FENCES =
+export NORTH_STRIP_UM = 12
+export PORT_GAP_UM = 8
+export DISPATCH_STRIP_UM = 4.32
+export FENCE_USE = 0.48
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/fences_release.tcl
+
 # power grid
 # M7 straps cross the slices' M6 supply pins. M8 and M9 carry the supply over the whole die,
 # and M9 meets the bumps.
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+# The band's straps stop this far from a slice: clear of its pins, and short of the first row.
+export SLICE_GRID_HALO_UM = 0.54
 export M7_STRAP_UM = 0.544
 export M7_PITCH_UM = 21.6
 export M7_OFFSET_UM = 2.0
@@ -28,13 +45,31 @@ export M9_STRAP_UM = 1.6
 export M9_PITCH_UM = 21.6
 export M9_OFFSET_UM = 8.0
 
+# bumps
+# The top's share of the static drop is 2.0% (14 mV at TT). The die draws about 105 mW:
+# 27 mW of the top's cells (vectorless, 0.1 input activity), 2.0 mW for each spill memory,
+# and 17.4 mW for each slice (7.8 mW of cells and 1.2 mW for each of its eight lane memories).
+# Bumps stand on a square grid, VDD and VSS alternating. The drop from the bumps through M9
+# and M8 grows with the square of the pitch: the flow's analysis read 0.95% more than with
+# every M9 strap fed at a 43.2 um pitch and 0.48% more at 32.4 um. A quarter of the share
+# (0.5%) goes to the bumps, so the pitch is 32.4 um, one and a half M9 pitches, and each rail
+# has a bump every 45.8 um. The rest of the share (1.5%) is for M8 down to the rails.
+export BUMP_PITCH_UM = 32.4
+export BUMP_SIZE_UM = 16
+export SPILL_MEMORY_MW = 2.0
+export SLICE_MW = 17.4
+
 # The floorplan step only strips synthesis buffers. Its sizing pass, run on a netlist without
 # wires, spent over 20 minutes on paths that miss by 250 ps or more, and repair follows
 # placement anyway.
 export REMOVE_ABC_BUFFERS = 1
 
 # placement
+# The routability mode inflated the cells by up to 128% on this top and spread the units
+# along the band, with more nets across the memories and more overflow than without it
+# (runs top-03 and top-04).
 export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # scan
 # Ten chains on clk and one on pclk, stitched by location once the cells are placed globally.

@@ -83,12 +83,16 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices: the die's M7 straps cross their M6 supply pins. The halo ends the band's M5 straps
-# short of the slice's signal pins along its north edge.
+# short of the slice's signal pins along its north edge. It must stay narrower than the rows'
+# halo, or the straps stop above the first row's lower rail and that rail is fed only from the
+# bays, 140 um away.
+set halo $::env(SLICE_GRID_HALO_UM)
 define_pdn_grid -name slices -macro -cells rcu_slice -voltage_domains CORE \
-  -halo "$::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_Y)"
+  -halo "$halo $halo $halo $halo"
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
-# spill memories: M4 supply pins under the band's M5 straps
+# Spill memories: turned, their M4 supply pins run north to south beside the band's M5 straps,
+# so stacked vias join them to the M6 straps that cross them.
 define_pdn_grid -name memories -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M4 M6}

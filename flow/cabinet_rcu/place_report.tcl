@@ -1,0 +1,77 @@
+# Placed top at SS in functional mode: setup and hold with ideal clocks, the worst paths with
+# their logic depth, then a global route that may overflow, its congestion and the timing on
+# its wires. Writes the routed database beside the placed one.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+set reports $::env(REPORTS_DIR)
+
+# Functional mode holds scan off, as sign-off does.
+set ::env(SCAN_FREE) 0
+read_sdc $::env(TOP_FLOW_DIR)/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+proc endpoint_table {file count} {
+  set out [open $file w]
+  puts $out [format "%8s %5s  %-60s %s" slack depth startpoint endpoint]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -sort_by_slack] {
+    set path [$path_end path]
+    # The path's pins run from the endpoint back to the clock source. The clock port and the
+    # clock gates ahead of the launching register are not part of the data path.
+    set pins [list [$path_end pin]]
+    foreach pin [lrange [$path pins] 1 end] {
+      if {[$pin is_top_level_port]} {
+        if {[get_full_name $pin] in {clk pclk}} {
+          break
+        }
+      } elseif {[string match ICG* [get_name [get_lib_cells -of_objects [$pin instance]]]]} {
+        break
+      }
+      lappend pins $pin
+    }
+    set ends {}
+    foreach pin [list [lindex $pins end] [$path_end pin]] {
+      if {![$pin is_top_level_port]} {
+        lappend ends [get_full_name [$pin instance]]
+      }
+    }
+    set cells {}
+    foreach pin $pins {
+      if {![$pin is_top_level_port] && [get_full_name [$pin instance]] ni $ends} {
+        lappend cells [get_full_name [$pin instance]]
+      }
+    }
+    set depth [llength [lsort -unique $cells]]
+    set start [get_full_name [lindex $pins end]]
+    puts $out [format "%8.1f %5d  %-60s %s" [sta::time_sta_ui [$path slack]] $depth $start \
+      [get_full_name [$path_end pin]]]
+  }
+  close $out
+}
+
+proc timing_summary {stage} {
+  global reports
+  puts "$stage setup: wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps,\
+    [sta::endpoint_violation_count max] endpoints"
+  puts "$stage hold: worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
+    [sta::endpoint_violation_count min] endpoints"
+  endpoint_table $reports/top_${stage}_endpoints.txt 200
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout cap slew} -digits 1 \
+    > $reports/top_${stage}_paths.txt
+}
+
+# placement
+estimate_parasitics -placement
+timing_summary place
+
+# Global route at the flow's layer settings. Three rounds of rip-up show where the band
+# overflows; more only spread the same overflow.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose -congestion_iterations 3 \
+  -congestion_report_file $reports/top_congestion.rpt
+write_db $::env(RESULTS_DIR)/3_place_grt.odb
+
+estimate_parasitics -global_routing
+timing_summary grt
