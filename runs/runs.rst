@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Slack is at SS in ps (setup WNS and TNS, hold WNS at
 the worst corner run), overflow is the global router's total, and area is the cell area in um2
 without the memories. A dash means the run did not reach that stage or did not measure it.
-Records of the runs are beside this table.
+Where a cell holds two figures, the first is at placement and the second on global-route
+wires. Records of the runs are beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -92,13 +93,63 @@ Records of the runs are beside this table.
    * - top-00
      - ``cabinet_rcu``
      - about ``d8e549c``
-     - placement (ideal clocks, no repair_timing)
+     - placement, scratch global route
      - -235
-     - -14,400
-     - -
+     - -14,441
+     - +12.5
      - 8,954
      - -
-     - 7,206
+     - 7,315
+   * - top-01
+     - ``cabinet_rcu``
+     - ``eccbadd``
+     - global placement diverged (middle fence)
+     - -707 / -1,009
+     - -299,894 / -680,231
+     - +10.1
+     - 58,256
+     - -
+     - 7,110
+   * - top-02
+     - ``cabinet_rcu``
+     - ``eccbadd``
+     - placement, global route (spill fences)
+     - -1,475 / -1,934
+     - -172,649 / -270,763
+     - +10.1
+     - 9,819
+     - -
+     - 7,583
+   * - top-03
+     - ``cabinet_rcu``
+     - ``9b5959d``
+     - placement, global route (no fences)
+     - -290 / -410
+     - -50,051 / -84,402
+     - +12.1
+     - 11,418
+     - -
+     - 7,316
+   * - top-04
+     - ``cabinet_rcu``
+     - ``9b5959d``
+     - placement, global route (no routability mode)
+     - -144 / -311
+     - -5,992 / -35,031
+     - +14.4
+     - 8,508
+     - -
+     - 7,225
+   * - top-05
+     - ``cabinet_rcu``
+     - ``9b5959d``
+     - detailed placement failed (DPL-0033)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - top-alloc-01
      - ``cabinet_rcu``
      - ``eccbadd``

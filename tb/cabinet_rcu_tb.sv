@@ -189,6 +189,7 @@ module cabinet_rcu_tb;
   bit [5:0]  held_warp;
   bit [7:0]  held_reg;
   longint    returns_history[8192];
+  longint    accept_cycle[QUERIES][LANES];
 
   // core clock and per-edge work
 
@@ -266,6 +267,10 @@ module cabinet_rcu_tb;
           fail($sformatf("port %0d accepted a return presented before the core reset", p));
         check(model.accept_return(cycle, port_current[p].query, port_current[p].lane,
                                   int'(ret_count[p]), ret_reg[p], ret_record[p]));
+        accept_cycle[port_current[p].query][port_current[p].lane] = cycle;
+        if (verbose)
+          $display("%0d port %0d takes lane %0d of query %0d", cycle, p, port_current[p].lane,
+                   port_current[p].query);
         port_wait[p] = 0;
       end else if (ret_valid[p]) begin
         if (wb_ready)
@@ -887,6 +892,147 @@ module cabinet_rcu_tb;
     end
   endtask
 
+  // spilled parts written since item mark, in drain order
+  int spilled[$];
+  int race_outcomes[2];
+
+  function automatic void collect_spilled(int mark);
+    spilled.delete();
+    for (int i = mark; i < model.items.size(); i++)
+      if (!model.items[i].final_line)
+        spilled.push_back(model.items[i].query);
+  endfunction
+
+  function automatic string query_list(int queries[$]);
+    string text = "";
+    foreach (queries[i])
+      text = {text, $sformatf(" %0d", queries[i])};
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic bit [31:0] part_lanes(int mark, int q);
+    bit [31:0] lanes = 0;
+    for (int i = mark; i < model.items.size(); i++)
+      if (!model.items[i].final_line && model.items[i].query == q)
+        lanes |= model.items[i].lanes;
+    return lanes;
+  endfunction
+
+  // lines of warps 0 to 3 open a cycle apart and are the four oldest; warps 4 to 63 follow on
+  // every port, with warps 10 and 11 set up to meet on lane 5 later
+  task automatic race_fill(int count_a, bit [31:0] lanes_a);
+    open_query(query_of(0, 0), count_a, lanes_a);
+    push_return(0, query_of(0, 0), 0);
+    for (int w = 1; w < 4; w++) begin
+      open_query(query_of(w, 0), 2, random_lanes(2));
+      push_return(0, query_of(w, 0), pick_lane(pending[query_of(w, 0)]));
+    end
+    wait_ports_empty(100);
+    cycles(2);
+    for (int w = 4; w < 64; w++) begin
+      int q = query_of(w, 0);
+      if (w == 10 || w == 11) begin
+        open_query(q, 3, w == 10 ? 32'h0010_0022 : 32'h0020_0024);
+        push_return(w % PORTS, q, w == 10 ? 1 : 2);
+      end else begin
+        open_query(q, 3, random_lanes(3));
+        push_return(w % PORTS, q, pick_lane(pending[q]));
+      end
+    end
+    wait_ports_empty(100);
+    cycles(4);
+  endtask
+
+  // every line partial, then one or two queries wait for a line while query A (the oldest line)
+  // returns lane 9 skew cycles after the first waiter; hold_lead >= 0 adds a lane-bank conflict
+  // on ports 2 and 3 that many cycles ahead of A's return, so the slices hold every port
+  task automatic race_round(bit last_return, int skew, int waiters, int hold_lead);
+    int query_a = query_of(0, 0);
+    int waiting[2];
+    int waiting_lane;
+    int mark;
+    int base;
+    int span;
+    bit a_spilled;
+    int expected[$];
+    int needed;
+    longint gap;
+    bit [31:0] lanes;
+    waiting[0] = query_of(40, 1);
+    waiting[1] = query_of(41, 1);
+    race_fill(last_return ? 2 : 4, last_return ? 32'h0000_0201 : 32'h0804_0201);
+    mark = model.items.size();
+    for (int i = 0; i < waiters; i++)
+      open_query(waiting[i], 2, random_lanes(2));
+
+    base = skew < 0 ? -skew : 0;
+    if (hold_lead >= 0 && hold_lead - skew > base)
+      base = hold_lead - skew;
+    span = base + skew > base ? base + skew : base;
+    for (int c = 0; c <= span; c++) begin
+      if (c == base) begin
+        waiting_lane = pick_lane(pending[waiting[0]]);
+        push_return(0, waiting[0], waiting_lane);
+        if (waiters > 1)
+          push_return(2, waiting[1], pick_lane(pending[waiting[1]]));
+      end
+      if (c == base + skew)
+        push_return(1, query_a, 9);
+      if (hold_lead >= 0 && c == base + skew - hold_lead) begin
+        push_return(2, query_of(10, 0), 5);
+        push_return(3, query_of(11, 0), 5);
+      end
+      cycles(1);
+    end
+    wait_ports_empty(400);
+    cycles(80);
+    collect_spilled(mark);
+    gap = accept_cycle[query_a][9] - accept_cycle[waiting[0]][waiting_lane];
+    a_spilled = spilled.size() > 0 && spilled[0] == query_a;
+    lanes = part_lanes(mark, query_a);
+
+    if (last_return) begin
+      // A's line completes, so it is written back whole, or it was spilled before lane 9 came
+      if (gap <= 0 && a_spilled)
+        fail($sformatf("lane 9 of A taken %0d cycles after the waiting query, yet A spilled:%s", gap,
+                       query_list(spilled)));
+      if (a_spilled && lanes != 32'h1)
+        fail($sformatf("spilled part of A carries lanes %h", lanes));
+      // each eviction takes the oldest partial line, and every waiting line request is served
+      expected.delete();
+      if (a_spilled)
+        expected.push_back(query_a);
+      for (int w = 1; w < 4; w++)
+        expected.push_back(query_of(w, 0));
+      needed = waiters + (a_spilled ? 1 : 0) - (a_spilled ? 0 : 1);
+      if (spilled.size() < needed || spilled.size() > expected.size())
+        fail($sformatf("A's lane 9 %0d cycles after %0d waiting queries: spilled%s", gap, waiters,
+                       query_list(spilled)));
+      foreach (spilled[i])
+        if (i < expected.size() && spilled[i] != expected[i])
+          fail($sformatf("A's lane 9 %0d cycles after %0d waiting queries: spilled%s, oldest first is%s",
+                         gap, waiters, query_list(spilled), query_list(expected)));
+    end else begin
+      // lane 9 of a four-lane A counts on its line or on a new one after the eviction
+      foreach (spilled[i])
+        if (spilled[i] != query_a && spilled[i] != query_of(1, 0))
+          fail($sformatf("A's lane 9 %0d cycles after the waiting query: spilled%s, expected only A or B",
+                         gap, query_list(spilled)));
+      if (lanes != 0 && lanes != 32'h1 && lanes != 32'h201)
+        fail($sformatf("spilled part of A carries lanes %h", lanes));
+    end
+    for (int i = 0; i < spilled.size(); i++)
+      for (int j = i + 1; j < spilled.size(); j++)
+        if (spilled[i] == spilled[j])
+          fail($sformatf("query %0d spilled twice:%s", spilled[i], query_list(spilled)));
+    if (verbose)
+      $display("race last %0d skew %0d gap %0d waiters %0d hold %0d: spilled%s", last_return, skew, gap,
+               waiters, hold_lead, query_list(spilled));
+    race_outcomes[a_spilled]++;
+    finish_all();
+    wait_idle(4000);
+  endtask
+
   task automatic test_evict();
     int item;
     int mark;
@@ -957,12 +1103,146 @@ module cabinet_rcu_tb;
       end
     end
 
+    // the victim's line completes, or takes another return, around the commit
+    race_outcomes = '{0, 0};
+    for (int skew = -1; skew <= 12; skew++)
+      race_round(1, skew, 1, -1);
+    for (int skew = 0; skew <= 12; skew++)
+      race_round(1, skew, 2, -1);
+    for (int skew = 0; skew <= 10; skew++)
+      for (int lead = -1; lead <= 2; lead++)
+        race_round(0, skew, 1, lead);
+    $display("FIGURE race_victim_spilled %0d", race_outcomes[1]);
+    $display("FIGURE race_victim_kept %0d", race_outcomes[0]);
+    if (race_outcomes[0] == 0 || race_outcomes[1] == 0)
+      fail("the race rounds never straddled the eviction commit");
+
     // many more live queries than lines
     reset_statistics();
     run_traffic(GEN_SCATTER, 160, 72, 20000);
     if (model.spilled_parts < 20)
       fail($sformatf("only %0d spilled parts under pressure", model.spilled_parts));
     $display("FIGURE spilled_parts %0d", model.spilled_parts);
+  endtask
+
+  // returns of the queries in refresh_queries go out on port 0 back to back while refreshing is set
+  bit refreshing;
+  int refresh_queries[$];
+
+  // no $urandom here, so the forked loop leaves the random stream of the test alone
+  function automatic int lowest_lane(bit [31:0] lanes);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane])
+        return lane;
+    return -1;
+  endfunction
+
+  task automatic refresh_loop();
+    while (refreshing) begin
+      foreach (refresh_queries[i]) begin
+        int q = refresh_queries[i];
+        if (!refreshing)
+          break;
+        if ($countones(pending[q]) > 1)
+          push_return(0, q, lowest_lane(pending[q]));
+        while (refreshing && port_queue[0].size() > 1)
+          cycles(1);
+      end
+      cycles(1);
+    end
+  endtask
+
+  // seventeen lines older than the rest spill one after another during a stall; sixteen parts
+  // fill the part list and the seventeenth eviction waits for a drain
+  task automatic spill_space();
+    int victims[$];
+    int victim_lanes[$];
+    int waiting[$];
+    int waiting_lanes[$];
+    bit [31:0] line_state;
+    bit [31:0] evictions_before;
+    bit [31:0] evictions;
+    int mark;
+    int checked;
+    wb_mode = WB_HIGH;
+    apb_read(ADDR_EVICTIONS, evictions_before);
+    for (int w = 0; w < 17; w++) begin
+      int q = query_of(w, 0);
+      open_query(q, 2, random_lanes(2));
+      victim_lanes.push_back(pick_lane(pending[q]));
+      push_return(0, q, victim_lanes[w]);
+      victims.push_back(q);
+    end
+    wait_ports_empty(100);
+    cycles(2);
+    refresh_queries.delete();
+    for (int w = 17; w < 64; w++) begin
+      int q = query_of(w, 0);
+      open_query(q, 32, 32'hffff_ffff);
+      push_return(1 + w % 3, q, pick_lane(pending[q]));
+      refresh_queries.push_back(q);
+    end
+    wait_ports_empty(100);
+    mark = model.items.size();
+    wb_mode = WB_LOW;
+    refreshing = 1;
+    fork
+      refresh_loop();
+    join_none
+    for (int i = 0; i < 17; i++) begin
+      int q = query_of(i, 1);
+      open_query(q, 32, 32'hffff_ffff);
+      waiting_lanes.push_back(pick_lane(pending[q]));
+      push_return(3, q, waiting_lanes[i]);
+      waiting.push_back(q);
+    end
+    for (int waited = 0; waited < 3000; waited += 64) begin
+      apb_read(ADDR_LINE_STATE, line_state);
+      if (line_state[12:8] >= 16)
+        break;
+    end
+    cycles(200);
+    apb_read(ADDR_LINE_STATE, line_state);
+    apb_read(ADDR_EVICTIONS, evictions);
+    $display("FIGURE stall_parts_full %0d", line_state[12:8]);
+    if (line_state[12:8] != 16 || line_state[6:0] != 0)
+      fail($sformatf("stalled spill shows %0d parts and %0d free lines, expected 16 and 0",
+                     line_state[12:8], line_state[6:0]));
+    if (evictions - evictions_before != 16)
+      fail($sformatf("%0d evictions committed during the stall, the part list holds 16",
+                     evictions - evictions_before));
+
+    // parts drain in eviction order, ahead of lines
+    wb_mode = WB_HIGH;
+    refreshing = 0;
+    wait_ports_empty(2000);
+    cycles(100);
+    collect_spilled(mark);
+    if (spilled.size() != 17)
+      fail($sformatf("%0d parts spilled for seventeen waiting queries:%s", spilled.size(),
+                     query_list(spilled)));
+    for (int i = mark; i < mark + 16 && i < model.items.size(); i++)
+      if (model.items[i].final_line)
+        fail($sformatf("line of query %0d written ahead of the waiting parts", model.items[i].query));
+
+    // Eviction k is committed before waiting query k + 4 is taken (two skid entries, transport and
+    // allocation hold the four ahead of it). While that is within 128 cycles of the next victim's
+    // return, no two lines are stale, so the oldest remaining victim is exact.
+    checked = 0;
+    for (int k = 0; k + 4 < waiting.size() && k < spilled.size(); k++) begin
+      longint committed_by = accept_cycle[waiting[k + 4]][waiting_lanes[k + 4]];
+      if (committed_by - accept_cycle[victims[k + 1]][victim_lanes[k + 1]] >= 128)
+        break;
+      checked++;
+      if (spilled[k] != victims[k])
+        fail($sformatf("part %0d is query %0d, expected the oldest line's query %0d (parts%s)", k,
+                       spilled[k], victims[k], query_list(spilled)));
+    end
+    $display("FIGURE stall_victims_checked %0d", checked);
+    if (checked < 4)
+      fail($sformatf("only %0d evictions of the stall fall inside the exact age window", checked));
+    finish_all();
+    wait_idle(6000);
   endtask
 
   task automatic test_wb_stall();
@@ -1003,10 +1283,45 @@ module cabinet_rcu_tb;
     wb_percent = 60;
     finish_all();
     wait_idle(20000);
+
+    spill_space();
     $display("FIGURE spilled_parts %0d", model.spilled_parts);
   endtask
 
+  // both slots of warp 63 open lines on ports 0 and 1 in one cycle with free_lines lines free
+  task automatic second_line_round(int free_lines, int swap, inout bit [31:0] second,
+                                   inout bit [31:0] second_low);
+    int low_query = query_of(63, swap);
+    int high_query = query_of(63, 1 - swap);
+    for (int w = 0; w < 64 - free_lines; w++) begin
+      int q = query_of(w, 0);
+      open_query(q, 2, random_lanes(2));
+      push_return(w % PORTS, q, pick_lane(pending[q]));
+    end
+    wait_ports_empty(200);
+    cycles(8);
+    apb_expect(ADDR_LINE_STATE, 32'(free_lines), 32'h7f);
+    open_query(low_query, 1, random_lanes(1));
+    open_query(high_query, 1, random_lanes(1));
+    push_return(0, low_query, pick_lane(pending[low_query]));
+    push_return(1, high_query, pick_lane(pending[high_query]));
+    for (int waited = 0; waited < 300 && (model.live[low_query] || model.live[high_query]); waited++)
+      cycles(1);
+    if (model.live[low_query] || model.live[high_query])
+      fail($sformatf("both slots of warp 63 with %0d lines free not served", free_lines));
+    second++;
+    if (free_lines - 1 < 4)
+      second_low++;
+    apb_expect(ADDR_SECOND_LINES, second);
+    apb_expect(ADDR_SECOND_LINES_LOW, second_low);
+    finish_all();
+    wait_idle(2000);
+  endtask
+
   task automatic test_same_query();
+    bit [31:0] second;
+    bit [31:0] second_low;
+    int free_counts[3] = '{5, 4, 2};
     model.single_item = 1;
     wb_mode = WB_HIGH;
 
@@ -1037,6 +1352,13 @@ module cabinet_rcu_tb;
       wait_ports_empty(100);
     end
     wait_idle(1000);
+
+    // the same with few lines free, where the higher port's grant is a second line with few left
+    apb_read(ADDR_SECOND_LINES, second);
+    apb_read(ADDR_SECOND_LINES_LOW, second_low);
+    foreach (free_counts[i])
+      for (int swap = 0; swap < 2; swap++)
+        second_line_round(free_counts[i], swap, second, second_low);
 
     random_count = 1;
     live_limit = 56;

@@ -20,7 +20,7 @@ been made. Figures come from commit `9b5959d` and the runs named in `runs/runs.r
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 943 ps at SS with OCV | +58.7 ps setup after the clock tree, +10 ps hold | slice-05 |
-| Core clock, top | 943 ps at SS with OCV | -10.2 ps after placement and repair (ideal clocks) | top-alloc-02 |
+| Core clock, top | 943 ps at SS with OCV | -144 ps at placement, -311 ps on global-route wires (flow repair, ideal clocks); -10 ps after repair_timing in a scratch placement | top-04, top-alloc-02 |
 | APB clock, scan shift | 5.0 ns, 10 ns | constrained; not yet timed at a corner | - |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
 | Throughput, random lanes | recorded, no limit | 9.32 | bench, test=random_lanes |
@@ -32,30 +32,37 @@ been made. Figures come from commit `9b5959d` and the runs named in `runs/runs.r
 | SLVT share | at most 28% of cells | 0% (slice) | slice-00 |
 | Spare cells | 2% of cell area, 20 um reach | slice 2.38% within 20 um; top 2.57%, reach not checked | slice-00, top-00 |
 | Scan chains | at most about 1,000 flops | slice 4 chains of 520 to 521; top not stitched | slice-01 |
-| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6; top grid uses M7 straps over the slices | slice-04, top-00 |
-| Static IR drop | 1.0% slice, 2.0% top | not analysed | - |
-| RTL coverage | 90% lines and branches | 99.7% lines, 99.4% branches | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | signoff mutants |
+| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6; top routes to M7, M8/M9 power reach the slices through M7 straps | slice-04, top-04 |
+| Static IR drop | 1.0% slice, 2.0% top | top 4.8% VDD, 5.8% VSS (flow's analysis); slice not analysed | top-04 |
+| RTL coverage | 90% lines and branches | 99.7% lines, 99.4% branches, before the victim-order checks | signoff coverage at `9b5959d` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20, before the victim-order checks | signoff mutants at `9b5959d` |
 
 Closed: the specification, interface and review table in `doc/`; the protocol models (A0 and
 B0, `make model`); the RTL of both levels at full size; the self-checking testbench with eleven
-runs scored against a reference model; the constraints of both levels in both modes; the slice
-flow through global routing with scan chains and its own shift simulation; the top's
-floorplan and trial placement; CI.
+runs scored against a reference model (nine pass, two fail on the victim order); the
+constraints of both levels in both modes; the slice flow through global routing with scan
+chains and its own shift simulation; the top's floorplan and placement; CI.
 
 Open, with the work that comes next:
 
-- The top misses 943 ps by 10 ps after placement repair, in the scheduler's candidate check,
-  and global routing overflowed beside the middle spill memories in the trial run. The band
-  logic is being pulled to the middle of the band.
+- The top misses 943 ps: -144 ps at placement and -311 ps on global-route wires (run top-04),
+  in the allocation stage's lookup correction and same-query merge and in the scheduler's read
+  decision. Both are RTL depth. Global routing still overflows by 8,508, mostly on M2 beside
+  the third spill memory and the scheduler, because the placer spreads the allocator, victim
+  search and scheduler along the band; fences made it diverge.
+- Static IR drop at the top is 4.8% on VDD and 5.8% on VSS against 2.0%. The rows under each
+  spill memory are fed only from the sides, and the band grid below M9 sets most of the drop.
 - B0's grant gate would cost about 200 ps instead of the planned 60 ps, because its inputs
   follow the lower ports' requests. The trial B0 ECO has not been made.
 - The top is 2.5 times its cell estimate and the slice a third of its own. `LINES` stays at 64,
   where the total is nearest the estimate; at 48 the top falls by 3,830 cells and each slice by
   440 (record synth-01).
-- The top's M8 straps over the slices' M6 pins stopped the grid generator, so the top grid
-  reaches the slices through M7 straps. IR drop is not analysed at either level.
-- No GDS, no full sign-off run, no `signoff/pending` list yet.
+- The victim search does not always take the oldest partial line. Two bench runs
+  (`test=evict`, `test=wb_stall`) fail on it, so coverage and mutants cannot be judged until it
+  is fixed; the last passing bench gave 99.7% of lines, 99.4% of branches and 29 of 30 and 16
+  of 20 mutants caught.
+- The slice is in detailed routing. No level has a GDS or a full sign-off run yet.
+- `signoff/pending` lists these items with their figures.
 
 ## Tools
 
