@@ -15,7 +15,9 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 
 The design is not signed off. Both levels are synthesized at full size and placed; the slice is
 through its clock tree and global routing. No level has a GDS yet, and no full `signoff` run has
-been made. Figures come from commit `9b5959d` and the runs named in `runs/runs.rst`.
+been made. The bench figures come from commit `93afcf7`, the coverage and mutant figures from
+`9b5959d`, and the flow figures from the runs named in `runs/runs.rst`, each of which names its
+commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
