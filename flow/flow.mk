@@ -36,9 +36,11 @@ slice-synth:
 	  $(SLICE_SOURCES) flow/rcu_slice/sources.mk $(SLICE_SETTINGS) flow/common/synth.tcl flow/rcu_slice/func.sdc -- \
 	  $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
+# Keyed on the netlist rather than on the sources, so that a change that leaves the netlist as it
+# was (a comment or a simulation check) stops at synthesis.
 slice-floorplan: slice-synth
 	$(STAGE) $(SLICE_KEYS)/floorplan.key $(SLICE_RESULTS)/2_floorplan.odb \
-	  $(SLICE_KEYS)/synth.key $(SLICE_SETTINGS) \
+	  $(SLICE_RESULTS)/1_2_yosys.v flow/rcu_slice/func.sdc $(SLICE_SETTINGS) \
 	  flow/rcu_slice/floorplan.tcl flow/rcu_slice/pdn.tcl \
 	  flow/common/tapcell.tcl flow/common/scan_swap.tcl -- \
 	  $(SLICE_ORFS) do-floorplan

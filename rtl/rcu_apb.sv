@@ -142,9 +142,20 @@ module rcu_apb (
   assign apb_prdata = read_data;
 
   // checks
-  assert property (@(posedge pclk) disable iff (!apb_rst_n) !apb_pready || apb_psel && apb_penable);
-  assert property (@(posedge pclk) disable iff (!apb_rst_n) !(req && $past(req)) || {write, addr, wdata} == $past({write, addr, wdata}));
-  assert property (@(posedge pclk) disable iff (!apb_rst_n) !(req && !$past(req)) || $past(core_up && !ack_seen));
-  assert property (@(posedge pclk) disable iff (!apb_rst_n) !req || busy && !ready);
+  // They start once a reset has acted, since the state before it is undefined.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge pclk) disable iff (!apb_rst_n || !checks_on) !apb_pready || apb_psel && apb_penable);
+  assert property (@(posedge pclk) disable iff (!apb_rst_n || !checks_on) !(req && $past(req)) || {write, addr, wdata} == $past({write, addr, wdata}));
+  assert property (@(posedge pclk) disable iff (!apb_rst_n || !checks_on) !(req && !$past(req)) || $past(core_up && !ack_seen));
+  assert property (@(posedge pclk) disable iff (!apb_rst_n || !checks_on) !req || busy && !ready);
+`endif
 
 endmodule

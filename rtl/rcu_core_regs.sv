@@ -160,8 +160,19 @@ module rcu_core_regs (
   end
 
   // checks
-  assert property (@(posedge clk) !(ack && $past(ack)) || {rdata, err} == $past({rdata, err}));
-  assert property (@(posedge clk) disable iff (!rst_n) !(ack && !$past(ack)) || $past(armed && req_seen));
-  assert property (@(posedge clk) disable iff (!rst_n) !(!ack && $past(ack)) || $past(!req_seen));
+  // They start once a reset has acted, since the state before it is undefined.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on) !(ack && $past(ack)) || {rdata, err} == $past({rdata, err}));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(ack && !$past(ack)) || $past(armed && req_seen));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(!ack && $past(ack)) || $past(!req_seen));
+`endif
 
 endmodule

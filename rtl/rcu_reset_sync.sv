@@ -39,10 +39,22 @@ module rcu_reset_sync (
   assign rst_n_out = stretched;
 
   // low for at least 16 sampled cycles before each release
+  // The check starts once the input reset has been seen, since the state before it is undefined.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_in) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   /* verilator lint_off TICKCOUNT */
   for (genvar cycle = 1; cycle <= 16; cycle++) begin : g_hold
-    assert property (@(posedge clk) !(rst_n_out && !$past(rst_n_out)) || !$past(rst_n_out, cycle));
+    assert property (@(posedge clk) disable iff (!checks_on)
+      !(rst_n_out && !$past(rst_n_out)) || !$past(rst_n_out, cycle));
   end
   /* verilator lint_on TICKCOUNT */
+`endif
 
 endmodule

@@ -108,10 +108,18 @@ module rcu_ret_input
   assign stage_record = record[record_stage];
 
   // the skid buffer never takes a third return
+  // The check starts once a reset has acted, since the state before it is undefined.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && accept) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (checks_on && rst_n && accept) begin
       assert (count_q != 2'd2);
     end
   end
+`endif
 
 endmodule

@@ -35,7 +35,6 @@ module rcu_slice
   logic [PORTS-1:0]                   probe_hit;
   (* keep *) logic [PORTS-1:0]        lost;
   (* keep *) logic                    any_lost;
-  logic [PORTS-1:0]                   hold_last;
 
   logic [SLICE_LANES-1:0][PORTS-1:0]    grant;
   logic [SLICE_LANES-1:0]               write;
@@ -141,17 +140,24 @@ module rcu_slice
   assign scan_out = '0;
 
   // dispatch rule of the top
+  // The check starts once a reset has acted, since the state before it is undefined.
+`ifndef SYNTHESIS
+  logic             checks_on = 1'b0;
+  logic [PORTS-1:0] hold_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      checks_on <= 1'b1;
       hold_last <= '0;
     end else begin
       hold_last <= dsp_hold;
       for (int p = 0; p < PORTS; p++) begin
-        if (dsp_valid[p]) begin
+        if (checks_on && dsp_valid[p]) begin
           assert (!hold_last[p]);
         end
       end
     end
   end
+`endif
 
 endmodule

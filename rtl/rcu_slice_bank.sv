@@ -86,4 +86,19 @@ module rcu_slice_bank
     .rdata (read_record)
   );
 
+  // read and write of one address on one edge
+  // The check starts once a reset has acted, since the state before it is undefined.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (checks_on && rst_n && write && read) begin
+      assert (write_line != read_line);
+    end
+  end
+`endif
+
 endmodule

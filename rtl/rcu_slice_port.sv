@@ -145,10 +145,18 @@ module rcu_slice_port
   end
 
   // buffer overflow
+  // The check starts once a reset has acted, since the state before it is undefined.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (checks_on && rst_n && in_valid) begin
       assert (!entry_valid[write_ptr]);
     end
   end
+`endif
 
 endmodule

@@ -81,10 +81,18 @@ module rcu_slice_stage
   end
 
   // one read at a time
+  // The check starts once a reset has acted, since the state before it is undefined.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && rd_valid_q) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (checks_on && rst_n && rd_valid_q) begin
       assert (!waiting);
     end
   end
+`endif
 
 endmodule

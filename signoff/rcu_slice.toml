@@ -20,6 +20,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after synthesis and stitches the chains after global placement"
 
+# The slice's resets are synchronous and its clock gates take scan_en, so scan_mode selects
+# nothing inside it. The port stays so that every slice and the top share one scan interface.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no asynchronous reset or clock mux for test mode to bypass"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]

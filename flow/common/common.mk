@@ -35,6 +35,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
+# repair
+# Repair aims 10% inside the slew and load limits, because slews on extracted wires came out
+# up to 5% over the limit where the estimates had met it (run slice-06).
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # scan
 # Flows time func.sdc with scan_en and scan_mode free, so shift paths get hold repair too.
 export SCAN_FREE = 1

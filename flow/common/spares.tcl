@@ -2,7 +2,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set vt $::env(PRIMARY_VT_TAG)
-set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
+# Sites are planned for 90% of the reach, because repair and legalization move cells after the
+# clusters are placed, and a plan at the full reach left cells beyond it (slice run 07).
+set reach [expr {round(0.9 * $::env(SPARE_REACH) * $dbu)}]
 
 # One set of spares: gates, a mux (AO22 with complementary selects) and a scan flop.
 set spare_set {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 AO22x1 AOI21x1 OAI21x1 XOR2x1 SDFHx1}
