@@ -1,9 +1,7 @@
-# usage: ODB=DESIGN.odb RECORD=PINS.txt openroad -no_init -exit scripts/top_pin_order.tcl
-# Writes the top's pin order (edge, layer, x or y, name; west to east, then north to south)
-# and holds it to the floorplan: wide interfaces on the north edge in lane order, each
+# usage: ODB=DESIGN.odb openroad -no_init -exit scripts/top_pin_order.tcl
+# Holds the top's pins to the floorplan: wide interfaces on the north edge in lane order, each
 # writeback slot over its slice, return ports between their slices, APB, clocks, resets and
-# scan on the west edge.
-set record $::env(RECORD)
+# scan on the west edge. scripts/check_pin_order.tcl keeps the recorded order.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -28,7 +26,7 @@ if {[llength $slices] != 4} {
   fail "found [llength $slices] slices"
 }
 
-# every port: edge, layer and centre
+# every port: edge and centre
 set north {}
 set west {}
 foreach bterm [$block getBTerms] {
@@ -42,29 +40,16 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [lindex [[lindex $pins 0] getBoxes] 0]
-  set layer [[$box getTechLayer] getName]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   if {[$box yMax] == [$die yMax]} {
-    dict set north $name [list $x $layer]
+    dict set north $name [list $x]
   } elseif {[$box xMin] == [$die xMin]} {
-    dict set west $name [list $y $layer]
+    dict set west $name [list $y]
   } else {
     fail "$name is on neither the north nor the west edge"
   }
 }
-
-# record
-set out [open $record w]
-foreach entry [lsort -real -index 1 [lmap {name value} $north {list $name [lindex $value 0] [lindex $value 1]}]] {
-  lassign $entry name x layer
-  puts $out [format "north %s %9.3f %s" $layer $x $name]
-}
-foreach entry [lsort -real -decreasing -index 1 [lmap {name value} $west {list $name [lindex $value 0] [lindex $value 1]}]] {
-  lassign $entry name y layer
-  puts $out [format "west  %s %9.3f %s" $layer $y $name]
-}
-close $out
 
 # edges
 foreach name [dict keys $west] {
@@ -153,4 +138,4 @@ if {[llength $failures]} {
   }
   exit 1
 }
-puts "pin order: [dict size $north] north, [dict size $west] west, written to $record"
+puts "pin order: [dict size $north] north, [dict size $west] west"
