@@ -1,5 +1,20 @@
-# SLVT share of the logic cells. Reads CHECK_ODB, or the flow's placed database.
-set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
+#!/bin/sh
+# openroad takes no arguments after its script, so the shell hands them over in the environment \
+exec env VT_SHARE_ARGS="$*" openroad -no_init -no_splash -threads 4 -exit "$0"
+
+# usage: scripts/check_vt_share.tcl DATABASE
+# SLVT share of the logic cells of a placed or final database (fill and decap cells aside). In the
+# flow it reads CHECK_ODB, or the flow's placed database.
+if {[info exists ::env(VT_SHARE_ARGS)]} {
+  if {[llength $::env(VT_SHARE_ARGS)] != 1} {
+    error "usage: check_vt_share.tcl DATABASE"
+  }
+  set odb_file [lindex $::env(VT_SHARE_ARGS) 0]
+} elseif {[info exists ::env(CHECK_ODB)]} {
+  set odb_file $::env(CHECK_ODB)
+} else {
+  set odb_file $::env(RESULTS_DIR)/3_place.odb
+}
 set limit 0.28
 read_db $odb_file
 set block [ord::get_db_block]
