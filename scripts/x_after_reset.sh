@@ -66,11 +66,12 @@ yosys -q -m slang -l "$out/lower.log" -p "read_slang --keep-hierarchy --ignore-a
   write_verilog -noattr $out/rtl.v" > "$out/lower.out" 2>&1 || fail "yosys could not lower the RTL (log $out/lower.log)"
 [ -s "$out/lower.out" ] && fail "yosys warned while lowering the RTL: $(head -n 3 "$out/lower.out")"
 
-# Control outputs, from the interface document. Data is left out: wb_data (unspecified in a
-# slot whose mask bits are clear), apb_prdata (valid only while apb_pready ends a read) and
-# scan_out (chain contents, meaningful only in shift). wb_mask, wb_warp and wb_reg are held too,
-# although the interface leaves them open while wb_valid is low, because they drive the
-# register file's write enables and address decode.
+# Control outputs, as the Cabinet-RCU interface names them. Data is left out: wb_data
+# (unspecified in a slot whose mask bits are clear), apb_prdata (valid only while apb_pready ends
+# a read) and scan_out (chain contents, meaningful only in shift). The fields that go with a
+# transfer (wb_mask, wb_warp, wb_reg, cr_warp, cr_slot) are held too, although the interface
+# leaves them open while their valid is low, because they drive the register file's write
+# enables and the scheduler's credit decode.
 cat > "$out/x_after_reset_tb.v" << 'EOF'
 `timescale 1ps/1ps
 module x_after_reset_tb;
@@ -174,7 +175,7 @@ module x_after_reset_tb;
     end
   end
 
-  // both resets low for 24 clk cycles (about five pclk cycles), then released apart
+  // both resets low for 24 clk cycles, over four pclk cycles, then released apart
   initial begin
     repeat (24) @(posedge clk);
     @(negedge pclk) presetn = 1'b1;
