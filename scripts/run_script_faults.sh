@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# usage: scripts/run_script_faults.sh [SLICE_RESULTS] [TOP_RESULTS]
+# Each of the project's own checks on a bad input from tests/cases, which it must fail with its
+# own finding. Defaults are the final databases of both levels and the top's floorplan.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+slice=${1:-build/rcu_slice/results}
+top=${2:-build/cabinet_rcu/results}
+out=build/script_faults
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+# NAME PATTERN COMMAND...: the command must fail and print PATTERN
+expect_failure() {
+  local name=$1
+  local pattern=$2
+  shift 2
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "FAIL  $name: the check passed on its bad input (log $out/$name.log)"
+    failed=$((failed + 1))
+  elif grep -q -- "$pattern" "$out/$name.log"; then
+    echo "PASS  $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name: the check failed without '$pattern' (log $out/$name.log)"
+    tail -n 5 "$out/$name.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+  fi
+}
+
+# NAME CASE IN: a database broken by a case script, or nothing when the script fails
+broken() {
+  if FAULT_IN=$3 FAULT_OUT=$out/$1.odb openroad -no_init -no_splash -exit "tests/cases/$2" \
+      > "$out/$1.fault.log" 2>&1; then
+    echo "$out/$1.odb"
+  else
+    echo "$out/$1.missing.odb"
+  fi
+}
+
+tests/cases/flat_timing_heavy_wires.py "$slice/6_final.spef" "$out/heavy_wires.spef"
+expect_failure flat_timing "FAIL SS func: setup WNS" \
+  scripts/flat_timing.tcl --out "$out/flat_timing" "$slice/6_final.v" "$out/heavy_wires.spef"
+
+mkdir -p "$out/x_after_reset"
+cp -r design.json rtl tb "$out/x_after_reset/"
+patch -s -p1 -d "$out/x_after_reset" < tests/cases/x_after_reset_skid_count.patch
+expect_failure x_after_reset "x_after_reset: ret0_ready is x" \
+  scripts/x_after_reset.sh "$out/x_after_reset/design.json" "$out/x_after_reset/sim"
+
+expect_failure spares "spare cells take" \
+  scripts/check_spares.tcl "$(broken spares spares_every_other_cluster.tcl "$slice/6_final.odb")"
+
+expect_failure utilization "channel 2-3 is" \
+  scripts/check_utilization.tcl "$(broken utilization utilization_wide_channel.tcl "$top/2_floorplan.odb")" \
+  "$slice/2_floorplan.odb"
+
+expect_failure pin_order "moved: recorded" \
+  scripts/check_pin_order.tcl "$(broken pin_order pin_order_swapped.tcl "$slice/6_final.odb")" \
+  flow/rcu_slice/pin_order.txt
+
+expect_failure vt_share "SLVT is .* above 28%" \
+  scripts/check_vt_share.tcl "$(broken vt_share slice_slvt_heavy.tcl "$slice/6_final.odb")"
+
+echo "faults: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
