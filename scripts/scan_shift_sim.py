@@ -121,26 +121,52 @@ def main():
     parser.add_argument("chains", help="chain report of the stitching step")
     parser.add_argument("work")
     parser.add_argument("--top", default="rcu_slice")
-    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--clock", action="append",
+                        help="clock port, driven by the shift clock (default clk)")
+    parser.add_argument("--block", action="append", default=[],
+                        help="hardened block under the top, MODULE:NETLIST:CHAINS; the top's chains "
+                             "missing from its own report pass through the instances of the block, "
+                             "BLOCK_CHAINS to an instance in port order")
     parser.add_argument("--model", action="append", default=["tb/macros/fakeregfile_64x64.v"])
     parser.add_argument("--hold", action="append", default=["scan_en=1", "scan_mode=1"],
                         help="input held during shift, NAME=VALUE; other inputs are held at 0")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
+    clocks = arguments.clock or ["clk"]
     chains = read_chains(arguments.chains)
     ports, flops = read_ports(arguments.netlist, arguments.top)
-    count = max(chains) + 1
-    if sorted(chains) != list(range(count)) or ports.get("scan_in", ("", 0))[1] != count:
-        sys.exit(f"scan_shift_sim: chains {sorted(chains)} do not match scan_in of the netlist")
+    count = ports.get("scan_in", ("", 0))[1]
+    flop_count = len(flops)
     listed = sum(chain["length"] for chain in chains.values())
-    if listed != len(flops):
-        sys.exit(f"SCAN FAIL: the chains list {listed} flops, the netlist has {len(flops)} scan flops")
+    block_netlists = []
+
+    # chains through hardened blocks, in the order of the top's scan_in
+    missing = [index for index in range(count) if index not in chains]
+    for block in arguments.block:
+        module, netlist, report = block.split(":")
+        block_chains = read_chains(report)
+        _, block_flops = read_ports(netlist, module)
+        text = open(arguments.netlist).read()
+        instances = len(re.findall(r"^\s*" + re.escape(module) + r"\s+\S+\s*\(", text, re.M))
+        through = missing[:instances * len(block_chains)]
+        missing = missing[len(through):]
+        for position, index in enumerate(through):
+            chains[index] = block_chains[position % len(block_chains)]
+        flop_count += instances * len(block_flops)
+        listed += instances * sum(chain["length"] for chain in block_chains.values())
+        block_netlists.append(netlist)
+        print(f"{module}: {instances} instances, chains {through[0]} to {through[-1]} pass through them")
+
+    if missing or sorted(chains) != list(range(count)):
+        sys.exit(f"scan_shift_sim: chains {sorted(chains)} do not match scan_in of the netlist")
+    if listed != flop_count:
+        sys.exit(f"SCAN FAIL: the chains list {listed} flops, the netlists have {flop_count} scan flops")
 
     held = dict(item.split("=") for item in arguments.hold)
     connections = []
     for name, (direction, width) in ports.items():
-        if name == arguments.clock:
+        if name in clocks:
             value = "clk"
         elif name in ("scan_in", "scan_out"):
             value = name
@@ -163,7 +189,7 @@ def main():
     subprocess.run(
         ["verilator", "--binary", "--timing", "-j", "6", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-Wno-MULTIDRIVEN", "--top-module", "scan_shift_tb", "--Mdir", build, "-o", "scan_shift",
-         testbench, arguments.netlist, models, *arguments.model],
+         testbench, arguments.netlist, *block_netlists, models, *arguments.model],
         check=True, stdout=subprocess.DEVNULL)
     result = subprocess.run([os.path.join(build, "scan_shift"), "+verilator+rand+reset+2"],
                             capture_output=True, text=True)
