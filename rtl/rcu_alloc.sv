@@ -170,6 +170,7 @@ module rcu_alloc
   logic                              lines_idle;
   logic                              victim_in_stage;
   logic                              victim_updating;
+  logic                              victim_updated;
   logic [QUERY_W-1:0]                victim_query;
 
   // head lookup
@@ -621,8 +622,19 @@ module rcu_alloc
     end
   end
 
+  // The victim search withdraws a victim that took a return two cycles after the update, so the
+  // commit also waits in the cycle after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_updated <= 1'b0;
+    end else begin
+      victim_updated <= victim_updating;
+    end
+  end
+
   assign commit = evict_request && victim_valid && |(partial_lines & victim_select) && lines_idle
-                  && !victim_in_stage && !victim_updating && &space_ok && !parts_full && !evict_pending;
+                  && !victim_in_stage && !victim_updating && !victim_updated && &space_ok && !parts_full
+                  && !evict_pending;
   assign commit_line = victim_line;
   assign commit_warp = victim_warp;
   assign commit_slot = victim_slot;

@@ -21,11 +21,13 @@ module rcu_victim
   output logic [LINES-1:0]            victim_select
 );
 
-  // The search sweeps eight lines a cycle and never stops, so a result is at most two sweeps old.
-  // Ages are distances from a wrapping timestamp. A line whose distance reaches half the range
-  // is marked stale and counts as the oldest from then on, and since every sweep passes each
-  // line long before the distance can wrap, the order of lines idle for fewer than 2**(AGE_W-1)
-  // cycles is exact. Among equally old lines the lowest line number wins.
+  // Every line of a sweep is measured against one reference, the timestamp of the sweep's last
+  // lookup, so the order does not depend on when a group is looked at. A line whose last counted
+  // return falls inside the sweep is left out, so a line that takes a return after its own
+  // lookup is younger than the result. Such a return changes the result's stamp or clears its
+  // stale flag, and the victim is offered only while both are as the search saw them. The check
+  // is registered, so it lags the line table by a cycle, and the allocation stage covers that
+  // cycle from its update registers.
 
   localparam int GROUP = 8;
   localparam int GROUPS = (LINES + GROUP - 1) / GROUP;
@@ -33,48 +35,58 @@ module rcu_victim
   localparam int PADDED = GROUPS * GROUP;
 
   logic [GROUP_W-1:0]                sweep;
+  logic [AGE_W-1:0]                  reference;
+  logic                              committed;
   logic [PADDED-1:0]                 partial_padded;
   logic [PADDED-1:0]                 stale_padded;
   logic [PADDED-1:0][AGE_W-1:0]      ages_padded;
 
-  // stage 1: distances of one group
+  // stage 1: keys of one group
   logic [GROUP-1:0]                  look_valid;
-  logic [GROUP-1:0][AGE_W-1:0]       look_distance;
-  logic                              first_valid;
+  logic [GROUP-1:0][AGE_W-1:0]       look_key;
   logic [GROUP-1:0]                  first_candidate;
-  logic [GROUP-1:0][AGE_W-1:0]       first_distance;
+  logic [GROUP-1:0][AGE_W-1:0]       first_key;
   logic [GROUP_W-1:0]                first_group;
   logic                              first_last;
+  logic [AGE_W-1:0]                  first_reference;
 
   // stage 2: oldest of the group
   logic                              group_found;
   logic [2:0]                        group_index;
-  logic [AGE_W-1:0]                  group_distance;
-  logic                              second_valid;
+  logic [AGE_W-1:0]                  group_key;
   logic                              second_found;
   logic [LINE_W-1:0]                 second_line;
-  logic [AGE_W-1:0]                  second_distance;
+  logic [AGE_W-1:0]                  second_key;
   logic                              second_last;
+  logic [AGE_W-1:0]                  second_reference;
 
-  // stage 3: oldest and next oldest of the sweep
+  // stage 3: oldest of the sweep
   logic                              best_valid;
   logic [LINE_W-1:0]                 best_line;
-  logic [AGE_W-1:0]                  best_distance;
-  logic                              runner_valid;
-  logic [LINE_W-1:0]                 runner_line;
-  logic [AGE_W-1:0]                  runner_distance;
-  logic                              best_ok;
-  logic                              runner_ok;
-  logic                              over_best;
-  logic                              over_runner;
+  logic [AGE_W-1:0]                  best_key;
+  logic [AGE_W-1:0]                  best_stamp;
+  logic [AGE_W-1:0]                  second_stamp;
+  logic                              best_stays;
   logic                              best_next_valid;
   logic [LINE_W-1:0]                 best_next_line;
-  logic [AGE_W-1:0]                  best_next_distance;
-  logic                              runner_next_valid;
-  logic [LINE_W-1:0]                 runner_next_line;
-  logic [AGE_W-1:0]                  runner_next_distance;
-  logic                              spare_valid;
-  logic [LINE_W-1:0]                 spare_line;
+  logic [AGE_W-1:0]                  best_next_key;
+  logic [AGE_W-1:0]                  best_next_stamp;
+
+  // offered victim
+  logic                              victim_found;
+  logic [AGE_W-1:0]                  victim_stamp;
+  logic                              victim_stale;
+  logic                              victim_checked;
+  logic [AGE_W-1:0]                  victim_age;
+  logic                              victim_flag;
+  logic                              victim_unchanged;
+
+  // Candidates are ranked by {found, key}. On equal ranks the first argument, which holds the
+  // lower line numbers, is the older.
+  function automatic logic older_or_equal(logic found_a, logic [AGE_W-1:0] key_a,
+                                          logic found_b, logic [AGE_W-1:0] key_b);
+    return {found_a, key_a} >= {found_b, key_b};
+  endfunction
 
   always_comb begin
     partial_padded = '0;
@@ -85,186 +97,195 @@ module rcu_victim
     ages_padded[LINES-1:0] = ages;
   end
 
+  // sweep position and reference
+  // The cycle after a commit starts a new sweep and drops the one in flight, which may still
+  // hold the evicted line.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep <= '0;
-    end else if (sweep == GROUP_W'(GROUPS - 1)) begin
-      sweep <= '0;
+      reference <= AGE_W'(GROUPS - 1);
+      committed <= 1'b0;
     end else begin
-      sweep <= sweep + GROUP_W'(1);
+      committed <= commit;
+      if (committed || sweep == GROUP_W'(GROUPS - 1)) begin
+        sweep <= '0;
+        reference <= now + AGE_W'(GROUPS);
+      end else begin
+        sweep <= sweep + GROUP_W'(1);
+      end
     end
   end
 
   // stage 1
+  // A key of 128 or more marks the line stale, and a stale line ranks with the all-ones key.
   always_comb begin
     stale_set = '0;
     for (int j = 0; j < GROUP; j++) begin
-      look_valid[j] = partial_padded[int'(sweep) * GROUP + j];
-      look_distance[j] = now - ages_padded[int'(sweep) * GROUP + j];
+      logic [AGE_W-1:0] key;
+      logic             stale;
+      key = reference - ages_padded[int'(sweep) * GROUP + j];
+      stale = stale_padded[int'(sweep) * GROUP + j] || key[AGE_W-1];
       if (int'(sweep) * GROUP + j < LINES) begin
-        stale_set[int'(sweep) * GROUP + j] = look_distance[j][AGE_W-1];
+        stale_set[int'(sweep) * GROUP + j] = key[AGE_W-1];
       end
-      if (stale_padded[int'(sweep) * GROUP + j] || look_distance[j][AGE_W-1]) begin
-        look_distance[j] = '1;
-      end
-      if (!look_valid[j]) begin
-        look_distance[j] = '0;
-      end
+      look_valid[j] = partial_padded[int'(sweep) * GROUP + j] && (stale || key >= AGE_W'(GROUPS));
+      look_key[j] = stale ? '1 : key;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_valid <= 1'b0;
+    if (!rst_n || committed) begin
       first_candidate <= '0;
+      first_last <= 1'b0;
     end else begin
-      first_valid <= 1'b1;
       first_candidate <= look_valid;
+      first_last <= sweep == GROUP_W'(GROUPS - 1);
     end
   end
 
   always_ff @(posedge clk) begin
-    first_distance <= look_distance;
+    first_key <= look_key;
     first_group <= sweep;
-    first_last <= sweep == GROUP_W'(GROUPS - 1);
+    first_reference <= reference;
   end
 
   // stage 2
-  // A tournament of three rounds; on equal distances the left side, with the lower line
-  // numbers, wins.
+  // a tournament of three rounds
   always_comb begin
     logic [3:0]             round1_found;
     logic [3:0][2:0]        round1_index;
-    logic [3:0][AGE_W-1:0]  round1_distance;
+    logic [3:0][AGE_W-1:0]  round1_key;
     logic [1:0]             round2_found;
     logic [1:0][2:0]        round2_index;
-    logic [1:0][AGE_W-1:0]  round2_distance;
+    logic [1:0][AGE_W-1:0]  round2_key;
 
     for (int k = 0; k < 4; k++) begin
-      if (first_candidate[2 * k] && (!first_candidate[2 * k + 1] || first_distance[2 * k] >= first_distance[2 * k + 1])) begin
+      if (older_or_equal(first_candidate[2 * k], first_key[2 * k],
+                         first_candidate[2 * k + 1], first_key[2 * k + 1])) begin
+        round1_found[k] = first_candidate[2 * k];
         round1_index[k] = 3'(2 * k);
-        round1_distance[k] = first_distance[2 * k];
+        round1_key[k] = first_key[2 * k];
       end else begin
+        round1_found[k] = first_candidate[2 * k + 1];
         round1_index[k] = 3'(2 * k + 1);
-        round1_distance[k] = first_distance[2 * k + 1];
+        round1_key[k] = first_key[2 * k + 1];
       end
-      round1_found[k] = first_candidate[2 * k] || first_candidate[2 * k + 1];
     end
 
     for (int k = 0; k < 2; k++) begin
-      if (round1_found[2 * k] && (!round1_found[2 * k + 1] || round1_distance[2 * k] >= round1_distance[2 * k + 1])) begin
+      if (older_or_equal(round1_found[2 * k], round1_key[2 * k],
+                         round1_found[2 * k + 1], round1_key[2 * k + 1])) begin
+        round2_found[k] = round1_found[2 * k];
         round2_index[k] = round1_index[2 * k];
-        round2_distance[k] = round1_distance[2 * k];
+        round2_key[k] = round1_key[2 * k];
       end else begin
+        round2_found[k] = round1_found[2 * k + 1];
         round2_index[k] = round1_index[2 * k + 1];
-        round2_distance[k] = round1_distance[2 * k + 1];
+        round2_key[k] = round1_key[2 * k + 1];
       end
-      round2_found[k] = round1_found[2 * k] || round1_found[2 * k + 1];
     end
 
-    if (round2_found[0] && (!round2_found[1] || round2_distance[0] >= round2_distance[1])) begin
+    if (older_or_equal(round2_found[0], round2_key[0], round2_found[1], round2_key[1])) begin
+      group_found = round2_found[0];
       group_index = round2_index[0];
-      group_distance = round2_distance[0];
+      group_key = round2_key[0];
     end else begin
+      group_found = round2_found[1];
       group_index = round2_index[1];
-      group_distance = round2_distance[1];
+      group_key = round2_key[1];
     end
-    group_found = round2_found[0] || round2_found[1];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      second_valid <= 1'b0;
+    if (!rst_n || committed) begin
       second_found <= 1'b0;
+      second_last <= 1'b0;
     end else begin
-      second_valid <= first_valid;
-      second_found <= first_valid && group_found;
+      second_found <= group_found;
+      second_last <= first_last;
     end
   end
 
   always_ff @(posedge clk) begin
     second_line <= LINE_W'(int'(first_group) * GROUP + int'(group_index));
-    second_distance <= group_distance;
-    second_last <= first_last;
+    second_key <= group_key;
+    second_reference <= first_reference;
   end
 
   // stage 3
-  // A line that is freed or evicted leaves the running search and the results. After a commit
-  // the next oldest line of the last sweep takes over until the next sweep ends.
-  assign best_ok = best_valid && !(free_valid && free_line == best_line) && !(commit && victim_line == best_line);
-  assign runner_ok = runner_valid && !(free_valid && free_line == runner_line) && !(commit && victim_line == runner_line);
-  assign over_best = second_found && (!best_ok || second_distance > best_distance);
-  assign over_runner = second_found && (!runner_ok || second_distance > runner_distance);
+  // The line held from earlier groups has the lower number, so it wins on equal keys.
+  assign second_stamp = second_reference - second_key;
+  assign best_stays = older_or_equal(best_valid, best_key, second_found, second_key);
 
   always_comb begin
-    best_next_valid = best_ok;
-    best_next_line = best_line;
-    best_next_distance = best_distance;
-    runner_next_valid = runner_ok;
-    runner_next_line = runner_line;
-    runner_next_distance = runner_distance;
-    if (over_best) begin
-      best_next_valid = 1'b1;
+    if (best_stays) begin
+      best_next_valid = best_valid;
+      best_next_line = best_line;
+      best_next_key = best_key;
+      best_next_stamp = best_stamp;
+    end else begin
+      best_next_valid = second_found;
       best_next_line = second_line;
-      best_next_distance = second_distance;
-      if (best_ok) begin
-        runner_next_valid = 1'b1;
-        runner_next_line = best_line;
-        runner_next_distance = best_distance;
-      end
-    end else if (over_runner) begin
-      runner_next_valid = 1'b1;
-      runner_next_line = second_line;
-      runner_next_distance = second_distance;
+      best_next_key = second_key;
+      best_next_stamp = second_stamp;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || committed || second_last) begin
       best_valid <= 1'b0;
-      runner_valid <= 1'b0;
-      victim_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (second_valid && second_last) begin
-      best_valid <= 1'b0;
-      runner_valid <= 1'b0;
-      victim_valid <= best_next_valid;
-      spare_valid <= runner_next_valid;
     end else begin
       best_valid <= best_next_valid;
-      runner_valid <= runner_next_valid;
-      if (commit) begin
-        victim_valid <= spare_valid && !(free_valid && free_line == spare_line) && victim_line != spare_line;
-        spare_valid <= 1'b0;
-      end else begin
-        if (free_valid && free_line == victim_line) begin
-          victim_valid <= 1'b0;
-        end
-        if (free_valid && free_line == spare_line) begin
-          spare_valid <= 1'b0;
-        end
-      end
     end
   end
 
-  // the victim also one-hot, for the owner read and the partial check at the commit
   always_ff @(posedge clk) begin
-    if (second_valid && second_last) begin
+    best_line <= best_next_line;
+    best_key <= best_next_key;
+    best_stamp <= best_next_stamp;
+  end
+
+  // result
+  // The committed victim is withdrawn at once. A sweep that ends in the commit cycle or the
+  // cycle after may still hold it and is not taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n || commit) begin
+      victim_found <= 1'b0;
+    end else if (second_last && !committed) begin
+      victim_found <= best_next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || second_last) begin
+      victim_checked <= 1'b0;
+    end else begin
+      victim_checked <= victim_unchanged;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_last) begin
       victim_line <= best_next_line;
-      spare_line <= runner_next_line;
+      victim_stamp <= best_next_stamp;
+      victim_stale <= &best_next_key;
       for (int l = 0; l < LINES; l++) begin
         victim_select[l] <= best_next_line == LINE_W'(l);
       end
-    end else if (commit) begin
-      victim_line <= spare_line;
-      for (int l = 0; l < LINES; l++) begin
-        victim_select[l] <= spare_line == LINE_W'(l);
-      end
     end
-    best_line <= best_next_line;
-    best_distance <= best_next_distance;
-    runner_line <= runner_next_line;
-    runner_distance <= runner_next_distance;
   end
+
+  // A counted return rewrites the stamp and clears the stale flag.
+  always_comb begin
+    victim_age = '0;
+    victim_flag = 1'b0;
+    for (int l = 0; l < LINES; l++) begin
+      victim_age = victim_age | (victim_select[l] ? ages[l] : '0);
+      victim_flag = victim_flag | (victim_select[l] && stale_lines[l]);
+    end
+    victim_unchanged = victim_stale ? victim_flag : victim_age == victim_stamp;
+  end
+
+  assign victim_valid = victim_found && victim_checked;
 
 endmodule
