@@ -66,6 +66,7 @@ type
     timer: 0..SEARCH_CYCLES;
     line: line_t;
     query: query_t;
+    counted: boolean;
   end;
 
   eviction_t: record
@@ -191,6 +192,11 @@ end;
 procedure touch(l: line_t; fresh: boolean);
 var top: rank_t;
 begin
+  if search.state = SEARCH_BUSY then
+    if search.line = l then
+      search.counted := true;
+    endif;
+  endif;
   top := 0;
   for k: line_t do
     if k != l & line[k].state != FREE then
@@ -250,6 +256,7 @@ begin
   undefine search.timer;
   undefine search.line;
   undefine search.query;
+  undefine search.counted;
   eviction.valid := false;
   undefine eviction.line;
   undefine eviction.query;
@@ -677,7 +684,7 @@ ruleset hold: 0..HOLD_PATTERNS-1; ready: boolean do
       l := search.line;
       q := search.query;
       ready_for_commit := state_before[l] = OPEN & line[l].query = q
-                          & before[q].open & before[q].line = l;
+                          & before[q].open & before[q].line = l & !search.counted;
       if !ready_for_commit then
         search.state := SEARCH_IDLE;
       elsif !(exists p: port_t do waited[p] endexists) then
@@ -713,6 +720,7 @@ ruleset hold: 0..HOLD_PATTERNS-1; ready: boolean do
         undefine search.timer;
         undefine search.line;
         undefine search.query;
+        undefine search.counted;
       endif;
     elsif request & !eviction_in_flight() then
       found := false;
@@ -729,6 +737,7 @@ ruleset hold: 0..HOLD_PATTERNS-1; ready: boolean do
         search.timer := SEARCH_CYCLES - 1;
         search.line := oldest;
         search.query := line[oldest].query;
+        search.counted := false;
       endif;
     endif;
 
@@ -784,6 +793,8 @@ liveness "every query can finish"
 -- reached cases
 
 cover "an eviction is committed" eviction.valid;
+cover "a searched victim takes a return before the commit"
+  search.state = SEARCH_BUSY ? search.counted : false;
 cover "a spilled part waits while its query completes"
   exists l: line_t do line[l].state = COMPLETE & query[line[l].query].undrained > 0 endexists;
 cover "two slots of one warp ask for lines in one cycle"
