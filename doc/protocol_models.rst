@@ -260,7 +260,8 @@ the specification and the RTL must do the same.
    out.
 2. The re-check at the commit reads the tables as they stood at the start of the
    cycle. If the victim is no longer partial, no longer the searched query's
-   line, or the query entry no longer points at it, the search starts again. If
+   line, the query entry no longer points at it, or a return was counted into it
+   during the search, the search starts again. If
    a port in the stage carries the victim's query, the spill lacks space, or an
    earlier eviction is still being read or packed, the commit waits a cycle.
 3. One eviction at a time. A new search starts only after the previous victim
@@ -302,7 +303,9 @@ the specification and the RTL must do the same.
 Results
 -------
 
-Runs with 8 threads on the project's build machine (15 cores, 48 GiB). Most of
+Runs with 8 threads on the project's build machine (15 cores, 48 GiB), the two
+allocation runs of A0 and B0 with 4 threads after the victim re-check gained the
+counted-return condition (rules fired were not recorded for those two). Most of
 each run is rumur's liveness pass, which uses one thread.
 
 .. list-table::
@@ -332,16 +335,16 @@ each run is rumur's liveness pass, which uses one thread.
    * - ``line_alloc_a0``
      - A0
      - 2, 3
-     - 1,226,232
-     - 10,727,988
-     - 137
+     - 1,227,498
+     - -
+     - 150
      - no error
    * - ``line_alloc_b0``
      - B0
      - 2, 3
-     - 1,360,324
-     - 11,878,350
-     - 160
+     - 1,362,226
+     - -
+     - 176
      - no error
    * - ``line_alloc_four_b0``
      - B0
@@ -352,7 +355,8 @@ each run is rumur's liveness pass, which uses one thread.
      - no error
 
 Every cover property is reached in every run. These include a committed
-eviction, a spilled part waiting while its query's final line is complete, an
+eviction, a search result dropped because its line took a return during the
+search, a spilled part waiting while its query's final line is complete, an
 eviction waiting for spill space (message model), two slots of one warp asking
 for lines in one cycle, a starving port, and (four-line B0 run) three free lines
 while every port waits for a second line.

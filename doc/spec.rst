@@ -137,9 +137,10 @@ line of that rank, so no grant waits for another. A line freed in one cycle goes
 an empty ready slot, and the pool refills the ready slots with its lowest and highest free line
 each cycle.
 
-A line's age is the time of its last counted return, kept as an 8-bit stamp. A line that has
-been idle for 128 cycles or more counts as stale, and stale lines are older than every other
-line, with the lowest line number first among equals. The victim search is therefore exact
+A line's age is the time of its last counted return, kept as an 8-bit stamp. The victim search
+measures every line of a sweep from one reference, the time of the sweep's last lookup. A line
+idle for 128 cycles or more at that reference is stale, and stale lines are older than every
+other line, with the lowest line number first among equals. The victim search is therefore exact
 within a window of 128 cycles and picks the lowest-numbered stale line beyond it.
 
 Ordering rules
@@ -162,8 +163,10 @@ These rules are the hazards of the design. Each has a bench check or an RTL asse
   only inside the allocation stage. At the commit the victim
   must still be partial, have no update pending and not be being read, no port in the stage may
   carry its query, every spill memory must have room for eight records, and the part list must
-  have a free entry. Otherwise the commit waits a cycle. A victim whose line is freed before the
-  commit is dropped, and the search offers the next oldest. At the commit the line is marked
+  have a free entry. Otherwise the commit waits a cycle. A line that takes a counted return
+  during a sweep is left out of it, and a victim that takes a counted return before the commit
+  is withdrawn and never evicted. The cycle after a commit starts a new sweep, and the next
+  victim is offered 13 cycles after the commit. At the commit the line is marked
   evicted, which closes its query because the owner match no longer finds it, so the query's
   later returns ask for a new line. Its read command leaves no earlier than the next cycle.
   One eviction is in flight at a time. The next commit waits until the last half of the
@@ -457,3 +460,41 @@ past the memories of slices 0 to 3, against about 400 planned, because the victi
 scheduler and the allocator spread along the whole band. Global routing overflowed beside the
 middle two memories, and the band logic is being held to the middle of the band between return
 ports 0 and 2.
+
+Power grid
+----------
+
+The static drop is shared between the levels, whose drops add: 1.0% of the supply inside a
+slice and 2.0% at the top, within the 3% of each rail that the specification allows. The drop is
+analysed at TT with the power of the workload run, each lane memory taken at 1.2 mW on top of
+its Liberty power and each spill memory at 2.0 mW.
+
+.. list-table:: Slice grid
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M1 and M2
+     - rails on every row boundary
+     - 0.018
+     - 0.54
+   * - M5
+     - VDD and VSS straps, north-south
+     - 0.12, 0.072 apart
+     - 2.7
+   * - M5 over each lane memory
+     - VDD and VSS straps across its M4 supply pins
+     - 0.12, 0.072 apart
+     - 1.35
+   * - M6
+     - VDD and VSS straps, east-west, which are also the slice's supply pins
+     - 0.288, 0.096 apart
+     - 5.4
+
+The lane memories draw most of a slice's power, 56 of 61 mW in the workload run, through the vias
+between their eighteen M4 supply pins per net and the M5 straps above them. The straps over a
+memory therefore stand twice as close as in the core. The M2 rail over every M1 rail gives each
+rail via an M2 end-cap, which the V1 corner-spacing rule of the kit needs, and halves the rails'
+resistance.
