@@ -28,8 +28,12 @@ module rcu_credit
   logic [WARP_W-1:0] credit_warp;
   logic              credit_slot;
 
+  // reset, so that no control output is unknown after a reset
   always_ff @(posedge clk) begin
-    if (accept_line) begin
+    if (!rst_n) begin
+      credit_warp <= '0;
+      credit_slot <= 1'b0;
+    end else if (accept_line) begin
       credit_warp <= accept_warp;
       credit_slot <= accept_slot;
     end

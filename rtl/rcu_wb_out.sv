@@ -71,13 +71,24 @@ module rcu_wb_out
     end
   end
 
+  // The transfer fields reset, so that no control output is unknown after a reset (found by the
+  // four-state reset simulation). The wide data register has no reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_mask <= '0;
+      wb_warp <= '0;
+      wb_reg <= '0;
+    end else if (load) begin
+      wb_mask <= mask_next;
+      wb_warp <= warp;
+      wb_reg <= register;
+    end
+  end
+
   // the wide load enable is load alone, a short path from wb_ready
   always_ff @(posedge clk) begin
     if (load) begin
       wb_data <= drain ? drain_data : beat_data;
-      wb_mask <= mask_next;
-      wb_warp <= warp;
-      wb_reg <= register;
       line_q <= last_line;
       part_q <= last_part;
       slot_q <= slot;
@@ -86,12 +97,23 @@ module rcu_wb_out
 
   assign wb_valid = valid_q && reset_level_n;
 
+  // checks, from the first reset on, since the state before it is undefined
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // one lane of each slot pair per beat
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     wb_valid |-> (wb_mask & (wb_mask >> 1) & {(SLICES * HALF){2'b01}}) == '0);
 
   // a beat is never replaced before it is taken
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     load |-> free);
+`endif
 
 endmodule
