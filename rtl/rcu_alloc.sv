@@ -83,14 +83,20 @@ module rcu_alloc
   logic [PORTS-1:0][QUERY_W-1:0]     stage_query;
 
   // query state as of the cycle before, and the matches that bring it up to date
-  logic [PORTS-1:0]                  stage_open;
+  // The head's lookup and the waiting return's own state are both registered every cycle, and
+  // took picks between them after the edge, which keeps the take off the end of the lookup.
+  logic [PORTS-1:0]                  took;
+  logic [PORTS-1:0]                  head_open_q;
+  logic [PORTS-1:0][LINE_W-1:0]      head_line_q;
+  logic [PORTS-1:0][RECEIVED_W-1:0]  head_received_q;
+  logic [PORTS-1:0]                  head_other_q;
+  logic [PORTS-1:0]                  held_open_q;
+  logic [PORTS-1:0][LINE_W-1:0]      held_line_q;
+  logic [PORTS-1:0][RECEIVED_W-1:0]  held_received_q;
+  logic [PORTS-1:0]                  held_other_q;
   logic [PORTS-1:0][LINE_W-1:0]      stage_line;
   logic [PORTS-1:0][RECEIVED_W-1:0]  stage_received;
-  logic [PORTS-1:0]                  stage_other;
   logic [PORTS-1:0][PORTS-1:0]       stage_same_hit;
-  logic [PORTS-1:0][PORTS-1:0]       stage_other_hit;
-  logic [PORTS-1:0]                  stage_victim;
-  logic [PORTS-1:0]                  stage_other_victim;
   logic [PORTS-1:0][PORTS-1:0]       same_next;
   logic [PORTS-1:0][PORTS-1:0]       other_slot_next;
 
@@ -110,14 +116,23 @@ module rcu_alloc
   logic [PORTS-1:0]                  head_other;
 
   // query state in the allocation stage
+  // open and the other slot take the last cycle's decisions from set and clear flags that are
+  // registered with them, so the grant starts one gate after the flip-flops.
   logic [PORTS-1:0]                  open;
   logic [PORTS-1:0][LINE_W-1:0]      open_line;
   logic [PORTS-1:0][RECEIVED_W-1:0]  received;
   logic [PORTS-1:0]                  other_held;
   logic [PORTS-1:0]                  other_open;
+  logic [PORTS-1:0]                  counted;
+  logic [PORTS-1:0]                  open_set;
+  logic [PORTS-1:0]                  open_clear;
+  logic [PORTS-1:0]                  other_set;
+  logic [PORTS-1:0]                  other_clear;
+  logic [PORTS-1:0]                  other_done;
 
   // merge
   logic [PORTS-1:0]                  eligible;
+  logic [PORTS-1:0]                  asks;
   logic [PORTS-1:0][PORTS-1:0]       same;
   logic [PORTS-1:0][PORTS-1:0]       other_slot;
   logic [PORTS-1:0][PORTS-1:0]       member;
@@ -130,10 +145,11 @@ module rcu_alloc
   logic [3:0][LINE_W-1:0]            ready_line;
   logic [3:0]                        ready_valid;
   logic [3:0]                        free_below;
+  logic [PORTS-1:0]                  lower_other;
+  logic [PORTS-1:0][2:0]             lower_groups;
   logic                              pool_empty;
   logic [PORTS-1:0]                  need;
   logic [PORTS-1:0]                  blocked;
-  logic [PORTS-1:0][2:0]             lower_requests;
   logic [PORTS-1:0][2:0]             lower_claims;
   logic [3:0]                        claims;
   logic [3:0]                        taken;
@@ -290,42 +306,42 @@ module rcu_alloc
     other_slot <= other_slot_next;
   end
 
-  // A waiting return carries its query state forward, brought up to date as in the stage.
+  // lookup and waiting state
+  always_ff @(posedge clk) begin
+    took <= in_take;
+    head_open_q <= head_open;
+    head_line_q <= head_line;
+    head_received_q <= head_received;
+    head_other_q <= head_other;
+    held_open_q <= open;
+    held_line_q <= open_line;
+    held_received_q <= received;
+    held_other_q <= other_held;
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (in_take[p]) begin
-        stage_open[p] <= head_open[p];
-        stage_line[p] <= head_line[p];
-        stage_received[p] <= head_received[p];
-        stage_other[p] <= head_other[p];
-        stage_victim[p] <= head_query[p] == victim_query;
-        stage_other_victim[p] <= in_warp[p] == victim_warp && in_slot[p] != victim_slot;
-        for (int u = 0; u < PORTS; u++) begin
+      for (int u = 0; u < PORTS; u++) begin
+        if (in_take[p]) begin
           stage_same_hit[p][u] <= head_query[p] == stage_query[u];
-          stage_other_hit[p][u] <= in_warp[p] == stage_warp[u] && in_slot[p] != stage_slot[u];
-        end
-      end else begin
-        stage_open[p] <= open[p];
-        stage_line[p] <= open_line[p];
-        stage_received[p] <= received[p];
-        stage_other[p] <= other_held[p];
-        stage_victim[p] <= 1'b0;
-        stage_other_victim[p] <= stage_warp[p] == victim_warp && stage_slot[p] != victim_slot;
-        for (int u = 0; u < PORTS; u++) begin
+        end else begin
           stage_same_hit[p][u] <= same[p][u];
-          stage_other_hit[p][u] <= other_slot[p][u];
         end
       end
     end
   end
 
-  // query state, with the last cycle's updates and commit
-  // The other slot's line still counts as held in the cycle after its query completes, as the
-  // line table shows it then.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      stage_line[p] = took[p] ? head_line_q[p] : held_line_q[p];
+      stage_received[p] = took[p] ? head_received_q[p] : held_received_q[p];
+    end
+  end
+
+  // line and count, with the last cycle's updates
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       logic [PORTS-1:0] own_update;
-      logic [PORTS-1:0] other_update;
       logic [LINE_W-1:0] update_open_line;
       logic [RECEIVED_W-1:0] update_count;
 
@@ -334,27 +350,61 @@ module rcu_alloc
       update_count = '0;
       for (int u = 0; u < PORTS; u++) begin
         own_update[u] = stage_same_hit[p][u] && update_valid[u];
-        other_update[u] = stage_other_hit[p][u] && update_valid[u];
         update_open_line = update_open_line | (own_update[u] ? update_line[u] : '0);
         update_count = update_count | (own_update[u] ? update_received[u] : '0);
       end
 
       if (|own_update) begin
-        open[p] = |(own_update & ~update_complete);
         open_line[p] = update_open_line;
         received[p] = update_count;
       end else begin
-        open[p] = stage_open[p] && !(stage_victim[p] && commit_q);
         open_line[p] = stage_line[p];
         received[p] = stage_received[p];
       end
+    end
+  end
 
-      if (|other_update) begin
-        other_held[p] = |(other_update & ~update_complete);
-      end else begin
-        other_held[p] = stage_other[p] && !(stage_other_victim[p] && commit_q);
+  // open and other slot
+  // The flags carry this cycle's counted returns and commit into the next cycle. The other
+  // slot's line still counts as held in the cycle after its query completes, as the line table
+  // shows it then.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic [PORTS-1:0] own_count;
+      logic [PORTS-1:0] other_count;
+      logic             open_evicted;
+      logic             other_evicted;
+
+      for (int u = 0; u < PORTS; u++) begin
+        if (in_take[p]) begin
+          own_count[u] = counted[u] && head_query[p] == stage_query[u];
+          other_count[u] = counted[u] && in_warp[p] == stage_warp[u] && in_slot[p] != stage_slot[u];
+        end else begin
+          own_count[u] = counted[u] && same[p][u];
+          other_count[u] = counted[u] && other_slot[p][u];
+        end
       end
-      other_open[p] = other_held[p] || |(other_update & update_complete & ~update_new);
+      if (in_take[p]) begin
+        open_evicted = head_query[p] == victim_query;
+        other_evicted = in_warp[p] == victim_warp && in_slot[p] != victim_slot;
+      end else begin
+        open_evicted = 1'b0;
+        other_evicted = stage_warp[p] == victim_warp && stage_slot[p] != victim_slot;
+      end
+
+      open_set[p] <= |(own_count & ~complete);
+      open_clear[p] <= |own_count || (commit && open_evicted);
+      other_set[p] <= |(other_count & ~complete);
+      other_clear[p] <= |other_count || (commit && other_evicted);
+      other_done[p] <= |(other_count & complete & open);
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      open[p] = open_set[p] || ((took[p] ? head_open_q[p] : held_open_q[p]) && !open_clear[p]);
+      other_held[p] = other_set[p] || ((took[p] ? head_other_q[p] : held_other_q[p]) && !other_clear[p]);
+      other_open[p] = other_held[p] || other_done[p];
     end
   end
 
@@ -387,11 +437,14 @@ module rcu_alloc
   end
 
   // requests
+  // asks[p] marks a port whose query wants a line, leader or not. Every group with an asking
+  // port has an asking leader, since the ports of one query share open and guard.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       need[p] = leader[p][p] && !open[p];
       blocked[p] = guard_valid && guard_port != 2'(p) && !same[p][guard_port];
       request[p] = need[p] && !blocked[p];
+      asks[p] = eligible[p] && !open[p] && !blocked[p];
     end
   end
 
@@ -403,14 +456,11 @@ module rcu_alloc
   // for each count of lower claims that is reached, the slot at that count is ready.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      lower_requests[p] = '0;
       lower_claims[p] = '0;
       for (int q = 0; q < p; q++) begin
         for (int k = 2; k >= 1; k--) begin
-          lower_requests[p][k] = lower_requests[p][k] || (lower_requests[p][k - 1] && request[q]);
           lower_claims[p][k] = lower_claims[p][k] || (lower_claims[p][k - 1] && claim[q]);
         end
-        lower_requests[p][0] = lower_requests[p][0] || request[q];
         lower_claims[p][0] = lower_claims[p][0] || claim[q];
       end
       grant[p] = claim[p] && (!lower_claims[p][0] || ready_valid[1])
@@ -442,17 +492,27 @@ module rcu_alloc
   assign taken = claims & ready_valid;
 
   // B0 readiness
-  // free_below is a thermometer, so the count of lower requests picks its entry as an OR.
+  // The lower requests are counted as distinct asking queries below the port, which needs no
+  // leader and no claim, so that both nets settle about when the port's own request does and
+  // the B0 gate on claim costs one gate. free_below is a registered thermometer, so the count
+  // picks its entry as an OR.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic lower_other;
-      lower_other = 1'b0;
+      lower_other[p] = 1'b0;
+      lower_groups[p] = '0;
       for (int q = 0; q < p; q++) begin
-        lower_other = lower_other | (request[q] && other_slot[p][q]);
+        lower_other[p] = lower_other[p] | (asks[q] && other_slot[p][q]);
+        lower_groups[p][0] = lower_groups[p][0] | asks[q];
+        for (int r = q + 1; r < p; r++) begin
+          lower_groups[p][1] = lower_groups[p][1] | (asks[q] && asks[r] && !same[r][q]);
+        end
       end
-      second_line[p] = need[p] && (other_open[p] || lower_other);
-      few_left[p] = free_below[0] || (lower_requests[p][0] && free_below[1])
-                    || (lower_requests[p][1] && free_below[2]) || (lower_requests[p][2] && free_below[3]);
+      if (p == PORTS - 1) begin
+        lower_groups[p][2] = asks[0] && asks[1] && asks[2] && !same[1][0] && !same[2][0] && !same[2][1];
+      end
+      second_line[p] = need[p] && (other_open[p] || lower_other[p]);
+      few_left[p] = free_below[0] || (lower_groups[p][0] && free_below[1])
+                    || (lower_groups[p][1] && free_below[2]) || (lower_groups[p][2] && free_below[3]);
     end
   end
 
@@ -488,13 +548,17 @@ module rcu_alloc
   );
 
   // line table and query table update, written by the leader of each group
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      counted[p] = advance[p] && leader[p][p];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= '0;
     end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        update_valid[p] <= advance[p] && leader[p][p];
-      end
+      update_valid <= counted;
     end
   end
 

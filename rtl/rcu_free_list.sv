@@ -36,6 +36,7 @@ module rcu_free_list
   logic [3:0][LINE_W-1:0]  slot_line_q;
   logic [3:0]              slot_valid_q;
   logic [6:0]              count_q;
+  logic [3:0]              below_q;
 
   logic                    drop_low_q;
   logic                    drop_high_q;
@@ -62,6 +63,7 @@ module rcu_free_list
   logic                    low_placed;
   logic                    high_placed;
   logic [4:0][6:0]         count_after;
+  logic [4:0][3:0]         below_after;
 
   // pool with the last cycle's changes
   always_comb begin
@@ -226,9 +228,14 @@ module rcu_free_list
   assign high_placed = free_valid ? fill_used[2] : fill_used[1];
 
   // free count, one candidate for each number of lines taken
+  // The count's thresholds below 4, 5, 6 and 7 are registered with it, so the allocation stage
+  // reads them from flip-flops.
   always_comb begin
     for (int g = 0; g <= 4; g++) begin
       count_after[g] = count_q + 7'(free_valid) - 7'(g);
+      for (int k = 0; k < 4; k++) begin
+        below_after[g][k] = count_after[g] < 7'(4 + k);
+      end
     end
   end
 
@@ -242,6 +249,7 @@ module rcu_free_list
         pool_q[l] <= l >= 4;
       end
       count_q <= 7'(LINES);
+      below_q <= '0;
       drop_low_q <= 1'b0;
       drop_high_q <= 1'b0;
       put_q <= 1'b0;
@@ -252,6 +260,7 @@ module rcu_free_list
       for (int g = 0; g <= 4; g++) begin
         if (taken_is[g]) begin
           count_q <= count_after[g];
+          below_q <= below_after[g];
         end
       end
       drop_low_q <= low_placed;
@@ -271,10 +280,7 @@ module rcu_free_list
   assign free_count = count_q;
   assign pool_empty = !low_valid;
 
-  // free count below 4, 5, 6 and 7
-  for (genvar k = 0; k < 4; k++) begin : g_below
-    assign free_below[k] = count_q < 7'(4 + k);
-  end
+  assign free_below = below_q;
 
   // every line at most once in the free list, and never freed while free
   for (genvar i = 0; i < 4; i++) begin : g_check_slot
@@ -293,6 +299,12 @@ module rcu_free_list
 
   assert property (@(posedge clk) disable iff (!rst_n)
     int'(count_q) == $countones(pool) + $countones(slot_valid_q));
+
+  // the registered thresholds follow the count
+  for (genvar k = 0; k < 4; k++) begin : g_check_below
+    assert property (@(posedge clk) disable iff (!rst_n)
+      below_q[k] == (count_q < 7'(4 + k)));
+  end
 
   // the slots stay a thermometer, and no more lines are taken than are ready
   assert property (@(posedge clk) disable iff (!rst_n)
