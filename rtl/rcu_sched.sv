@@ -104,6 +104,10 @@ module rcu_sched
   logic [LINE_W-1:0]         pick_line;
   logic                      pick_upper_found;
   logic [LINE_W-1:0]         pick_upper_line;
+  logic                      candidate_known;
+  logic [WARP_W-1:0]         owner_warp;
+  logic                      owner_slot;
+  logic [REG_W-1:0]          owner_reg;
   logic                      candidate_parts;
   logic                      candidate_held;
   logic                      candidate_ok;
@@ -175,7 +179,7 @@ module rcu_sched
   always_comb begin
     candidate_parts = 1'b0;
     for (int i = 0; i < PARTS; i++) begin
-      if (part_valid[i] && part_warp[i] == candidate_warp && part_slot[i] == candidate_slot) begin
+      if (part_valid[i] && part_warp[i] == owner_warp && part_slot[i] == owner_slot) begin
         candidate_parts = 1'b1;
       end
     end
@@ -193,8 +197,8 @@ module rcu_sched
 
   // A complete line waits while a dispatch register holds it or while its query has a spilled
   // part that has not drained; the pointer then moves past it.
-  assign candidate_ok = candidate_valid && !candidate_stolen && !candidate_parts && !candidate_held;
-  assign candidate_skip = candidate_valid && !candidate_stolen && candidate_parts;
+  assign candidate_ok = candidate_known && !candidate_stolen && !candidate_parts && !candidate_held;
+  assign candidate_skip = candidate_known && !candidate_stolen && candidate_parts;
 
   // read start
   assign start_spill = read_state == R_IDLE && spill_pending && !spill_held;
@@ -305,9 +309,9 @@ module rcu_sched
       rd_line <= start_line;
       read_line <= start_line;
       read_spill <= start_spill;
-      read_warp <= candidate_warp;
-      read_slot <= candidate_slot;
-      read_reg <= candidate_reg;
+      read_warp <= owner_warp;
+      read_slot <= owner_slot;
+      read_reg <= owner_reg;
     end
     if (line_begin || pack_begin) begin
       beat_odd <= 1'b0;
@@ -379,6 +383,23 @@ module rcu_sched
         candidate_select[l] <= pick_line == LINE_W'(l);
       end
     end
+  end
+
+  // The owner read is registered, and the candidate may start from the cycle after. The owner
+  // of a complete line cannot change before it is read, and no part is added for its query, so
+  // the registered owner stays valid while the candidate waits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_known <= 1'b0;
+    end else begin
+      candidate_known <= candidate_valid && !start_read && !candidate_skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    owner_warp <= candidate_warp;
+    owner_slot <= candidate_slot;
+    owner_reg <= candidate_reg;
   end
 
   // writeback engine
