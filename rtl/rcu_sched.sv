@@ -99,11 +99,10 @@ module rcu_sched
   // candidate line
   logic                      candidate_valid;
   logic [LINE_W-1:0]         candidate_next;
-  logic [LINE_W-1:0]         pointer;
+  logic [LINES-1:0]          upper_lines;
   logic                      pick_found;
+  logic [LINES-1:0]          pick_select;
   logic [LINE_W-1:0]         pick_line;
-  logic                      pick_upper_found;
-  logic [LINE_W-1:0]         pick_upper_line;
   logic                      candidate_known;
   logic [WARP_W-1:0]         owner_warp;
   logic                      owner_slot;
@@ -156,23 +155,29 @@ module rcu_sched
   logic                      pack_finish;
 
   // candidate pick, rotating from the line after the last one taken or skipped
+  // upper_lines marks the lines from that point on, so the pick is a first-one search of the
+  // complete lines there, or else of all of them, kept one-hot until the register.
   always_comb begin
-    pick_found = 1'b0;
-    pick_line = '0;
-    pick_upper_found = 1'b0;
-    pick_upper_line = '0;
-    for (int l = LINES - 1; l >= 0; l--) begin
-      if (complete_lines[l]) begin
-        pick_found = 1'b1;
-        pick_line = LINE_W'(l);
-        if (LINE_W'(l) >= pointer) begin
-          pick_upper_found = 1'b1;
-          pick_upper_line = LINE_W'(l);
-        end
-      end
+    logic [LINES-1:0] upper;
+    logic             upper_seen;
+    logic             lower_seen;
+    logic [LINES-1:0] upper_first;
+    logic [LINES-1:0] lower_first;
+
+    upper = complete_lines & upper_lines;
+    upper_seen = 1'b0;
+    lower_seen = 1'b0;
+    for (int l = 0; l < LINES; l++) begin
+      upper_first[l] = upper[l] && !upper_seen;
+      lower_first[l] = complete_lines[l] && !lower_seen;
+      upper_seen = upper_seen || upper[l];
+      lower_seen = lower_seen || complete_lines[l];
     end
-    if (pick_upper_found) begin
-      pick_line = pick_upper_line;
+    pick_found = lower_seen;
+    pick_select = upper_seen ? upper_first : lower_first;
+    pick_line = '0;
+    for (int l = 0; l < LINES; l++) begin
+      pick_line = pick_line | (pick_select[l] ? LINE_W'(l) : '0);
     end
   end
 
@@ -363,13 +368,28 @@ module rcu_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
-      pointer <= '0;
     end else begin
       if (start_read || candidate_skip) begin
         candidate_valid <= 1'b0;
-        pointer <= (candidate_next == LINE_W'(LINES - 1)) ? '0 : candidate_next + LINE_W'(1);
       end else if (!candidate_valid) begin
         candidate_valid <= pick_found;
+      end
+    end
+  end
+
+  // The lines after the candidate are loaded while it is valid, not when it is taken, which
+  // keeps the read decision off the 64 enables. The search reads them only once the candidate
+  // has gone, and after the last line it starts again from line 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper_lines <= '1;
+    end else if (candidate_valid) begin
+      logic passed;
+
+      passed = 1'b0;
+      for (int l = 0; l < LINES; l++) begin
+        upper_lines[l] <= passed || candidate_select[LINES-1];
+        passed = passed || candidate_select[l];
       end
     end
   end
@@ -379,9 +399,7 @@ module rcu_sched
   always_ff @(posedge clk) begin
     if (!candidate_valid) begin
       candidate_next <= pick_line;
-      for (int l = 0; l < LINES; l++) begin
-        candidate_select[l] <= pick_line == LINE_W'(l);
-      end
+      candidate_select <= pick_select;
     end
   end
 
