@@ -96,7 +96,7 @@ module rcu_alloc
   logic [PORTS-1:0]                  held_other_q;
   logic [PORTS-1:0][LINE_W-1:0]      stage_line;
   logic [PORTS-1:0][RECEIVED_W-1:0]  stage_received;
-  logic [PORTS-1:0][PORTS-1:0]       stage_same_hit;
+  logic [PORTS-1:0][PORTS-1:0]       own_hit;
   logic [PORTS-1:0][PORTS-1:0]       same_next;
   logic [PORTS-1:0][PORTS-1:0]       other_slot_next;
 
@@ -177,6 +177,7 @@ module rcu_alloc
   logic [PORTS-1:0]                  starved;
   logic                              guard_valid;
   logic [1:0]                        guard_port;
+  logic [PORTS-1:0]                  guard_owner;
   logic                              guard_served;
   logic [PORTS-1:0]                  guard_candidates;
   logic                              guard_found;
@@ -319,18 +320,6 @@ module rcu_alloc
     held_other_q <= other_held;
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      for (int u = 0; u < PORTS; u++) begin
-        if (in_take[p]) begin
-          stage_same_hit[p][u] <= head_query[p] == stage_query[u];
-        end else begin
-          stage_same_hit[p][u] <= same[p][u];
-        end
-      end
-    end
-  end
-
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       stage_line[p] = took[p] ? head_line_q[p] : held_line_q[p];
@@ -349,7 +338,7 @@ module rcu_alloc
       update_open_line = '0;
       update_count = '0;
       for (int u = 0; u < PORTS; u++) begin
-        own_update[u] = stage_same_hit[p][u] && update_valid[u];
+        own_update[u] = own_hit[p][u];
         update_open_line = update_open_line | (own_update[u] ? update_line[u] : '0);
         update_count = update_count | (own_update[u] ? update_received[u] : '0);
       end
@@ -365,9 +354,10 @@ module rcu_alloc
   end
 
   // open and other slot
-  // The flags carry this cycle's counted returns and commit into the next cycle. The other
-  // slot's line still counts as held in the cycle after its query completes, as the line table
-  // shows it then.
+  // The flags carry this cycle's counted returns and commit into the next cycle, and own_hit
+  // marks the update registers that will name the stage's query then. The other slot's line
+  // still counts as held in the cycle after its query completes, as the line table shows it
+  // then.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       logic [PORTS-1:0] own_count;
@@ -392,6 +382,7 @@ module rcu_alloc
         other_evicted = stage_warp[p] == victim_warp && stage_slot[p] != victim_slot;
       end
 
+      own_hit[p] <= own_count;
       open_set[p] <= |(own_count & ~complete);
       open_clear[p] <= |own_count || (commit && open_evicted);
       other_set[p] <= |(other_count & ~complete);
@@ -432,7 +423,22 @@ module rcu_alloc
         members[p] = members[p] + 3'(member[p][q]);
       end
       received_next[p] = COUNT_W'(received[p]) + COUNT_W'(members[p]);
-      complete[p] = received_next[p] == stage_count[p];
+    end
+  end
+
+  // The count is compared for every number of members in the group, so that the late member
+  // count only selects among the results.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic [PORTS:1] ends_at;
+
+      for (int k = 1; k <= PORTS; k++) begin
+        ends_at[k] = COUNT_W'(received[p]) + COUNT_W'(k) == stage_count[p];
+      end
+      complete[p] = 1'b0;
+      for (int k = 1; k <= PORTS; k++) begin
+        complete[p] = complete[p] | (members[p] == 3'(k) && ends_at[k]);
+      end
     end
   end
 
@@ -442,7 +448,7 @@ module rcu_alloc
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       need[p] = leader[p][p] && !open[p];
-      blocked[p] = guard_valid && guard_port != 2'(p) && !same[p][guard_port];
+      blocked[p] = guard_valid && !guard_owner[p] && !(|(guard_owner & same[p]));
       request[p] = need[p] && !blocked[p];
       asks[p] = eligible[p] && !open[p] && !blocked[p];
     end
@@ -627,8 +633,9 @@ module rcu_alloc
   end
 
   // The owner keeps the guard until its return leaves the stage, then the next starved port
-  // after it takes over.
-  assign guard_served = !stage_valid[guard_port] || open[guard_port] || advance[guard_port];
+  // after it takes over. guard_owner holds the owner one-hot, which keeps a multiplexer off
+  // both ends of the grant.
+  assign guard_served = |(guard_owner & (~stage_valid | open | advance));
 
   always_comb begin
     guard_candidates = starved;
@@ -649,9 +656,13 @@ module rcu_alloc
     if (!rst_n) begin
       guard_valid <= 1'b0;
       guard_port <= '0;
+      guard_owner <= '0;
     end else if (!guard_valid || guard_served) begin
       guard_valid <= guard_found;
       guard_port <= guard_next;
+      for (int p = 0; p < PORTS; p++) begin
+        guard_owner[p] <= guard_found && guard_next == 2'(p);
+      end
     end
   end
 
