@@ -129,6 +129,8 @@ module rcu_spill
   );
 
   // occupancy, until drained
+  // The room check is made on the count for each step it can take, so that the drain command,
+  // which arrives late from the scheduler, only selects the result.
   assign count_next = count + (SPILL_ADDR_W + 1)'(write) - (SPILL_ADDR_W + 1)'(read);
 
   always_ff @(posedge clk) begin
@@ -137,13 +139,18 @@ module rcu_spill
       space_ok <= 1'b1;
     end else begin
       count <= count_next;
-      space_ok <= count_next <= (SPILL_ADDR_W + 1)'(SPILL_DEPTH - SLICE_LANES);
+      case ({write, read})
+        2'b10: space_ok <= count < (SPILL_ADDR_W + 1)'(SPILL_DEPTH - SLICE_LANES);
+        2'b01: space_ok <= count <= (SPILL_ADDR_W + 1)'(SPILL_DEPTH - SLICE_LANES + 1);
+        default: space_ok <= count <= (SPILL_ADDR_W + 1)'(SPILL_DEPTH - SLICE_LANES);
+      endcase
     end
   end
 
   // overflow, underflow and handshake
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (space_ok == (count <= (SPILL_ADDR_W + 1)'(SPILL_DEPTH - SLICE_LANES)));
       if (write) begin
         assert (count < (SPILL_ADDR_W + 1)'(SPILL_DEPTH));
       end
