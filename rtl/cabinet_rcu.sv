@@ -213,13 +213,19 @@ module cabinet_rcu
   );
 
   // one register beside each slice and its spill unit
-  always_ff @(posedge clk) begin
-    slice_reset_n <= {SLICES{core_reset_n}};
+  // Synthesis merges registers that share an input, so these and the units' register below
+  // carry keep, and each reset tree starts at its own register.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_reset_n[s] <= core_reset_n;
+    end
   end
 
   // The top's own units take the reset through a register, so that the synchronizer output
   // drives only the gates on the ready and valid outputs and not the tree of every
   // synchronous reset. The units then enter and leave reset a cycle after those gates.
+  (* keep *)
   always_ff @(posedge clk) begin
     unit_reset_n <= core_reset_n;
   end
