@@ -363,8 +363,6 @@ module cabinet_rcu
     .stale_lines   (stale_lines),
     .now           (now),
     .stale_set     (stale_set),
-    .free_valid    (free_valid),
-    .free_line     (free_line),
     .commit        (commit),
     .victim_valid  (victim_valid),
     .victim_line   (victim_line),

@@ -771,27 +771,38 @@ module rcu_alloc
     end
   end
 
+  // checks, from the first reset on, since the state before it is undefined
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_check
     // an open query has exactly one partial line
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       stage_valid[p] |-> $countones(check_hits[p]) <= 1);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       stage_valid[p] |-> open[p] == check_open[p] && (!open[p] || open_line[p] == check_line[p])
                          && other_open[p] == check_other[p] && received[p] == check_received[p]);
     // a granted line is free in the line table
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(grant[p] && (partial_lines[new_line[p]] || busy_lines[new_line[p]])));
   end
 
   // eviction commit only for a partial line, with no return of its query in the stage, no line
   // complete or being read, no earlier eviction still packing, and room in every spill memory
   // and in the part list
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     commit |-> partial_lines[victim_line] && busy_lines == '0 && space_ok == '1 && !parts_full
                && !evict_pending
                && !(stage_valid[0] && stage_query[0] == victim_query)
                && !(stage_valid[1] && stage_query[1] == victim_query)
                && !(stage_valid[2] && stage_query[2] == victim_query)
                && !(stage_valid[3] && stage_query[3] == victim_query));
+`endif
 
 endmodule

@@ -73,10 +73,21 @@ module rcu_dispatch
 
   assign held_line = line_q;
 
+  // checks, from the first reset on, since the state before it is undefined
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // no new return on a port after a cycle with its hold high
   for (genvar p = 0; p < PORTS; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       hold[p] |=> !held_valid[p]);
   end
+`endif
 
 endmodule

@@ -282,32 +282,43 @@ module rcu_free_list
 
   assign free_below = below_q;
 
+  // checks, from the first reset on, since the state before it is undefined
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // every line at most once in the free list, and never freed while free
   for (genvar i = 0; i < 4; i++) begin : g_check_slot
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(slot_valid_q[i] && pool[slot_line_q[i]]));
     for (genvar j = i + 1; j < 4; j++) begin : g_pair
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
         !(slot_valid_q[i] && slot_valid_q[j] && slot_line_q[i] == slot_line_q[j]));
     end
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(free_valid && slot_valid_q[i] && slot_line_q[i] == free_line));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(free_valid && pool[free_line]));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     int'(count_q) == $countones(pool) + $countones(slot_valid_q));
 
   // the registered thresholds follow the count
   for (genvar k = 0; k < 4; k++) begin : g_check_below
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       below_q[k] == (count_q < 7'(4 + k)));
   end
 
   // the slots stay a thermometer, and no more lines are taken than are ready
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     $onehot(ready_is) && $onehot(taken_is) && (taken & ~slot_valid_q) == '0);
+`endif
 
 endmodule

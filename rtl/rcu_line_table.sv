@@ -191,21 +191,32 @@ module rcu_line_table
   assign owners_warp = owner_warp;
   assign owners_slot = owner_slot;
 
+  // checks, from the first reset on, since the state before it is undefined
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // no two writers on one line
   for (genvar l = 0; l < LINES; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(touched[l] && (complete[l] || evicted[l] || reading[l])));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(free_valid && free_line == LINE_W'(l) && !reading[l]));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(start_valid && start_line == LINE_W'(l) && !(complete[l] || evicted[l])));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(commit && commit_line == LINE_W'(l) && (touched[l] || !allocated[l] || complete[l])));
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_check_new
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(update_valid[p] && update_new[p] && allocated[update_line[p]]));
   end
+`endif
 
 endmodule

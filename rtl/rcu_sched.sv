@@ -563,24 +563,35 @@ module rcu_sched
   assign parts_full = part_count == 5'(PARTS);
   assign parts_waiting = part_count;
 
+  // checks, from the first reset on, since the state before it is undefined
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // no read while a dispatch register holds the line
   for (genvar p = 0; p < PORTS; p++) begin : g_check_held
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(rd_valid && held_valid[p] && held_line[p] == rd_line));
   end
 
   // a complete line is never read while its query has an undrained part
   for (genvar i = 0; i < PARTS; i++) begin : g_check_parts
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(rd_valid && !read_spill && part_valid[i] && part_warp[i] == read_warp && part_slot[i] == read_slot));
   end
 
   // a read only after both beats of the one before
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     rd_valid |-> !beat_valid);
 
   // the part list never overflows
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(commit && part_count == 5'(PARTS)));
+`endif
 
 endmodule

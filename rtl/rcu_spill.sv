@@ -148,8 +148,18 @@ module rcu_spill
   end
 
   // overflow, underflow and handshake
+  // The checks start once a reset has acted, since the state before it is undefined.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (checks_on && rst_n) begin
+      if (write && read) begin
+        assert (tail != head);
+      end
       assert (space_ok == (count <= (SPILL_ADDR_W + 1)'(SPILL_DEPTH - SLICE_LANES)));
       if (write) begin
         assert (count < (SPILL_ADDR_W + 1)'(SPILL_DEPTH));
@@ -168,5 +178,6 @@ module rcu_spill
       end
     end
   end
+`endif
 
 endmodule

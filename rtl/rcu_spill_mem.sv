@@ -20,11 +20,4 @@ module rcu_spill_mem (
     .rdata_out (rdata)
   );
 
-  // read and write of one address on one edge
-  always_ff @(posedge clk) begin
-    if (wen && ren) begin
-      assert (waddr != raddr);
-    end
-  end
-
 endmodule

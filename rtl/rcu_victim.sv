@@ -12,8 +12,6 @@ module rcu_victim
   input  logic [AGE_W-1:0]            now,
   output logic [LINES-1:0]            stale_set,
 
-  input  logic                        free_valid,
-  input  logic [LINE_W-1:0]           free_line,
   input  logic                        commit,
 
   output logic                        victim_valid,
