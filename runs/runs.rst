@@ -83,13 +83,23 @@ wires. Records of the runs are beside this table.
    * - slice-05
      - ``rcu_slice``
      - ``c269a4c``
-     - detailed route, iteration 0 (stopped)
+     - detailed route resumed as slice-06
      - +58.7
      - 0
      - +10.0
      - 0
      - 6,508
      - 1,742
+   * - slice-06
+     - ``rcu_slice``
+     - ``c269a4c``
+     - final, full sign-off (FAIL: IR, V1 corners, slew, gate simulation)
+     - +19.8
+     - 0
+     - +3.3
+     - 0
+     - 0 (router), 60 (deck)
+     - 1,765
    * - top-00
      - ``cabinet_rcu``
      - about ``d8e549c``
@@ -168,5 +178,45 @@ wires. Records of the runs are beside this table.
      - -34.5
      - -
      - -
+     - -
+     - -
+   * - top-06
+     - ``cabinet_rcu``
+     - not committed
+     - placement
+     - -144.7
+     - -3,732
+     - -
+     - -
+     - -
+     - -
+   * - top-07
+     - ``cabinet_rcu``
+     - ``937896c``
+     - placement
+     - -31.2
+     - -359
+     - -
+     - -
+     - -
+     - -
+   * - top-08
+     - ``cabinet_rcu``
+     - not committed
+     - placement
+     - -77.9
+     - -4,673
+     - -
+     - -
+     - -
+     - -
+   * - top-09
+     - ``cabinet_rcu``
+     - ``b9d5d82``
+     - placement, global route
+     - -25.3 / -175.7
+     - -203 / -13,820
+     - -
+     - 10,737
      - -
      - -
