@@ -1004,7 +1004,8 @@ module cabinet_rcu_tb;
         expected.push_back(query_a);
       for (int w = 1; w < 4; w++)
         expected.push_back(query_of(w, 0));
-      needed = waiters + (a_spilled ? 1 : 0) - (a_spilled ? 0 : 1);
+      // a line of A serves one request: its old line, or a one-lane final line that is complete at its grant and so blocks eviction until it is free
+      needed = waiters + (a_spilled ? 1 : 0) - 1;
       if (spilled.size() < needed || spilled.size() > expected.size())
         fail($sformatf("A's lane 9 %0d cycles after %0d waiting queries: spilled%s", gap, waiters,
                        query_list(spilled)));
