@@ -1067,8 +1067,9 @@ module cabinet_rcu_tb;
     finish_all();
     wait_idle(4000);
 
-    // lanes 0 to 7 of a nine-lane query spilled, then lane 8 opens its final line
-    for (int variant = 0; variant < 2; variant++) begin
+    // lanes 0 to 7 of a nine-lane query spilled, then lane 8 opens its final line, which in the
+    // last variant completes while the part still waits behind a writeback stall
+    for (int variant = 0; variant < 3; variant++) begin
       query_e = query_of(1, 0);
       open_query(query_e, 9, 32'h0000_01ff);
       for (int lane = 0; lane < 8; lane++)
@@ -1079,6 +1080,8 @@ module cabinet_rcu_tb;
       wait_ports_empty(400);
       cycles(4);
       mark = model.items.size();
+      if (variant == 2)
+        wb_mode = WB_LOW;
       open_query(query_of(0, 1), 2, 32'h3);
       push_return(0, query_of(0, 1), 0);
       if (variant == 0) begin
@@ -1089,9 +1092,13 @@ module cabinet_rcu_tb;
         push_return(0, query_e, 8);
       end
       wait_ports_empty(400);
+      if (variant == 2) begin
+        cycles(80);
+        wb_mode = WB_HIGH;
+      end
       finish_all();
       wait_idle(4000);
-      if (variant == 1) begin
+      if (variant > 0) begin
         int parts = 0;
         for (int i = mark; i < model.items.size(); i++)
           if (model.items[i].query == query_e && !model.items[i].final_line) begin
