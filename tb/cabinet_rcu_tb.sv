@@ -1034,12 +1034,91 @@ module cabinet_rcu_tb;
     wait_idle(4000);
   endtask
 
+  // Every line is partial. Three lines take one return each, a cycle apart, and every other line
+  // takes one after them, so those three are the oldest, in order, and idle for less than 128
+  // cycles when three waiting queries arrive on port 3. Their lines pass to the waiting queries,
+  // which join the rotation, so over 22 rounds every line is a victim once.
+  task automatic young_victims(output longint first_worst, output longint next_worst);
+    int rotation[$];
+    int victims[3];
+    int waiters[3];
+    int expected[$];
+    int mark;
+    longint previous;
+    first_worst = 0;
+    next_worst = 0;
+    for (int w = 0; w < 64; w++) begin
+      int q = query_of(w, 0);
+      open_query(q, 32, 32'hffff_ffff);
+      push_return(w % PORTS, q, lowest_lane(pending[q]));
+      rotation.push_back(q);
+    end
+    wait_ports_empty(400);
+
+    for (int round = 0; round < 22; round++) begin
+      int count = round < 21 ? 3 : 1;
+      for (int i = 0; i < count; i++) begin
+        victims[i] = rotation[i];
+        push_return(0, victims[i], lowest_lane(pending[victims[i]]));
+      end
+      // the ages are those of the counted returns, so the victims are counted before the others arrive
+      wait_ports_empty(100);
+      cycles(4);
+      for (int i = count; i < rotation.size(); i++) begin
+        bit [31:0] lanes = pending[rotation[i]] & (32'h1111_1111 << (i % PORTS));
+        push_return(i % PORTS, rotation[i], lowest_lane(lanes != 0 ? lanes : pending[rotation[i]]));
+      end
+      wait_ports_empty(200);
+
+      mark = model.items.size();
+      for (int i = 0; i < count; i++) begin
+        waiters[i] = query_of(3 * round + i, 1);
+        open_query(waiters[i], 32, 32'hffff_ffff);
+        push_return(3, waiters[i], lowest_lane(pending[waiters[i]]));
+      end
+      for (int waited = 0; waited < 600 && model.items.size() < mark + count; waited++)
+        cycles(1);
+      collect_spilled(mark);
+      expected.delete();
+      for (int i = 0; i < count; i++)
+        expected.push_back(victims[i]);
+      if (spilled != expected)
+        fail($sformatf("young victims round %0d: spilled%s, oldest first is%s", round,
+                       query_list(spilled), query_list(expected)));
+
+      // A victim is found within two sweeps of the search, eight lines a cycle, and the next
+      // commit waits only for the last one's records to be packed, one a cycle. The first part
+      // also waits for the return's way to the allocation stage and for its own read and drain.
+      previous = accept_cycle[waiters[0]][0];
+      for (int i = 0; i < count; i++) begin
+        longint written = model.items[mark + i].cycle;
+        if (i == 0 && written - previous > first_worst)
+          first_worst = written - previous;
+        if (i > 0 && written - previous > next_worst)
+          next_worst = written - previous;
+        if (written - previous > (i == 0 ? 64 : 32))
+          fail($sformatf("young victims round %0d: part %0d written %0d cycles after the %s", round, i,
+                         written - previous, i == 0 ? "waiting return" : "part before it"));
+        previous = written;
+      end
+
+      for (int i = 0; i < count; i++) begin
+        void'(rotation.pop_front());
+        rotation.push_back(waiters[i]);
+      end
+    end
+    finish_all();
+    wait_idle(20000);
+  endtask
+
   task automatic test_evict();
     int item;
     int mark;
     int query_a;
     int query_b;
     int query_e;
+    longint first_worst;
+    longint next_worst;
     wb_mode = WB_HIGH;
     random_count = 1;
 
@@ -1124,6 +1203,11 @@ module cabinet_rcu_tb;
     $display("FIGURE race_victim_kept %0d", race_outcomes[0]);
     if (race_outcomes[0] == 0 || race_outcomes[1] == 0)
       fail("the race rounds never straddled the eviction commit");
+
+    // victims idle for less than 128 cycles, on every line
+    young_victims(first_worst, next_worst);
+    $display("FIGURE young_victim_first %0d", first_worst);
+    $display("FIGURE young_victim_next %0d", next_worst);
 
     // many more live queries than lines
     reset_statistics();
