@@ -80,10 +80,9 @@ First review
        idle for 1,000 cycles. Eviction by allocation age spills line 0.
      - medium
      - A line's age is the time of its last counted return.
-     - The idle-line case in ``test=evict``, which checks which query is spilled, passes. The
-       age-order rounds added to ``test=evict`` and ``test=wb_stall`` fail: after a commit the
-       search can take a younger line while an older one is idle for less than 128 cycles.
-       Listed open.
+     - The idle-line case, the age-order rounds and the young-victim rounds of ``test=evict``
+       and the stall rounds of ``test=wb_stall`` pass. The victim search now measures every line
+       of a sweep from one reference and drops a victim that takes a return before the commit.
    * - DR-9
      - The core acknowledges an APB read, then ``rst_n`` pulses for 2 ns, which ``pclk`` can
        miss. The core serves the raised request again, or a write happens twice.
