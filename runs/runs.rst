@@ -100,6 +100,16 @@ wires. Records of the runs are beside this table.
      - 0
      - 0 (router), 60 (deck)
      - 1,765
+   * - slice-07
+     - ``rcu_slice``
+     - ``48d4df3``
+     - final, full sign-off (FAIL: slew, port skew)
+     - +25.4
+     - 0
+     - +5.0
+     - 0
+     - 0 (router), 0 (deck)
+     - 1,778
    * - top-00
      - ``cabinet_rcu``
      - about ``d8e549c``
