@@ -39,7 +39,7 @@ proc top_geometry {} {
   set top(band_bottom) [expr {$core_lly + $top(slice_h)}]
   set top(band_top) $core_ury
 
-  # Each spill memory lies turned (R90) along the north edge, centred over its slice, so it
+  # Each spill memory lies turned (R90) along the north edge over its slice, so it
   # closes 8.4 um of the band's depth to east-west wiring instead of 33.6 um. Its pins, on the
   # west edge of the unturned macro, then face south towards the packer. The origin puts
   # every pin on an M5 track (x) and an M4 track (y).
@@ -47,8 +47,13 @@ proc top_geometry {} {
   set top(memory_w) [expr {[$memory getHeight] / double($dbu)}]
   set top(memory_h) [expr {[$memory getWidth] / double($dbu)}]
   set top(memory_x) {}
-  foreach x $top(slice_x) {
-    set west [expr {$x + ($top(slice_w) - $top(memory_w)) / 2.0}]
+  foreach x $top(slice_x) end $::env(SPILL_MEMORY_ENDS) {
+    switch $end {
+      west { set west $x }
+      middle { set west [expr {$x + ($top(slice_w) - $top(memory_w)) / 2.0}] }
+      east { set west [expr {$x + $top(slice_w) - $top(memory_w)}] }
+      default { error "spill memory end $end is not west, middle or east" }
+    }
     lappend top(memory_x) [expr {0.024 + round(($west - 0.024) / 0.048) * 0.048}]
   }
   set top(memory_y) [snap_down [expr {$core_ury - $top(memory_h)}] 0.048]
@@ -63,6 +68,23 @@ proc top_geometry {} {
   set east_port [expr {([lindex $top(slice_x) 2] + $top(slice_w) + [lindex $top(slice_x) 3]) / 2.0}]
   set top(middle_fence) [list $west_port [expr {$top(band_bottom) + $::env(DISPATCH_STRIP_UM)}] \
     $east_port $top(strip_bottom)]
+  # Bumps stand on a square grid of BUMP_PITCH_UM centred on the die, VDD and VSS alternating
+  # like a checkerboard, so every column and every row carries both rails.
+  set pitch $::env(BUMP_PITCH_UM)
+  lassign $top(die) die_llx die_lly die_urx die_ury
+  set columns [expr {int(ceil(($die_urx - $die_llx) / $pitch))}]
+  set rows [expr {int(ceil(($die_ury - $die_lly) / $pitch))}]
+  set margin_x [expr {($die_urx - $die_llx - ($columns - 1) * $pitch) / 2.0}]
+  set margin_y [expr {($die_ury - $die_lly - ($rows - 1) * $pitch) / 2.0}]
+  set top(bump_x) {}
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend top(bump_x) [expr {$die_llx + $margin_x + $column * $pitch}]
+  }
+  set top(bump_y) {}
+  for {set row 0} {$row < $rows} {incr row} {
+    lappend top(bump_y) [expr {$die_lly + $margin_y + $row * $pitch}]
+  }
+
   set top(spill_fences) {}
   foreach x $top(slice_x) {
     lappend top(spill_fences) [list [expr {$x + $::env(PORT_GAP_UM)}] $top(strip_bottom) \
@@ -91,4 +113,43 @@ proc instances_by_index {master} {
     lappend ordered [lindex $pair 1]
   }
   return $ordered
+}
+
+# Bump sites as {net x y}, VDD where the row and column numbers add up to an even number.
+proc bump_sites {} {
+  global top
+  set sites {}
+  set row 0
+  foreach y $top(bump_y) {
+    set column 0
+    foreach x $top(bump_x) {
+      lappend sites [list [expr {($row + $column) % 2 ? "VSS" : "VDD"}] $x $y]
+      incr column
+    }
+    incr row
+  }
+  return $sites
+}
+
+# Centre lines of the slice's M6 supply pins, in die coordinates.
+proc slice_straps {net} {
+  global top
+  set master [[ord::get_db] findMaster rcu_slice]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set centers {}
+  set width 0
+  foreach mpin [[$master findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      lappend centers [expr {$top(slice_y) + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set width [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+    }
+  }
+  if {[llength $centers] < 2} {
+    error "rcu_slice has fewer than two M6 pins on $net"
+  }
+  set centers [lsort -real -unique $centers]
+  return [list $centers [expr {[lindex $centers 1] - [lindex $centers 0]}] $width]
 }

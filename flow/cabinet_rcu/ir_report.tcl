@@ -40,51 +40,63 @@ foreach inst [$block getInsts] {
 }
 puts [format "macros and slices: %.1f mW" $macro_mw]
 
-# Bumps stand on a square grid of BUMP_PITCH_UM, VDD and VSS alternating like a checkerboard,
-# so each rail has a bump every 1.41 pitches. A bump sits on the nearest M9 strap of its net.
-set pitch $::env(BUMP_PITCH_UM)
-set die [$block getDieArea]
+# Each bump feeds the M9 strap of its net under it. The flow's analysis takes the strap under
+# the whole pad as the source. Sign-off takes points: the same stretch of strap every 2 um,
+# written for its power sources.
+global top
+source $::env(TOP_FLOW_DIR)/geometry.tcl
+top_geometry
 set dbu [$block getDbUnitsPerMicron]
-set columns [expr {int(ceil([$die dx] / double($dbu) / $pitch))}]
-set rows [expr {int(ceil([$die dy] / double($dbu) / $pitch))}]
-set margin_x [expr {([$die dx] / double($dbu) - ($columns - 1) * $pitch) / 2.0}]
-set margin_y [expr {([$die dy] / double($dbu) - ($rows - 1) * $pitch) / 2.0}]
-foreach net {VDD VSS} parity {0 1} voltage {0.7 0.0} {
+set pad $::env(BUMP_SIZE_UM)
+set points [open $::env(REPORTS_DIR)/bump_sources.toml w]
+foreach net {VDD VSS} voltage {0.7 0.0} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }
     }
   }
   set sources [open $::env(REPORTS_DIR)/bumps_$net.vsrc w]
+  set feeds {}
   set count 0
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      if {($row + $column) % 2 != $parity} {
-        continue
-      }
-      set x [expr {$margin_x + $column * $pitch}]
-      set y [expr {$margin_y + $row * $pitch}]
-      set nearest [lindex $straps 0]
-      foreach strap $straps {
-        if {abs($strap - $x) < abs($nearest - $x)} {
-          set nearest $strap
-        }
-      }
-      puts $sources [format "%.3f,%.3f,%.3f,%.3f" $nearest $y $::env(BUMP_SIZE_UM) $voltage]
-      incr count
+  foreach site [bump_sites] {
+    lassign $site site_net x y
+    if {$site_net ne $net} {
+      continue
     }
+    set nearest [lindex $straps 0]
+    foreach strap $straps {
+      if {abs([lindex $strap 0] - $x) < abs([lindex $nearest 0] - $x)} {
+        set nearest $strap
+      }
+    }
+    lassign $nearest strap_x strap_bottom strap_top
+    if {abs($strap_x - $x) > $pad / 2.0} {
+      utl::error FLW 950 "no $net strap under the bump at $x $y"
+    }
+    puts $sources [format "%.3f,%.3f,%.3f,%.3f" $strap_x $y $pad $voltage]
+    for {set offset [expr {1.0 - $pad / 2.0}]} {$offset < $pad / 2.0} {set offset [expr {$offset + 2.0}]} {
+      set point_y [expr {$y + $offset}]
+      if {$point_y > $strap_bottom && $point_y < $strap_top} {
+        lappend feeds [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+      }
+    }
+    incr count
   }
   close $sources
+  puts $points "sources.$net = \[\n  [join $feeds ",\n  "],\n\]"
   set_pdnsim_net_voltage -net $net -voltage $voltage
   # IR_FEED_ALL feeds every M9 strap instead, which leaves the drop of the grid below M9.
   if {[info exists ::env(IR_FEED_ALL)] && $::env(IR_FEED_ALL)} {
-    analyze_power_grid -net $net -source_type FULL -error_file $::env(REPORTS_DIR)/ir_$net.rpt
+    analyze_power_grid -net $net -source_type FULL -error_file $::env(REPORTS_DIR)/ir_$net.rpt \
+      -voltage_file $::env(REPORTS_DIR)/ir_$net.csv
     continue
   }
   analyze_power_grid -net $net -vsrc $::env(REPORTS_DIR)/bumps_$net.vsrc \
     -error_file $::env(REPORTS_DIR)/ir_$net.rpt -voltage_file $::env(REPORTS_DIR)/ir_$net.csv
-  puts "$net: $count bumps at $pitch um"
+  puts "$net: $count bumps at $::env(BUMP_PITCH_UM) um"
 }
+close $points

@@ -10,6 +10,11 @@ export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export NORTH_PIN_TRACKS = 3
 export WEST_PIN_TRACKS = 5
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+# Each spill memory stands over its own slice, in the middle or flush with its west or east
+# end. Memory 2 stands at the west end: the nets crossing the band peak at about 2,490 near
+# x = 190 um, at the east end of slice 2, against about 1,700 at its west end, and the memory
+# closes M2 to M4 over a seventh of the band's depth.
+export SPILL_MEMORY_ENDS = middle middle west middle
 # 2.7 um of halo on either side leaves no rows in the channels between slices.
 export MACRO_ROWS_HALO_X = 2.7
 export MACRO_ROWS_HALO_Y = 1.08
@@ -35,15 +40,15 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/fences_release.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # The band's straps stop this far from a slice: clear of its pins, and short of the first row.
 export SLICE_GRID_HALO_UM = 0.54
+export M5_PITCH_UM = 2.7
 export M7_STRAP_UM = 0.544
-export M7_PITCH_UM = 21.6
+export M7_PITCH_UM = 10.8
 export M7_OFFSET_UM = 2.0
 export M8_STRAP_UM = 1.6
 export M8_PITCH_UM = 10.8
 export M8_OFFSET_UM = 1.0
-export M9_STRAP_UM = 1.6
-export M9_PITCH_UM = 21.6
-export M9_OFFSET_UM = 8.0
+export M9_STRAP_UM = 2.0
+export M9_GAP_UM = 1.2
 
 # bumps
 # The top's share of the static drop is 2.0% (14 mV at TT). The die draws about 105 mW:
@@ -81,3 +86,4 @@ export SCAN_CHAIN_LIMIT = 1000
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl

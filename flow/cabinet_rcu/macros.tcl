@@ -21,4 +21,53 @@ foreach inst [instances_by_index fakeregfile_128x64] x $top(memory_x) {
     [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
+# Rows under the spill memories end where the band's M5 straps do. The memory's grid takes M5
+# away over the memory and its halo, and each strap then ends at its last M6 crossing below it,
+# so a rail above that crossing would be fed only from beside the memory, 20 um away. Those rows
+# are cut before the tap cells go in, which also leaves the memory's pins room to escape.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set feed_top $top(memory_y)
+foreach net {VDD VSS} {
+  lassign [slice_straps $net] centers pitch width
+  set first [lindex $centers 0]
+  set limit [expr {$top(memory_y) - $::env(MACRO_ROWS_HALO_Y) - $width / 2.0}]
+  set feed_top [expr {min($feed_top, $first + floor(($limit - $first) / $pitch) * $pitch)}]
+}
+set zones {}
+foreach x $top(memory_x) {
+  lappend zones [list [expr {round(($x - $halo_x) * $dbu)}] [expr {round(($x + $top(memory_w) + $halo_x) * $dbu)}]]
+}
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= round($feed_top * $dbu)} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set pieces {}
+  set start [$box xMin]
+  foreach zone $zones {
+    lassign $zone zone_west zone_east
+    lappend pieces [list $start $zone_west]
+    set start [expr {[$box xMin] + int(ceil(double($zone_east - [$box xMin]) / $site_width)) * $site_width}]
+  }
+  lappend pieces [list $start [$box xMax]]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece west east
+    set sites [expr {($east - $west) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$index $site $west $y $orient HORIZONTAL $sites $site_width
+      incr index
+    }
+  }
+  incr cut
+}
+utl::info FLW 946 [format "%d rows cut under the spill memories, above y = %.3f um" $cut $feed_top]
+
 source $::env(TOP_FLOW_DIR)/fences.tcl

@@ -9,28 +9,6 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Centre lines of the slice's M6 supply pins, in die coordinates.
-proc slice_straps {net} {
-  global top
-  set master [[ord::get_db] findMaster rcu_slice]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set centers {}
-  set width 0
-  foreach mpin [[$master findMTerm $net] getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] ne "M6"} {
-        continue
-      }
-      lappend centers [expr {$top(slice_y) + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      set width [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
-    }
-  }
-  if {[llength $centers] < 2} {
-    error "rcu_slice has fewer than two M6 pins on $net"
-  }
-  set centers [lsort -real -unique $centers]
-  return [list $centers [expr {[lindex $centers 1] - [lindex $centers 0]}] $width]
-}
 lassign [slice_straps VDD] power_y slice_pitch slice_strap
 lassign [slice_straps VSS] ground_y
 set power_y0 [lindex $power_y 0]
@@ -45,9 +23,11 @@ proc stripe_offset {center width pitch} {
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
-# band rails and straps, as in the slice
+# band rails and straps
+# The M5 pairs stand twice as close as in the slice: clusters of strong buffers at the foot of
+# the band drew enough current along the thin M1 rails to drop 8 mV within 2.7 um.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_PITCH_UM) -offset 0.3
 
 # the band's M6 straps continue the slice's pairs north
 set first [expr {min($power_y0, $ground_y0)}]
@@ -57,7 +37,7 @@ add_pdn_stripe -grid top -layer M6 -width $slice_strap -spacing $pair_gap -pitch
   -offset [stripe_offset $first $slice_strap $slice_pitch] -starts_with $first_net
 
 # M7 straps cross the slices' M6 pins and the band's M6, and carry both up to M8. They take
-# about one M7 track in eighteen.
+# about one M7 track in nine.
 set m7_width $::env(M7_STRAP_UM)
 set m7_pitch $::env(M7_PITCH_UM)
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2.0 - $m7_width}] \
@@ -69,11 +49,14 @@ set m8_pitch $::env(M8_PITCH_UM)
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2.0 - $m8_width}] \
   -pitch $m8_pitch -offset $::env(M8_OFFSET_UM) -starts_with POWER
 
-# M9 over the whole die, VDD and VSS alternating, under the bump columns
+# M9 meets the bumps. A VDD and a VSS strap run side by side under every bump column, so each
+# bump lands on a strap of its own net, and a second pair stands midway between the columns.
 set m9_width $::env(M9_STRAP_UM)
-set m9_pitch $::env(M9_PITCH_UM)
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2.0 - $m9_width}] \
-  -pitch $m9_pitch -offset $::env(M9_OFFSET_UM) -starts_with POWER
+set m9_gap $::env(M9_GAP_UM)
+set m9_pitch [expr {$::env(BUMP_PITCH_UM) / 2.0}]
+set m9_first [expr {[lindex $top(bump_x) 0] - ($m9_gap + $m9_width) / 2.0 - [lindex $top(core) 0]}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_gap -pitch $m9_pitch \
+  -offset [expr {$m9_first - floor($m9_first / $m9_pitch) * $m9_pitch}] -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M5}
 add_pdn_connect -grid top -layers {M5 M6}

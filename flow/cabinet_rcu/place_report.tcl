@@ -66,10 +66,10 @@ proc timing_summary {stage} {
 estimate_parasitics -placement
 timing_summary place
 
-# Global route at the flow's layer settings. Three rounds of rip-up show where the band
-# overflows; more only spread the same overflow.
+# global route at the flow's layer settings and rip-up rounds
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose -congestion_iterations 3 \
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -allow_congestion -verbose -congestion_iterations 30 \
   -congestion_report_file $reports/top_congestion.rpt
 write_db $::env(RESULTS_DIR)/3_place_grt.odb
 
