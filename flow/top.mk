@@ -18,9 +18,7 @@ TOP_SLICE_VIEWS = $(SLICE_VIEWS)/rcu_slice.lef $(SLICE_VIEWS)/rcu_slice_SS.lib \
 $(TOP_SLICE_VIEWS) &:
 	$(MAKE) --no-print-directory slice-abstract
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/cabinet_rcu/config.mk \
-  PROJECT_ROOT=. \
+TOP_ORFS_ARGS = PROJECT_ROOT=. \
   NUM_CORES=6 \
   WORK_HOME=$(TOP_BUILD) \
   RESULTS_DIR=$(TOP_RESULTS) \
@@ -31,8 +29,11 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(shell command -v openroad) \
   OPENSTA_EXE=$(shell command -v sta) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/cabinet_rcu/config.mk $(TOP_ORFS_ARGS)
 
-.PHONY: top-synth top-floorplan top-place top-check top-grt top-ir top-image
+.PHONY: top-synth top-floorplan top-place top-check top-grt top-ir top-image top-cts top-route \
+  top-final
 
 # the top's own logic, with rcu_slice a black box
 top-synth:
@@ -70,7 +71,7 @@ top-check:
 top-grt: top-place
 	$(STAGE) $(TOP_KEYS)/grt.key $(TOP_RESULTS)/3_place_grt.odb \
 	  $(TOP_KEYS)/place.key $(TOP_SETTINGS) flow/cabinet_rcu/layout.mk flow/cabinet_rcu/func.sdc \
-	  flow/cabinet_rcu/place_report.tcl -- \
+	  flow/cabinet_rcu/place_report.tcl flow/cabinet_rcu/global_route.tcl -- \
 	  $(TOP_ORFS) run RUN_SCRIPT=flow/cabinet_rcu/place_report.tcl RUN_LOG_NAME_STEM=place_report
 
 # static drop at TT with the bumps of the floorplan, on the placed top
@@ -84,3 +85,31 @@ top-image:
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/top_picture.tcl
 	mkdir -p doc/images
 	convert $(TOP_BUILD)/cabinet_rcu_placement.png -colors 32 PNG8:doc/images/cabinet_rcu_placement.png
+
+# From the clock tree on, the stages read flow/cabinet_rcu/backend.mk, which adds their settings
+# to the configuration.
+TOP_BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/cabinet_rcu/backend.mk $(TOP_ORFS_ARGS)
+TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) flow/cabinet_rcu/layout.mk flow/cabinet_rcu/backend.mk \
+  flow/cabinet_rcu/layer_rc.tcl flow/common/layer_rc.tcl
+
+# Clock tree balanced against the slices' own latency, then the port budgets again and repair
+# at SS and FF.
+top-cts: top-place
+	$(STAGE) $(TOP_KEYS)/cts.key $(TOP_RESULTS)/4_cts.odb \
+	  $(TOP_KEYS)/place.key $(TOP_BACKEND_SETTINGS) $(TOP_SLICE_VIEWS) flow/cabinet_rcu/func.sdc \
+	  flow/cabinet_rcu/backend.sdc flow/common/cts_detach.tcl flow/common/cts_post.tcl -- \
+	  $(TOP_BACKEND_ORFS) do-cts
+
+# Global route, which stops on any overflow, then detailed route with antenna repair and
+# filler cells.
+top-route: top-cts
+	$(STAGE) $(TOP_KEYS)/route.key $(TOP_RESULTS)/5_route.odb \
+	  $(TOP_KEYS)/cts.key $(TOP_BACKEND_SETTINGS) flow/cabinet_rcu/global_route.tcl -- \
+	  $(TOP_BACKEND_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, netlist, parasitics and GDS with the slice's GDS merged
+top-final: top-route
+	$(STAGE) $(TOP_KEYS)/final.key $(TOP_RESULTS)/6_final.gds \
+	  $(TOP_KEYS)/route.key $(TOP_BACKEND_SETTINGS) $(SLICE_RESULTS)/6_final.gds -- \
+	  $(TOP_BACKEND_ORFS) do-finish do-gds

@@ -1,0 +1,20 @@
+include $(PROJECT_ROOT)/flow/cabinet_rcu/config.mk
+
+# corners
+# FF joins SS for hold repair once the clock tree is built.
+export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# clock tree
+# The spill memories leave the clock net while the tree is built and hang on the register tree
+# afterwards. The slices stay on it: the tree builder reads each slice's clock latency from the
+# clock-tree arcs of its view and drives the slice's clock pin that much earlier.
+export PRE_CTS_TCL = $(PROJECT_FLOW)/common/cts_detach.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_post.tcl
+export CTS_DETACH_MASTERS = fakeregfile_128x64
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(TOP_FLOW_DIR)/backend.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# finishing
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/rcu_slice/results/6_final.gds

@@ -1,0 +1,6 @@
+source $::env(PROJECT_FLOW)/common/layer_rc.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis of the final
+# report. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
