@@ -15,6 +15,10 @@ export CTS_DETACH_MASTERS = fakeregfile_128x64
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(TOP_FLOW_DIR)/backend.sdc
 export HOLD_SLACK_MARGIN = 10
+# The worst paths are long in the RTL. Repair goes after the worst slack and every hold miss,
+# and stops at 5% of the total negative slack, which after the tree took over 20 minutes for
+# 529 endpoints and was not done.
+export TNS_END_PERCENT = 5
 
 # finishing
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/rcu_slice/results/6_final.gds
