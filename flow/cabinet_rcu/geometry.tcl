@@ -68,6 +68,7 @@ proc top_geometry {} {
   set east_port [expr {([lindex $top(slice_x) 2] + $top(slice_w) + [lindex $top(slice_x) 3]) / 2.0}]
   set top(middle_fence) [list $west_port [expr {$top(band_bottom) + $::env(DISPATCH_STRIP_UM)}] \
     $east_port $top(strip_bottom)]
+
   # Bumps stand on a square grid of BUMP_PITCH_UM centred on the die, VDD and VSS alternating
   # like a checkerboard, so every column and every row carries both rails.
   set pitch $::env(BUMP_PITCH_UM)

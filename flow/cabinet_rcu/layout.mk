@@ -36,7 +36,9 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/fences_release.tcl
 
 # power grid
 # M7 straps cross the slices' M6 supply pins. M8 and M9 carry the supply over the whole die,
-# and M9 meets the bumps.
+# and M9 meets the bumps. M7 repeats every 10.8 um for each net, since a slice draws about
+# 25 mA through the M7 straps that cross it and the layer's straps can be no wider than
+# 0.544 um. M9 pairs stand under the bump columns and midway between them.
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # The band's straps stop this far from a slice: clear of its pins, and short of the first row.
 export SLICE_GRID_HALO_UM = 0.54
@@ -51,14 +53,12 @@ export M9_STRAP_UM = 2.0
 export M9_GAP_UM = 1.2
 
 # bumps
-# The top's share of the static drop is 2.0% (14 mV at TT). The die draws about 105 mW:
-# 27 mW of the top's cells (vectorless, 0.1 input activity), 2.0 mW for each spill memory,
+# The top's share of the static drop is 2.0% (14 mV at TT). The die draws about 128 mW:
+# 51 mW of the top's cells (vectorless, 0.1 input activity), 2.0 mW for each spill memory,
 # and 17.4 mW for each slice (7.8 mW of cells and 1.2 mW for each of its eight lane memories).
-# Bumps stand on a square grid, VDD and VSS alternating. The drop from the bumps through M9
-# and M8 grows with the square of the pitch: the flow's analysis read 0.95% more than with
-# every M9 strap fed at a 43.2 um pitch and 0.48% more at 32.4 um. A quarter of the share
-# (0.5%) goes to the bumps, so the pitch is 32.4 um, one and a half M9 pitches, and each rail
-# has a bump every 45.8 um. The rest of the share (1.5%) is for M8 down to the rails.
+# Bumps of 16 um stand on a square grid of 32.4 um, VDD and VSS alternating, so each rail has
+# a bump every 45.8 um. Fed at every M9 strap instead, the grid read 2 to 3 mV less, so the
+# bumps and M9 take about a fifth of the share.
 export BUMP_PITCH_UM = 32.4
 export BUMP_SIZE_UM = 16
 export SPILL_MEMORY_MW = 2.0

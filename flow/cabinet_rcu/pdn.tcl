@@ -24,8 +24,8 @@ proc stripe_offset {center width pitch} {
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 # band rails and straps
-# The M5 pairs stand twice as close as in the slice: clusters of strong buffers at the foot of
-# the band drew enough current along the thin M1 rails to drop 8 mV within 2.7 um.
+# The M5 pairs stand twice as close as in the slice. With pairs 5.4 um apart, clusters of strong
+# buffers at the foot of the band dropped about 10 mV along the thin M1 rails alone.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_PITCH_UM) -offset 0.3
 
