@@ -63,8 +63,9 @@ top-place: top-floorplan
 top-check:
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/place_check.tcl RUN_LOG_NAME_STEM=place_check
 	ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit scripts/top_floorplan.tcl
-	ODB=$(TOP_RESULTS)/3_place.odb RECORD=$(TOP_BUILD)/reports/top_pin_order.txt \
-	  openroad -no_init -exit scripts/top_pin_order.tcl
+	ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit scripts/top_pin_order.tcl
+	scripts/check_pin_order.tcl $(TOP_RESULTS)/3_place.odb flow/cabinet_rcu/pin_order.txt
+	scripts/check_utilization.tcl $(TOP_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.odb
 	ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit scripts/top_band_tracks.tcl
 
 # placed timing at SS in functional mode, then a global route that may overflow

@@ -230,3 +230,23 @@ wires. Records of the runs are beside this table.
      - 10,737
      - -
      - -
+   * - top-10
+     - ``cabinet_rcu``
+     - ``f963012``
+     - placement, global route
+     - -111.0 / -309.5
+     - -6,689 / -40,936
+     - +13.7
+     - 538
+     - -
+     - -
+   * - top-11
+     - ``cabinet_rcu``
+     - ``f963012``
+     - clock tree; detailed route stopped in pin access
+     - -133.8 / -248.8 / -81.6
+     - -10,842 / -41,060 / -82.9
+     - +9.4
+     - 0
+     - -
+     - 7,104 placed, 8,394 after the tree

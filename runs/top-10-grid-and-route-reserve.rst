@@ -1,4 +1,4 @@
-top-06: rows under the spill memories, denser M7, M9 under the bumps
+top-10: rows under the spill memories, denser M7, M9 under the bumps
 ======================================================================
 
 The RTL of ``f963012`` was placed on the views of the routed slice. Before the change the top
@@ -46,7 +46,7 @@ Result
 
    * - Figure
      - reference
-     - top-06
+     - top-10
    * - WNS / TNS at placement, SS (ps)
      - -135.3 / -4,001
      - -111.0 / -6,689

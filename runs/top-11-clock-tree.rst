@@ -1,10 +1,10 @@
-top-07: M5 closer in the band, spill memory 2 moved, first clock tree
+top-11: M5 closer in the band, spill memory 2 moved, first clock tree
 ======================================================================
 
-The RTL of ``f963012`` was placed again with two changes against top-06, and then given its
+The RTL of ``f963012`` was placed again with two changes against top-10, and then given its
 clock tree.
 
-In top-06 the worst drop sat on clusters of strong buffers on the band's first rows, where a
+In top-10 the worst drop sat on clusters of strong buffers on the band's first rows, where a
 cell's current ran along the M1 rails to M5 straps 5.4 um apart. The band's M5 pairs now stand
 2.7 um apart, which takes about one M5 track in seven. The nets crossing the band peaked near
 x = 190 um (2,493), at the east end of slice 2, where spill memory 2 closed M2 to M4 over the
@@ -116,8 +116,8 @@ therefore the cause, and detailed routing was not reached.
    :header-rows: 1
 
    * - Figure
-     - top-06
-     - top-07
+     - top-10
+     - top-11
    * - WNS / TNS at placement, SS (ps)
      - -111.0 / -6,689
      - -133.8 / -10,842
