@@ -98,7 +98,7 @@ module cabinet_rcu
   logic [PORTS-1:0]                       ev_return;
 
   // allocation and dispatch
-  logic [PORTS-1:0]                       hold;
+  logic [PORTS-1:0]                       stalled;
   logic [PORTS-1:0]                       advance;
   logic [PORTS-1:0][LINE_W-1:0]           advance_line;
   logic [PORTS-1:0][LANE_W-1:0]           advance_lane;
@@ -280,7 +280,7 @@ module cabinet_rcu
     .in_count           (head_count),
     .in_reg             (head_reg),
     .in_take            (head_take),
-    .hold               (hold),
+    .stalled            (stalled),
     .advance            (advance),
     .advance_line       (advance_line),
     .advance_lane       (advance_lane),
@@ -378,7 +378,7 @@ module cabinet_rcu
     .advance_lane   (advance_lane),
     .advance_record (stage_record),
     .slice_hold     (slice_hold),
-    .hold           (hold),
+    .stalled        (stalled),
     .dsp_valid      (slice_valid),
     .dsp_lane       (dsp_lane),
     .dsp_line       (dsp_line),
@@ -401,7 +401,8 @@ module cabinet_rcu
     .start_line     (start_line),
     .free_valid     (free_valid),
     .free_line      (free_line),
-    .held_valid     (held_valid),
+    // a stalled return waits in the dispatch registers with its line
+    .held_valid     (held_valid | stalled),
     .held_line      (held_line),
     .commit         (commit),
     .commit_line    (commit_line),

@@ -14,7 +14,7 @@ module rcu_alloc
   output logic [PORTS-1:0]                  in_take,
 
   // dispatch
-  input  logic [PORTS-1:0]                  hold,
+  input  logic [PORTS-1:0]                  stalled,
   output logic [PORTS-1:0]                  advance,
   output logic [PORTS-1:0][LINE_W-1:0]      advance_line,
   output logic [PORTS-1:0][LANE_W-1:0]      advance_lane,
@@ -401,7 +401,7 @@ module rcu_alloc
   end
 
   // merge: returns of one query share one line, asked for by the lowest port
-  assign eligible = stage_valid & ~hold;
+  assign eligible = stage_valid & ~stalled;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin

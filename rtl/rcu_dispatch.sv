@@ -10,7 +10,7 @@ module rcu_dispatch
   input  logic [PORTS-1:0][RECORD_W-1:0]      advance_record,
 
   input  logic [SLICES-1:0][PORTS-1:0]        slice_hold,
-  output logic [PORTS-1:0]                    hold,
+  output logic [PORTS-1:0]                    stalled,
 
   output logic [SLICES-1:0][PORTS-1:0]        dsp_valid,
   output logic [PORTS*SLICE_LANE_W-1:0]       dsp_lane,
@@ -25,6 +25,9 @@ module rcu_dispatch
   logic [PORTS-1:0][SLICE_LANE_W-1:0] lane_q;
   logic [PORTS-1:0][LINE_W-1:0]       line_q;
   logic [PORTS-1:0][RECORD_W-1:0]     record_q;
+  logic [SLICES-1:0][PORTS-1:0]       target_q;
+  logic [SLICES-1:0][PORTS-1:0]       next_valid;
+  logic [PORTS-1:0]                   hold;
 
   // any slice holding a port stops that port
   always_comb begin
@@ -34,25 +37,45 @@ module rcu_dispatch
     end
   end
 
-  // one valid register per port and slice, one bus register set per port
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dsp_valid <= '0;
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        for (int p = 0; p < PORTS; p++) begin
-          dsp_valid[s][p] <= advance[p] && advance_lane[p][LANE_W-1:SLICE_LANE_W] == 2'(s);
-        end
+  // A return that meets a hold waits in the bus registers, and the port's allocation stage
+  // stops on the registered stall flag from the next cycle. The hold from the far slices then
+  // ends at these registers and stays out of the allocation loop.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        next_valid[s][p] = stalled[p] ? target_q[s][p]
+                                      : advance[p] && advance_lane[p][LANE_W-1:SLICE_LANE_W] == 2'(s);
       end
     end
   end
 
-  // The bus registers load every cycle; a slice samples them only with its valid.
+  // one valid register per port and slice, one bus register set per port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dsp_valid <= '0;
+      stalled <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          dsp_valid[s][p] <= next_valid[s][p] && !hold[p];
+        end
+        stalled[p] <= hold[p] && (stalled[p] || advance[p]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    target_q <= next_valid;
+  end
+
+  // The bus registers load every cycle but a stall; a slice samples them only with its valid.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      lane_q[p] <= advance_lane[p][SLICE_LANE_W-1:0];
-      line_q[p] <= advance_line[p];
-      record_q[p] <= advance_record[p];
+      if (!stalled[p]) begin
+        lane_q[p] <= advance_lane[p][SLICE_LANE_W-1:0];
+        line_q[p] <= advance_line[p];
+        record_q[p] <= advance_record[p];
+      end
     end
   end
 
