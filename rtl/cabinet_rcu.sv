@@ -93,6 +93,8 @@ module cabinet_rcu
   logic [PORTS-1:0][LANE_W-1:0]           head_lane;
   logic [PORTS-1:0][COUNT_W-1:0]          head_count;
   logic [PORTS-1:0][REG_W-1:0]            head_reg;
+  logic [PORTS-1:0][WARP_W-1:0]           lookup_warp;
+  logic [PORTS-1:0]                       lookup_slot;
   logic [PORTS-1:0]                       head_take;
   logic [PORTS-1:0][RECORD_W-1:0]         stage_record;
   logic [PORTS-1:0]                       ev_return;
@@ -262,6 +264,8 @@ module cabinet_rcu
       .head_lane     (head_lane[p]),
       .head_count    (head_count[p]),
       .head_reg      (head_reg[p]),
+      .lookup_warp   (lookup_warp[p]),
+      .lookup_slot   (lookup_slot[p]),
       .head_take     (head_take[p]),
       .stage_advance (advance[p]),
       .stage_record  (stage_record[p]),
@@ -279,6 +283,8 @@ module cabinet_rcu
     .in_lane            (head_lane),
     .in_count           (head_count),
     .in_reg             (head_reg),
+    .lookup_warp        (lookup_warp),
+    .lookup_slot        (lookup_slot),
     .in_take            (head_take),
     .stalled            (stalled),
     .advance            (advance),

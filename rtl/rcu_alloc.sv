@@ -11,6 +11,8 @@ module rcu_alloc
   input  logic [PORTS-1:0][LANE_W-1:0]      in_lane,
   input  logic [PORTS-1:0][COUNT_W-1:0]     in_count,
   input  logic [PORTS-1:0][REG_W-1:0]       in_reg,
+  input  logic [PORTS-1:0][WARP_W-1:0]      lookup_warp,
+  input  logic [PORTS-1:0]                  lookup_slot,
   output logic [PORTS-1:0]                  in_take,
 
   // dispatch
@@ -203,18 +205,20 @@ module rcu_alloc
       logic              table_other;
       logic [LINE_W-1:0] update_open_line;
       logic [RECEIVED_W-1:0] update_count;
+      logic [QUERY_W-1:0] lookup_query;
 
+      lookup_query = {lookup_warp[p], lookup_slot[p]};
       head_query[p] = {in_warp[p], in_slot[p]};
       table_open = 1'b0;
       table_line = '0;
       table_other = 1'b0;
       for (int l = 0; l < LINES; l++) begin
-        warp_hit[l] = partial_lines[l] && owner_warp[l] == in_warp[p];
-        if (warp_hit[l] && owner_slot[l] == in_slot[p]) begin
+        warp_hit[l] = partial_lines[l] && owner_warp[l] == lookup_warp[p];
+        if (warp_hit[l] && owner_slot[l] == lookup_slot[p]) begin
           table_open = 1'b1;
           table_line = table_line | LINE_W'(l);
         end
-        if (warp_hit[l] && owner_slot[l] != in_slot[p]) begin
+        if (warp_hit[l] && owner_slot[l] != lookup_slot[p]) begin
           table_other = 1'b1;
         end
       end
@@ -222,8 +226,8 @@ module rcu_alloc
       update_open_line = '0;
       update_count = '0;
       for (int u = 0; u < PORTS; u++) begin
-        own_update[u] = update_valid[u] && update_query[u] == head_query[p];
-        other_update[u] = update_valid[u] && update_warp[u] == in_warp[p] && update_slot[u] != in_slot[p];
+        own_update[u] = update_valid[u] && update_query[u] == lookup_query;
+        other_update[u] = update_valid[u] && update_warp[u] == lookup_warp[p] && update_slot[u] != lookup_slot[p];
         update_open_line = update_open_line | (own_update[u] ? update_line[u] : '0);
         update_count = update_count | (own_update[u] ? update_received[u] : '0);
       end
@@ -235,7 +239,7 @@ module rcu_alloc
       end else begin
         head_open[p] = table_open;
         head_line[p] = table_line;
-        head_received[p] = query_received[head_query[p]];
+        head_received[p] = query_received[lookup_query];
       end
       head_other[p] = (|other_update) ? |(other_update & ~update_complete) : table_other;
     end

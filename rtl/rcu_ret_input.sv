@@ -20,6 +20,8 @@ module rcu_ret_input
   output logic [LANE_W-1:0]   head_lane,
   output logic [COUNT_W-1:0]  head_count,
   output logic [REG_W-1:0]    head_reg,
+  output logic [WARP_W-1:0]   lookup_warp,
+  output logic                lookup_slot,
   input  logic                head_take,
 
   input  logic                stage_advance,
@@ -75,6 +77,16 @@ module rcu_ret_input
     end
     if (accept && count_q == 2'd1 && !pop) begin
       skid_control <= {ret_reg, ret_count, ret_lane, ret_slot, ret_warp};
+    end
+  end
+
+  // The allocator's table search takes the head's query from a copy of its register, which
+  // the placer can move to the tables while the head stays by the pins. Synthesis would merge
+  // the copy with the head, hence keep.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      {lookup_slot, lookup_warp} <= (count_q == 2'd2) ? skid_control[WARP_W:0] : {ret_slot, ret_warp};
     end
   end
 
