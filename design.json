@@ -18,6 +18,7 @@
     "rtl/rcu_free_list.sv",
     "rtl/rcu_line_table.sv",
     "rtl/rcu_victim.sv",
+    "rtl/rcu_eco_gate.sv",
     "rtl/rcu_alloc.sv",
     "rtl/rcu_dispatch.sv",
     "rtl/rcu_sched.sv",

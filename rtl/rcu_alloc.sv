@@ -161,7 +161,7 @@ module rcu_alloc
   logic [PORTS-1:0][LINE_W-1:0]      group_line;
   logic [PORTS-1:0]                  waiting;
 
-  // B0 second-line rule. B0 adds one gate a port on claim, so that claim[p] also needs
+  // B0 second-line rule. B0 changes the gate on each claim, so that claim[p] also needs
   // !(second_line[p] & few_left[p]); the grants, the lines counted below the higher ports, the
   // lines taken and so the eviction request all follow claim. second_line and few_left are
   // formed from the lower ports' requests rather than their grants, so that no B0 gate waits
@@ -170,6 +170,7 @@ module rcu_alloc
   // one, and a lower port that B0 refuses never carries the only other slot of this port's warp,
   // since this port's query would then hold a line or have a lower port of its own.
   (* keep *) logic [PORTS-1:0]       request;
+  logic [PORTS-1:0]                  offer;
   (* keep *) logic [PORTS-1:0]       claim;
   (* keep *) logic [PORTS-1:0]       second_line;
   (* keep *) logic [PORTS-1:0]       few_left;
@@ -460,7 +461,18 @@ module rcu_alloc
   end
 
   // A claim is a request while some line is ready; every later use of a request goes through it.
-  assign claim = request & {PORTS{ready_valid[0]}};
+  assign offer = request & {PORTS{ready_valid[0]}};
+
+  // Each claim passes a gate of its own whose second input is tied high. B0 moves that input
+  // by metal to !(second_line & few_left) from a spare gate, so the grants, the lines taken and
+  // the eviction request follow the rule with no other change.
+  for (genvar p = 0; p < PORTS; p++) begin : g_b0
+    rcu_eco_gate u_gate (
+      .a      (offer[p]),
+      .enable (1'b1),
+      .y      (claim[p])
+    );
+  end
 
   // grant: claims take the ready lines in port order
   // A claim implies a ready first slot and the slots fill in order, so a port is granted when,

@@ -7,6 +7,7 @@ TOP_SOURCES = $(sort $(SLICE_SOURCES) $(addprefix rtl/, \
   rcu_reset_sync.sv \
   rcu_ret_input.sv \
   rcu_free_list.sv \
+  rcu_eco_gate.sv \
   rcu_alloc.sv \
   rcu_line_table.sv \
   rcu_victim.sv \
