@@ -71,6 +71,7 @@ module rcu_ret_input
 
   assign head_load = (count_q == 2'd0 && accept) || (pop && (count_q == 2'd2 || accept));
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (head_load) begin
       head_control <= (count_q == 2'd2) ? skid_control : {ret_reg, ret_count, ret_lane, ret_slot, ret_warp};
@@ -81,8 +82,8 @@ module rcu_ret_input
   end
 
   // The allocator's table search takes the head's query from a copy of its register, which
-  // the placer can move to the tables while the head stays by the pins. Synthesis would merge
-  // the copy with the head, hence keep.
+  // the placer can move to the tables while the head stays by the pins. Both carry keep, since
+  // synthesis merges a register into an equal one that has it.
   (* keep *)
   always_ff @(posedge clk) begin
     if (head_load) begin
