@@ -95,7 +95,6 @@ module cabinet_rcu
   logic [PORTS-1:0][REG_W-1:0]            head_reg;
   logic [PORTS-1:0][WARP_W-1:0]           lookup_warp;
   logic [PORTS-1:0]                       lookup_slot;
-  logic [PORTS-1:0]                       head_take;
   logic [PORTS-1:0][RECORD_W-1:0]         stage_record;
   logic [PORTS-1:0]                       ev_return;
 
@@ -266,7 +265,6 @@ module cabinet_rcu
       .head_reg      (head_reg[p]),
       .lookup_warp   (lookup_warp[p]),
       .lookup_slot   (lookup_slot[p]),
-      .head_take     (head_take[p]),
       .stage_advance (advance[p]),
       .stage_record  (stage_record[p]),
       .accepted      (ev_return[p])
@@ -285,7 +283,6 @@ module cabinet_rcu
     .in_reg             (head_reg),
     .lookup_warp        (lookup_warp),
     .lookup_slot        (lookup_slot),
-    .in_take            (head_take),
     .stalled            (stalled),
     .advance            (advance),
     .advance_line       (advance_line),

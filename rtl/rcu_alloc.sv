@@ -13,7 +13,6 @@ module rcu_alloc
   input  logic [PORTS-1:0][REG_W-1:0]       in_reg,
   input  logic [PORTS-1:0][WARP_W-1:0]      lookup_warp,
   input  logic [PORTS-1:0]                  lookup_slot,
-  output logic [PORTS-1:0]                  in_take,
 
   // dispatch
   input  logic [PORTS-1:0]                  stalled,
@@ -76,6 +75,7 @@ module rcu_alloc
   // starts from registers and needs no table search.
 
   // transport registers
+  logic [PORTS-1:0]                  in_take;
   logic [PORTS-1:0]                  stage_valid;
   logic [PORTS-1:0][WARP_W-1:0]      stage_warp;
   logic [PORTS-1:0]                  stage_slot;

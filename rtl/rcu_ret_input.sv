@@ -22,7 +22,6 @@ module rcu_ret_input
   output logic [REG_W-1:0]    head_reg,
   output logic [WARP_W-1:0]   lookup_warp,
   output logic                lookup_slot,
-  input  logic                head_take,
 
   input  logic                stage_advance,
   output logic [RECORD_W-1:0] stage_record,
@@ -40,12 +39,27 @@ module rcu_ret_input
   logic [CTRL_W-1:0]   head_control;
   logic [CTRL_W-1:0]   skid_control;
   logic                head_load;
+  logic                head_take;
+  logic                stage_full;
 
   // Records wait here until their return leaves the allocation stage: two entries of the skid
   // buffer and one for the return held in the transport register.
   logic [2:0][RECORD_W-1:0] record;
   logic [1:0]          record_write;
   logic [1:0]          record_stage;
+
+  // The port follows the transport register with a copy of its valid flag, so that the take
+  // is formed here from the advance alone and the allocator's own take stays in the allocator.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_full <= 1'b0;
+    end else if (head_take) begin
+      stage_full <= head_valid;
+    end
+  end
+
+  assign head_take = !stage_full || stage_advance;
 
   assign ret_ready = ready_q & reset_level_n;
   assign accept = ret_valid & ret_ready;
