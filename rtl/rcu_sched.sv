@@ -139,6 +139,10 @@ module rcu_sched
   logic [PART_W-1:0]                 part_drain;
   logic [PART_W-1:0]                 part_head;
   logic [4:0]                        part_count;
+  logic                              part_write;
+  logic [WARP_W-1:0]                 part_write_warp;
+  logic                              part_write_slot;
+  logic [REG_W-1:0]                  part_write_reg;
 
   logic                      staged_all;
   logic                      start_spill;
@@ -515,6 +519,23 @@ module rcu_sched
   assign wb_last_part = wb_drain && drain_odd;
 
   // part list
+  // The entry is written in the cycle after the commit, which keeps the commit off the list's
+  // registers. No line of the victim's query can be read by then, and the next commit waits
+  // for the packing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_write <= 1'b0;
+    end else begin
+      part_write <= commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    part_write_warp <= commit_warp;
+    part_write_slot <= commit_slot;
+    part_write_reg <= commit_reg;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_valid <= '0;
@@ -525,7 +546,7 @@ module rcu_sched
       part_head <= '0;
       part_count <= '0;
     end else begin
-      if (commit) begin
+      if (part_write) begin
         part_valid[part_tail] <= 1'b1;
         part_packed[part_tail] <= 1'b0;
         part_tail <= part_tail + PART_W'(1);
@@ -541,15 +562,15 @@ module rcu_sched
         part_valid[part_head] <= 1'b0;
         part_head <= part_head + PART_W'(1);
       end
-      part_count <= part_count + 5'(commit) - 5'(part_done);
+      part_count <= part_count + 5'(part_write) - 5'(part_done);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (commit) begin
-      part_warp[part_tail] <= commit_warp;
-      part_slot[part_tail] <= commit_slot;
-      part_reg[part_tail] <= commit_reg;
+    if (part_write) begin
+      part_warp[part_tail] <= part_write_warp;
+      part_slot[part_tail] <= part_write_slot;
+      part_reg[part_tail] <= part_write_reg;
     end
     if (pack_valid) begin
       for (int s = 0; s < SLICES; s++) begin
