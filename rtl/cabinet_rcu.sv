@@ -93,12 +93,13 @@ module cabinet_rcu
   logic [PORTS-1:0][LANE_W-1:0]           head_lane;
   logic [PORTS-1:0][COUNT_W-1:0]          head_count;
   logic [PORTS-1:0][REG_W-1:0]            head_reg;
-  logic [PORTS-1:0]                       head_take;
+  logic [PORTS-1:0][WARP_W-1:0]           lookup_warp;
+  logic [PORTS-1:0]                       lookup_slot;
   logic [PORTS-1:0][RECORD_W-1:0]         stage_record;
   logic [PORTS-1:0]                       ev_return;
 
   // allocation and dispatch
-  logic [PORTS-1:0]                       hold;
+  logic [PORTS-1:0]                       stalled;
   logic [PORTS-1:0]                       advance;
   logic [PORTS-1:0][LINE_W-1:0]           advance_line;
   logic [PORTS-1:0][LANE_W-1:0]           advance_lane;
@@ -262,7 +263,8 @@ module cabinet_rcu
       .head_lane     (head_lane[p]),
       .head_count    (head_count[p]),
       .head_reg      (head_reg[p]),
-      .head_take     (head_take[p]),
+      .lookup_warp   (lookup_warp[p]),
+      .lookup_slot   (lookup_slot[p]),
       .stage_advance (advance[p]),
       .stage_record  (stage_record[p]),
       .accepted      (ev_return[p])
@@ -279,8 +281,9 @@ module cabinet_rcu
     .in_lane            (head_lane),
     .in_count           (head_count),
     .in_reg             (head_reg),
-    .in_take            (head_take),
-    .hold               (hold),
+    .lookup_warp        (lookup_warp),
+    .lookup_slot        (lookup_slot),
+    .stalled            (stalled),
     .advance            (advance),
     .advance_line       (advance_line),
     .advance_lane       (advance_lane),
@@ -378,7 +381,7 @@ module cabinet_rcu
     .advance_lane   (advance_lane),
     .advance_record (stage_record),
     .slice_hold     (slice_hold),
-    .hold           (hold),
+    .stalled        (stalled),
     .dsp_valid      (slice_valid),
     .dsp_lane       (dsp_lane),
     .dsp_line       (dsp_line),
@@ -401,7 +404,8 @@ module cabinet_rcu
     .start_line     (start_line),
     .free_valid     (free_valid),
     .free_line      (free_line),
-    .held_valid     (held_valid),
+    // a stalled return waits in the dispatch registers with its line
+    .held_valid     (held_valid | stalled),
     .held_line      (held_line),
     .commit         (commit),
     .commit_line    (commit_line),

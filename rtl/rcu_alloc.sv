@@ -11,10 +11,11 @@ module rcu_alloc
   input  logic [PORTS-1:0][LANE_W-1:0]      in_lane,
   input  logic [PORTS-1:0][COUNT_W-1:0]     in_count,
   input  logic [PORTS-1:0][REG_W-1:0]       in_reg,
-  output logic [PORTS-1:0]                  in_take,
+  input  logic [PORTS-1:0][WARP_W-1:0]      lookup_warp,
+  input  logic [PORTS-1:0]                  lookup_slot,
 
   // dispatch
-  input  logic [PORTS-1:0]                  hold,
+  input  logic [PORTS-1:0]                  stalled,
   output logic [PORTS-1:0]                  advance,
   output logic [PORTS-1:0][LINE_W-1:0]      advance_line,
   output logic [PORTS-1:0][LANE_W-1:0]      advance_lane,
@@ -74,6 +75,7 @@ module rcu_alloc
   // starts from registers and needs no table search.
 
   // transport registers
+  logic [PORTS-1:0]                  in_take;
   logic [PORTS-1:0]                  stage_valid;
   logic [PORTS-1:0][WARP_W-1:0]      stage_warp;
   logic [PORTS-1:0]                  stage_slot;
@@ -159,7 +161,7 @@ module rcu_alloc
   logic [PORTS-1:0][LINE_W-1:0]      group_line;
   logic [PORTS-1:0]                  waiting;
 
-  // B0 second-line rule. B0 adds one gate a port on claim, so that claim[p] also needs
+  // B0 second-line rule. B0 changes the gate on each claim, so that claim[p] also needs
   // !(second_line[p] & few_left[p]); the grants, the lines counted below the higher ports, the
   // lines taken and so the eviction request all follow claim. second_line and few_left are
   // formed from the lower ports' requests rather than their grants, so that no B0 gate waits
@@ -168,6 +170,7 @@ module rcu_alloc
   // one, and a lower port that B0 refuses never carries the only other slot of this port's warp,
   // since this port's query would then hold a line or have a lower port of its own.
   (* keep *) logic [PORTS-1:0]       request;
+  logic [PORTS-1:0]                  offer;
   (* keep *) logic [PORTS-1:0]       claim;
   (* keep *) logic [PORTS-1:0]       second_line;
   (* keep *) logic [PORTS-1:0]       few_left;
@@ -203,18 +206,20 @@ module rcu_alloc
       logic              table_other;
       logic [LINE_W-1:0] update_open_line;
       logic [RECEIVED_W-1:0] update_count;
+      logic [QUERY_W-1:0] lookup_query;
 
+      lookup_query = {lookup_warp[p], lookup_slot[p]};
       head_query[p] = {in_warp[p], in_slot[p]};
       table_open = 1'b0;
       table_line = '0;
       table_other = 1'b0;
       for (int l = 0; l < LINES; l++) begin
-        warp_hit[l] = partial_lines[l] && owner_warp[l] == in_warp[p];
-        if (warp_hit[l] && owner_slot[l] == in_slot[p]) begin
+        warp_hit[l] = partial_lines[l] && owner_warp[l] == lookup_warp[p];
+        if (warp_hit[l] && owner_slot[l] == lookup_slot[p]) begin
           table_open = 1'b1;
           table_line = table_line | LINE_W'(l);
         end
-        if (warp_hit[l] && owner_slot[l] != in_slot[p]) begin
+        if (warp_hit[l] && owner_slot[l] != lookup_slot[p]) begin
           table_other = 1'b1;
         end
       end
@@ -222,8 +227,8 @@ module rcu_alloc
       update_open_line = '0;
       update_count = '0;
       for (int u = 0; u < PORTS; u++) begin
-        own_update[u] = update_valid[u] && update_query[u] == head_query[p];
-        other_update[u] = update_valid[u] && update_warp[u] == in_warp[p] && update_slot[u] != in_slot[p];
+        own_update[u] = update_valid[u] && update_query[u] == lookup_query;
+        other_update[u] = update_valid[u] && update_warp[u] == lookup_warp[p] && update_slot[u] != lookup_slot[p];
         update_open_line = update_open_line | (own_update[u] ? update_line[u] : '0);
         update_count = update_count | (own_update[u] ? update_received[u] : '0);
       end
@@ -235,7 +240,7 @@ module rcu_alloc
       end else begin
         head_open[p] = table_open;
         head_line[p] = table_line;
-        head_received[p] = query_received[head_query[p]];
+        head_received[p] = query_received[lookup_query];
       end
       head_other[p] = (|other_update) ? |(other_update & ~update_complete) : table_other;
     end
@@ -401,7 +406,7 @@ module rcu_alloc
   end
 
   // merge: returns of one query share one line, asked for by the lowest port
-  assign eligible = stage_valid & ~hold;
+  assign eligible = stage_valid & ~stalled;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -456,7 +461,18 @@ module rcu_alloc
   end
 
   // A claim is a request while some line is ready; every later use of a request goes through it.
-  assign claim = request & {PORTS{ready_valid[0]}};
+  assign offer = request & {PORTS{ready_valid[0]}};
+
+  // Each claim passes a gate of its own whose second input is tied high. B0 moves that input
+  // by metal to !(second_line & few_left) from a spare gate, so the grants, the lines taken and
+  // the eviction request follow the rule with no other change.
+  for (genvar p = 0; p < PORTS; p++) begin : g_b0
+    rcu_eco_gate u_gate (
+      .a      (offer[p]),
+      .enable (1'b1),
+      .y      (claim[p])
+    );
+  end
 
   // grant: claims take the ready lines in port order
   // A claim implies a ready first slot and the slots fill in order, so a port is granted when,

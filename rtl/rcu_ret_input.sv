@@ -20,7 +20,8 @@ module rcu_ret_input
   output logic [LANE_W-1:0]   head_lane,
   output logic [COUNT_W-1:0]  head_count,
   output logic [REG_W-1:0]    head_reg,
-  input  logic                head_take,
+  output logic [WARP_W-1:0]   lookup_warp,
+  output logic                lookup_slot,
 
   input  logic                stage_advance,
   output logic [RECORD_W-1:0] stage_record,
@@ -38,12 +39,27 @@ module rcu_ret_input
   logic [CTRL_W-1:0]   head_control;
   logic [CTRL_W-1:0]   skid_control;
   logic                head_load;
+  logic                head_take;
+  logic                stage_full;
 
   // Records wait here until their return leaves the allocation stage: two entries of the skid
   // buffer and one for the return held in the transport register.
   logic [2:0][RECORD_W-1:0] record;
   logic [1:0]          record_write;
   logic [1:0]          record_stage;
+
+  // The port follows the transport register with a copy of its valid flag, so that the take
+  // is formed here from the advance alone and the allocator's own take stays in the allocator.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_full <= 1'b0;
+    end else if (head_take) begin
+      stage_full <= head_valid;
+    end
+  end
+
+  assign head_take = !stage_full || stage_advance;
 
   assign ret_ready = ready_q & reset_level_n;
   assign accept = ret_valid & ret_ready;
@@ -69,12 +85,23 @@ module rcu_ret_input
 
   assign head_load = (count_q == 2'd0 && accept) || (pop && (count_q == 2'd2 || accept));
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (head_load) begin
       head_control <= (count_q == 2'd2) ? skid_control : {ret_reg, ret_count, ret_lane, ret_slot, ret_warp};
     end
     if (accept && count_q == 2'd1 && !pop) begin
       skid_control <= {ret_reg, ret_count, ret_lane, ret_slot, ret_warp};
+    end
+  end
+
+  // The allocator's table search takes the head's query from a copy of its register, which
+  // the placer can move to the tables while the head stays by the pins. Both carry keep, since
+  // synthesis merges a register into an equal one that has it.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      {lookup_slot, lookup_warp} <= (count_q == 2'd2) ? skid_control[WARP_W:0] : {ret_slot, ret_warp};
     end
   end
 
