@@ -76,9 +76,11 @@ A return passes one stage a cycle.
    four cycles. Losers stay in their port buffer.
 6. Lane-memory write, and the line's valid bit for that lane is set.
 
-Stalls are per port. A return that waits for a line, or whose dispatch is held by a slice, holds
-its own stage and backs up to its own skid buffer. A return that has passed allocation has been
-counted and always reaches its slice.
+Stalls are per port. A return that waits for a line holds its own stage and backs up to its own
+skid buffer. A return whose dispatch is held by a slice waits in the dispatch registers with its
+line, and its port's allocation stage stops on a registered stall flag from the next cycle, so
+the holds of the far slices end at those registers and stay out of the allocation loop. A return
+that has passed allocation has been counted and always reaches its slice.
 
 Slice holds
 ~~~~~~~~~~~
@@ -173,8 +175,8 @@ These rules are the hazards of the design. Each has a bench check or an RTL asse
   previous victim is packed, because a spill memory's room counts only the records already in
   it.
 * The victim is read like a writeback. Each slice's valid records are packed into that slice's
-  spill memory one record a cycle, even lanes first. The part-list entry is written at the
-  commit and removed when the part's second drain beat is accepted.
+  spill memory one record a cycle, even lanes first. The part-list entry is written in the cycle
+  after the commit and removed when the part's second drain beat is accepted.
 * Spill drains go ahead of line writebacks. A complete line is read only when no part-list entry
   names its query, so every spilled part of a query reaches the register file before its final
   line, and the credit that follows the final line's last beat is correct.
@@ -348,8 +350,9 @@ B0 is a metal-only respin. Both changes use signals that the A0 netlist already 
    lower ports in the same cycle, is at least four. The A0 allocation stage computes, for each
    port, ``second_line`` (the port asks for a new line, and the warp's other slot holds a line
    or is granted one on a lower port in that cycle) and ``few_left`` (fewer than four lines are
-   left for that port). A0 counts both over APB, and the nets are kept through synthesis. B0
-   adds one gate a port to the grant.
+   left for that port). A0 counts both over APB, and the nets are kept through synthesis. Each
+   port's claim passes through a kept two-input AND (``rcu_eco_gate``) whose second input is
+   tied high in A0, so synthesis leaves the grant a gate that B0 can feed from spare cells.
 2. On a lane-bank conflict, a slice holds only the losing ports. The slice already has a
    per-port ``lost`` signal, because losers stay buffered. B0 connects each hold register to its
    own port's ``lost`` in place of the shared OR, a metal change in the one slice master.
@@ -391,7 +394,7 @@ The paths that need care are these.
 
 * The allocation loop (query lookup, merge, free-line pick and table write) closes in one cycle.
   About 60 ps stay free on the grant path for B0's gate.
-* ``dsp_hold`` leaves a slice register and reaches the top's dispatch and allocation stall logic
+* ``dsp_hold`` leaves a slice register and reaches the top's dispatch registers and stall flags
   within the cycle. The slice's port budgets allow 600 ps outside the slice for it.
 * The lane-memory read (218 ps plus the 10% derate) feeds the beat registers inside the slice.
 * The APB crossing is bounded at one ``clk`` period by ``set_max_delay -ignore_clock_latency``
