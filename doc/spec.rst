@@ -501,3 +501,33 @@ between their eighteen M4 supply pins per net and the M5 straps above them. The 
 memory therefore stand twice as close as in the core. The M2 rail over every M1 rail gives each
 rail via an M2 end-cap, which the V1 corner-spacing rule of the kit needs, and halves the rails'
 resistance.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2015a4c``. The last changes before it each had a reason from a
+report or a failing test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The victim search measures a sweep from one reference and withdraws a victim that takes a
+       return
+     - ``test=evict`` and ``test=wb_stall`` failed on the victim order
+   * - Registered allocation flags, the scheduler's candidate owner registered, kept slice
+       resets
+     - top placement at -144.7 ps through the lookup correction and the read decision
+   * - Held returns wait in the dispatch registers, kept lookup copies, the part-list entry a
+       cycle after the commit, the B0 hook gate
+     - the slice holds in the allocation loop (-236 ps on global-route wires), the commit's
+       fan-out to the part list, and a B0 gate that synthesis had left no place for
+   * - Writeback and credit fields reset
+     - the four-state reset simulation found five outputs unknown after reset
+   * - Assertions start once a reset has acted
+     - the gate simulation's random starts failed them before any reset
+
+Later RTL changes need such a reason too. Two are expected from the open items: clock gates on
+the lane memories' clocks, which the top's static drop at the slice's own power calls for, and
+further cuts of the top's wire-level paths.

@@ -29,7 +29,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: slice-synth slice-floorplan slice-place slice-check slice-cts slice-grt slice-route \
-  slice-final slice-views slice-abstract slice-scan-sim slice-image
+  slice-final slice-eco slice-eco-steps slice-views slice-abstract slice-scan-sim slice-image
 
 slice-synth:
 	$(STAGE) $(SLICE_KEYS)/synth.key $(SLICE_RESULTS)/1_synth.odb \
@@ -84,13 +84,33 @@ slice-final: slice-route
 	  $(SLICE_KEYS)/route.key $(SLICE_LAYOUT_SETTINGS) -- \
 	  $(SLICE_LAYOUT_ORFS) do-finish do-gds
 
+# ECO on the routed database, as flow/common/eco.tcl describes. It starts from the route as the
+# route stage left it, kept as 5_routed.odb whenever the route is new, and writes 5_route.odb,
+# from which the final database, netlist, parasitics and GDS are made again.
+# Drivers of slews within 5% of the 320 ps limit on the extracted wires, and the clock drivers of
+# port registers clocked more than 40 ps after the mean (47 ps allowed), go to a faster Vt.
+SLICE_ECO = ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=5 ECO_SKEW_PS=40
+slice-eco: slice-final
+	cmp -s $(SLICE_KEYS)/route.key $(SLICE_KEYS)/routed.key || \
+	  { cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_routed.odb && \
+	    cp $(SLICE_KEYS)/route.key $(SLICE_KEYS)/routed.key; }
+	$(STAGE) $(SLICE_KEYS)/eco.key $(SLICE_RESULTS)/6_final.gds \
+	  $(SLICE_KEYS)/routed.key $(SLICE_LAYOUT_SETTINGS) flow/common/eco_extract.tcl \
+	  flow/common/eco.tcl $(SLICE_ECO) -- \
+	  $(MAKE) --no-print-directory -f flow/flow.mk slice-eco-steps
+
+slice-eco-steps:
+	$(SLICE_LAYOUT_ORFS) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=7_1_eco_extract
+	$(SLICE_LAYOUT_ORFS) $(SLICE_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_2_eco
+	$(SLICE_LAYOUT_ORFS) do-finish do-gds
+
 # Views for the top from the final database, one corner a session, or the fast view takes the
 # slow clock-to-output.
 SLICE_VIEWS = $(SLICE_BUILD)/views
-slice-views: slice-final
+slice-views: slice-eco
 	for corner in SS TT FF; do \
 	  $(STAGE) $(SLICE_KEYS)/views_$$corner.key $(SLICE_VIEWS)/rcu_slice_$$corner.lib \
-	    $(SLICE_KEYS)/final.key $(SLICE_LAYOUT_SETTINGS) flow/rcu_slice/func.sdc \
+	    $(SLICE_KEYS)/eco.key $(SLICE_LAYOUT_SETTINGS) flow/rcu_slice/func.sdc \
 	    flow/common/abstract.tcl -- \
 	    $(SLICE_LAYOUT_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    ABSTRACT_CORNER=$$corner VIEWS_DIR=$(SLICE_VIEWS) || exit 1; \
@@ -99,12 +119,12 @@ slice-views: slice-final
 slice-abstract: slice-views
 
 # a pattern through every chain of the final netlist
-slice-scan-sim: slice-final
+slice-scan-sim: slice-eco
 	scripts/scan_shift_sim.py $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/reports/scan_chains.txt \
 	  $(SLICE_BUILD)/scan_sim
 
 # layout picture for the documents, cut to a small palette
-slice-image: slice-final
+slice-image: slice-eco
 	LAYOUT_ODB=$(SLICE_RESULTS)/6_final.odb LAYOUT_IMAGE=$(SLICE_BUILD)/rcu_slice_layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/layout_image.tcl
 	mkdir -p doc/images

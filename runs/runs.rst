@@ -110,6 +110,16 @@ wires. Records of the runs are beside this table.
      - 0
      - 0 (router), 0 (deck)
      - 1,778
+   * - slice-08
+     - ``rcu_slice``
+     - ``2015a4c``
+     - ECO, full sign-off (FAIL: slews at FF)
+     - +25.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 1,778
    * - top-00
      - ``cabinet_rcu``
      - about ``d8e549c``

@@ -9,77 +9,134 @@ writebacks. The block is built in ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-
 lane slice (`rcu_slice`) hardened once and placed four times under the top (`cabinet_rcu`), with
 32 lane memories and 4 spill memories.
 
-![Placed top level, trial run](doc/images/cabinet_rcu_placement.png)
+![Routed lane slice](doc/images/rcu_slice_layout.png)
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and placed; the slice is
-through its clock tree and global routing. No level has a GDS yet, and no full `signoff` run has
-been made. The bench figures come from commit `93afcf7`, the coverage and mutant figures from
-`9b5959d`, and the flow figures from the runs named in `runs/runs.rst`, each of which names its
-commit.
+The design is not signed off. The lane slice is routed and through its ECO, and its full
+`signoff` run fails on one item only (slews at the fast corner). The top is placed, globally
+routed and has had a first clock tree, but its detailed routing stops in pin access on the
+turned spill memories, so the top has no GDS and no full `signoff` run yet.
+
+RTL freeze is declared at commit `2015a4c` (see the specification, section RTL freeze). Later
+RTL changes need a reason from a report, a review finding or a failing test.
+
+The figures below name their runs (`runs/runs.rst`). Bench, coverage and mutant figures come
+from commit `2015a4c`; the slice's sign-off figures from run slice-08 (RTL `2015a4c`, whose
+slice RTL equals that of `48d4df3`); the top's from runs top-11 (RTL `f963012`) and top-12 (RTL
+`2015a4c`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 943 ps at SS with OCV | +58.7 ps setup after the clock tree, +10 ps hold | slice-05 |
-| Core clock, top | 943 ps at SS with OCV | -144 ps at placement, -311 ps on global-route wires (flow repair, ideal clocks); -10 ps after repair_timing in a scratch placement | top-04, top-alloc-02 |
-| APB clock, scan shift | 5.0 ns, 10 ns | constrained; not yet timed at a corner | - |
+| Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +25.4 ps, hold +8.5 ps, every mode and corner | slice-08 |
+| Core clock, top | 943 ps at SS with OCV | placement -118.5 ps; global-route wires -248.8 ps; after the first tree -81.6 ps setup, +9.4 ps hold | top-12, top-11 |
+| Placed timing, top (trial netlist) | within about 5% (-47 ps) | -25.3 ps in top-09; -118.5 ps in top-12 with the later RTL and grid | top-09, top-12 |
+| APB clock, scan shift | 5.0 ns, 10 ns | slice: pass in both modes; top not timed | slice-08 |
+| Slews, slice | Liberty limit 320 ps | SS pass; FF 53 pins over, worst 336.4 ps | slice-08 |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
-| Throughput, random lanes | recorded, no limit | 9.32 | bench, test=random_lanes |
-| Cells, slice | about 24,000 | 8,653 at `LINES` = 64 | synth-01 |
-| Cells, top | about 18,000 | 45,369 at `LINES` = 64 | top-alloc-01 |
+| Throughput, random lanes | recorded, no limit | 9.266 | bench, test=random_lanes |
+| Cells, slice | about 24,000 | 8,645 at `LINES` = 64 | slice-08 |
+| Cells, top | about 18,000 | 46,887 at `LINES` = 64 | top-12 |
 | SRAM macros | 36 | 36 | synth-01 |
-| Outline | about 2:1, 52% start | 286.6 x 143.9 um die (1.99:1), 52.0% | top-00 |
-| Channels between slices | at most 12 um | 5.18 um | top-00 |
-| SLVT share | at most 28% of cells | 0% (slice) | slice-00 |
-| Spare cells | 2% of cell area, 20 um reach | slice 2.38% within 20 um; top 2.57%, reach not checked | slice-00, top-00 |
-| Scan chains | at most about 1,000 flops | slice 4 chains of 520 to 521; top not stitched | slice-01 |
-| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6; top routes to M7, M8/M9 power reach the slices through M7 straps | slice-04, top-04 |
-| Static IR drop | 1.0% slice, 2.0% top | top 4.8% VDD, 5.8% VSS (flow's analysis); slice not analysed | top-04 |
-| RTL coverage | 90% lines and branches | 99.7% lines, 99.4% branches, before the victim-order checks | signoff coverage at `9b5959d` |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20, before the victim-order checks | signoff mutants at `9b5959d` |
+| Outline | about 2:1, 52% start | die 286.578 x 143.910 um, core 283.122 x 141.750 um, 52.8% (slice 52.2%) | top-12 |
+| Channels between slices | at most 12 um | 5.184 um | top-12 |
+| SLVT share | at most 28% of cells | slice 0.7%, top 0% | slice-08, top-12 |
+| Spare cells | 2% of cell area, 20 um reach | slice 2.11%, farthest cell 17.6 um; top 2.68%, 17.8 um | slice-08, top-12 |
+| Scan chains | at most about 1,000 flops | slice 4 of 520 to 521; top 10 of 790 to 791 on clk, 1 of 89 on pclk; shift simulation passes through all 27 | slice-07, top-10 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.58% VDD, 0.45% VSS (signoff); top 1.86% / 1.74% with 17.4 mW a slice, 4.04% / 5.32% with the slice's own 61.3 mW (flow's analysis) | slice-08, top-12 |
+| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; top routes to M7 | slice-08, top-11 |
+| RTL coverage | 90% lines and branches | 99.72% lines, 99.42% branches | function run at `2015a4c` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (2 of each proved equivalent) | function run at `2015a4c` |
 
-Closed: the specification, interface and review table in `doc/`; the protocol models (A0 and
-B0, `make model`); the RTL of both levels at full size; the self-checking testbench with eleven
-runs scored against a reference model (nine pass, two fail on the victim order); the
-constraints of both levels in both modes; the slice flow through global routing with scan
-chains and its own shift simulation; the top's floorplan and placement; CI.
+Closed:
+
+- The specification, interface and review table in `doc/`, and the protocol models (A0 and B0,
+  `make model`).
+- The RTL of both levels at full size, and the self-checking testbench. All eleven runs pass on
+  the RTL, on the synthesized netlist and on the final slice netlist from four random starts.
+- The victim search takes the exact oldest partial line within the 128-cycle window. It
+  measures every line of a sweep from one reference, and it withdraws a victim that takes a
+  return before the commit.
+- The constraints of both levels in both modes.
+- The slice flow from RTL to GDS, with its ECO stage. The ECO swaps cells for faster-Vt twins
+  of the same footprint, so no wire changes.
+- The slice's sign-off. Drop, DRC, LVS, equivalence, crossings, timing, clocks and routing all
+  pass.
+- Scan stitching and the shift simulation on both levels.
+- The top's grid within its share at the planned slice power. Global routing of the placed top
+  has no overflow.
+- The project's own scripts, each seen to fail on a bad input (`scripts/run_script_faults.sh`):
+  - flat timing
+  - the four-state reset simulation
+  - spares
+  - utilization and channels
+  - recorded pin order
+  - SLVT share
+  - scan shift simulation
 
 Open, with the work that comes next:
 
-- The top misses 943 ps: -144 ps at placement and -311 ps on global-route wires (run top-04),
-  in the allocation stage's lookup correction and same-query merge and in the scheduler's read
-  decision. Both are RTL depth. Global routing still overflows by 8,508, mostly on M2 beside
-  the third spill memory and the scheduler, because the placer spreads the allocator, victim
-  search and scheduler along the band; fences made it diverge.
-- Static IR drop at the top is 4.8% on VDD and 5.8% on VSS against 2.0%. The rows under each
-  spill memory are fed only from the sides, and the band grid below M9 sets most of the drop.
-- B0's grant gate would cost about 200 ps instead of the planned 60 ps, because its inputs
-  follow the lower ports' requests. The trial B0 ECO has not been made.
-- The top is 2.5 times its cell estimate and the slice a third of its own. `LINES` stays at 64,
-  where the total is nearest the estimate; at 48 the top falls by 3,830 cells and each slice by
-  440 (record synth-01).
-- The victim search does not always take the oldest partial line. Two bench runs
-  (`test=evict`, `test=wb_stall`) fail on it, so coverage and mutants cannot be judged until it
-  is fixed; the last passing bench gave 99.7% of lines, 99.4% of branches and 29 of 30 and 16
-  of 20 mutants caught.
-- The slice is in detailed routing. No level has a GDS or a full sign-off run yet.
-- `signoff/pending` lists these items with their figures.
+- **Top detailed routing.** It stops before any routing with `DRT-0073` (no access point for
+  `rdata_out[0]` of a spill memory). The memories stand turned R90 to free east-west tracks in
+  the band (review finding DR-12). Their M4 pins then cross the layer's preferred direction.
+  The routing stage ran at R0 and failed at R90 and MXR90, with the grid removed too. Next: a
+  floorplan with unturned spill memories, which gives back 33.6 um of band depth, then route,
+  final, views and the top's `signoff` run.
+- **Top timing.**
+  - Placement: -118.5 ps (top-12). Global-route wires: -248.8 ps (top-11).
+  - Paths: the allocation loop across the band, `wb_ready` into the writeback registers
+    through the scheduler's load logic (up to -290 ps on wires), the eviction commit's fan-out,
+    and the head lookup from the east ports.
+  - Placement varies by 50 to 80 ps from run to run. The band's units spread along its whole
+    length, because no fence is set (fences made the placer diverge in top-01 and top-02).
+- **Top IR at the slice's own power.** The slice's sign-off takes each lane memory at its
+  Liberty clock energy (1.345 pJ an edge on both clock pins) plus 1.2 mW, 56 of the slice's
+  61.3 mW. At that power the top's grid reads 4.04% and 5.32% against 2.0%. Next: clock gates
+  on the lane memories' clocks, which the RTL does not yet have, and then the grid again.
+- **Slice slews at FF.** 53 pins on one net (`net1991`, 67 loads of one BUFx6f) read up to
+  336.4 ps at FF, over the 320 ps limit. SS passes after the ECO's Vt swap, and the flow's own
+  fast corner reads the net under 304 ps. Next: split the net in a rerouting ECO.
+- **B0 grant margin.** The B0 hook gate (`rcu_eco_gate`) now stands on each port's claim and
+  survives into the placed database. A spare gate there would still cost 130 to 180 ps against
+  the 60 ps kept, because `second_line` and `few_left` arrive late. The trial B0 ECO has not
+  been run.
+- **Cell counts.** The top is 2.6 times its cell estimate and the slice a third of its own.
+  `LINES` stays at 64, where the total is nearest the estimate. At 48 the top falls by 3,830
+  cells and each slice by 440 (record synth-01).
+- **Locked planned sizes.** The locked planned sizes are twice the statement of work's
+  estimates.
+- **Flat timing across both levels** runs only as an estimate until the top is routed.
+
+`signoff/pending` lists every open item with its figure.
 
 ## Tools
 
-The project needs the tools of this machine image: Yosys with read_slang, Verilator, OpenROAD
-and OpenROAD-flow-scripts with the ASAP7 platform, and the `signoff` command, which is the
-project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off. `make model` also
-needs Debian's `rumur` package.
+The project needs the tools of this machine image:
+
+- Yosys with read_slang
+- Verilator
+- Icarus Verilog (apt package `iverilog`), for the four-state reset simulation
+- OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
+- the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff`
+  counts as signed off.
+
+`make model` also needs Debian's `rumur` package.
 
 ## Test
 
     make check
 
-This is what CI runs (`.ci/run` checks its tools and calls it). It runs the testbench with
-coverage and mutants on both levels, the slice flow through placement with its floorplan, scan
-and Vt checks, the top's synthesis, and the early sign-off of both levels.
+This is what CI runs (`.ci/run` installs what it needs and calls it). It runs:
+
+- the testbench with coverage and mutants on both levels
+- the slice flow through placement, with its floorplan, scan and Vt checks
+- the top's synthesis
+- the early sign-off of both levels
+
+`make signoff` rebuilds both levels from a clean checkout to GDS. It then runs `signoff` on each
+level and the project's own scripts. It takes hours and runs outside CI. `make handoff` collects
+the hand-off views of each level in `build/handoff`: GDS, LEF, Liberty at three corners, netlist,
+SPEF, SDC of both modes and the recorded pin order.
 
 ## Layout
 
@@ -91,5 +148,6 @@ and Vt checks, the top's synthesis, and the early sign-off of both levels.
 | `flow/` | ORFS settings, Tcl hooks and SDC of each level |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `scripts/` | the project's own checks |
+| `tests/cases/` | bad inputs that each of the project's checks must fail on |
 | `doc/` | specification, interface, design review, protocol models |
-| `runs/` | run table and records |
+| `runs/` | run table, run records and the sign-off figures (`signoff.csv`) |
