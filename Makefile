@@ -21,3 +21,74 @@ function:
 early: slice-place top-synth
 	signoff run signoff/rcu_slice.toml --early build/rcu_slice/results/3_place.odb --out build/checks/early_slice
 	signoff run signoff/cabinet_rcu.toml --early build/cabinet_rcu/results/1_2_yosys.v --out build/checks/early_top
+
+# Sign-off of every level, rebuilt from a clean checkout to GDS, then the project's own checks.
+# It takes hours and runs outside CI; -k lets every check run after a failure.
+.PHONY: signoff signoff-slice signoff-top signoff-scripts handoff top-scan-sim
+signoff: slice-final slice-views slice-scan-sim top-final top-scan-sim
+	$(MAKE) --no-print-directory -k signoff-slice signoff-top signoff-scripts
+
+signoff-slice:
+	signoff run signoff/rcu_slice.toml --out build/signoff/rcu_slice
+
+signoff-top:
+	signoff run signoff/cabinet_rcu.toml --out build/signoff/cabinet_rcu
+
+SCRIPT_CHECKS = script-flat-timing script-x-after-reset script-spares script-utilization \
+  script-pin-order script-vt-share script-faults
+.PHONY: $(SCRIPT_CHECKS)
+signoff-scripts: $(SCRIPT_CHECKS)
+
+script-flat-timing:
+	scripts/flat_timing.tcl --out build/checks/flat_timing $(SLICE_RESULTS)/6_final.v \
+	  $(SLICE_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef
+
+script-x-after-reset:
+	scripts/x_after_reset.sh design.json build/checks/x_after_reset
+
+script-spares:
+	scripts/check_spares.tcl $(SLICE_RESULTS)/6_final.odb
+	scripts/check_spares.tcl $(TOP_RESULTS)/6_final.odb
+
+script-utilization:
+	scripts/check_utilization.tcl $(TOP_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.odb
+	scripts/check_utilization.tcl $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb
+
+script-pin-order:
+	scripts/check_pin_order.tcl $(SLICE_RESULTS)/6_final.odb flow/rcu_slice/pin_order.txt
+	scripts/check_pin_order.tcl $(TOP_RESULTS)/6_final.odb flow/cabinet_rcu/pin_order.txt
+
+script-vt-share:
+	scripts/check_vt_share.tcl $(SLICE_RESULTS)/6_final.odb
+	scripts/check_vt_share.tcl $(TOP_RESULTS)/6_final.odb
+
+# each check above fails on its bad input
+script-faults:
+	scripts/run_script_faults.sh $(SLICE_RESULTS) $(TOP_RESULTS)
+
+# a pattern through every chain of the top's final netlist, the slices' chains included
+top-scan-sim: top-final slice-final
+	scripts/scan_shift_sim.py $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/reports/scan_chains.txt \
+	  $(TOP_BUILD)/scan_sim --top cabinet_rcu --clock clk --clock pclk \
+	  --block rcu_slice:$(SLICE_RESULTS)/6_final.v:$(SLICE_BUILD)/reports/scan_chains.txt \
+	  --model tb/macros/fakeregfile_128x64.v
+
+# Hand-off views of each level for chip integration: GDS, abstract LEF, Liberty at SS, TT and
+# FF, netlist, parasitics and the constraints of both modes.
+HANDOFF = build/handoff
+handoff: slice-final slice-views top-final top-views
+	mkdir -p $(HANDOFF)/rcu_slice $(HANDOFF)/cabinet_rcu
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/rcu_slice/rcu_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/rcu_slice/rcu_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/rcu_slice/rcu_slice.spef
+	cp $(SLICE_VIEWS)/rcu_slice.lef $(SLICE_VIEWS)/rcu_slice_*.lib $(HANDOFF)/rcu_slice/
+	cp flow/rcu_slice/func.sdc $(HANDOFF)/rcu_slice/rcu_slice_func.sdc
+	cp flow/rcu_slice/shift.sdc $(HANDOFF)/rcu_slice/rcu_slice_shift.sdc
+	cp flow/rcu_slice/pin_order.txt $(HANDOFF)/rcu_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/cabinet_rcu/cabinet_rcu.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/cabinet_rcu/cabinet_rcu.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/cabinet_rcu/cabinet_rcu.spef
+	cp $(TOP_VIEWS)/cabinet_rcu.lef $(TOP_VIEWS)/cabinet_rcu_*.lib $(HANDOFF)/cabinet_rcu/
+	cp flow/cabinet_rcu/func.sdc $(HANDOFF)/cabinet_rcu/cabinet_rcu_func.sdc
+	cp flow/cabinet_rcu/shift.sdc $(HANDOFF)/cabinet_rcu/cabinet_rcu_shift.sdc
+	cp flow/cabinet_rcu/pin_order.txt $(HANDOFF)/cabinet_rcu/

@@ -33,7 +33,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/cabinet_rcu/config.mk $(TOP_ORFS_ARGS)
 
 .PHONY: top-synth top-floorplan top-place top-check top-grt top-ir top-image top-cts top-route \
-  top-final
+  top-final top-views
 
 # the top's own logic, with rcu_slice a black box
 top-synth:
@@ -114,3 +114,14 @@ top-final: top-route
 	$(STAGE) $(TOP_KEYS)/final.key $(TOP_RESULTS)/6_final.gds \
 	  $(TOP_KEYS)/route.key $(TOP_BACKEND_SETTINGS) $(SLICE_RESULTS)/6_final.gds -- \
 	  $(TOP_BACKEND_ORFS) do-finish do-gds
+
+# Views of the final top for chip integration, one corner a session, from the functional SDC.
+TOP_VIEWS = $(TOP_BUILD)/views
+top-views: top-final
+	for corner in SS TT FF; do \
+	  $(STAGE) $(TOP_KEYS)/views_$$corner.key $(TOP_VIEWS)/cabinet_rcu_$$corner.lib \
+	    $(TOP_KEYS)/final.key $(TOP_BACKEND_SETTINGS) flow/cabinet_rcu/func.sdc \
+	    flow/common/abstract.tcl -- \
+	    $(TOP_BACKEND_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    ABSTRACT_CORNER=$$corner VIEWS_DIR=$(TOP_VIEWS) FLOW_SDC_FILE=flow/cabinet_rcu/func.sdc || exit 1; \
+	done

@@ -18,7 +18,10 @@ if {!([info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE))} {
 }
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Abstract views leave the ports undriven, or every arc of the model carries the driver.
+if {![info exists ::env(ABSTRACT_CORNER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # derates
