@@ -114,8 +114,10 @@ First review
      - medium
      - The record goes straight from its input stage to the dispatch bus, so about 400 wires run
        east-west in a 42 um band.
-     - The track count at each spill memory in the floorplan document and the top's
-       global-route congestion map in the run record (not yet routed).
+     - The spill memories were turned R90 (3,291 tracks at each) and the band's units kept
+       without fences. Global routing of the placed top has no overflow (run top-11). Detailed
+       routing then stops in pin access on the turned memories, so the memories go back to R0
+       in the next floorplan, and the finding stays open until the top routes.
    * - DR-13
      - The plan's tables need about 6,000 flops in the top, which brings it near 30,000 cells
        against the 18,000 of the estimate.
@@ -159,8 +161,10 @@ Second review
      - The per-port condition nets are kept through synthesis and named, and their arrival at
        the grant is reported at each placement. A trial B0 ECO on the routed database comes
        before A0 freezes.
-     - Run top-alloc-01 measured the arrival of both nets: the gate would cost 175 to 260 ps,
-       not 60, so the fault still stands and is listed open. The trial ECO is not run yet.
+     - Each port's claim now passes a kept gate (``rcu_eco_gate``) with its second input tied
+       high, which survives into the placed database. On global-route wires a spare gate there
+       would still cost 130 to 180 ps, not 60, because ``second_line`` and ``few_left`` arrive
+       up to 540 ps into the cycle. Listed open. The trial ECO is not run yet.
    * - DR-17
      - The core acknowledges an APB read, and the core reset clears the read-data register on an
        edge that can meet the APB side's capture, which returns a mixture of old and cleared
