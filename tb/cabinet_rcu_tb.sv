@@ -1873,6 +1873,53 @@ module cabinet_rcu_tb;
     $display("FIGURE starve_max_cycles %0d", worst);
     if (worst > 128)
       fail($sformatf("a query waiting for a line was credited after %0d cycles", worst));
+    starve_complete_lines();
+  endtask
+
+  // Every line completes during a stall, then one-lane queries stream on every port, so a freed
+  // line completes again at once. The stream outlasts the model's completion bound, so a
+  // complete line that is passed over for the lines that keep completing fails the run.
+  task automatic starve_complete_lines();
+    longint start;
+    longint worst = 0;
+    int stream_warp = 0;
+    bit [63:0] waiting = '1;
+
+    wb_mode = WB_LOW;
+    for (int w = 0; w < 64; w++) begin
+      open_query(query_of(w, 0), 1, random_lanes(1));
+      push_return(w % PORTS, query_of(w, 0), pick_lane(pending[query_of(w, 0)]));
+    end
+    wait_ports_empty(400);
+    cycles(20);
+
+    wb_mode = WB_HIGH;
+    start = cycle;
+    while (cycle - start < model.completion_bound + 500) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int tries = 0; tries < 64 && port_queue[p].size() == 0; tries++) begin
+          int q = query_of(stream_warp, 1);
+          if (!model.live[q]) begin
+            open_query(q, 1, random_lanes(1));
+            push_return(p, q, pick_lane(pending[q]));
+          end
+          stream_warp = (stream_warp + 1) % 64;
+        end
+      end
+      cycles(1);
+      for (int w = 0; w < 64; w++)
+        if (waiting[w] && !model.live[query_of(w, 0)]) begin
+          waiting[w] = 0;
+          if (cycle - start > worst)
+            worst = cycle - start;
+        end
+    end
+    requeue();
+    finish_all();
+    $display("FIGURE complete_line_max_cycles %0d", worst);
+    if (waiting != 0)
+      fail($sformatf("%0d lines complete before the stream were never written during it",
+                     $countones(waiting)));
   endtask
 
   // main
