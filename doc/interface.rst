@@ -196,6 +196,10 @@ Where requests meet
      - A line that completes is written back as a line and is not evicted.
    * - A spill drain and a line writeback ready at once
      - The drain goes first.
+   * - Several complete lines waiting for the read engine
+     - The order among them is free. A complete line is never passed over indefinitely, and the
+       testbench holds every returned lane to be written within 4,000 ready cycles of its
+       query's last return.
    * - Evictions while the writeback bus is stalled
      - An eviction needs room for a whole line part in every spill memory. Without room the
        waiting return waits for a drain, so no spilled record is overwritten.
