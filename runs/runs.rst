@@ -260,3 +260,13 @@ wires. Records of the runs are beside this table.
      - 0
      - -
      - 7,104 placed, 8,394 after the tree
+   * - top-12
+     - ``cabinet_rcu``
+     - ``2015a4c``
+     - placement, global route
+     - -118.5 / -401.2
+     - -8,031 / -53,116
+     - +13.5
+     - 0
+     - -
+     - 7,350 (synthesis)

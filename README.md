@@ -29,7 +29,7 @@ slice RTL equals that of `48d4df3`); the top's from runs top-11 (RTL `f963012`) 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +25.4 ps, hold +8.5 ps, every mode and corner | slice-08 |
-| Core clock, top | 943 ps at SS with OCV | placement -118.5 ps; global-route wires -248.8 ps; after the first tree -81.6 ps setup, +9.4 ps hold | top-12, top-11 |
+| Core clock, top | 943 ps at SS with OCV | placement -118.5 ps, global-route wires -401.2 ps with ideal top clocks against the slices' real latency (top-12); after a first tree on the earlier RTL -81.6 ps setup, +9.4 ps hold (top-11) | top-12, top-11 |
 | Placed timing, top (trial netlist) | within about 5% (-47 ps) | -25.3 ps in top-09; -118.5 ps in top-12 with the later RTL and grid | top-09, top-12 |
 | APB clock, scan shift | 5.0 ns, 10 ns | slice: pass in both modes; top not timed | slice-08 |
 | Slews, slice | Liberty limit 320 ps | SS pass; FF 53 pins over, worst 336.4 ps | slice-08 |
@@ -83,7 +83,9 @@ Open, with the work that comes next:
   floorplan with unturned spill memories, which gives back 33.6 um of band depth, then route,
   final, views and the top's `signoff` run.
 - **Top timing.**
-  - Placement: -118.5 ps (top-12). Global-route wires: -248.8 ps (top-11).
+  - Placement: -118.5 ps (top-12). Global-route wires: -401.2 ps (top-12), where the worst
+    paths start at a slice's clock pin and read about 250 ps of the slice's own latency that
+    the top's tree will balance.
   - Paths: the allocation loop across the band, `wb_ready` into the writeback registers
     through the scheduler's load logic (up to -290 ps on wires), the eviction commit's fan-out,
     and the head lookup from the east ports.
