@@ -36,10 +36,17 @@ changed with the new bench cases, so the figures were recorded again.
    PASS  drc          3 of 3 items passed
    FAIL  electrical   slew/func/FF: 53 pins over; worst _10796_/A2 0.3364 ns (at most 0.32)
 
-The 53 pins are loads of one net, ``net1991``, which a BUFx6f drives to 67 pins. The flow's own
-fast corner reads that net under 304 ps in the ECO session, and the slow corner 317.5 ps after
-the swap, so the stage saw nothing left to fix at FF. Splitting the net needs new wires, and is
-the next ECO step.
+The 53 pins are loads of one net, ``net1991``, which a BUFx6f drives to 67 pins along the
+channel between two memories. The flow's own fast corner reads that net under 304 ps in the ECO
+session, and the slow corner 317.5 ps after the swap, so the stage saw nothing left to fix at
+FF.
+
+A further ECO split the net. A copy of its driver took the northern 34 loads, and only the three
+changed nets were routed again. Detailed routing, however, checks the whole block, and it found
+297 violations after its first pass, 189 after the second and 141 after the third, at about 10
+minutes a pass. It was stopped there, and the stage stays without the split. The violations
+were not located. The split needs a routing step confined to the changed nets, or the flow's
+own routing settings in the ECO, before it can land.
 
 .. list-table::
    :header-rows: 1
