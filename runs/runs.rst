@@ -270,3 +270,13 @@ wires. Records of the runs are beside this table.
      - 0
      - -
      - 7,350 (synthesis)
+   * - top-13
+     - ``cabinet_rcu``
+     - ``d923d46``
+     - placement, global route (stopped, memories unturned)
+     - -86.4 and -129.6
+     - -5,211 and -9,370
+     - +13.4
+     - 8,406 and 1,556 (4 rounds)
+     - -
+     - -

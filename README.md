@@ -79,9 +79,11 @@ Open, with the work that comes next:
 - **Top detailed routing.** It stops before any routing with `DRT-0073` (no access point for
   `rdata_out[0]` of a spill memory). The memories stand turned R90 to free east-west tracks in
   the band (review finding DR-12). Their M4 pins then cross the layer's preferred direction.
-  The routing stage ran at R0 and failed at R90 and MXR90, with the grid removed too. Next: a
-  floorplan with unturned spill memories, which gives back 33.6 um of band depth, then route,
-  final, views and the top's `signoff` run.
+  The routing stage ran at R0 and failed at R90 and MXR90, with the grid removed too. Unturned
+  memories (run top-13) leave 2,107 east-west tracks at each against up to 2,400 crossing nets,
+  and global routing overflowed by 1,556 at best. Next: east-west routing on M8 over the
+  slices, or slice 2's spill unit held east of its memory, then route, final, views and the
+  top's `signoff` run.
 - **Top timing.**
   - Placement: -118.5 ps (top-12). Global-route wires: -401.2 ps (top-12), where the worst
     paths start at a slice's clock pin and read about 250 ps of the slice's own latency that
