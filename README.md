@@ -22,7 +22,7 @@ RTL freeze is declared at commit `2015a4c` (see the specification, section RTL f
 RTL changes need a reason from a report, a review finding or a failing test.
 
 The figures below name their runs (`runs/runs.rst`). Bench, coverage and mutant figures come
-from commit `2015a4c`; the slice's sign-off figures from run slice-08 (RTL `2015a4c`, whose
+from the CI check at commit `62f82ab` (RTL of `2015a4c`); the slice's sign-off figures from run slice-08 (RTL `2015a4c`, whose
 slice RTL equals that of `48d4df3`); the top's from runs top-11 (RTL `f963012`) and top-12 (RTL
 `2015a4c`).
 
@@ -45,8 +45,8 @@ slice RTL equals that of `48d4df3`); the top's from runs top-11 (RTL `f963012`) 
 | Scan chains | at most about 1,000 flops | slice 4 of 520 to 521; top 10 of 790 to 791 on clk, 1 of 89 on pclk; shift simulation passes through all 27 | slice-07, top-10 |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.58% VDD, 0.45% VSS (signoff); top 1.86% / 1.74% with 17.4 mW a slice, 4.04% / 5.32% with the slice's own 61.3 mW (flow's analysis) | slice-08, top-12 |
 | Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; top routes to M7 | slice-08, top-11 |
-| RTL coverage | 90% lines and branches | 99.72% lines, 99.42% branches | function run at `2015a4c` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (2 of each proved equivalent) | function run at `2015a4c` |
+| RTL coverage | 90% lines and branches | 99.72% lines, 99.42% branches | CI at `62f82ab` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 caught; signoff proved 2 more in each group equivalent | CI at `62f82ab` |
 
 Closed:
 
@@ -110,6 +110,14 @@ Open, with the work that comes next:
 - **Locked planned sizes.** The locked planned sizes are twice the statement of work's
   estimates.
 - **Flat timing across both levels** runs only as an estimate until the top is routed.
+- **Surviving mutants.** Three survive, and each was traced without a test that could show it
+  at the ports under the specification.
+  - The slice bank's round-robin winner: under A0 every loss holds all four ports alike, so
+    port acceptance does not change. It would show under B0's per-port holds.
+  - The line table's evicted flag cleared on a free: no read start, commit or update can touch a
+    line in the cycle it is freed.
+  - The scheduler's undrained-part flag of a candidate: a line read early still goes out after
+    its parts, and only the read's timing, which the specification leaves free, moves.
 
 `signoff/pending` lists every open item with its figure.
 
