@@ -102,7 +102,7 @@ wires. Records of the runs are beside this table.
      - 1,765
    * - slice-07
      - ``rcu_slice``
-     - ``48d4df3``
+     - ``eee6a98``
      - final, full sign-off (FAIL: slew, port skew)
      - +25.4
      - 0
@@ -112,7 +112,7 @@ wires. Records of the runs are beside this table.
      - 1,778
    * - slice-08
      - ``rcu_slice``
-     - ``2015a4c``
+     - ``eee6a98``
      - ECO, full sign-off (FAIL: slews at FF)
      - +25.4
      - 0

@@ -21,7 +21,7 @@ changes no wire. Each fix swaps a cell for its faster-Vt twin of the same footpr
    [INFO FLW-0944] mean clock arrival 283.4 ps, 5 late clock drivers, 5 swapped
    [INFO FLW-0949] 0 pins over the slew limit of 320 ps after the swaps
 
-The sign-off run on the result (RTL ``2015a4c``, whose slice RTL equals that of ``48d4df3``)
+The sign-off run on the result (slice RTL of ``eee6a98``, read with the top RTL of ``2015a4c``)
 passed every check except the slews at FF and the record of figures. The bench figures had
 changed with the new bench cases, so the figures were recorded again.
 

@@ -15,23 +15,23 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 
 The design is not signed off. The lane slice is routed and through its ECO, and its full
 `signoff` run fails on one item only (slews at the fast corner). The top is placed, globally
-routed and has had a first clock tree, but its detailed routing stops in pin access on the
+routed and has had a first clock tree (on earlier RTL), but its detailed routing stops in pin access on the
 turned spill memories, so the top has no GDS and no full `signoff` run yet.
 
 RTL freeze is declared at commit `2015a4c` (see the specification, section RTL freeze). Later
 RTL changes need a reason from a report, a review finding or a failing test.
 
 The figures below name their runs (`runs/runs.rst`). Bench, coverage and mutant figures come
-from the CI check at commit `62f82ab` (RTL of `2015a4c`); the slice's sign-off figures from run slice-08 (RTL `2015a4c`, whose
-slice RTL equals that of `48d4df3`); the top's from runs top-11 (RTL `f963012`) and top-12 (RTL
-`2015a4c`).
+from the CI check at commit `62f82ab` (RTL of `2015a4c`). The slice's sign-off figures come from
+run slice-08, whose slice RTL is that of `eee6a98` and unchanged since. The top's figures come
+from runs top-11 (RTL `f963012`) and top-12 (RTL `2015a4c`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +25.4 ps, hold +8.5 ps, every mode and corner | slice-08 |
 | Core clock, top | 943 ps at SS with OCV | placement -118.5 ps, global-route wires -401.2 ps with ideal top clocks against the slices' real latency (top-12); after a first tree on the earlier RTL -81.6 ps setup, +9.4 ps hold (top-11) | top-12, top-11 |
 | Placed timing, top (trial netlist) | within about 5% (-47 ps) | -25.3 ps in top-09; -118.5 ps in top-12 with the later RTL and grid | top-09, top-12 |
-| APB clock, scan shift | 5.0 ns, 10 ns | slice: pass in both modes; top not timed | slice-08 |
+| APB clock, scan shift | 5.0 ns, 10 ns | slice shift mode passes (the slice has no APB clock); the top's pclk and shift mode not yet signed off | slice-08 |
 | Slews, slice | Liberty limit 320 ps | SS pass; FF 53 pins over, worst 336.4 ps | slice-08 |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
 | Throughput, random lanes | recorded, no limit | 9.266 | bench, test=random_lanes |
