@@ -19,7 +19,7 @@ $(TOP_SLICE_VIEWS) &:
 	$(MAKE) --no-print-directory slice-abstract
 
 TOP_ORFS_ARGS = PROJECT_ROOT=. \
-  NUM_CORES=6 \
+  NUM_CORES=8 \
   WORK_HOME=$(TOP_BUILD) \
   RESULTS_DIR=$(TOP_RESULTS) \
   LOG_DIR=$(TOP_BUILD)/logs \

@@ -1,7 +1,7 @@
 # usage: ODB=DESIGN.odb openroad -no_init -exit scripts/top_floorplan.tcl
 # Outline, slice row, band depth and macro placement of the top, against the floorplan: about
-# 2:1, the slices along the south edge, each spill memory turned (R90) along the north edge of
-# the band above its own slice. scripts/check_utilization.tcl holds utilization and channels.
+# 2:1, the slices along the south edge, each spill memory unturned (R0, or MY) against the north
+# edge of the band above its own slice, with its pin edge facing the rest of that slice. scripts/check_utilization.tcl holds utilization and channels.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -67,8 +67,15 @@ foreach inst $memories {
   if {$center < [$slice xMin] || $center > [$slice xMax] || [$box yMin] < $band_bottom} {
     lappend failures "[$inst getName] is not in the band over slice $index"
   }
-  if {[$inst getOrient] ne "R90"} {
-    lappend failures "[$inst getName] is placed [$inst getOrient], not turned with its pins to the south"
+  # the macro's pins lie on its west edge at R0 and on its east edge at MY
+  set slice_center [expr {([$slice xMin] + [$slice xMax]) / 2}]
+  switch [$inst getOrient] {
+    R0 { set faces [expr {$center > $slice_center}] }
+    MY { set faces [expr {$center < $slice_center}] }
+    default { set faces 0 }
+  }
+  if {!$faces} {
+    lappend failures "[$inst getName] is placed [$inst getOrient] with its pins away from its slice's middle"
   }
   if {[um [expr {[$core yMax] - [$box yMax]}]] > 0.048} {
     lappend failures "[$inst getName] does not reach the core's north edge"

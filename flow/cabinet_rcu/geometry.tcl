@@ -39,22 +39,36 @@ proc top_geometry {} {
   set top(band_bottom) [expr {$core_lly + $top(slice_h)}]
   set top(band_top) $core_ury
 
-  # Each spill memory lies turned (R90) along the north edge over its slice, so it
-  # closes 8.4 um of the band's depth to east-west wiring instead of 33.6 um. Its pins, on the
-  # west edge of the unturned macro, then face south towards the packer. The origin puts
-  # every pin on an M5 track (x) and an M4 track (y).
+  # Each spill memory stands unturned against the north edge over its slice, at one end of
+  # it, with its pins (west edge at R0) facing the rest of the slice: a memory at the west end
+  # is mirrored (MY). The ends keep it clear of the band's middle, where most nets cross. The
+  # origin puts every pin on an M5 track (x) and an M4 track (y).
   set memory [[ord::get_db] findMaster fakeregfile_128x64]
-  set top(memory_w) [expr {[$memory getHeight] / double($dbu)}]
-  set top(memory_h) [expr {[$memory getWidth] / double($dbu)}]
+  set top(memory_w) [expr {[$memory getWidth] / double($dbu)}]
+  set top(memory_h) [expr {[$memory getHeight] / double($dbu)}]
   set top(memory_x) {}
+  set top(memory_orient) {}
   foreach x $top(slice_x) end $::env(SPILL_MEMORY_ENDS) {
     switch $end {
-      west { set west $x }
-      middle { set west [expr {$x + ($top(slice_w) - $top(memory_w)) / 2.0}] }
-      east { set west [expr {$x + $top(slice_w) - $top(memory_w)}] }
+      west {
+        set orient MY
+        set pin_offset [expr {$top(memory_w) - 0.012}]
+        set step [expr {ceil(($x + $pin_offset - 0.012) / 0.048 - 1e-6)}]
+      }
+      middle {
+        set orient R0
+        set pin_offset 0.012
+        set step [expr {round(($x + ($top(slice_w) - $top(memory_w)) / 2.0) / 0.048)}]
+      }
+      east {
+        set orient R0
+        set pin_offset 0.012
+        set step [expr {floor(($x + $top(slice_w) - $top(memory_w)) / 0.048 + 1e-6)}]
+      }
       default { error "spill memory end $end is not west, middle or east" }
     }
-    lappend top(memory_x) [expr {0.024 + round(($west - 0.024) / 0.048) * 0.048}]
+    lappend top(memory_x) [expr {0.012 - $pin_offset + $step * 0.048}]
+    lappend top(memory_orient) $orient
   }
   set top(memory_y) [snap_down [expr {$core_ury - $top(memory_h)}] 0.048]
 

@@ -10,12 +10,13 @@ export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export NORTH_PIN_TRACKS = 3
 export WEST_PIN_TRACKS = 5
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
-# Each spill memory stands over its own slice, in the middle or flush with its west or east
-# end. Memory 2 stands at the west end: the nets crossing the band peak at about 2,490 near
-# x = 190 um, at the east end of slice 2, against about 1,700 at its west end, and the memory
-# closes M2 to M4 over a seventh of the band's depth.
-export SPILL_MEMORY_ENDS = middle middle west middle
-# 2.7 um of halo on either side leaves no rows in the channels between slices.
+# Each spill memory stands at one end of its own slice, pins towards the rest of it. An
+# unturned memory closes M2 to M4 over 33.6 um of the band's depth, which leaves 2,107
+# east-west tracks there, so each stands at the end of its slice away from the band's middle.
+# With memories 1 and 2 flanking the channel between them, about 1,950 nets crossed both,
+# against 1,070 to 1,230 at the outer ends of slices 1 and 2.
+export SPILL_MEMORY_ENDS = west west east east
+# The halo cuts the rows beside each memory and keeps the band's straps off it.
 export MACRO_ROWS_HALO_X = 2.7
 export MACRO_ROWS_HALO_Y = 1.08
 
@@ -26,7 +27,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 # wide as its cells need at FENCE_USE. The global placer keeps all other cells out of every
 # region. With the middle fences it diverged, and with the spill fences alone it inflated the
 # cells by 128% and scattered the free units along the band (runs top-01 and top-02), so the
-# list is empty and the turned memories carry the fix for the band's congestion.
+# list is empty.
 export FENCES =
 export NORTH_STRIP_UM = 12
 export PORT_GAP_UM = 8
@@ -84,6 +85,10 @@ export SCAN_CHAINS = clk {16 17 18 19 20 21 22 23 24 25} pclk {26}
 export SCAN_CHAIN_LIMIT = 1000
 
 # routing
+# M8 carries signals too. An unturned spill memory closes M2 to M4 over 33.6 um of the band,
+# and with M2 to M7 up to 2,400 nets crossed 2,107 east-west tracks there (run top-13). M8 runs
+# east to west over the slices and the memories, about 90 tracks in each 10.8 um between its
+# supply pairs. Turned memories left M4 pins that detailed routing could not reach (run top-11).
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MAX_ROUTING_LAYER = M8
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl

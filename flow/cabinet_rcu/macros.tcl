@@ -10,21 +10,20 @@ foreach inst [instances_by_index rcu_slice] x $top(slice_x) {
   $inst setPlacementStatus FIRM
 }
 
-# Each spill memory turned along the north edge above its slice, pins facing south.
-# place_macro checks the unturned outline against the core, so the database places it.
-foreach inst [instances_by_index fakeregfile_128x64] x $top(memory_x) {
-  $inst setOrient R90
+# spill memories against the north edge, one over each slice
+foreach inst [instances_by_index fakeregfile_128x64] x $top(memory_x) orient $top(memory_orient) {
+  $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($top(memory_y) * $dbu)}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  utl::info FLW 944 [format "%s at %.3f %.3f to %.3f %.3f" [$inst getName] [expr {[$box xMin] / double($dbu)}] \
+  utl::info FLW 944 [format "%s %s at %.3f %.3f to %.3f %.3f" [$inst getName] $orient [expr {[$box xMin] / double($dbu)}] \
     [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-# Rows under the spill memories end where the band's M5 straps do. The memory's grid takes M5
-# away over the memory and its halo, and each strap then ends at its last M6 crossing below it,
-# so a rail above that crossing would be fed only from beside the memory, 20 um away. Those rows
-# are cut before the tap cells go in, which also leaves the memory's pins room to escape.
+# Rows under the spill memories end where the band's M5 straps do. The band's grid takes M5
+# away over the memory and its halo, and each strap then ends at its last M6 crossing below
+# it, so a rail above that crossing would be fed only from beside the memory. Those rows are
+# cut before the tap cells go in, which also leaves the memory's pins room to escape.
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set feed_top $top(memory_y)
 foreach net {VDD VSS} {

@@ -74,8 +74,11 @@ define_pdn_grid -name slices -macro -cells rcu_slice -voltage_domains CORE \
   -halo "$halo $halo $halo $halo"
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
-# Spill memories: turned, their M4 supply pins run north to south beside the band's M5 straps,
-# so stacked vias join them to the M6 straps that cross them.
+# Spill memories: their M4 supply pins run east to west across the macro, and the band's M5
+# stops at the halo, so the memory's own M5 pairs join them to the M6 straps above. The pairs
+# start 1 um inside the macro to stay clear of the signal pins on its edge.
 define_pdn_grid -name memories -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_connect -grid memories -layers {M4 M6}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_PITCH_UM) -offset 1.0
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
