@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/run_script_faults.sh [SLICE_RESULTS] [TOP_RESULTS]
 # Each of the project's own checks on a bad input from tests/cases, which it must fail with its
-# own finding. Defaults are the final databases of both levels and the top's floorplan.
+# own finding. Defaults are the final databases of both levels and the top's floorplan and
+# placement.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 slice=${1:-build/rcu_slice/results}
@@ -63,6 +64,14 @@ expect_failure pin_order "moved: recorded" \
 
 expect_failure vt_share "SLVT is .* above 28%" \
   scripts/check_vt_share.tcl "$(broken vt_share slice_slvt_heavy.tcl "$slice/6_final.odb")"
+
+expect_failure top_floorplan "pins away from its slice's middle" \
+  env ODB="$(broken top_floorplan top_memory_turned.tcl "$top/3_place.odb")" \
+  openroad -no_init -no_splash -exit scripts/top_floorplan.tcl
+
+expect_failure top_band_tracks "need more than 75% of the band's tracks" \
+  env ODB="$(broken top_band_tracks top_band_blocked.tcl "$top/3_place.odb")" \
+  openroad -no_init -no_splash -exit scripts/top_band_tracks.tcl
 
 echo "faults: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

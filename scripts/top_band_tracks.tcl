@@ -25,7 +25,8 @@ if {[llength $memories] != 4 || $band_bottom == 0} {
   exit 1
 }
 
-# Shapes that close a track at x: obstructions of placed macros and supply wires.
+# Shapes that close a track at x: obstructions of placed macros, routing obstructions and
+# supply wires.
 proc blockers {x layer} {
   set found {}
   set block [ord::get_db_block]
@@ -34,22 +35,56 @@ proc blockers {x layer} {
     if {![$master isBlock]} {
       continue
     }
-    # the instance's own transform places each obstruction, in any orientation
-    set transform [$inst getTransform]
+    # obstructions from the master's frame to the die's, about the placed outline
+    set orient [$inst getOrient]
+    set outline [$inst getBBox]
+    set west [$outline xMin]
+    set south [$outline yMin]
+    set width [$master getWidth]
+    set height [$master getHeight]
     foreach box [$master getObstructions] {
       if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} {
         continue
       }
-      set rect [odb::Rect]
-      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      $transform apply $rect
-      set low_x [$rect xMin]
-      set high_x [$rect xMax]
-      set low_y [$rect yMin]
-      set high_y [$rect yMax]
+      switch $orient {
+        R0 {
+          set xs [list [$box xMin] [$box xMax]]
+          set ys [list [$box yMin] [$box yMax]]
+        }
+        MY {
+          set xs [list [expr {$width - [$box xMax]}] [expr {$width - [$box xMin]}]]
+          set ys [list [$box yMin] [$box yMax]]
+        }
+        MX {
+          set xs [list [$box xMin] [$box xMax]]
+          set ys [list [expr {$height - [$box yMax]}] [expr {$height - [$box yMin]}]]
+        }
+        R180 {
+          set xs [list [expr {$width - [$box xMax]}] [expr {$width - [$box xMin]}]]
+          set ys [list [expr {$height - [$box yMax]}] [expr {$height - [$box yMin]}]]
+        }
+        R90 {
+          set xs [list [expr {$height - [$box yMax]}] [expr {$height - [$box yMin]}]]
+          set ys [list [$box xMin] [$box xMax]]
+        }
+        default {
+          error "[$inst getName] is placed $orient, which this check does not read"
+        }
+      }
+      set low_x [expr {$west + [lindex $xs 0]}]
+      set high_x [expr {$west + [lindex $xs 1]}]
+      set low_y [expr {$south + [lindex $ys 0]}]
+      set high_y [expr {$south + [lindex $ys 1]}]
       if {$low_x <= $x && $high_x >= $x} {
         lappend found [list $low_y $high_y]
       }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer &&
+        [$box xMin] <= $x && [$box xMax] >= $x} {
+      lappend found [list [$box yMin] [$box yMax]]
     }
   }
   foreach net [$block getNets] {

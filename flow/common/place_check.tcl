@@ -31,13 +31,25 @@ foreach inst [$block getInsts] {
     incr floating_si
   }
 }
+# Asynchronous inputs carry a max delay in place of an input delay, so a port listed without
+# one passes only while that bound times a path from it.
 set listed_si 0
+set section ""
 foreach line [split $setup_log \n] {
-  if {[regexp {^\s+\S+/SI$} $line]} {
+  if {[regexp {There are \d+ input ports missing set_input_delay} $line]} {
+    set section inputs
+  } elseif {$section eq "inputs" && [regexp {^\s+(\S+)$} $line -> port]} {
+    if {![llength [find_timing_paths -from [get_ports $port]]]} {
+      lappend failures "timing setup: input $port has neither an input delay nor a bounded path"
+    }
+  } elseif {[regexp {^\s+\S+/SI$} $line]} {
+    set section ""
     incr listed_si
   } elseif {[regexp {There are (\d+) unconstrained endpoints} $line -> count]} {
+    set section ""
     set unconstrained $count
   } elseif {[string trim $line] ne ""} {
+    set section ""
     lappend failures "timing setup: [string trim $line]"
   }
 }
@@ -46,6 +58,30 @@ if {[info exists unconstrained] && ($unconstrained != $listed_si || $listed_si !
 }
 if {$floating_si} {
   puts "$floating_si scan inputs wait for the chains"
+}
+
+# A static control may reach only hardened blocks, through port buffers, and their views carry
+# no arc from it.
+proc loads_cells {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {![string match BUF* [$master getName]]} {
+      return 1
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [loads_cells [$output getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # every port with a path carries a budget; tied outputs and unused inputs have no path
@@ -73,7 +109,11 @@ foreach bterm [$block getBTerms] {
     }
   } elseif {[llength [$net getITerms]] && [$bterm getName] ni $clock_ports} {
     if {![llength [find_timing_paths -from $port]]} {
-      lappend failures "input [$bterm getName] has no timed path"
+      if {[loads_cells $net]} {
+        lappend failures "input [$bterm getName] has no timed path"
+      } else {
+        puts "input [$bterm getName] reaches only hardened blocks' untimed pins"
+      }
     }
   }
 }
