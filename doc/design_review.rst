@@ -114,10 +114,12 @@ First review
      - medium
      - The record goes straight from its input stage to the dispatch bus, so about 400 wires run
        east-west in a 42 um band.
-     - The spill memories were turned R90 (3,291 tracks at each) and the band's units kept
-       without fences. Global routing of the placed top has no overflow (run top-11). Detailed
-       routing then stops in pin access on the turned memories, so the memories go back to R0
-       in the next floorplan, and the finding stays open until the top routes.
+     - East-west signals also run on M8, over the slices and the memories, which gives 2,622
+       tracks at each spill memory. The memories stand unturned at the outer ends of their
+       slices, pins facing their slice, because turned R90 their M4 pins had no access point in
+       detailed routing (run top-11). Placed, at most 1,578 nets cross a memory (60% of its
+       tracks, ``scripts/top_band_tracks.tcl``), and global routing ends without overflow (run
+       top-14).
    * - DR-13
      - The plan's tables need about 6,000 flops in the top, which brings it near 30,000 cells
        against the 18,000 of the estimate.

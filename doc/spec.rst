@@ -440,8 +440,16 @@ and centred, with bays of about 13 um at each end. The band above them is 61.29 
 than the 42 um first planned, because the top's logic came out at twice its estimate and the
 slice at half of its own. Each slice's spill memory stands in the band above that slice.
 
-East-west wiring stays in the band, since M7 runs north-south and the slices block the layers
-below it. At each spill memory the band offers these tracks across its depth.
+Each spill memory stands unturned against the north edge of the core, at the end of its slice
+away from the band's middle, and its pin edge faces the rest of that slice (slices 0 and 1 at
+their west ends, mirrored, and slices 2 and 3 at their east ends). The memory's M4 pins then
+run along M4's own direction. Turned R90, the memory would close less of the band, but its pins
+would cross M4's direction and detailed routing finds no access point on them.
+
+East-west signals run on M2, M4, M6 and M8. The slices block M1 to M6 below their own
+outline, and M7 runs north-south, so below M8 every east-west wire passes through the band. M8
+runs over the slices and memories alike, between its supply pairs. At each spill memory the
+band offers these tracks across its depth.
 
 .. list-table::
    :header-rows: 1
@@ -454,15 +462,15 @@ below it. At each spill memory the band offers these tracks across its depth.
      - 575
    * - M6
      - 815
+   * - M8
+     - 515
    * - Total
-     - 2,107
+     - 2,622
 
-The memory blocks M2 and M4 over its own height, so the demand that must pass it is counted
-against the tracks above and below it. The trial placement ran 863, 1,633, 1,874 and 580 nets
-past the memories of slices 0 to 3, against about 400 planned, because the victim search, the
-scheduler and the allocator spread along the whole band. Global routing overflowed beside the
-middle two memories, and the band logic is being held to the middle of the band between return
-ports 0 and 2.
+The memory blocks M2 to M4 over its own height. In the placement of run top-14, 249, 798, 1,578
+and 234 nets cross the memories of slices 0 to 3 (at most 60% of the tracks), and global
+routing ends without overflow. Without M8, in run top-13, the same floorplan overflowed beside
+memory 2, where about 2,400 nets crossed 2,107 tracks.
 
 Power grid
 ----------

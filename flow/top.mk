@@ -99,7 +99,8 @@ TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) flow/cabinet_rcu/layout.mk flow/cabinet_r
 top-cts: top-place
 	$(STAGE) $(TOP_KEYS)/cts.key $(TOP_RESULTS)/4_cts.odb \
 	  $(TOP_KEYS)/place.key $(TOP_BACKEND_SETTINGS) $(TOP_SLICE_VIEWS) flow/cabinet_rcu/func.sdc \
-	  flow/cabinet_rcu/backend.sdc flow/common/cts_detach.tcl flow/common/cts_post.tcl -- \
+	  flow/cabinet_rcu/backend.sdc flow/cabinet_rcu/pre_cts.tcl flow/common/cts_detach.tcl \
+	  flow/common/cts_post.tcl -- \
 	  $(TOP_BACKEND_ORFS) do-cts
 
 # Global route, which stops on any overflow, then detailed route with antenna repair and

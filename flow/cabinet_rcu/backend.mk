@@ -9,9 +9,11 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 # The spill memories leave the clock net while the tree is built and hang on the register tree
 # afterwards. The slices stay on it: the tree builder reads each slice's clock latency from the
 # clock-tree arcs of its view and drives the slice's clock pin that much earlier.
-export PRE_CTS_TCL = $(PROJECT_FLOW)/common/cts_detach.tcl
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_post.tcl
 export CTS_DETACH_MASTERS = fakeregfile_128x64
+# Clock gates over more registers than this are split by location before the tree.
+export CLOCK_GATE_SINKS = 32
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(TOP_FLOW_DIR)/backend.sdc
 export HOLD_SLACK_MARGIN = 10
