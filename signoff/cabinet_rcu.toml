@@ -1,5 +1,7 @@
 include = "signoff/cabinet_rcu.limits.toml"
 design = "design.json"
+# the top reads four slices, its own 60,000 cells and their parasitics
+patience = 3
 
 [files]
 synth = "build/cabinet_rcu/results/1_2_yosys.v"
