@@ -88,14 +88,10 @@ module rcu_alloc
   // The head's lookup and the waiting return's own state are both registered every cycle, and
   // took picks between them after the edge, which keeps the take off the end of the lookup.
   logic [PORTS-1:0]                  took;
-  logic [PORTS-1:0]                  head_open_q;
   logic [PORTS-1:0][LINE_W-1:0]      head_line_q;
   logic [PORTS-1:0][RECEIVED_W-1:0]  head_received_q;
-  logic [PORTS-1:0]                  head_other_q;
-  logic [PORTS-1:0]                  held_open_q;
   logic [PORTS-1:0][LINE_W-1:0]      held_line_q;
   logic [PORTS-1:0][RECEIVED_W-1:0]  held_received_q;
-  logic [PORTS-1:0]                  held_other_q;
   logic [PORTS-1:0][LINE_W-1:0]      stage_line;
   logic [PORTS-1:0][RECEIVED_W-1:0]  stage_received;
   logic [PORTS-1:0][PORTS-1:0]       own_hit;
@@ -118,19 +114,24 @@ module rcu_alloc
   logic [PORTS-1:0]                  head_other;
 
   // query state in the allocation stage
-  // open and the other slot take the last cycle's decisions from set and clear flags that are
-  // registered with them, so the grant starts one gate after the flip-flops.
+  // open and the other slot are registered as they will stand after a take and after a hold,
+  // with the last cycle's decisions applied, so the grant starts one gate after the flip-flops.
   logic [PORTS-1:0]                  open;
   logic [PORTS-1:0][LINE_W-1:0]      open_line;
   logic [PORTS-1:0][RECEIVED_W-1:0]  received;
   logic [PORTS-1:0]                  other_held;
   logic [PORTS-1:0]                  other_open;
   logic [PORTS-1:0]                  counted;
-  logic [PORTS-1:0]                  open_set;
-  logic [PORTS-1:0]                  open_clear;
-  logic [PORTS-1:0]                  other_set;
-  logic [PORTS-1:0]                  other_clear;
-  logic [PORTS-1:0]                  other_done;
+  logic [PORTS-1:0][PORTS-1:0]       own_take;
+  logic [PORTS-1:0][PORTS-1:0]       own_hold;
+  logic [PORTS-1:0][PORTS-1:0]       other_take;
+  logic [PORTS-1:0][PORTS-1:0]       other_hold;
+  logic [PORTS-1:0]                  open_on_take;
+  logic [PORTS-1:0]                  open_on_hold;
+  logic [PORTS-1:0]                  other_on_take;
+  logic [PORTS-1:0]                  other_on_hold;
+  logic [PORTS-1:0]                  done_on_take;
+  logic [PORTS-1:0]                  done_on_hold;
 
   // merge
   logic [PORTS-1:0]                  eligible;
@@ -177,6 +178,7 @@ module rcu_alloc
 
   // starvation guard
   logic [PORTS-1:0][5:0]             wait_count;
+  logic [PORTS-1:0][5:0]             wait_next;
   logic [PORTS-1:0]                  starved;
   logic                              guard_valid;
   logic [1:0]                        guard_port;
@@ -287,13 +289,15 @@ module rcu_alloc
         logic [3:0] warp_equal;
         logic [3:0] slot_differ;
 
-        query_equal = {head_query[p] == head_query[q], head_query[p] == stage_query[q],
-                       stage_query[p] == head_query[q], stage_query[p] == stage_query[q]};
+        query_equal = {in_valid[p] && in_valid[q] && head_query[p] == head_query[q],
+                       in_valid[p] && stage_valid[q] && head_query[p] == stage_query[q],
+                       stage_valid[p] && in_valid[q] && stage_query[p] == head_query[q],
+                       stage_valid[p] && stage_valid[q] && stage_query[p] == stage_query[q]};
         warp_equal = {in_warp[p] == in_warp[q], in_warp[p] == stage_warp[q],
                       stage_warp[p] == in_warp[q], stage_warp[p] == stage_warp[q]};
         slot_differ = {in_slot[p] != in_slot[q], in_slot[p] != stage_slot[q],
                        stage_slot[p] != in_slot[q], stage_slot[p] != stage_slot[q]};
-        same_next[p][q] = same_next[p][p] && same_next[q][q] && query_equal[{in_take[p], in_take[q]}];
+        same_next[p][q] = query_equal[{in_take[p], in_take[q]}];
         other_slot_next[p][q] = warp_equal[{in_take[p], in_take[q]}] && slot_differ[{in_take[p], in_take[q]}];
         same_next[q][p] = same_next[p][q];
         other_slot_next[q][p] = other_slot_next[p][q];
@@ -316,14 +320,10 @@ module rcu_alloc
   // lookup and waiting state
   always_ff @(posedge clk) begin
     took <= in_take;
-    head_open_q <= head_open;
     head_line_q <= head_line;
     head_received_q <= head_received;
-    head_other_q <= head_other;
-    held_open_q <= open;
     held_line_q <= open_line;
     held_received_q <= received;
-    held_other_q <= other_held;
   end
 
   always_comb begin
@@ -360,48 +360,48 @@ module rcu_alloc
   end
 
   // open and other slot
-  // The flags carry this cycle's counted returns and commit into the next cycle, and own_hit
-  // marks the update registers that will name the stage's query then. The other slot's line
-  // still counts as held in the cycle after its query completes, as the line table shows it
-  // then.
+  // Each flag is formed for both outcomes of this cycle's take, with the cycle's counted returns
+  // and commit, and took picks one after the edge. own_hit marks the update registers that will
+  // name the stage's query then. The other slot's line still counts as held in the cycle after
+  // its query completes, as the line table shows it then.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int u = 0; u < PORTS; u++) begin
+        own_take[p][u] = counted[u] && head_query[p] == stage_query[u];
+        own_hold[p][u] = counted[u] && same[p][u];
+        other_take[p][u] = counted[u] && in_warp[p] == stage_warp[u] && in_slot[p] != stage_slot[u];
+        other_hold[p][u] = counted[u] && other_slot[p][u];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      logic [PORTS-1:0] own_count;
-      logic [PORTS-1:0] other_count;
-      logic             open_evicted;
-      logic             other_evicted;
+      logic open_evicted;
+      logic other_evicted;
+      logic held_other_evicted;
 
-      for (int u = 0; u < PORTS; u++) begin
-        if (in_take[p]) begin
-          own_count[u] = counted[u] && head_query[p] == stage_query[u];
-          other_count[u] = counted[u] && in_warp[p] == stage_warp[u] && in_slot[p] != stage_slot[u];
-        end else begin
-          own_count[u] = counted[u] && same[p][u];
-          other_count[u] = counted[u] && other_slot[p][u];
-        end
-      end
-      if (in_take[p]) begin
-        open_evicted = head_query[p] == victim_query;
-        other_evicted = in_warp[p] == victim_warp && in_slot[p] != victim_slot;
-      end else begin
-        open_evicted = 1'b0;
-        other_evicted = stage_warp[p] == victim_warp && stage_slot[p] != victim_slot;
-      end
+      open_evicted = commit && head_query[p] == victim_query;
+      other_evicted = commit && in_warp[p] == victim_warp && in_slot[p] != victim_slot;
+      held_other_evicted = commit && stage_warp[p] == victim_warp && stage_slot[p] != victim_slot;
 
-      own_hit[p] <= own_count;
-      open_set[p] <= |(own_count & ~complete);
-      open_clear[p] <= |own_count || (commit && open_evicted);
-      other_set[p] <= |(other_count & ~complete);
-      other_clear[p] <= |other_count || (commit && other_evicted);
-      other_done[p] <= |(other_count & complete & open);
+      own_hit[p] <= in_take[p] ? own_take[p] : own_hold[p];
+      open_on_take[p] <= |(own_take[p] & ~complete) || (head_open[p] && !(|own_take[p]) && !open_evicted);
+      open_on_hold[p] <= |(own_hold[p] & ~complete) || (open[p] && !(|own_hold[p]));
+      other_on_take[p] <= |(other_take[p] & ~complete)
+                          || (head_other[p] && !(|other_take[p]) && !other_evicted);
+      other_on_hold[p] <= |(other_hold[p] & ~complete)
+                          || (other_held[p] && !(|other_hold[p]) && !held_other_evicted);
+      done_on_take[p] <= |(other_take[p] & complete & open);
+      done_on_hold[p] <= |(other_hold[p] & complete & open);
     end
   end
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      open[p] = open_set[p] || ((took[p] ? head_open_q[p] : held_open_q[p]) && !open_clear[p]);
-      other_held[p] = other_set[p] || ((took[p] ? head_other_q[p] : held_other_q[p]) && !other_clear[p]);
-      other_open[p] = other_held[p] || other_done[p];
+      open[p] = took[p] ? open_on_take[p] : open_on_hold[p];
+      other_held[p] = took[p] ? other_on_take[p] : other_on_hold[p];
+      other_open[p] = other_held[p] || (took[p] ? done_on_take[p] : done_on_hold[p]);
     end
   end
 
@@ -571,9 +571,10 @@ module rcu_alloc
   );
 
   // line table and query table update, written by the leader of each group
+  // A leader's group is granted exactly when the leader is, so the count skips the group's OR.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      counted[p] = advance[p] && leader[p][p];
+      counted[p] = (leader[p][p] && open[p]) || grant[p];
     end
   end
 
@@ -629,16 +630,25 @@ module rcu_alloc
   end
 
   // starvation guard
+  // The next count is formed ahead of the advance, which only clears it.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!stage_valid[p] || open[p]) begin
+        wait_next[p] = '0;
+      end else if (wait_count[p] != 6'(WAIT_LIMIT)) begin
+        wait_next[p] = wait_count[p] + 6'd1;
+      end else begin
+        wait_next[p] = wait_count[p];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        if (!stage_valid[p] || open[p] || advance[p]) begin
-          wait_count[p] <= '0;
-        end else if (wait_count[p] != 6'(WAIT_LIMIT)) begin
-          wait_count[p] <= wait_count[p] + 6'd1;
-        end
+        wait_count[p] <= advance[p] ? '0 : wait_next[p];
       end
     end
   end

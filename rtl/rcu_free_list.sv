@@ -62,6 +62,8 @@ module rcu_free_list
   logic                    free_placed;
   logic                    low_placed;
   logic                    high_placed;
+  logic [1:0][4:0][6:0]    count_freed;
+  logic [1:0][4:0][3:0]    below_freed;
   logic [4:0][6:0]         count_after;
   logic [4:0][3:0]         below_after;
 
@@ -227,15 +229,19 @@ module rcu_free_list
   assign low_placed = free_valid ? fill_used[1] : fill_used[0];
   assign high_placed = free_valid ? fill_used[2] : fill_used[1];
 
-  // free count, one candidate for each number of lines taken
+  // free count, one candidate for each number of lines taken and for a freed line or none
   // The count's thresholds below 4, 5, 6 and 7 are registered with it, so the allocation stage
-  // reads them from flip-flops.
+  // reads them from flip-flops. The freed line arrives late from the slices and only selects.
   always_comb begin
     for (int g = 0; g <= 4; g++) begin
-      count_after[g] = count_q + 7'(free_valid) - 7'(g);
-      for (int k = 0; k < 4; k++) begin
-        below_after[g][k] = count_after[g] < 7'(4 + k);
+      for (int f = 0; f < 2; f++) begin
+        count_freed[f][g] = count_q + 7'(f) - 7'(g);
+        for (int k = 0; k < 4; k++) begin
+          below_freed[f][g][k] = count_freed[f][g] < 7'(4 + k);
+        end
       end
+      count_after[g] = free_valid ? count_freed[1][g] : count_freed[0][g];
+      below_after[g] = free_valid ? below_freed[1][g] : below_freed[0][g];
     end
   end
 
