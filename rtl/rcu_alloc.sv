@@ -286,19 +286,18 @@ module rcu_alloc
     for (int p = 0; p < PORTS; p++) begin
       for (int q = p + 1; q < PORTS; q++) begin
         logic [3:0] query_equal;
-        logic [3:0] warp_equal;
-        logic [3:0] slot_differ;
+        logic [3:0] other_query;
 
         query_equal = {in_valid[p] && in_valid[q] && head_query[p] == head_query[q],
                        in_valid[p] && stage_valid[q] && head_query[p] == stage_query[q],
                        stage_valid[p] && in_valid[q] && stage_query[p] == head_query[q],
                        stage_valid[p] && stage_valid[q] && stage_query[p] == stage_query[q]};
-        warp_equal = {in_warp[p] == in_warp[q], in_warp[p] == stage_warp[q],
-                      stage_warp[p] == in_warp[q], stage_warp[p] == stage_warp[q]};
-        slot_differ = {in_slot[p] != in_slot[q], in_slot[p] != stage_slot[q],
-                       stage_slot[p] != in_slot[q], stage_slot[p] != stage_slot[q]};
+        other_query = {in_warp[p] == in_warp[q] && in_slot[p] != in_slot[q],
+                       in_warp[p] == stage_warp[q] && in_slot[p] != stage_slot[q],
+                       stage_warp[p] == in_warp[q] && stage_slot[p] != in_slot[q],
+                       stage_warp[p] == stage_warp[q] && stage_slot[p] != stage_slot[q]};
         same_next[p][q] = query_equal[{in_take[p], in_take[q]}];
-        other_slot_next[p][q] = warp_equal[{in_take[p], in_take[q]}] && slot_differ[{in_take[p], in_take[q]}];
+        other_slot_next[p][q] = other_query[{in_take[p], in_take[q]}];
         same_next[q][p] = same_next[p][q];
         other_slot_next[q][p] = other_slot_next[p][q];
       end
@@ -540,13 +539,16 @@ module rcu_alloc
   end
 
   // the group follows the grant of its one requesting port
+  // An eligible port's group is led at or below it, so the advance looks no higher.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       logic [LINE_W-1:0] granted_line;
       group_grant[p] = 1'b0;
       granted_line = '0;
       for (int q = 0; q < PORTS; q++) begin
-        group_grant[p] = group_grant[p] | (same[p][q] && grant[q]);
+        if (q <= p) begin
+          group_grant[p] = group_grant[p] | (same[p][q] && grant[q]);
+        end
         granted_line = granted_line | ((same[p][q] && grant[q]) ? new_line[q] : '0);
       end
       group_line[p] = open[p] ? open_line[p] : granted_line;
