@@ -126,3 +126,14 @@ The B0 inputs still arrive late. At placement ``few_left[3]`` settles at 548 ps 
 gate on the claim would still cost up to about 190 ps against the 60 ps kept. The nets settle
 behind the lower ports' asks, which synthesis merges with their requests, so the B0 gate costs
 at least the count of the lower asking groups.
+
+A trial outside the repository placed ``5590d4f`` with B0's condition written into the RTL
+(the hook gate's second input driven by ``!(second_line[p] & few_left[p])``), which synthesis
+can optimize more freely than a spare gate. The claims then settle at 417 to 528 ps, and the loop
+misses by 187.0 ps at placement (``open_on_take``, 25 cells, 133 loop endpoints failing) and by
+239.5 ps on the global-route wires.
+
+.. code-block:: text
+
+   place setup: wns -187.0 ps, tns -16836.1 ps, 218 endpoints
+     -187.0    25  u_alloc.guard_valid_reg/CLK    u_alloc.open_on_take[1]_reg/D
