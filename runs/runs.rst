@@ -280,3 +280,13 @@ wires. Records of the runs are beside this table.
      - 8,406 and 1,556 (4 rounds)
      - -
      - -
+   * - top-alloc-03
+     - ``cabinet_rcu``
+     - ``17831d8``, ``5590d4f``
+     - placement, global route (two RTL steps)
+     - -75.9 / -106.1, then -162.2 / -84.9
+     - -4,696 / -7,897, then -6,999 / -4,470
+     - +13.5, then +13.8
+     - 0
+     - -
+     - 46,997 and 47,098 cells (synthesis)

@@ -1,4 +1,4 @@
-top-alloc-02: allocation loop cut at the take
+top-alloc-03: allocation loop cut at the take
 =============================================
 
 The RTL of ``2015a4c`` placed on the current floorplan (M8 signals, unturned spill memories)
