@@ -1119,6 +1119,7 @@ module cabinet_rcu_tb;
     int query_e;
     longint first_worst;
     longint next_worst;
+    longint stream_worst;
     wb_mode = WB_HIGH;
     random_count = 1;
 
@@ -1209,6 +1210,10 @@ module cabinet_rcu_tb;
     $display("FIGURE young_victim_first %0d", first_worst);
     $display("FIGURE young_victim_next %0d", next_worst);
 
+    // victims while another port streams returns, on each port in turn
+    streamed_victims(stream_worst);
+    $display("FIGURE streamed_victim_worst %0d", stream_worst);
+
     // many more live queries than lines
     reset_statistics();
     run_traffic(GEN_SCATTER, 160, 72, 20000);
@@ -1217,7 +1222,7 @@ module cabinet_rcu_tb;
     $display("FIGURE spilled_parts %0d", model.spilled_parts);
   endtask
 
-  // returns of the queries in refresh_queries go out on port 0 back to back while refreshing is set
+  // returns of the queries in refresh_queries go out on one port back to back while refreshing is set
   bit refreshing;
   int refresh_queries[$];
 
@@ -1229,19 +1234,100 @@ module cabinet_rcu_tb;
     return -1;
   endfunction
 
-  task automatic refresh_loop();
+  task automatic refresh_loop(int port);
     while (refreshing) begin
       foreach (refresh_queries[i]) begin
         int q = refresh_queries[i];
         if (!refreshing)
           break;
         if ($countones(pending[q]) > 1)
-          push_return(0, q, lowest_lane(pending[q]));
-        while (refreshing && port_queue[0].size() > 1)
+          push_return(port, q, lowest_lane(pending[q]));
+        while (refreshing && port_queue[port].size() > 1)
           cycles(1);
       end
       cycles(1);
     end
+  endtask
+
+  // The victim's read waits only for a dispatch register that holds the victim line. One port
+  // streams returns to every other line, one a cycle, while a query on the next port waits for a
+  // line, so the oldest line must spill as fast as with the other ports quiet.
+  task automatic streamed_victims(output longint worst);
+    int victim = query_of(63, 0);
+    int victim_lane;
+    int waiter;
+    int waiting_lane;
+    int mark;
+    int item;
+    int gaps;
+    longint written;
+    worst = 0;
+    refresh_queries.delete();
+    for (int w = 0; w < 63; w++) begin
+      int q = query_of(w, 0);
+      open_query(q, 32, 32'hffff_ffff);
+      push_return(w % PORTS, q, lowest_lane(pending[q]));
+      refresh_queries.push_back(q);
+    end
+    wait_ports_empty(400);
+
+    for (int stream_port = 0; stream_port < PORTS; stream_port++) begin
+      int waiting_port = (stream_port + 1) % PORTS;
+      int victim_port = (stream_port + 2) % PORTS;
+
+      // the victim takes the last free line, then every other line takes a return after it
+      open_query(victim, 2, random_lanes(2));
+      victim_lane = lowest_lane(pending[victim]);
+      push_return(victim_port, victim, victim_lane);
+      wait_ports_empty(100);
+      refreshing = 1;
+      fork
+        refresh_loop(stream_port);
+      join_none
+      cycles(80);
+
+      mark = model.items.size();
+      waiter = query_of(stream_port, 1);
+      open_query(waiter, 1, random_lanes(1));
+      waiting_lane = lowest_lane(pending[waiter]);
+      push_return(waiting_port, waiter, waiting_lane);
+      gaps = 0;
+      item = -1;
+      for (int waited = 0; waited < 400 && item < 0; waited++) begin
+        cycles(1);
+        if (!ret_valid[stream_port])
+          gaps++;
+        item = first_spill_item(mark);
+      end
+      refreshing = 0;
+
+      if (item < 0) begin
+        fail($sformatf("no part written in 400 cycles while port %0d streamed returns to other lines",
+                       stream_port));
+        return;
+      end
+      written = model.items[item].cycle - accept_cycle[waiter][waiting_lane];
+      if (written > worst)
+        worst = written;
+      if (model.items[item].query != victim || model.items[item].lanes != 32'(1) << victim_lane)
+        fail($sformatf("port %0d streaming: part of query %0d with lanes %h, expected the oldest line's %0d",
+                       stream_port, model.items[item].query, model.items[item].lanes, victim));
+      if (written > 64)
+        fail($sformatf("part written %0d cycles after the waiting return while port %0d streamed", written,
+                       stream_port));
+      if (gaps != 0)
+        fail($sformatf("the stream on port %0d paused for %0d cycles", stream_port, gaps));
+
+      // the waiting query's line and the victim's final line free the line again
+      wait_ports_empty(100);
+      push_return(victim_port, victim, lowest_lane(pending[victim]));
+      for (int waited = 0; waited < 400 && (model.live[victim] || model.live[waiter]); waited++)
+        cycles(1);
+      if (model.live[victim] || model.live[waiter])
+        fail($sformatf("port %0d streaming: the victim or the waiting query not credited", stream_port));
+    end
+    finish_all();
+    wait_idle(8000);
   endtask
 
   // seventeen lines older than the rest spill one after another during a stall; sixteen parts
@@ -1279,7 +1365,7 @@ module cabinet_rcu_tb;
     wb_mode = WB_LOW;
     refreshing = 1;
     fork
-      refresh_loop();
+      refresh_loop(0);
     join_none
     for (int i = 0; i < 17; i++) begin
       int q = query_of(i, 1);
