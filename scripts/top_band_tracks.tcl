@@ -1,7 +1,7 @@
 # usage: ODB=PLACED.odb openroad -no_init -exit scripts/top_band_tracks.tcl
 # East-west tracks across the band at the middle of each spill memory, against the nets
 # whose pins lie on both sides of that line. Slices block M1 to M6 and M7 runs north to
-# south, so every such net must cross the band on M2, M4, M6 or M8. Global routing keeps a
+# south, so every such net must cross the band on M2, M4 or M6. Global routing keeps a
 # quarter of each layer back, so a cut fails above 75% of its tracks.
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -157,20 +157,20 @@ proc crossing_nets {x} {
 }
 
 puts [format "band %.2f to %.2f um" [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}]]
-puts [format "%-32s %8s %7s %7s %7s %7s %7s %8s %6s" memory x_um M2 M4 M6 M8 tracks nets use]
+puts [format "%-32s %8s %7s %7s %7s %7s %8s %6s" memory x_um M2 M4 M6 tracks nets use]
 set status 0
 foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $memories] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set total 0
   set columns {}
-  foreach layer {M2 M4 M6 M8} {
+  foreach layer {M2 M4 M6} {
     lassign [free_tracks $x $layer $band_bottom $band_top] all free
     lappend columns $free
     incr total $free
   }
   set nets [crossing_nets $x]
-  puts [format "%-32s %8.2f %7d %7d %7d %7d %7d %8d %5.0f%%" [$inst getName] [expr {$x / double($dbu)}] \
+  puts [format "%-32s %8.2f %7d %7d %7d %7d %8d %5.0f%%" [$inst getName] [expr {$x / double($dbu)}] \
     {*}$columns $total $nets [expr {100.0 * $nets / max($total, 1)}]]
   if {$nets > 0.75 * $total} {
     set status 1

@@ -85,10 +85,8 @@ export SCAN_CHAINS = clk {16 17 18 19 20 21 22 23 24 25} pclk {26}
 export SCAN_CHAIN_LIMIT = 1000
 
 # routing
-# M8 carries signals too. An unturned spill memory closes M2 to M4 over 33.6 um of the band,
-# and with M2 to M7 up to 2,400 nets crossed 2,107 east-west tracks there (run top-13). M8 runs
-# east to west over the slices and the memories, about 90 tracks in each 10.8 um between its
-# supply pairs. Turned memories left M4 pins that detailed routing could not reach (run top-11).
+# The top's signals stay on M2 to M7, as the specification's layer plan gives; M8 and M9 carry
+# only the supply. Run top-14 routed signals on M8 too, against that plan, and was not kept.
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M8
+export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
