@@ -114,12 +114,12 @@ First review
      - medium
      - The record goes straight from its input stage to the dispatch bus, so about 400 wires run
        east-west in a 42 um band.
-     - East-west signals also run on M8, over the slices and the memories, which gives 2,622
-       tracks at each spill memory. The memories stand unturned at the outer ends of their
-       slices, pins facing their slice, because turned R90 their M4 pins had no access point in
-       detailed routing (run top-11). Placed, at most 1,578 nets cross a memory (60% of its
-       tracks, ``scripts/top_band_tracks.tcl``), and global routing ends without overflow (run
-       top-14).
+     - The memories stand unturned at the outer ends of their slices, pins facing their slice,
+       because turned R90 their M4 pins had no access point in detailed routing (run top-11).
+       At each memory 2,107 east-west tracks remain, against up to about 1,600 crossing nets at
+       memory 2 (``scripts/top_band_tracks.tcl``), and global routing on M2 to M7 overflowed
+       there (run top-13). Routing on M8 cleared it (run top-14) but breaks the layer plan,
+       which keeps M8 for the supply. The finding stays open.
    * - DR-13
      - The plan's tables need about 6,000 flops in the top, which brings it near 30,000 cells
        against the 18,000 of the estimate.

@@ -446,10 +446,9 @@ their west ends, mirrored, and slices 2 and 3 at their east ends). The memory's 
 run along M4's own direction. Turned R90, the memory would close less of the band, but its pins
 would cross M4's direction and detailed routing finds no access point on them.
 
-East-west signals run on M2, M4, M6 and M8. The slices block M1 to M6 below their own
-outline, and M7 runs north-south, so below M8 every east-west wire passes through the band. M8
-runs over the slices and memories alike, between its supply pairs. At each spill memory the
-band offers these tracks across its depth.
+East-west wiring stays in the band, since M7 runs north-south and the slices block the layers
+below it, and M8 and M9 carry only the supply. At each spill memory the band offers these
+tracks across its depth.
 
 .. list-table::
    :header-rows: 1
@@ -462,15 +461,13 @@ band offers these tracks across its depth.
      - 575
    * - M6
      - 815
-   * - M8
-     - 515
    * - Total
-     - 2,622
+     - 2,107
 
-The memory blocks M2 to M4 over its own height. In the placement of run top-14, 249, 798, 1,578
-and 234 nets cross the memories of slices 0 to 3 (at most 60% of the tracks), and global
-routing ends without overflow. Without M8, in run top-13, the same floorplan overflowed beside
-memory 2, where about 2,400 nets crossed 2,107 tracks.
+The memory blocks M2 to M4 over its own height. In the placements of runs top-13 and top-14,
+about 250, 800, 1,580 and 230 nets crossed the memories of slices 0 to 3, so memory 2 takes
+three quarters of its tracks, and global routing on M2 to M7 overflowed beside it (run top-13).
+The band's capacity at memory 2 is still open (review finding DR-12).
 
 Power grid
 ----------

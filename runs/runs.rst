@@ -290,3 +290,13 @@ wires. Records of the runs are beside this table.
      - 0
      - -
      - 46,997 and 47,098 cells (synthesis)
+   * - top-14
+     - ``cabinet_rcu``
+     - ``2015a4c``
+     - detailed route, stopped (signals on M8, against the layer plan)
+     - -123.8 / -164.2 / -127.9
+     - -9,195 / -12,058 / -4,715
+     - +8.6
+     - 0
+     - -
+     - -
