@@ -2,6 +2,7 @@
   "top": "cabinet_rcu",
   "files": [
     "rtl/rcu_pkg.sv",
+    "rtl/rcu_clock_gate.sv",
     "rtl/rcu_lane_mem.sv",
     "rtl/rcu_slice_port.sv",
     "rtl/rcu_slice_bank.sv",

@@ -2,6 +2,7 @@
   "top": "rcu_slice",
   "files": [
     "rtl/rcu_pkg.sv",
+    "rtl/rcu_clock_gate.sv",
     "rtl/rcu_lane_mem.sv",
     "rtl/rcu_slice_port.sv",
     "rtl/rcu_slice_bank.sv",

@@ -19,8 +19,8 @@ module rcu_slice
   output logic [SLICE_LANES/2*RECORD_W-1:0]       beat_data,
   output logic [SLICE_LANES/2-1:0]                beat_lanes,
 
-  // verilator lint_off UNUSEDSIGNAL
   input  logic                                    scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic                                    scan_mode,
   input  logic [SLICE_CHAINS-1:0]                 scan_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -72,6 +72,7 @@ module rcu_slice
     ) u_bank (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .head_valid  (head_valid),
       .head_lane   (head_lane),
       .head_line   (head_line),

@@ -5,6 +5,7 @@ module rcu_slice_bank
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   input  logic [PORTS-1:0]                   head_valid,
   input  logic [PORTS-1:0][SLICE_LANE_W-1:0] head_lane,
@@ -77,13 +78,14 @@ module rcu_slice_bank
   assign write = |request;
 
   rcu_lane_mem u_mem (
-    .clk   (clk),
-    .wen   (write),
-    .waddr (write_line),
-    .wdata (write_record),
-    .ren   (read),
-    .raddr (read_line),
-    .rdata (read_record)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (write),
+    .waddr   (write_line),
+    .wdata   (write_record),
+    .ren     (read),
+    .raddr   (read_line),
+    .rdata   (read_record)
   );
 
   // read and write of one address on one edge

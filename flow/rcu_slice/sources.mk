@@ -1,5 +1,6 @@
 SLICE_SOURCES = $(addprefix rtl/, \
   rcu_pkg.sv \
+  rcu_clock_gate.sv \
   rcu_lane_mem.sv \
   rcu_slice_port.sv \
   rcu_slice_bank.sv \
