@@ -70,10 +70,18 @@ proc fanin_registers {inst} {
 # hold buffers. One level earlier costs the write pins some of their 500 ps of setup slack and
 # gives the read data as much. Hung straight on a leaf, its two 25 fF clock pins would also slow
 # the registers' clock edge.
+#
+# A memory behind clock gates of its own is fed one level higher still, and each gate drives
+# its memory pin through a buffer of the same kind. Driving the 25 fF pin itself, an ICGx1 took
+# 190 ps and gave a 386 ps edge at SS, over the 320 ps slew limit.
 set memories {}
+set gated_memories {}
 foreach entry $::detached_clock_pins {
-  lassign $entry name pin net
-  dict lappend memories $name $pin
+  lassign $entry name pin inst inst_pin
+  dict lappend memories $name [list $pin $inst $inst_pin]
+  if {$inst ne $name} {
+    dict set gated_memories $name 1
+  }
 }
 set index 0
 dict for {name pins} $memories {
@@ -95,12 +103,16 @@ dict for {name pins} $memories {
   }
   set leaf [$block findInst [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
   set feed [[$leaf findITerm A] getNet]
-  set upper [net_driver $feed]
-  if {$upper ne "" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+  set levels [expr {[dict exists $gated_memories $name] ? 2 : 1}]
+  for {set level 0} {$level < $levels} {incr level} {
+    set upper [net_driver $feed]
+    if {$upper eq "" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+      break
+    }
     set feed [[[$upper getInst] findITerm A] getNet]
   }
 
-  set pin_box [[$memory findITerm [lindex $pins 0]] getBBox]
+  set pin_box [[$memory findITerm [lindex $pins 0 0]] getBBox]
   set memory_box [$memory getBBox]
   set master [$leaf getMaster]
   if {[$pin_box xMin] - [$memory_box xMin] < [$memory_box xMax] - [$pin_box xMax]} {
@@ -115,8 +127,23 @@ dict for {name pins} $memories {
   set net [odb::dbNet_create $block memory_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [$memory findITerm $pin] connect $net
+  foreach entry $pins {
+    lassign $entry pin inst inst_pin
+    [[$block findInst $inst] findITerm $inst_pin] connect $net
+    if {$inst eq $name} {
+      continue
+    }
+    set memory_pin [$memory findITerm $pin]
+    set gated_net [$memory_pin getNet]
+    $memory_pin disconnect
+    set gate_buffer [odb::dbInst_create $block $master memory_clock_buffer_${index}_$pin]
+    $gate_buffer setLocation $x [[$memory_pin getBBox] yMin]
+    $gate_buffer setPlacementStatus PLACED
+    [$gate_buffer findITerm A] connect $gated_net
+    set pin_net [odb::dbNet_create $block memory_clock_${index}_$pin]
+    $pin_net setSigType CLOCK
+    [$gate_buffer findITerm Y] connect $pin_net
+    $memory_pin connect $pin_net
   }
   utl::info FLW 942 "$name clocked beside [$leaf getName] ([dict get $leaves [$leaf getName]] of its registers)"
   incr index
