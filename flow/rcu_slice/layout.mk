@@ -13,6 +13,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
+export SLICE_MAX_FANOUT = 32
 
 # finishing
 export GDS_ALLOW_EMPTY = fake.*
