@@ -4,6 +4,7 @@ module rcu_lane_mem (
   input  logic        wen,
   input  logic [5:0]  waddr,
   input  logic [63:0] wdata,
+  input  logic        read_clock_enable,
   input  logic        ren,
   input  logic [5:0]  raddr,
   output logic [63:0] rdata
@@ -13,8 +14,10 @@ module rcu_lane_mem (
   logic read_clk;
 
   // clock gates
-  // Each clock pin pulses only in a cycle that writes or reads. The read data then holds from
-  // one read to the next as before, since the macro loads it only on a read edge.
+  // wclk pulses only in a cycle that writes. rclk pulses while a read waits to stage, which
+  // covers every cycle with ren set, so that its gate's enable comes straight from registers
+  // rather than from the staging decision. The macro loads rdata only on an edge with ren set,
+  // so the read data still holds from one read to the next.
   rcu_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (wen),
@@ -24,7 +27,7 @@ module rcu_lane_mem (
 
   rcu_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (ren),
+    .enable      (read_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );

@@ -41,6 +41,7 @@ module rcu_slice
   logic [SLICE_LANES-1:0][LINE_W-1:0]   write_line;
   logic [SLICE_LANES-1:0][RECORD_W-1:0] read_record;
   logic [LINE_W-1:0]                    stage_line;
+  logic                                 stage_request;
   logic                                 stage;
   logic [SLICE_LANES-1:0]               staged;
   logic                                 set_hit;
@@ -70,19 +71,20 @@ module rcu_slice
     rcu_slice_bank #(
       .LANE (b)
     ) u_bank (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .head_valid  (head_valid),
-      .head_lane   (head_lane),
-      .head_line   (head_line),
-      .head_record (head_record),
-      .grant       (grant[b]),
-      .write       (write[b]),
-      .write_line  (write_line[b]),
-      .read        (stage),
-      .read_line   (stage_line),
-      .read_record (read_record[b])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .head_valid   (head_valid),
+      .head_lane    (head_lane),
+      .head_line    (head_line),
+      .head_record  (head_record),
+      .grant        (grant[b]),
+      .write        (write[b]),
+      .write_line   (write_line[b]),
+      .read_request (stage_request),
+      .read         (stage),
+      .read_line    (stage_line),
+      .read_record  (read_record[b])
     );
   end
 
@@ -133,6 +135,7 @@ module rcu_slice
     .beat_lanes  (beat_lanes),
     .line        (stage_line),
     .busy        (|probe_hit || set_hit),
+    .request     (stage_request),
     .stage       (stage),
     .staged      (staged),
     .read_record (read_record)

@@ -16,6 +16,7 @@ module rcu_slice_bank
   output logic                               write,
   output logic [LINE_W-1:0]                  write_line,
 
+  input  logic                               read_request,
   input  logic                               read,
   input  logic [LINE_W-1:0]                  read_line,
   output logic [RECORD_W-1:0]                read_record
@@ -78,14 +79,15 @@ module rcu_slice_bank
   assign write = |request;
 
   rcu_lane_mem u_mem (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .wen     (write),
-    .waddr   (write_line),
-    .wdata   (write_record),
-    .ren     (read),
-    .raddr   (read_line),
-    .rdata   (read_record)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .wen               (write),
+    .waddr             (write_line),
+    .wdata             (write_record),
+    .read_clock_enable (read_request),
+    .ren               (read),
+    .raddr             (read_line),
+    .rdata             (read_record)
   );
 
   // read and write of one address on one edge

@@ -15,6 +15,7 @@ module rcu_slice_stage
 
   output logic [LINE_W-1:0]                    line,
   input  logic                                 busy,
+  output logic                                 request,
   output logic                                 stage,
   input  logic [SLICE_LANES-1:0]               staged,
   input  logic [SLICE_LANES-1:0][RECORD_W-1:0] read_record
@@ -22,7 +23,6 @@ module rcu_slice_stage
 
   logic rd_valid_q;
   logic waiting;
-  logic request;
   logic beat_valid_q;
   logic beat_odd_q;
 
