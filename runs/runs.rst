@@ -120,6 +120,16 @@ wires. Records of the runs are beside this table.
      - 0
      - 0
      - 1,778
+   * - slice-09
+     - ``rcu_slice``
+     - ``510907f``
+     - ECO, full sign-off (FAIL: setup at memory write pins, port skew)
+     - -11.1
+     - -183.8
+     - +3.0
+     - 0
+     - 0
+     - 1,794
    * - top-00
      - ``cabinet_rcu``
      - about ``d8e549c``
