@@ -88,7 +88,8 @@ slice-final: slice-route
 # route stage left it, kept as 5_routed.odb whenever the route is new, and writes 5_route.odb,
 # from which the final database, netlist, parasitics and GDS are made again.
 # Drivers of slews within 5% of the 320 ps limit on the extracted wires, and the clock drivers of
-# port registers clocked more than 40 ps after the mean (47 ps allowed), go to a faster Vt.
+# port registers clocked more than 40 ps after the mean (47 ps allowed), go to a faster Vt. The
+# memories' clock buffers then go to RVT.
 SLICE_ECO = ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=5 ECO_SKEW_PS=40
 slice-eco: slice-final
 	cmp -s $(SLICE_KEYS)/route.key $(SLICE_KEYS)/routed.key || \
@@ -96,12 +97,13 @@ slice-eco: slice-final
 	    cp $(SLICE_KEYS)/route.key $(SLICE_KEYS)/routed.key; }
 	$(STAGE) $(SLICE_KEYS)/eco.key $(SLICE_RESULTS)/6_final.gds \
 	  $(SLICE_KEYS)/routed.key $(SLICE_LAYOUT_SETTINGS) flow/common/eco_extract.tcl \
-	  flow/common/eco.tcl $(SLICE_ECO) -- \
+	  flow/common/eco.tcl flow/rcu_slice/eco_memory_clock.tcl $(SLICE_ECO) -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk slice-eco-steps
 
 slice-eco-steps:
 	$(SLICE_LAYOUT_ORFS) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=7_1_eco_extract
 	$(SLICE_LAYOUT_ORFS) $(SLICE_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_2_eco
+	$(SLICE_LAYOUT_ORFS) run RUN_SCRIPT=flow/rcu_slice/eco_memory_clock.tcl RUN_LOG_NAME_STEM=7_3_eco_memory_clock
 	$(SLICE_LAYOUT_ORFS) do-finish do-gds
 
 # Views for the top from the final database, one corner a session, or the fast view takes the
