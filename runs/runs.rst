@@ -123,10 +123,10 @@ wires. Records of the runs are beside this table.
    * - slice-09
      - ``rcu_slice``
      - ``510907f``
-     - ECO, full sign-off (FAIL: setup at memory write pins, port skew)
-     - -11.1
-     - -183.8
-     - +3.0
+     - ECO, full sign-off (FAIL: port skew)
+     - +5.2
+     - 0
+     - +2.3
      - 0
      - 0
      - 1,794

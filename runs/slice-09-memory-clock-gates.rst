@@ -65,37 +65,44 @@ Results
 
 Detailed routing ended with no violations after 11 iterations in 119 minutes, on a machine
 shared with the top's own detailed routing. The ECO swapped eight drivers for slews and nine
-late leaf buffers. The sign-off run on the result (``signoff run signoff/rcu_slice.toml``) gave:
+late leaf buffers. The first sign-off run on the result missed setup at SS by 11.1 ps on 46
+lane-memory write pins (-183.8 ps in all), from ``g_port[3].u_port.head_entry[1]_reg`` to
+``g_bank[3].u_bank.u_mem.u_macro/wdata_in[13]``.
+
+On extracted wires the gate and its buffer add 62 ps at SS (27 and 34 ps), where the clock
+stage's estimate had placed the memories at 304 to 311 ps, so ``wclk`` of bank 3 arrived at
+250 ps while its port register launched at 305 ps. The write data also passes two BUFx2 stages
+that the fanout limit added on the select of the record multiplexer (``fanout4187`` and
+``fanout4186``, 32 loads each, 178 ps). The ECO stage now ends with a step of the slice's own
+(``flow/rcu_slice/eco_memory_clock.tcl``) that swaps the 24 memory clock buffers for their RVT
+twins of the same footprint, which moves the memory clocks about 16 ps later and changes no
+wire. Sign-off on that database:
 
 .. code-block:: text
 
-   PASS  power        21.14 mW on the run test=workload,seed=1, mode func, corner TT
-   PASS  ir           drop/VDD 0.30514 % (at most 1), 2.14 mV at memory_clock_buffer_5_rclk
-                      drop/VSS 0.28186 % (at most 1), 1.97 mV at clkbuf_leaf_38_clk_regs
-   PASS  electrical   slew/func/FF: 0 pins over; worst _09400_/B2 0.244 ns (at most 0.32)
-   FAIL  slack        setup/func/SS: -0.011086 ns (at least 0), g_port[3].u_port.head_entry[1]_reg/QN
-                      to g_bank[3].u_bank.u_mem.u_macro/wdata_in[13]; 46 of 4832 endpoints miss,
-                      by 0.1838 ns in all
-   FAIL  clocks       port_skew/func/SS/clk: 0.050478 ns (at most 0.04715), u_valid.valid[418]_reg/CLK
-                      at 0.3213, mean 0.2708; 76 of 1159 port registers over
-   SIGNOFF FAIL rcu_slice (not signed off): 23 passed; failed: slack, clocks, electrical, record
+   PASS  slack        36 of 36 items passed
+                      setup/func/SS: 0.005234 ns, head_entry[1]_reg/QN to g_bank[3] ... wdata_in[13]
+                      hold/func/FF: 0.002256 ns, entry_record[148]_reg/QN to g_bank[4] ... wdata_in[20]
+   PASS  power        21.12 mW on the run test=workload,seed=1, mode func, corner TT
+   PASS  ir           drop/VDD 0.29986 % (at most 1), 2.1 mV at u_valid.valid[410]_reg
+                      drop/VSS 0.28171 % (at most 1), 1.97 mV at clkbuf_leaf_38_clk_regs
+   FAIL  electrical   pending/slew/func/FF: nothing fails under the pending row ...: remove the row
+                      (slew/func/FF: 0 pins over; worst _09400_/B2 0.244 ns (at most 0.32))
+   FAIL  clocks       port_skew/func/SS/clk: 0.050217 ns (at most 0.04715), u_valid.valid[418]_reg/CLK
+                      at 0.321, mean 0.2707; 75 of 1159 port registers over
+   SIGNOFF FAIL rcu_slice (not signed off): 24 passed; failed: clocks, electrical, record
 
-Bench, gate simulation, equivalence, coverage, mutants, layout against schematic, DRC and
-routing passed. Electrical fails only on its two pending rows, under which nothing fails now.
-Record fails because the figures changed and were not recorded again.
+Bench, gate simulation, equivalence, coverage, mutants, layout against schematic, DRC, routing
+and the scan shift simulation passed. Electrical fails only on its two pending rows, under
+which nothing fails now. Record fails because the figures changed and were not recorded again.
 
-The setup misses are all lane-memory write pins. On extracted wires the gate and its buffer add
-62 ps at SS (27 and 34 ps), where the clock stage's estimate had placed the memories at 304 to
-311 ps, so ``wclk`` of bank 3 arrives at 250 ps while its port register launches at 305 ps. The
-write data also passes two BUFx2 stages that the fanout limit added on the select of the record
-multiplexer (``fanout4187`` and ``fanout4186``, 32 loads each, 178 ps). Feeding a gated memory at
-the level of an ungated one moves its pins 37.6 ps later (``clkbuf_0_clk_regs`` at 212.5 ps
-against ``clkbuf_regs_0_clk`` at 174.9 ps on this path), which covers the miss and takes as much
-from the write pins' hold slack. That needs the clock stage and routing again.
-
-The port skew misses by 3.3 ps on registers of the valid bits. The ECO bounds the clock arrival
-at its own mean of all registers plus 40 ps, 334.4 ps in its session, while sign-off holds the
-port registers to their mean of 270.8 ps plus 47.15 ps, 318 ps at SS.
+The port skew misses by 3.1 ps on registers of the valid bits, under leaf buffers that the ECO
+had already made SLVT. The ECO bounds the clock arrival at its own mean of all registers plus
+40 ps, 334.4 ps in its session, while sign-off holds the port registers to their mean of
+270.7 ps plus 47.15 ps, 318 ps at SS. Swapping the remaining LVT leaves over those registers
+moved none of them, so the skew needs the clock stage again. The hold at the memory write pins
+at FF is down to 2.3 ps. Feeding a gated memory at the level of an ungated one in the clock
+stage would move its pins 37.6 ps later than in this run, and it needs routing again.
 
 .. list-table::
    :header-rows: 1
@@ -118,34 +125,37 @@ port registers to their mean of 270.8 ps plus 47.15 ps, 318 ps at SS.
    * - WNS / TNS / hold on global-route wires (scan off)
      - -
      - +38.8 ps / 0 / +10.0 ps
-   * - sign-off setup WNS / TNS at SS
+   * - sign-off setup WNS / TNS at SS, first ECO
      - +25.4 ps / 0
      - -11.1 ps / -183.8 ps
+   * - sign-off setup WNS / TNS at SS, RVT memory clock buffers
+     - -
+     - +5.2 ps / 0
    * - sign-off hold, worst corner
      - +8.5 ps
-     - +3.0 ps
+     - +2.3 ps
    * - power (workload, TT)
      - 61.41 mW
-     - 21.14 mW
+     - 21.12 mW
    * - of which lane memories
      - 56.34 mW
      - 16.24 mW
    * - static drop, VDD / VSS
      - 0.58% / 0.45%
-     - 0.31% / 0.28%
+     - 0.30% / 0.28%
    * - slews over 320 ps, SS / FF
      - 0 / 53
      - 0 / 0
    * - port registers beyond the skew limit
      - 0
-     - 76
+     - 75
    * - verdict
      - OPEN (slews at FF)
-     - FAIL (setup, port skew)
+     - FAIL (port skew; pending rows and figures to update)
 
 The memory power still includes the 1.2 mW a memory that sign-off adds on top of Liberty, so
-the memories' own Liberty energy now comes to about 6.6 mW. Power and drop rest on the memories' typical
-view and are estimates.
+the memories' own Liberty energy now comes to about 6.6 mW. Power and drop rest on the
+memories' typical view and are estimates.
 
 Not checked
 -----------
@@ -154,4 +164,5 @@ The top was not rerun: its grid has not been analysed at 21.1 mW a slice, and it
 which uses the same two hooks for the spill memories, was not run with them. The four-state
 reset simulation (``scripts/x_after_reset.sh``) cannot elaborate the kit's clock gate in the RTL
 and stops with ``unknown module 'ICGx1_ASAP7_75t_R'``, because it reads no cell models. The
-scan shift simulation of the final netlist passed.
+flow figures at placement, after the tree and on global-route wires come from sessions of their
+own on the stage databases, with placement parasitics.
