@@ -41,8 +41,9 @@ FF slews
 --------
 
 In slice run 08 sign-off read 53 pins of ``net1991`` (67 loads of one BUFx6f along the channel
-between two memories) at up to 336.4 ps at FF, while the flow read 292 ps there. The driver
-switched in 11 ps at FF, so the slew was the wire's. The difference comes from the parasitics:
+between two memories) at up to 336.4 ps at FF, while a session like the flow's read 292 ps. The
+driver switched in 11 ps at FF, so the slew was the wire's. The difference comes from the
+parasitics:
 the ECO session loads both corners and reads one SPEF without ``-corner``, and only the first
 corner of such a session reads the wire slews of the extracted network correctly. On the
 sign-off database and SPEF of run 08:
