@@ -120,6 +120,16 @@ wires. Records of the runs are beside this table.
      - 0
      - 0
      - 1,778
+   * - slice-09
+     - ``rcu_slice``
+     - ``510907f``
+     - ECO, full sign-off (FAIL: port skew)
+     - +5.2
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 1,794
    * - top-00
      - ``cabinet_rcu``
      - about ``d8e549c``
