@@ -52,6 +52,22 @@ for entry in "${files[@]:1}"; do
       ;;
   esac
 done
+
+# the kit's clock gate, whose Liberty has no function for its latch
+cat > "$out/cells.v" << 'EOF'
+module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  reg enable;
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable <= ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enable;
+endmodule
+EOF
+models+=("$out/cells.v")
+blackboxes+=(--blackboxed-module ICGx1_ASAP7_75t_R)
+
 for file in "${sources[@]}" "${models[@]}"; do
   [ -r "$file" ] || fail "cannot read $file"
 done
