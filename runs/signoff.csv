@@ -8,24 +8,25 @@ rcu_slice,bench_race_victim_kept,14
 rcu_slice,bench_race_victim_spilled,57
 rcu_slice,bench_reset_access_completed,18
 rcu_slice,bench_reset_access_pslverr,6
-rcu_slice,bench_spilled_parts,297
+rcu_slice,bench_spilled_parts,291
 rcu_slice,bench_stall_parts_full,16
 rcu_slice,bench_stall_victims_checked,5
 rcu_slice,bench_stalled_parts,16
 rcu_slice,bench_starve_max_cycles,66
+rcu_slice,bench_streamed_victim_worst,23
 rcu_slice,bench_workload_from_ns,301.8
 rcu_slice,bench_workload_to_ns,2346.2
 rcu_slice,bench_young_victim_first,45
 rcu_slice,bench_young_victim_next,18
-rcu_slice,cell_area_um2,1778.28
+rcu_slice,cell_area_um2,1794.16
 rcu_slice,core_area_um2,4715.17
 rcu_slice,die_area_um2,4866.22
 rcu_slice,excepted_endpoints,0
 rcu_slice,exceptions,3
-rcu_slice,hold_slack_ns,0.008466
+rcu_slice,hold_slack_ns,0.002256
 rcu_slice,period_ns,0.943
-rcu_slice,power_mw,61.4136
-rcu_slice,setup_slack_ns,0.02539
-rcu_slice,synth_cells,8645
-rcu_slice,timed_endpoints,10170
-rcu_slice,wire_length_um,119773
+rcu_slice,power_mw,21.1185
+rcu_slice,setup_slack_ns,0.005234
+rcu_slice,synth_cells,8682
+rcu_slice,timed_endpoints,10202
+rcu_slice,wire_length_um,124330
