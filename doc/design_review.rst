@@ -105,7 +105,8 @@ First review
        falls, so a return is taken where the logic behind the port is reset.
      - medium
      - Ready and valid outputs are gated by the asynchronously asserted reset, and every
-       clock-gate enable includes the reset.
+       register clock gate's enable includes the reset. The lane memories' clock gates do not,
+       since the memories hold no reset state and their own write and read enables guard them.
      - ``test=core_reset`` drops ``rst_n`` in mid-cycle with every ``retP_valid`` high, and the
        bench checks that no handshake completes while a reset is asserted.
    * - DR-12

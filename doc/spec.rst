@@ -533,6 +533,19 @@ report or a failing test:
    * - Assertions start once a reset has acted
      - the gate simulation's random starts failed them before any reset
 
-Later RTL changes need such a reason too. Two are expected from the open items: clock gates on
-the lane memories' clocks, which the top's static drop at the slice's own power calls for, and
-further cuts of the top's wire-level paths.
+Later RTL changes need such a reason too. These were made after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The allocation stage registers open, the other slot's state and its done flag for a take
+       and for a hold, counts a leader from its own grant, and lets the advance see only the
+       grants at or below its port
+     - top placement at -123.8 ps, 29 of the 30 worst endpoints in the allocation loop, 21 to 25
+       cells deep (run top-alloc-03)
+   * - Each lane memory's write clock is gated by its write enable and its read clock by the
+       pending read request, through the clock-gate wrapper ``rcu_clock_gate``
+     - the top's static drop at the slice's own power, 4.04% and 5.32% against 2.0% (run
+       top-12), with 46.7 of the slice's 61.4 mW in the lane memories' clock pins (run slice-09)
