@@ -9,7 +9,9 @@ writebacks. The block is built in ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-
 lane slice (`rcu_slice`) hardened once and placed four times under the top (`cabinet_rcu`), with
 32 lane memories and 4 spill memories.
 
-![Routed lane slice](doc/images/rcu_slice_layout.png)
+![Routed lane slice, run slice-09](doc/images/rcu_slice_layout.png)
+
+![Placed top with the spill memories unturned, run top-14](doc/images/cabinet_rcu_placement.png)
 
 ## Status
 
