@@ -201,7 +201,8 @@ Resets
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through two-stage
 synchronizers in their own domains. Functional registers use synchronous reset, because no ASAP7
-scan flop has an asynchronous one, and every clock-gate enable includes the reset. The ready and
+scan flop has an asynchronous one, and every register clock gate's enable includes the reset.
+The lane memories' clock gates do not, since the memories hold no reset state. The ready and
 valid outputs are gated by the asynchronously asserted reset, so no transfer completes at the
 edge where a reset takes effect. The core reset is stretched to at least 16 ``clk`` cycles, so
 the APB side always sees it. Each slice receives the synchronized core reset on its own
@@ -245,7 +246,10 @@ only and carry a 10% derate. Setup is signed off at SS (0.63 V, 100 C), and hold
 
 Full scan covers both levels. Chains stay within one level and one clock domain and hold at most
 about 1,000 flops each. Every slice chain reaches its own top-level ``scan_in`` and ``scan_out``
-pins. Clock gates are ``ICGx1`` cells whose test enable is driven by ``scan_en``.
+pins. Clock gates are ``ICGx1`` cells whose test enable is driven by ``scan_en``. Synthesis
+infers the register clock gates. Each lane memory's write and read clocks pass through gates
+of their own in the RTL (``rcu_clock_gate``), enabled by the write and by the pending read
+request, so that an idle memory takes no clock.
 
 Partitions
 ----------
