@@ -310,3 +310,13 @@ wires. Records of the runs are beside this table.
      - 0
      - -
      - -
+   * - top-15
+     - ``cabinet_rcu``
+     - ``22e1cfb``
+     - global route on three outlines (A: specification's, B: 10.8 um taller, C: taller and narrower)
+     - A -152.6 / -451.7, B -76.9 / -121.2, C -
+     - A -6,641 / -35,128, B -3,107 / -14,536
+     - A +13.8, B +14.4
+     - A 733 (30 rounds), B 0 (4 rounds), C stopped in placement
+     - -
+     - -
