@@ -16,9 +16,10 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 ## Status
 
 The design is not signed off. The lane slice is routed and through its ECO with clock gates on
-its lane memories, and its full `signoff` run fails on port skew only. The top has no GDS: its
-floorplan does not yet route on the layers that the specification gives it, so it has no
-clock tree, detailed route or `signoff` run on the current RTL.
+its lane memories, and its full `signoff` run reads SIGNOFF OPEN: every check passes but port
+skew, which is listed. The top has no GDS. Its floorplan does not yet route on the layers that
+the specification gives it, so it has no clock tree, detailed route or `signoff` run on the
+current RTL.
 
 RTL freeze is declared at commit `2015a4c` (see the specification, section RTL freeze). Since
 then the allocation loop was cut at the take (reason: placed timing, run top-alloc-03) and the
