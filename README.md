@@ -49,7 +49,7 @@ from the CI check at commit `22e1cfb`. The slice's figures come from run slice-0
 | SLVT share | at most 28% of cells | slice 1.0%, top 0% | slice-09, top-12 |
 | Spare cells | 2% of cell area, 20 um reach | slice 1.94% (below), farthest cell 17.9 um; top 2.68%, 17.8 um | slice-09, top-12 |
 | Scan chains | at most about 1,000 flops | slice 4 of 520 to 521; top 10 of 790 to 791 on clk, 1 of 89 on pclk; shift simulation passes through all 27 | slice-07, top-10 |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.30% VDD, 0.28% VSS (signoff, 21.1 mW); top 1.86% / 1.74% at 17.4 mW a slice (flow's analysis, top-12), not yet run at 21.1 mW | slice-09, top-12 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.30% VDD, 0.28% VSS (signoff, 21.1 mW); top 1.59% / 1.85% at 21.1 mW a slice (flow's analysis of the top-14 placement, not signoff's) | slice-09, top-14 |
 | Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top's floorplan does not yet route on M2-M7 | slice-09, top-15 |
 | RTL coverage | 90% lines and branches | 99.72% lines, 99.43% branches | CI at `22e1cfb` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 caught; signoff proved 1 and 2 more equivalent | CI at `22e1cfb` |
@@ -113,8 +113,9 @@ Open, with the work that comes next:
 - **Slice spares.** After the slice's rerun the spare clusters take 1.94% of its cell area,
   below 2%, because repair and hold buffers grew the area after the clusters were sized. The
   clusters need sizing with that growth in hand.
-- **Top IR.** The top's drop at the slice's new 21.1 mW has not been run. At 17.4 mW it read
-  1.86% / 1.74%.
+- **Top IR.** With the slice's new 21.1 mW, the flow's analysis of the top-14 placement reads
+  1.59% on VDD and 1.85% on VSS against 2.0% (117 mW in all, the top's own cells vectorless).
+  Signoff's own drop run needs the routed top.
 - **B0 grant margin.** The B0 hook gate (`rcu_eco_gate`) stands on each port's claim, but
   `few_left` settles at 548 ps against 390 ps for the offer, so a spare gate there would cost up
   to about 190 ps against the 60 ps kept. A trial placement with the B0 rule in the RTL missed
