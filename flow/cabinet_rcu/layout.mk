@@ -54,16 +54,16 @@ export M9_STRAP_UM = 2.0
 export M9_GAP_UM = 1.2
 
 # bumps
-# The top's share of the static drop is 2.0% (14 mV at TT). The die draws about 128 mW:
-# 51 mW of the top's cells (vectorless, 0.1 input activity), 2.0 mW for each spill memory,
-# and 17.4 mW for each slice (7.8 mW of cells and 1.2 mW for each of its eight lane memories).
+# The top's share of the static drop is 2.0% (14 mV at TT). The die draws about 140 mW:
+# about 50 mW of the top's cells (vectorless, 0.1 input activity), 2.0 mW for each spill memory,
+# and 21.1 mW for each slice, its own sign-off power on the workload (run slice-09).
 # Bumps of 16 um stand on a square grid of 32.4 um, VDD and VSS alternating, so each rail has
 # a bump every 45.8 um. Fed at every M9 strap instead, the grid read 2 to 3 mV less, so the
 # bumps and M9 take about a fifth of the share.
 export BUMP_PITCH_UM = 32.4
 export BUMP_SIZE_UM = 16
 export SPILL_MEMORY_MW = 2.0
-export SLICE_MW = 17.4
+export SLICE_MW = 21.1
 
 # The floorplan step only strips synthesis buffers. Its sizing pass, run on a netlist without
 # wires, spent over 20 minutes on paths that miss by 250 ps or more, and repair follows
