@@ -54,8 +54,8 @@ export M9_STRAP_UM = 2.0
 export M9_GAP_UM = 1.2
 
 # bumps
-# The top's share of the static drop is 2.0% (14 mV at TT). The die draws about 140 mW:
-# about 50 mW of the top's cells (vectorless, 0.1 input activity), 2.0 mW for each spill memory,
+# The top's share of the static drop is 2.0% (14 mV at TT). The die draws about 117 mW:
+# 24.6 mW of the top's cells (vectorless, 0.1 input activity), 2.0 mW for each spill memory,
 # and 21.1 mW for each slice, its own sign-off power on the workload (run slice-09).
 # Bumps of 16 um stand on a square grid of 32.4 um, VDD and VSS alternating, so each rail has
 # a bump every 45.8 um. Fed at every M9 strap instead, the grid read 2 to 3 mV less, so the
