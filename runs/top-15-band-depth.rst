@@ -53,8 +53,11 @@ stopped it:
 
    [ERROR FLW-0911] no legal spot for spare cluster near (137, 13)
 
-The point lies in the channel between slices 1 and 2, where the spare grid now falls with the
-narrower core. The grid's points were not moved for this run.
+The point lies in the channel between slices 1 and 2, 13 um above the core's south edge. A
+second try, with the grid's sites inside the slices dropped in a scratch copy of the spare
+script, stopped at the same point. A cell placed there lies beyond the reach of every cluster
+in the band, and the 5.18 um channel has no room for a cluster of its own, so the next try
+needs placement blockages over the channels below the band.
 
 .. list-table::
    :header-rows: 1
