@@ -94,9 +94,10 @@ Open, with the work that comes next:
   - Two trials on M2 to M7 with the current RTL (top-15): a band 10.8 um deeper routed
     globally in four rounds with 48% of the tracks at memory 2 in use, but starts at 48%
     utilization against 52%; the same depth on a core 10.8 um narrower, which keeps 52% at an
-    aspect of 1.85, stopped in placement where a spare cluster found no row. Next: that
-    outline with the spare grid fitted to its narrower bays, or the slice routed on M2 to M5
-    so that the top's M6 runs east-west over the slices.
+    aspect of 1.85, stopped in placement on a cell placed deep in a channel between slices,
+    beyond every spare cluster's reach. Next: that outline with placement blockages over the
+    channels below the band, or the slice routed on M2 to M5 so that the top's M6 runs
+    east-west over the slices.
 - **Top timing.**
   - The allocation loop now reads -18.6 ps at placement (top-alloc-03). The top reads -75.9
     to -162.2 ps from placement to placement, set by `wb_ready` (425 ps input delay) into the
