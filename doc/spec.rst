@@ -429,8 +429,10 @@ The outline comes from the first synthesis of both levels, at 52% starting utili
    * - Total
      - 20,844.7
 
-At 52% this needs a core of 40,086 um2, which at 2:1 is 283.2 x 141.6 um. On the placement grid
-the core is 283.122 x 141.75 um (51.9%) and the die 286.578 x 143.91 um.
+At 52% this needs a core of 40,086 um2. At 2:1 that is 283.2 x 141.6 um, but the band above the
+slices is then too shallow for the nets that cross it (see below), so the core is 10.8 um
+narrower and 5.4 um taller, at an aspect of 1.85. On the placement grid the core is
+272.322 x 147.15 um (52.0%) and the die 275.778 x 149.31 um.
 
 The slice is 60.48 x 80.46 um. Its eight lane memories stand in facing pairs, the even lane of
 each pair mirrored, across 10 um pin channels, and the four pairs stand two by two against the
@@ -440,9 +442,11 @@ remaining area.
 
 The four slices stand in a row along the south of the core, slice 0 at the west, 65.664 um apart,
 so the channels between them are 5.18 um (the limit is 12 um). The row of four is 257.5 um wide
-and centred, with bays of about 13 um at each end. The band above them is 61.29 um deep rather
-than the 42 um first planned, because the top's logic came out at twice its estimate and the
-slice at half of its own. Each slice's spill memory stands in the band above that slice.
+and centred, with bays of about 7.4 um at each end. The channels and bays hold no rows and are
+blocked for placement, since a cell deep in them would lie beyond every spare cluster. The band
+above the slices is 66.69 um deep rather than the 42 um first planned, because the top's logic
+came out at twice its estimate and the slice at half of its own. Each slice's spill memory
+stands in the band above that slice.
 
 Each spill memory stands unturned against the north edge of the core, at the end of its slice
 away from the band's middle, and its pin edge faces the rest of that slice (slices 0 and 1 at
@@ -460,18 +464,18 @@ tracks across its depth.
    * - Layer
      - Tracks
    * - M2
-     - 717
+     - 857
    * - M4
-     - 575
+     - 688
    * - M6
-     - 815
+     - 887
    * - Total
-     - 2,107
+     - 2,432
 
-The memory blocks M2 to M4 over its own height. In the placements of runs top-13 and top-14,
-about 250, 800, 1,580 and 230 nets crossed the memories of slices 0 to 3, so memory 2 takes
-three quarters of its tracks, and global routing on M2 to M7 overflowed beside it (run top-13).
-The band's capacity at memory 2 is still open (review finding DR-12).
+The memory blocks M2 to M4 over its own height. In the placement of run top-16, 152, 797, 1,377
+and 160 nets crossed the memories of slices 0 to 3, so memory 2 takes 57% of its tracks, and
+global routing on M2 to M7 ended without overflow. On the 2:1 core the band offered 2,107 tracks
+there, memory 2 took 81% of them, and global routing overflowed 733 edges (run top-15).
 
 Power grid
 ----------

@@ -97,12 +97,12 @@ if {[llength $arguments] == 2} {
     puts "FAIL utilization: [lindex $arguments 0] holds [$block getName], not cabinet_rcu"
     exit 1
   }
-  outline $block 286.578 143.91
+  outline $block 275.778 149.31
   set core [$block getCoreArea]
   set core_width [um $block [$core dx]]
   set core_height [um $block [$core dy]]
-  if {abs($core_width - 283.122) > 0.0005 || abs($core_height - 141.75) > 0.0005} {
-    fail [format "core %.3f x %.3f um, not the specification's 283.122 x 141.75 um" $core_width $core_height]
+  if {abs($core_width - 272.322) > 0.0005 || abs($core_height - 147.15) > 0.0005} {
+    fail [format "core %.3f x %.3f um, not the specification's 272.322 x 147.15 um" $core_width $core_height]
   }
 
   set top_cells 0.0

@@ -69,4 +69,27 @@ foreach row [$block getRows] {
 }
 utl::info FLW 946 [format "%d rows cut under the spill memories, above y = %.3f um" $cut $feed_top]
 
+# No rows below the band. A cell placed deep in a channel or a bay lies beyond every spare
+# cluster, and the 5.2 um channels have no room for one of their own (run top-15).
+set band_bottom [expr {round($top(band_bottom) * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= $band_bottom} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+utl::info FLW 947 [format "%d rows removed below the band, under y = %.3f um" $removed $top(band_bottom)]
+
+# The global placer ignores rows, so the channels and bays below the band are blocked too.
+lassign $top(core) core_llx core_lly core_urx core_ury
+set west $core_llx
+foreach x [concat $top(slice_x) [list $core_urx]] {
+  if {$x > $west} {
+    odb::dbBlockage_create $block [expr {round($west * $dbu)}] [expr {round($core_lly * $dbu)}] \
+      [expr {round($x * $dbu)}] $band_bottom
+  }
+  set west [expr {$x + $top(slice_w)}]
+}
+
 source $::env(TOP_FLOW_DIR)/fences.tcl

@@ -29,7 +29,10 @@ foreach inst [$block getInsts] {
 }
 
 # Cluster sites on a grid whose cells reach no farther than SPARE_REACH from their centre.
-# A site that falls on a macro moves to the nearest cell.
+# A site that falls on a macro or a placement blockage moves to the nearest cell.
+foreach blockage [$block getBlockages] {
+  lappend macros [$blockage getBBox]
+}
 set core [$block getCoreArea]
 set pitch [expr {$reach * sqrt(2.0)}]
 set columns [expr {int(ceil([$core dx] / $pitch))}]
