@@ -150,6 +150,9 @@ module rcu_sched
   logic                      drain_available;
   logic                      line_begin;
   logic                      drain_begin;
+  logic                      offer_even;
+  logic                      offer_odd;
+  logic                      offer_drain;
   logic                      load_even;
   logic                      load_odd;
   logic                      load_drain;
@@ -224,9 +227,12 @@ module rcu_sched
   assign drain_begin = write_state == W_IDLE && drain_available;
   assign line_begin = write_state == W_IDLE && !drain_available && read_state == R_LINE_WAIT && !pack_active;
 
-  assign load_even = write_state == W_LINE_EVEN && even_age == 2'd2 && wb_free;
-  assign load_odd = write_state == W_LINE_ODD && odd_sent && odd_age == 2'd2 && wb_free;
-  assign load_drain = write_state == W_DRAIN_WAIT && &drain_ready && wb_free;
+  assign offer_even = write_state == W_LINE_EVEN && even_age == 2'd2;
+  assign offer_odd = write_state == W_LINE_ODD && odd_sent && odd_age == 2'd2;
+  assign offer_drain = write_state == W_DRAIN_WAIT && &drain_ready;
+  assign load_even = offer_even && wb_free;
+  assign load_odd = offer_odd && wb_free;
+  assign load_drain = offer_drain && wb_free;
 
   // The odd beat command changes the slices' beat data two cycles later. It goes out once the
   // even half is in the writeback register, or right after the even command when the register
@@ -509,7 +515,8 @@ module rcu_sched
     end
   end
 
-  assign wb_load = load_even || load_odd || load_drain;
+  // The beat is offered without wb_free, which the writeback register adds at its own enable.
+  assign wb_load = offer_even || offer_odd || offer_drain;
   assign wb_drain = write_state == W_DRAIN_WAIT;
   assign wb_odd = wb_drain ? drain_odd : write_state == W_LINE_ODD;
   assign wb_warp = wb_drain ? part_warp[part_drain] : line_warp;

@@ -36,6 +36,9 @@ module rcu_wb_out
 
   logic                                        valid_q;
   logic                                        accept;
+  logic                                        asked;
+  logic                                        held;
+  logic                                        take;
   logic                                        line_q;
   logic                                        part_q;
   logic                                        slot_q;
@@ -61,33 +64,31 @@ module rcu_wb_out
   assign accept_warp = wb_warp;
   assign accept_slot = slot_q;
 
+  // load enable
+  // load offers a beat, which the register takes when it is free. It also takes every reset
+  // cycle, so that the fields clear through the same enable. wb_ready enables about 1,071
+  // registers along the edge, so it enters at the last gate, after the offer and the reset.
+  assign asked = load || !rst_n;
+  assign held = valid_q && rst_n;
+  assign take = asked && (!held || wb_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
-    end else if (load) begin
+    end else if (load && free) begin
       valid_q <= 1'b1;
     end else if (wb_ready) begin
       valid_q <= 1'b0;
     end
   end
 
-  // The transfer fields reset, so that no control output is unknown after a reset (found by the
-  // four-state reset simulation). The wide data register has no reset.
+  // The transfer fields clear in reset, so that no control output is unknown after a reset
+  // (found by the four-state reset simulation). The wide data register has no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wb_mask <= '0;
-      wb_warp <= '0;
-      wb_reg <= '0;
-    end else if (load) begin
-      wb_mask <= mask_next;
-      wb_warp <= warp;
-      wb_reg <= register;
-    end
-  end
-
-  // the wide load enable is load alone, a short path from wb_ready
-  always_ff @(posedge clk) begin
-    if (load) begin
+    if (take) begin
+      wb_mask <= rst_n ? mask_next : '0;
+      wb_warp <= rst_n ? warp : '0;
+      wb_reg <= rst_n ? register : '0;
       wb_data <= drain ? drain_data : beat_data;
       line_q <= last_line;
       part_q <= last_part;
@@ -111,9 +112,9 @@ module rcu_wb_out
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     wb_valid |-> (wb_mask & (wb_mask >> 1) & {(SLICES * HALF){2'b01}}) == '0);
 
-  // a beat is never replaced before it is taken
+  // a stalled beat is never replaced
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
-    load |-> free);
+    valid_q && !wb_ready |-> !take);
 `endif
 
 endmodule
