@@ -12,6 +12,10 @@ export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_canonicalize.tcl
 export SDC_FILE = $(TOP_FLOW_DIR)/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
+# The writeback output registers load on wb_ready, 425 ps into the cycle.
+export SYNTH_UNGATED_WIRES = wb_data wb_mask wb_warp wb_reg u_wb_out.line_q u_wb_out.part_q \
+  u_wb_out.slot_q
+
 # slice abstract and spill memory
 SLICE_VIEWS ?= $(PROJECT_ROOT)/build/rcu_slice/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_VIEWS)/rcu_slice.lef

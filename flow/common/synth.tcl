@@ -10,6 +10,18 @@ synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) \
 chformal -remove
 delete {t:$print}
 
+# ungated registers
+# The registers that drive the wires named here keep their enable as a multiplexer, because
+# the enable arrives too late for a clock gate's setup ahead of its early clock. Two steps of
+# the input cone reach a register through a port's alias.
+if { [env_var_exists_and_non_empty SYNTH_UNGATED_WIRES] } {
+  set ungated {}
+  foreach wire $::env(SYNTH_UNGATED_WIRES) {
+    lappend ungated w:$wire %ci2
+  }
+  dffunmap -ce-only {*}$ungated
+}
+
 # clock gates
 # A gate for fewer registers than this costs more area than their enable muxes.
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
