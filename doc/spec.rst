@@ -553,3 +553,9 @@ Later RTL changes need such a reason too. These were made after the freeze:
        pending read request, through the clock-gate wrapper ``rcu_clock_gate``
      - the top's static drop at the slice's own power, 4.04% and 5.32% against 2.0% (run
        top-12), with 46.7 of the slice's 61.4 mW in the lane memories' clock pins (run slice-09)
+   * - The scheduler offers a writeback beat without the output register's free flag, and the
+       register adds ``wb_ready`` in the last gate of its load enable, which also takes the reset.
+       Synthesis leaves the writeback output registers without clock gates
+     - top placement at -129.0 ps from ``wb_ready`` through four gates ahead of the enable tree
+       (52 endpoints), and the writeback clock gates' enable at -127.9 ps after the clock tree
+       (runs top-14 and top-wb-01)
