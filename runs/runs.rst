@@ -320,3 +320,13 @@ wires. Records of the runs are beside this table.
      - A 733 (30 rounds), B 0 (4 rounds), C stopped in placement
      - -
      - -
+   * - top-wb-01
+     - ``cabinet_rcu``
+     - ``faf5bd6``
+     - clock tree, and global route from placement (specification's outline)
+     - -64.1 / -301.7 / -13.3
+     - -2,840 / -59,717 / -249
+     - +8.9
+     - 909 (30 rounds)
+     - -
+     - 48,175 cells (synthesis)
