@@ -247,7 +247,8 @@ only and carry a 10% derate. Setup is signed off at SS (0.63 V, 100 C), and hold
 Full scan covers both levels. Chains stay within one level and one clock domain and hold at most
 about 1,000 flops each. Every slice chain reaches its own top-level ``scan_in`` and ``scan_out``
 pins. Clock gates are ``ICGx1`` cells whose test enable is driven by ``scan_en``. Synthesis
-infers the register clock gates. Each lane memory's write and read clocks pass through gates
+infers the register clock gates, except on the writeback output registers, whose load enable
+arrives with ``wb_ready`` too late for a gate's setup and is kept as a multiplexer. Each lane memory's write and read clocks pass through gates
 of their own in the RTL (``rcu_clock_gate``), enabled by the write and by the pending read
 request, so that an idle memory takes no clock.
 
