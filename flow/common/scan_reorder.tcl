@@ -1,0 +1,364 @@
+set block [ord::get_db_block]
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Open tour through the points from and back to the first one: nearest neighbour, then 2-opt over
+# each point's nearest neighbours.
+proc order_points {points} {
+  set count [llength $points]
+  set neighbours {}
+  for {set i 0} {$i < $count} {incr i} {
+    set ranked {}
+    for {set j 0} {$j < $count} {incr j} {
+      if {$i != $j} {
+        lappend ranked [list [distance [lindex $points $i] [lindex $points $j]] $j]
+      }
+    }
+    lappend neighbours [lmap pair [lrange [lsort -integer -index 0 $ranked] 0 9] {lindex $pair 1}]
+  }
+
+  set tour {0}
+  set free [dict create]
+  for {set i 1} {$i < $count} {incr i} {
+    dict set free $i 1
+  }
+  set last 0
+  while {[dict size $free]} {
+    set best ""
+    foreach j [dict keys $free] {
+      set d [distance [lindex $points $last] [lindex $points $j]]
+      if {$best eq "" || $d < $best} {
+        set best $d
+        set next $j
+      }
+    }
+    lappend tour $next
+    dict unset free $next
+    set last $next
+  }
+
+  set improved 1
+  for {set pass 0} {$improved && $pass < 50} {incr pass} {
+    set improved 0
+    for {set k 0} {$k < $count} {incr k} {
+      set position([lindex $tour $k]) $k
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set a [lindex $tour $i]
+      set b [lindex $tour [expr {($i + 1) % $count}]]
+      set ab [distance [lindex $points $a] [lindex $points $b]]
+      foreach c [lindex $neighbours $a] {
+        set j $position($c)
+        set d [lindex $tour [expr {($j + 1) % $count}]]
+        if {$c == $b || $d == $a} {
+          continue
+        }
+        set gain [expr {$ab + [distance [lindex $points $c] [lindex $points $d]] -
+          [distance [lindex $points $a] [lindex $points $c]] -
+          [distance [lindex $points $b] [lindex $points $d]]}]
+        if {$gain > 0} {
+          set low [expr {min($i, $j) + 1}]
+          set high [expr {max($i, $j)}]
+          set tour [concat [lrange $tour 0 [expr {$low - 1}]] \
+            [lreverse [lrange $tour $low $high]] [lrange $tour [expr {$high + 1}] end]]
+          for {set k $low} {$k <= $high} {incr k} {
+            set position([lindex $tour $k]) $k
+          }
+          set improved 1
+          set a [lindex $tour $i]
+          set b [lindex $tour [expr {($i + 1) % $count}]]
+          set ab [distance [lindex $points $a] [lindex $points $b]]
+        }
+      }
+    }
+  }
+
+  set start [lsearch -exact $tour 0]
+  return [concat [lrange $tour $start end] [lrange $tour 0 [expr {$start - 1}]]]
+}
+
+# Scan flop or input port behind a net, through buffers and inverters: the kind, the flop or the
+# port's name, the cells passed, the inversions, and the input pins passed.
+proc scan_driver {net} {
+  set cells {}
+  set inversions 0
+  set pins {}
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $cells $inversions $pins]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      return [list flop $inst $cells $inversions $pins]
+    }
+    if {![regexp {^(BUF|INV)} $master -> kind]} {
+      return {}
+    }
+    if {$kind eq "INV"} {
+      incr inversions
+    }
+    lappend cells $inst
+    set pin [$inst findITerm A]
+    lappend pins $pin
+    set net [$pin getNet]
+  }
+  return {}
+}
+
+# Register or port behind a data pin through buffers alone, as the stitching step traced it.
+proc data_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [list port [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return [list register $inst]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# chains as stitched
+set report_file $::env(REPORTS_DIR)/scan_chains.txt
+if {![file readable $report_file]} {
+  utl::error FLW 970 "no chain report $report_file"
+}
+set chains {}
+set domain_of {}
+set report [open $report_file]
+set line_number 0
+set current ""
+while {[gets $report line] >= 0} {
+  incr line_number
+  if {[regexp {^chain (\d+) clock (\S+) flops (\d+) inverter ([01])$} $line -> index clock length inverted]} {
+    if {[dict exists $chains $index]} {
+      utl::error FLW 971 "$report_file:$line_number: chain $index listed twice"
+    }
+    dict set chains $index [dict create clock $clock length $length inverted $inverted flops {}]
+    set current $index
+  } elseif {[regexp {^  (\S+)$} $line -> name] && $current ne ""} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+      utl::error FLW 972 "$report_file:$line_number: $name is not a scan flop of the design"
+    }
+    if {[dict exists $domain_of $name]} {
+      utl::error FLW 971 "$report_file:$line_number: $name is listed twice"
+    }
+    dict set domain_of $name [dict get $chains $current clock]
+    dict with chains $current {
+      lappend flops $inst
+    }
+  } else {
+    utl::error FLW 971 "$report_file:$line_number: cannot read '$line'"
+  }
+}
+close $report
+if {![dict size $chains]} {
+  utl::error FLW 971 "$report_file lists no chain"
+}
+
+set asynchronous [expr {[info exists ::env(SCAN_ASYNC_INPUTS)] ? $::env(SCAN_ASYNC_INPUTS) : {}}]
+set changes_before 0
+set changes_after 0
+dict for {index chain} $chains {
+  dict with chain {}
+  if {[llength $flops] != $length || $length < 2 || $inverted != $length % 2} {
+    utl::error FLW 971 "chain $index lists [llength $flops] flops against its count $length, inverter $inverted"
+  }
+
+  # Each link must trace back to the flop before it, and the first to the chain's scan_in, or the
+  # report does not describe this netlist.
+  set head_net [[[lindex $flops 0] findITerm SI] getNet]
+  lassign [scan_driver $head_net] kind source cells inversions
+  if {$kind ne "port" || $source ne "scan_in\[$index\]" || $inversions} {
+    utl::error FLW 973 "chain $index: [[lindex $flops 0] getName] is not fed by scan_in\[$index\]"
+  }
+  set spare_buffers {}
+  for {set k 1} {$k < $length} {incr k} {
+    set flop [lindex $flops $k]
+    set previous [lindex $flops [expr {$k - 1}]]
+    lassign [scan_driver [[$flop findITerm SI] getNet]] kind source cells inversions
+    if {$kind ne "flop" || $source ne $previous || $inversions} {
+      utl::error FLW 973 "chain $index: [$flop getName] does not follow [$previous getName]"
+    }
+    lappend spare_buffers {*}$cells
+  }
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_out eq "NULL"} {
+    utl::error FLW 973 "chain $index has no scan_out port"
+  }
+  lassign [scan_driver [$scan_out getNet]] kind source cells inversions pins
+  if {$kind ne "flop" || $source ne [lindex $flops end] || $inversions != $inverted || ![llength $pins]} {
+    utl::error FLW 973 "chain $index: scan_out\[$index\] is not fed by [[lindex $flops end] getName]"
+  }
+
+  # The chain's end leaves at the first net on the way back from scan_out that also feeds other
+  # logic, because a buffer placed by repair may serve the old last flop's functional loads too.
+  foreach pin $pins {
+    set tail_pin $pin
+    if {[llength [[$pin getNet] getITerms]] > 2} {
+      break
+    }
+  }
+
+  # flops by clock leaf net
+  set groups {}
+  set previous_net ""
+  foreach flop $flops {
+    set clock_net [[$flop findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      utl::error FLW 974 "[$flop getName] has no clock net"
+    }
+    dict lappend groups [$clock_net getName] $flop
+    if {$previous_net ne "" && $clock_net ne $previous_net} {
+      incr changes_before
+    }
+    set previous_net $clock_net
+  }
+
+  # Groups follow a tour from the chain's ports, and each group is toured from where the last one
+  # ended, in the direction that ends nearer the next group.
+  set centres {}
+  dict for {net members} $groups {
+    set x 0
+    set y 0
+    foreach flop $members {
+      lassign [inst_centre $flop] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set ports {}
+  foreach bterm [list $scan_in $scan_out] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend ports [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set origin [list [expr {([lindex $ports 0 0] + [lindex $ports 1 0]) / 2}] \
+    [expr {([lindex $ports 0 1] + [lindex $ports 1 1]) / 2}]]
+  set group_order [lmap node [lrange [order_points [concat [list $origin] $centres]] 1 end] {
+    expr {$node - 1}
+  }]
+  set order {}
+  set here $origin
+  foreach group $group_order next [lrange $group_order 1 end] {
+    set members [lindex [dict values $groups] $group]
+    set points [list $here]
+    foreach flop $members {
+      lappend points [inst_centre $flop]
+    }
+    set path [lmap node [lrange [order_points $points] 1 end] {lindex $members [expr {$node - 1}]}]
+    set target [expr {$next eq "" ? $origin : [lindex $centres $next]}]
+    if {[distance [inst_centre [lindex $path 0]] $target] < [distance [inst_centre [lindex $path end]] $target]} {
+      set path [lreverse $path]
+    }
+    lappend order {*}$path
+    set here [inst_centre [lindex $path end]]
+  }
+
+  # no chain ends on a first stage
+  for {set last [expr {$length - 1}]} {$last > 0} {incr last -1} {
+    set flop [lindex $order $last]
+    lassign [data_source [$flop findITerm D]] kind source
+    if {!(($kind eq "port" && $source in $asynchronous) ||
+          ($kind eq "register" && [dict exists $domain_of [$source getName]] &&
+           [dict get $domain_of [$source getName]] ne $clock))} {
+      break
+    }
+  }
+  if {$last < $length - 1} {
+    set order [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] \
+      [list [lindex $order $last]]]
+  }
+
+  if {[lsort $order] ne [lsort $flops]} {
+    utl::error FLW 977 "chain $index lost or gained flops in its new order"
+  }
+  dict set chains $index [dict merge $chain [dict create order $order head_net $head_net \
+    tail_pin $tail_pin spare_buffers $spare_buffers clock_nets [dict size $groups]]]
+}
+
+# Links change only once every chain has been read and traced.
+dict for {index chain} $chains {
+  dict with chain {}
+  foreach flop $flops {
+    [$flop findITerm SI] disconnect
+  }
+  $tail_pin disconnect
+  [[lindex $order 0] findITerm SI] connect $head_net
+  for {set k 1} {$k < $length} {incr k} {
+    set net [[[lindex $order [expr {$k - 1}]] findITerm QN] getNet]
+    [[lindex $order $k] findITerm SI] connect $net
+  }
+  $tail_pin connect [[[lindex $order end] findITerm QN] getNet]
+
+  # Buffers that fed only scan inputs now drive nothing.
+  set removed 1
+  while {$removed} {
+    set removed 0
+    set kept {}
+    foreach buffer $spare_buffers {
+      set output [[$buffer findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+        lappend kept $buffer
+        continue
+      }
+      odb::dbInst_destroy $buffer
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      set removed 1
+    }
+    set spare_buffers $kept
+  }
+
+  set previous_net ""
+  foreach flop $order {
+    set clock_net [[$flop findITerm CLK] getNet]
+    if {$previous_net ne "" && $clock_net ne $previous_net} {
+      incr changes_after
+    }
+    set previous_net $clock_net
+  }
+  utl::info FLW 975 "scan chain $index on $clock: $length flops on $clock_nets clock nets"
+}
+
+set report [open $report_file w]
+dict for {index chain} $chains {
+  dict with chain {}
+  puts $report "chain $index clock $clock flops $length inverter $inverted"
+  foreach flop $order {
+    puts $report "  [$flop getName]"
+  }
+}
+close $report
+utl::info FLW 976 "scan chains reordered by clock net: $changes_before changes of clock net along the chains before, $changes_after after"
+estimate_parasitics -placement
