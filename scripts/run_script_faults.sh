@@ -73,5 +73,12 @@ expect_failure top_band_tracks "need more than 75% of the band's tracks" \
   env ODB="$(broken top_band_tracks top_band_blocked.tcl "$top/3_place.odb")" \
   openroad -no_init -no_splash -exit scripts/top_band_tracks.tcl
 
+mkdir -p "$out/scan_reorder"
+cp "$top/../reports/scan_chains.txt" "$out/scan_reorder/scan_chains.txt"
+expect_failure scan_reorder "does not follow" \
+  env REPORTS_DIR="$out/scan_reorder" openroad -no_init -no_splash -exit \
+  -db "$(FAULT_CHAINS=$out/scan_reorder/scan_chains.txt \
+    broken scan_reorder top_scan_link_moved.tcl "$top/3_place.odb")" flow/common/scan_reorder.tcl
+
 echo "faults: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
