@@ -1,16 +1,17 @@
 set block [ord::get_db_block]
+set ::scan_clock_change [expr {40 * [$block getDbUnitsPerMicron]}]
 
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
+# Manhattan distance, plus a fixed cost between points on different clock nets
 proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  if {[lindex $a 2] ne [lindex $b 2]} {
+    incr length $::scan_clock_change
+  }
+  return $length
 }
 
 # Open tour through the points from and back to the first one: nearest neighbour, then 2-opt over
-# each point's nearest neighbours.
+# each point's nearest neighbours, as the stitching step orders a chain.
 proc order_points {points} {
   set count [llength $points]
   set neighbours {}
@@ -228,61 +229,34 @@ dict for {index chain} $chains {
     }
   }
 
-  # flops by clock leaf net
-  set groups {}
-  set previous_net ""
-  foreach flop $flops {
-    set clock_net [[$flop findITerm CLK] getNet]
-    if {$clock_net eq "NULL"} {
-      utl::error FLW 974 "[$flop getName] has no clock net"
-    }
-    dict lappend groups [$clock_net getName] $flop
-    if {$previous_net ne "" && $clock_net ne $previous_net} {
-      incr changes_before
-    }
-    set previous_net $clock_net
-  }
-
-  # Groups follow a tour from the chain's ports, and each group is toured from where the last one
-  # ended, in the direction that ends nearer the next group.
-  set centres {}
-  dict for {net members} $groups {
-    set x 0
-    set y 0
-    foreach flop $members {
-      lassign [inst_centre $flop] flop_x flop_y
-      incr x $flop_x
-      incr y $flop_y
-    }
-    lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
-  }
+  # One tour through the flops from and back to the chain's ports, each point carrying the net on
+  # its clock pin. A step from one clock net to another costs as much as 40 um of wire, so the
+  # flops of each leaf stay together and the tour still takes the shortest way through them.
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set ports {}
   foreach bterm [list $scan_in $scan_out] {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     lappend ports [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set origin [list [expr {([lindex $ports 0 0] + [lindex $ports 1 0]) / 2}] \
-    [expr {([lindex $ports 0 1] + [lindex $ports 1 1]) / 2}]]
-  set group_order [lmap node [lrange [order_points [concat [list $origin] $centres]] 1 end] {
-    expr {$node - 1}
-  }]
-  set order {}
-  set here $origin
-  foreach group $group_order next [lrange $group_order 1 end] {
-    set members [lindex [dict values $groups] $group]
-    set points [list $here]
-    foreach flop $members {
-      lappend points [inst_centre $flop]
+  set points [list [list [expr {([lindex $ports 0 0] + [lindex $ports 1 0]) / 2}] \
+    [expr {([lindex $ports 0 1] + [lindex $ports 1 1]) / 2}] ""]]
+  set clock_nets {}
+  set previous_net ""
+  foreach flop $flops {
+    set clock_net [[$flop findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      utl::error FLW 974 "[$flop getName] has no clock net"
     }
-    set path [lmap node [lrange [order_points $points] 1 end] {lindex $members [expr {$node - 1}]}]
-    set target [expr {$next eq "" ? $origin : [lindex $centres $next]}]
-    if {[distance [inst_centre [lindex $path 0]] $target] < [distance [inst_centre [lindex $path end]] $target]} {
-      set path [lreverse $path]
+    set box [$flop getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [$clock_net getName]]
+    dict set clock_nets [$clock_net getName] 1
+    if {$previous_net ne "" && $clock_net ne $previous_net} {
+      incr changes_before
     }
-    lappend order {*}$path
-    set here [inst_centre [lindex $path end]]
+    set previous_net $clock_net
   }
+  set order [lmap node [lrange [order_points $points] 1 end] {lindex $flops [expr {$node - 1}]}]
 
   # no chain ends on a first stage
   for {set last [expr {$length - 1}]} {$last > 0} {incr last -1} {
@@ -303,7 +277,7 @@ dict for {index chain} $chains {
     utl::error FLW 977 "chain $index lost or gained flops in its new order"
   }
   dict set chains $index [dict merge $chain [dict create order $order head_net $head_net \
-    tail_pin $tail_pin spare_buffers $spare_buffers clock_nets [dict size $groups]]]
+    tail_pin $tail_pin spare_buffers $spare_buffers clock_nets [dict size $clock_nets]]]
 }
 
 # Links change only once every chain has been read and traced.
