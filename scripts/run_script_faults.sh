@@ -75,7 +75,7 @@ expect_failure top_band_tracks "need more than 75% of the band's tracks" \
 
 mkdir -p "$out/scan_reorder"
 cp "$top/../reports/scan_chains.txt" "$out/scan_reorder/scan_chains.txt"
-expect_failure scan_reorder "does not follow" \
+expect_failure scan_reorder "in the netlist misses" \
   env REPORTS_DIR="$out/scan_reorder" openroad -no_init -no_splash -exit \
   -db "$(FAULT_CHAINS=$out/scan_reorder/scan_chains.txt \
     broken scan_reorder top_scan_link_moved.tcl "$top/3_place.odb")" flow/common/scan_reorder.tcl

@@ -194,38 +194,49 @@ dict for {index chain} $chains {
     utl::error FLW 971 "chain $index lists [llength $flops] flops against its count $length, inverter $inverted"
   }
 
-  # Each link must trace back to the flop before it, and the first to the chain's scan_in, or the
-  # report does not describe this netlist.
-  set head_net [[[lindex $flops 0] findITerm SI] getNet]
-  lassign [scan_driver $head_net] kind source cells inversions
-  if {$kind ne "port" || $source ne "scan_in\[$index\]" || $inversions} {
-    utl::error FLW 973 "chain $index: [[lindex $flops 0] getName] is not fed by scan_in\[$index\]"
-  }
-  set spare_buffers {}
-  for {set k 1} {$k < $length} {incr k} {
-    set flop [lindex $flops $k]
-    set previous [lindex $flops [expr {$k - 1}]]
-    lassign [scan_driver [[$flop findITerm SI] getNet]] kind source cells inversions
-    if {$kind ne "flop" || $source ne $previous || $inversions} {
-      utl::error FLW 973 "chain $index: [$flop getName] does not follow [$previous getName]"
-    }
-    lappend spare_buffers {*}$cells
-  }
+  # The chain is traced in the netlist from scan_out back to scan_in, and must hold exactly the
+  # flops that the report lists. Their order may differ, since this step rewrites the report and
+  # the clock stage can run again from the stitched placement.
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   if {$scan_out eq "NULL"} {
     utl::error FLW 973 "chain $index has no scan_out port"
   }
-  lassign [scan_driver [$scan_out getNet]] kind source cells inversions pins
-  if {$kind ne "flop" || $source ne [lindex $flops end] || $inversions != $inverted || ![llength $pins]} {
-    utl::error FLW 973 "chain $index: scan_out\[$index\] is not fed by [[lindex $flops end] getName]"
+  lassign [scan_driver [$scan_out getNet]] kind flop cells inversions pins
+  if {$kind ne "flop" || $inversions != $inverted} {
+    utl::error FLW 973 "chain $index: scan_out\[$index\] is not fed by a scan flop with the report's inversion"
   }
 
   # The chain's end leaves at the first net on the way back from scan_out that also feeds other
-  # logic, because a buffer placed by repair may serve the old last flop's functional loads too.
+  # logic, because a buffer placed by repair may serve the last flop's functional loads too.
   foreach pin $pins {
     set tail_pin $pin
     if {[llength [[$pin getNet] getITerms]] > 2} {
       break
+    }
+  }
+
+  set traced {}
+  set spare_buffers {}
+  while {1} {
+    lappend traced $flop
+    if {[llength $traced] > $length} {
+      utl::error FLW 973 "chain $index holds more flops in the netlist than the $length of the report"
+    }
+    set head_net [[$flop findITerm SI] getNet]
+    lassign [scan_driver $head_net] kind source cells inversions
+    if {$kind eq "port" && $source eq "scan_in\[$index\]" && !$inversions} {
+      break
+    }
+    if {$kind ne "flop" || $inversions} {
+      utl::error FLW 973 "chain $index: [$flop getName] is fed by neither a scan flop nor scan_in\[$index\]"
+    }
+    lappend spare_buffers {*}$cells
+    set flop $source
+  }
+  set traced [lreverse $traced]
+  foreach flop $flops {
+    if {$flop ni $traced} {
+      utl::error FLW 973 "chain $index in the netlist misses [$flop getName], which the report lists"
     }
   }
 
@@ -242,7 +253,7 @@ dict for {index chain} $chains {
     [expr {([lindex $ports 0 1] + [lindex $ports 1 1]) / 2}] ""]]
   set clock_nets {}
   set previous_net ""
-  foreach flop $flops {
+  foreach flop $traced {
     set clock_net [[$flop findITerm CLK] getNet]
     if {$clock_net eq "NULL"} {
       utl::error FLW 974 "[$flop getName] has no clock net"
@@ -256,7 +267,7 @@ dict for {index chain} $chains {
     }
     set previous_net $clock_net
   }
-  set order [lmap node [lrange [order_points $points] 1 end] {lindex $flops [expr {$node - 1}]}]
+  set order [lmap node [lrange [order_points $points] 1 end] {lindex $traced [expr {$node - 1}]}]
 
   # no chain ends on a first stage
   for {set last [expr {$length - 1}]} {$last > 0} {incr last -1} {
@@ -273,9 +284,6 @@ dict for {index chain} $chains {
       [list [lindex $order $last]]]
   }
 
-  if {[lsort $order] ne [lsort $flops]} {
-    utl::error FLW 977 "chain $index lost or gained flops in its new order"
-  }
   dict set chains $index [dict merge $chain [dict create order $order head_net $head_net \
     tail_pin $tail_pin spare_buffers $spare_buffers clock_nets [dict size $clock_nets]]]
 }

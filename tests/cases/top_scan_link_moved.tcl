@@ -1,6 +1,6 @@
 # A stitched top whose netlist no longer matches its chain report: the middle flop of chain 20
-# takes its scan input from the flop two places up. Reordering must refuse to relink it. Reads
-# FAULT_IN and the chain report FAULT_CHAINS, writes FAULT_OUT.
+# takes its scan input from the flop two places up, so the chain skips one flop. Reordering must
+# refuse to relink it. Reads FAULT_IN and the chain report FAULT_CHAINS, writes FAULT_OUT.
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
 
