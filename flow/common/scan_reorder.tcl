@@ -123,7 +123,8 @@ proc scan_driver {net} {
   return {}
 }
 
-# Register or port behind a data pin through buffers alone, as the stitching step traced it.
+# Register or port behind a data pin through buffers and inverters. Every scan flop has only QN,
+# so a synchronizer's first stage takes the other clock's register through an inverter.
 proc data_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
@@ -138,7 +139,7 @@ proc data_source {iterm} {
     if {[[$inst getMaster] isSequential]} {
       return [list register $inst]
     }
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       return {}
     }
     set net [[$inst findITerm A] getNet]
