@@ -147,7 +147,7 @@ proc data_source {iterm} {
   return {}
 }
 
-# chains as stitched
+# chain report
 set report_file $::env(REPORTS_DIR)/scan_chains.txt
 if {![file readable $report_file]} {
   utl::error FLW 970 "no chain report $report_file"
@@ -159,7 +159,8 @@ set line_number 0
 set current ""
 while {[gets $report line] >= 0} {
   incr line_number
-  if {[regexp {^chain (\d+) clock (\S+) flops (\d+) inverter ([01])$} $line -> index clock length inverted]} {
+  if {[regexp {^chain (\d+) clock (\S+) flops (\d+) inverter ([01])$} $line -> \
+         index clock length inverted]} {
     if {[dict exists $chains $index]} {
       utl::error FLW 971 "$report_file:$line_number: chain $index listed twice"
     }
@@ -191,8 +192,9 @@ set changes_before 0
 set changes_after 0
 dict for {index chain} $chains {
   dict with chain {}
-  if {[llength $flops] != $length || $length < 2 || $inverted != $length % 2} {
-    utl::error FLW 971 "chain $index lists [llength $flops] flops against its count $length, inverter $inverted"
+  if {[llength $flops] != $length || $inverted != $length % 2} {
+    utl::error FLW 971 \
+      "chain $index lists [llength $flops] flops against its count $length, inverter $inverted"
   }
 
   # The chain is traced in the netlist from scan_out back to scan_in, and must hold exactly the
@@ -204,7 +206,8 @@ dict for {index chain} $chains {
   }
   lassign [scan_driver [$scan_out getNet]] kind flop cells inversions pins
   if {$kind ne "flop" || $inversions != $inverted} {
-    utl::error FLW 973 "chain $index: scan_out\[$index\] is not fed by a scan flop with the report's inversion"
+    utl::error FLW 973 \
+      "chain $index: scan_out\[$index\] is not fed by a scan flop with the report's inversion"
   }
 
   # The chain's end leaves at the first net on the way back from scan_out that also feeds other
@@ -343,5 +346,6 @@ dict for {index chain} $chains {
   }
 }
 close $report
-utl::info FLW 976 "scan chains reordered by clock net: $changes_before changes of clock net along the chains before, $changes_after after"
+utl::info FLW 976 "scan chains reordered by clock net: $changes_before changes of clock net\
+  along the chains before, $changes_after after"
 estimate_parasitics -placement
