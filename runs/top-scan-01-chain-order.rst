@@ -103,6 +103,12 @@ two places up) the step stops before it changes a link:
 
    [ERROR FLW-0973] chain 20 in the netlist misses u_alloc.victim_select\[47\]_reg, which the report lists
 
+The slice's clock stage sources the same post hook. Its repair had left 1,400 hold buffers,
+1,062 of them on paths to scan inputs, though its log reports 36, the count of its last pass.
+Run on that repaired database, the step relinked the four chains (1,265 changes of clock net
+down to 224), removed the 1,037 buffers left without a load, and the shift simulation passed
+(``SCAN PASS: 4 chains, 2345 bits checked``).
+
 Run a second time on the same tree with the report that it had rewritten, as happens when the
 clock stage runs again from the stitched placement, the step traced every chain and wrote the
 same order.
@@ -111,7 +117,7 @@ What was not run
 ----------------
 
 Nothing was routed, so the cost of the 7.8 mm of added scan wiring in the band's congestion is
-not known. The slew and load counts are on placement wires. The step was not run on the slice,
-whose clock stage sources the same post hook. The rule that keeps first stages off a chain's end
-was never needed on this top, and the shift simulation ran on the clock-stage netlist, not a
-routed one. Sign-off was not run.
+not known. The slew and load counts are on placement wires. The slice's hold repair was not run
+again with the step ahead of it. The rule that keeps first stages off a chain's end was never
+needed on this top, and the shift simulation ran on the clock-stage netlist, not a routed one.
+Sign-off was not run.
