@@ -100,7 +100,7 @@ top-cts: top-place
 	$(STAGE) $(TOP_KEYS)/cts.key $(TOP_RESULTS)/4_cts.odb \
 	  $(TOP_KEYS)/place.key $(TOP_BACKEND_SETTINGS) $(TOP_SLICE_VIEWS) flow/cabinet_rcu/func.sdc \
 	  flow/cabinet_rcu/backend.sdc flow/cabinet_rcu/pre_cts.tcl flow/common/cts_detach.tcl \
-	  flow/common/cts_post.tcl -- \
+	  flow/cabinet_rcu/post_cts.tcl flow/common/scan_reorder.tcl flow/common/cts_post.tcl -- \
 	  $(TOP_BACKEND_ORFS) do-cts
 
 # Global route, which stops on any overflow, then detailed route with antenna repair and

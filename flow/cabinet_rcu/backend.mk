@@ -10,7 +10,7 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 # afterwards. The slices stay on it: the tree builder reads each slice's clock latency from the
 # clock-tree arcs of its view and drives the slice's clock pin that much earlier.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
-export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_post.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export CTS_DETACH_MASTERS = fakeregfile_128x64
 # Clock gates over more registers than this are split by location before the tree.
 export CLOCK_GATE_SINKS = 32
