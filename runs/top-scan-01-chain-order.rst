@@ -13,8 +13,10 @@ often exceeds what the launching flop's clock-to-QN leaves.
 Change
 ------
 
-``flow/common/scan_reorder.tcl`` runs in the clock stage once the tree is built and the spill
-memories hang on it, just ahead of repair. It traces each chain in the netlist from
+``flow/common/scan_reorder.tcl`` runs in the top's clock stage once the tree is built, ahead of
+the common post-tree steps and their repair (``flow/cabinet_rcu/post_cts.tcl``). The trials
+below sourced it later, after the spill memories were hung on the tree and just ahead of
+repair, which does not change which flops share a clock net. It traces each chain in the netlist from
 ``scan_out`` back to ``scan_in`` and holds it to the membership that the chain report gives.
 The same flops are then ordered as one tour from the chain's ports, with the stitching step's
 tour and a cost of 40 um of wire on each step from one clock net to another, so the flops of a
