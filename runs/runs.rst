@@ -330,3 +330,33 @@ wires. Records of the runs are beside this table.
      - 909 (30 rounds)
      - -
      - 48,175 cells (synthesis)
+   * - top-scan-01
+     - ``cabinet_rcu``
+     - ``22e1cfb``
+     - clock tree from the top-16 placement, chains reordered by clock net
+     - -170.3
+     - -5,277
+     - +8.4
+     - -
+     - -
+     - 3,896 hold buffers (7,867 stitched)
+   * - top-16
+     - ``cabinet_rcu``
+     - ``22e1cfb``
+     - detailed route, stopped near the end of its first pass (1.85:1 outline)
+     - -90.1 / -185.4 / -170.3 / -122.2
+     - -4,378 / -19,255
+     - +7.4
+     - 0 (9 rounds), 0 (15 rounds)
+     - 40,469 in the first pass at 90%
+     - 60,188 cells (route)
+   * - top-17
+     - ``cabinet_rcu``
+     - ``faf5bd6``
+     - clock tree, then routing (1.85:1 outline, chains reordered)
+     - -74.5 / -189.1 / -0.28
+     - -3,086 / -17,808
+     - +6.3
+     - 0 (10 rounds), 0 (17 rounds)
+     - -
+     - 48,175 cells (synthesis), 2,503 hold buffers
