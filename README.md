@@ -11,46 +11,48 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 
 ![Routed lane slice, run slice-09](doc/images/rcu_slice_layout.png)
 
-![Placed top with the spill memories unturned, run top-14](doc/images/cabinet_rcu_placement.png)
+![Placed top on the 1.85:1 outline, run top-17](doc/images/cabinet_rcu_placement.png)
 
 ## Status
 
 The design is not signed off. The lane slice is routed and through its ECO with clock gates on
 its lane memories, and its full `signoff` run reads SIGNOFF OPEN: every check passes but port
-skew, which is listed. The top has no GDS. Its floorplan does not yet route on the layers that
-the specification gives it, so it has no clock tree, detailed route or `signoff` run on the
-current RTL.
+skew, which is listed. The top has no GDS. On a 1.85:1 outline its global route on M2 to M7
+ends without overflow, and after the clock tree it meets setup on placement parasitics (run
+top-17), but its detailed route has not yet finished, so it has no `signoff` run.
 
 RTL freeze is declared at commit `2015a4c` (see the specification, section RTL freeze). Since
-then the allocation loop was cut at the take (reason: placed timing, run top-alloc-03) and the
+then the allocation loop was cut at the take (reason: placed timing, run top-alloc-03), the
 lane memories' clocks were gated (reason: the top's static drop at the slice's power, run
-slice-09), each listed in that section.
+slice-09), and the writeback register takes `wb_ready` at the last gate of its load enable
+(reason: the top's placed and post-tree timing, runs top-14 and top-wb-01), each listed in that
+section.
 
 The figures below name their runs (`runs/runs.rst`). Bench, coverage and mutant figures come
 from the CI check at commit `22e1cfb`. The slice's figures come from run slice-09 (RTL of
-`510907f`, unchanged in the slice since). The top's figures come from runs top-14 (RTL
-`2015a4c`), top-alloc-03 and top-15 (current RTL).
+`510907f`, unchanged in the slice since). The top's figures come from runs top-16 (RTL of
+`22e1cfb`) and top-17 (current RTL), on the flow files of this commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +5.2 ps, hold +2.3 ps, every mode and corner | slice-09 |
 | Port skew, slice | 47.15 ps at port registers | 50.2 ps at SS, 75 of 1,159 port registers over | slice-09 |
-| Core clock, top | 943 ps at SS with OCV | after a tree on `2015a4c`, -127.9 ps, on the writeback clock gate's enable (top-14) | top-14 |
-| Placed timing, top (trial netlist) | within about 5% (-47 ps) | allocation loop -18.6 ps; top -75.9 to -162.2 ps from run to run, set by `wb_ready` into the writeback registers | top-alloc-03, top-15 |
+| Core clock, top | 943 ps at SS with OCV | after the tree and its repair, -0.28 ps on placement parasitics; -55.0 ps on global-route wires, at a clock gate's enable; not yet routed | top-17 |
+| Placed timing, top | within about 5% (-47 ps) | -74.5 ps before repair (267 endpoints) | top-17 |
 | APB clock, scan shift | 5.0 ns, 10 ns | slice shift mode passes (the slice has no APB clock); the top's pclk and shift mode not yet signed off | slice-09 |
 | Slews, slice | Liberty limit 320 ps | pass at every corner, worst 244 ps at FF | slice-09 |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
 | Throughput, random lanes | recorded, no limit | 9.266 | bench, test=random_lanes |
 | Cells, slice | about 24,000 | 8,682 at `LINES` = 64 | slice-09 |
-| Cells, top | about 18,000 | 47,098 at `LINES` = 64 | top-alloc-03 |
+| Cells, top | about 18,000 | 48,175 at `LINES` = 64 | top-17 |
 | SRAM macros | 36 | 36 | synth-01 |
-| Outline | about 2:1, 52% start | die 286.578 x 143.910 um, core 283.122 x 141.750 um, 52.8% (slice 52.2%) | top-12 |
-| Channels between slices | at most 12 um | 5.184 um | top-12 |
-| SLVT share | at most 28% of cells | slice 1.0%, top 0% | slice-09, top-12 |
-| Spare cells | 2% of cell area, 20 um reach | slice 1.94% (below), farthest cell 17.9 um; top 2.68%, 17.8 um | slice-09, top-12 |
-| Scan chains | at most about 1,000 flops | slice 4 of 520 to 521; top 10 of 790 to 791 on clk, 1 of 89 on pclk; shift simulation passes through all 27 | slice-07, top-10 |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.30% VDD, 0.28% VSS (signoff, 21.1 mW); top 1.59% / 1.85% at 21.1 mW a slice (flow's analysis of the top-14 placement, not signoff's) | slice-09, top-14 |
-| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top's floorplan does not yet route on M2-M7 | slice-09, top-15 |
+| Outline | about 2:1, 52% start | die 275.778 x 149.310 um, core 272.322 x 147.150 um (1.85:1); 53.2% with the current netlist, 1.2 points over (52.9% before the writeback fix); slice 52.4% | top-17, top-16 |
+| Channels between slices | at most 12 um | 5.184 um | top-17 |
+| SLVT share | at most 28% of cells | slice 1.0%, top 1.2% after the tree | slice-09, top-17 |
+| Spare cells | 2% of cell area, 20 um reach | slice 1.94% (below), farthest cell 17.9 um; top 2.71% at placement | slice-09, top-17 |
+| Scan chains | at most about 1,000 flops | slice 4 of 520 to 521; top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree; shift simulation passes through all 27 | slice-07, top-scan-01 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.30% VDD, 0.28% VSS (signoff, 21.1 mW); top 1.73% / 1.56% of 119 mW at 21.1 mW a slice (flow's analysis of the top-16 placement, not signoff's) | slice-09, top-16 |
+| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes globally on M2-M7 without overflow; detailed route not finished | slice-09, top-16 |
 | RTL coverage | 90% lines and branches | 99.72% lines, 99.43% branches | CI at `22e1cfb` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 caught; signoff proved 1 and 2 more equivalent | CI at `22e1cfb` |
 
@@ -68,7 +70,12 @@ Closed:
   twins of another Vt, so no wire changes.
 - The slice's power and drop. Gating each lane memory's clocks with its write and read
   requests took the slice from 61.4 to 21.1 mW on the workload.
-- Scan stitching and the shift simulation on both levels.
+- Scan stitching and the shift simulation on both levels. The top's chains are reordered by
+  clock net after the tree, which halved its hold buffers (top-scan-01).
+- The writeback register's load enable takes `wb_ready` at its last gate, and the register has
+  no clock gate. No `wb_ready` path misses after the tree (top-wb-01, top-17).
+- The top's floorplan on M2 to M7: the 1.85:1 outline routes globally without overflow
+  (top-16).
 - The project's own scripts, each seen to fail on a bad input (`scripts/run_script_faults.sh`):
   - flat timing
   - the four-state reset simulation
@@ -81,32 +88,19 @@ Closed:
 
 Open, with the work that comes next:
 
-- **Top floorplan and routing.** The specification keeps the top's signals on M1 to M7.
-  - Turned R90, the spill memories' M4 pins have no access point in detailed routing
-    (`DRT-0073`, top-11). No pin-access setting (via access layer, minimum access points,
-    via in pin) changed that.
-  - Unturned at the outer ends of their slices, each memory leaves 2,107 east-west tracks in
-    the band, and 1,600 to 1,700 nets cross memory 2. Global routing overflowed (top-13,
-    top-15).
-  - With M8 as a signal layer the same floorplan routed globally in four rounds (top-14), but
-    that breaks the layer plan, and its first detailed-routing pass reached only 80% of its
-    tiles in 97 minutes.
-  - Two trials on M2 to M7 with the current RTL (top-15): a band 10.8 um deeper routed
-    globally in four rounds with 48% of the tracks at memory 2 in use, but starts at 48%
-    utilization against 52%; the same depth on a core 10.8 um narrower, which keeps 52% at an
-    aspect of 1.85, stopped in placement on a cell placed deep in a channel between slices,
-    beyond every spare cluster's reach. Next: that outline with placement blockages over the
-    channels below the band, or the slice routed on M2 to M5 so that the top's M6 runs
-    east-west over the slices.
-- **Top timing.**
-  - The allocation loop now reads -18.6 ps at placement (top-alloc-03). The top reads -75.9
-    to -162.2 ps from placement to placement, set by `wb_ready` (425 ps input delay) into the
-    writeback registers.
-  - After the tree, the writeback data register's clock gate takes its clock about 140 ps ahead
-    of the registers' mean and needs 62 ps of setup, so its enable misses by 127.9 ps (top-14).
-    Chains of delay buffers ahead of the late gates' clock pins gave -56.2 ps in a scratch
-    session, at the cost of hold on about a thousand scan inputs. Ungated enables on that
-    register are the other candidate.
+- **Top routing.** The 1.85:1 outline leaves 2,432 east-west tracks at each spill memory,
+  memory 2 takes 57% of them, and global routing on M2 to M7 ends without overflow (top-16).
+  Detailed routing is slow and starts dirty: top-16's first pass reached 40,469 violations at
+  90% of its tiles after 92 minutes and was stopped, as was top-14's. The cause is not yet
+  diagnosed, because the router reports violations only from its fifth pass. Run top-17 was
+  routing when these figures were taken. There is no top GDS, views or `signoff` run yet.
+- **Top utilization.** With the writeback fix's multiplexers the top's floorplan starts at
+  53.2% against 52% (the check allows one point), where top-16 started at 52.9%. The next
+  floorplan change should make the core about 1 um taller.
+- **Top timing.** After the tree, run top-17 reads -0.28 ps on placement parasitics and -55.0 ps
+  on global-route wires, at a clock gate's enable (189 endpoints). Clock gates take their clock
+  ahead of their registers, so their enables lose that lead; the writeback registers no longer
+  use one.
 - **Slice port skew.** 75 port registers are clocked up to 50.2 ps from the mean against
   47.15 ps. Their leaf buffers are already at the fastest Vt, so the clock stage must place them
   again. The ECO's fast-corner slew check reads one SPEF for both corners, which understated the
@@ -114,9 +108,9 @@ Open, with the work that comes next:
 - **Slice spares.** After the slice's rerun the spare clusters take 1.94% of its cell area,
   below 2%, because repair and hold buffers grew the area after the clusters were sized. The
   clusters need sizing with that growth in hand.
-- **Top IR.** With the slice's new 21.1 mW, the flow's analysis of the top-14 placement reads
-  1.59% on VDD and 1.85% on VSS against 2.0% (117 mW in all, the top's own cells vectorless).
-  Signoff's own drop run needs the routed top.
+- **Top IR.** The flow's analysis of the top-16 placement on the new die reads 1.73% on VDD
+  and 1.56% on VSS against 2.0% (119 mW in all, the top's own cells vectorless). Signoff's own
+  drop run needs the routed top.
 - **B0 grant margin.** The B0 hook gate (`rcu_eco_gate`) stands on each port's claim, but
   `few_left` settles at 548 ps against 390 ps for the offer, so a spare gate there would cost up
   to about 190 ps against the 60 ps kept. A trial placement with the B0 rule in the RTL missed
@@ -147,6 +141,17 @@ Open, with the work that comes next:
   - The lane memories' clock gates take no reset in their enables, unlike the register clock
     gates (review finding DR-11). The memories hold no reset state and their own enables still
     guard them.
+  - The scan stitching step finds a synchronizer's first stage by tracing D through buffers
+    only. On the top the other clock's register reaches D through an inverter, so its rule
+    against ending a chain there never fires. The reorder step traces inverters too and finds
+    that neither first stage ends a chain, but the stitching step should be fixed.
+  - The top's reordered chains carry 18.8 mm of scan wiring against 10.9 mm stitched
+    (top-scan-01), which the band's routing pays for.
+  - The writeback registers lose their clock gate, so the top's clock power rises by an amount
+    not yet measured, and they keep only about 7 ps of setup after the tree (top-wb-01).
+  - Timing repair's count of inserted hold buffers (RSZ-0032) reports only its last pass, so a run
+    record that quotes it can understate the buffers (slice-09 quoted 36 against about 1,400
+    in its database).
   - Slice margins are thin: setup +5.2 ps and hold +2.3 ps, both at memory write pins.
 
 `signoff/pending` lists every open item with its figure.
