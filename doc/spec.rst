@@ -247,7 +247,8 @@ only and carry a 10% derate. Setup is signed off at SS (0.63 V, 100 C), and hold
 Full scan covers both levels. Chains stay within one level and one clock domain and hold at most
 about 1,000 flops each. Every slice chain reaches its own top-level ``scan_in`` and ``scan_out``
 pins. Clock gates are ``ICGx1`` cells whose test enable is driven by ``scan_en``. Synthesis
-infers the register clock gates. Each lane memory's write and read clocks pass through gates
+infers the register clock gates, except on the writeback output registers, whose load enable
+arrives with ``wb_ready`` too late for a gate's setup and is kept as a multiplexer. Each lane memory's write and read clocks pass through gates
 of their own in the RTL (``rcu_clock_gate``), enabled by the write and by the pending read
 request, so that an idle memory takes no clock.
 
@@ -557,3 +558,9 @@ Later RTL changes need such a reason too. These were made after the freeze:
        pending read request, through the clock-gate wrapper ``rcu_clock_gate``
      - the top's static drop at the slice's own power, 4.04% and 5.32% against 2.0% (run
        top-12), with 46.7 of the slice's 61.4 mW in the lane memories' clock pins (run slice-09)
+   * - The scheduler offers a writeback beat without the output register's free flag, and the
+       register adds ``wb_ready`` in the last gate of its load enable, which also takes the reset.
+       Synthesis leaves the writeback output registers without clock gates
+     - top placement at -129.0 ps from ``wb_ready`` through four gates ahead of the enable tree
+       (52 endpoints), and the writeback clock gates' enable at -127.9 ps after the clock tree
+       (runs top-14 and top-wb-01)
