@@ -156,6 +156,183 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance at the port registers, for levels that set CTS_GATE_EARLY_PS. Sign-off holds every
+# register on a port path within 5% of the period of their mean clock arrival, and the tree
+# builder balances gated branches against the free one only coarsely.
+if {[info exists ::env(CTS_GATE_EARLY_PS)]} {
+  # registers reached from a data input or reaching an output, scan ports left out
+  proc port_clock_pins {} {
+    set inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] {get_full_name $port}] scan_*]
+    set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_*]
+    set registers {}
+    foreach pin [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
+                   [get_fanin -to [get_ports $outputs] -startpoints_only -flat]] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell]} {
+        continue
+      }
+      set master [[sta::sta_to_db_inst $cell] getMaster]
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        dict set registers [get_full_name $cell] 1
+      }
+    }
+    set pins {}
+    foreach name [dict keys $registers] {
+      lappend pins {*}[get_pins -quiet $name/CLK]
+    }
+    return $pins
+  }
+
+  proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+
+  # the clock gate above a register, or nothing
+  proc clock_gate_of {clock_pin} {
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        return $inst
+      }
+      if {![string match BUF* $master]} {
+        return ""
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    return ""
+  }
+
+  # mean arrival of all port registers, and the arrivals of those behind each clock gate
+  proc gate_groups {pins} {
+    set arrivals {}
+    set groups {}
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      lappend arrivals $arrival
+      set gate [clock_gate_of $pin]
+      if {$gate ne ""} {
+        dict lappend groups [$gate getName] $arrival
+      }
+    }
+    return [list [mean $arrivals] $groups]
+  }
+
+  proc port_skew {pins} {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set centre [mean $arrivals]
+    return [format "mean %.1f ps, from %+.1f to %+.1f ps" $centre \
+      [expr {[tcl::mathfunc::min {*}$arrivals] - $centre}] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - $centre}]]
+  }
+
+  set pins [port_clock_pins]
+  utl::info FLW 960 "[llength $pins] port registers, [port_skew $pins] after the tree"
+
+  # Branch buffers go to the centre of their loads when it lies on a row. The tree builder moves
+  # a branch point that falls on a memory to a legal spot, once 40 um from its leaves in the
+  # other channel, whose registers then came out last.
+  set reach [expr {$::env(CTS_BRANCH_REACH) * $dbu}]
+  set row_boxes [lmap row [$block getRows] {$row getBBox}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set output [$inst getFirstOutput]
+    if {![string match BUF* [$master getName]] || $output eq "NULL" || [$output getNet] eq "NULL" ||
+        [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      # the tree builder's dummy loads drive nothing
+      set load_output [[$iterm getInst] getFirstOutput]
+      if {$load_output eq "NULL" || [$load_output getNet] eq "NULL"} {
+        continue
+      }
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]] &&
+          ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set loads 0
+        break
+      }
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr loads
+    }
+    if {$loads < 2} {
+      continue
+    }
+    set x [expr {$x / $loads - [$master getWidth] / 2}]
+    set y [expr {$y / $loads - [$master getHeight] / 2}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    set on_row 0
+    foreach box $row_boxes {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set on_row 1
+        break
+      }
+    }
+    if {!$on_row} {
+      continue
+    }
+    $inst setLocation $x $y
+    utl::info FLW 961 [format "%s moved %.1f um to (%.1f, %.1f), the centre of its %d loads" \
+      [$inst getName] [expr {$distance / double($dbu)}] [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] $loads]
+  }
+  estimate_parasitics -placement
+
+  # A clock gate whose port registers run more than CTS_GATE_EARLY_PS ahead of the mean of all
+  # port registers takes a delay buffer ahead of its clock pin. Each round times the tree again.
+  set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+  set delayed 0
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [gate_groups $pins] port_mean groups
+    set early {}
+    dict for {name arrivals} $groups {
+      if {$port_mean - [mean $arrivals] > $::env(CTS_GATE_EARLY_PS)} {
+        lappend early $name [expr {$port_mean - [mean $arrivals]}]
+      }
+    }
+    if {![llength $early]} {
+      break
+    }
+    foreach {name lead} $early {
+      set gate [$block findInst $name]
+      set clock_pin [$gate findITerm CLK]
+      set feed [$clock_pin getNet]
+      set buffer [odb::dbInst_create $block $delay_master gate_delay_$delayed]
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block gate_delay_$delayed]
+      $net setSigType CLOCK
+      $clock_pin disconnect
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $clock_pin connect $net
+      utl::info FLW 962 [format "%s: %d port registers %.1f ps ahead of the mean, delay buffer added" \
+        $name [llength [dict get $groups $name]] $lead]
+      incr delayed
+    }
+    global_connect
+    estimate_parasitics -placement
+  }
+  utl::info FLW 960 "[llength $pins] port registers, [port_skew $pins] after balancing"
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

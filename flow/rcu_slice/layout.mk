@@ -9,7 +9,14 @@ export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_post.tcl
 export CTS_DETACH_MASTERS = fakeregfile_64x64
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Sign-off read 2.3 ps of hold where the flow had repaired to 10 ps (slice run 09), and flat
+# timing reads hold inside a block 4 to 6 ps worse than the block alone, so the flow keeps 15 ps.
+export HOLD_SLACK_MARGIN = 15
+
+# balance at the port registers (cts_post.tcl)
+export CTS_BRANCH_REACH = 10
+export CTS_GATE_EARLY_PS = 15
+export CTS_DELAY_BUFFER = BUFx16f_ASAP7_75t_L
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
