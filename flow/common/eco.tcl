@@ -9,8 +9,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# parasitics of the routed wires, extracted in a session of their own (eco_extract.tcl)
-read_spef $::env(RESULTS_DIR)/7_eco_before.spef
+# Parasitics of the routed wires, extracted in a session of their own (eco_extract.tcl), read
+# once for each corner. Read once for both, the second corner took wire slews 44 ps low at FF
+# (slice run 09).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_before.spef
+}
 
 # the next faster flavour of a master, or nothing
 proc faster {master} {
