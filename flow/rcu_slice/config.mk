@@ -24,10 +24,6 @@ export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-# Spare clusters are sized against the cell area at global placement, which the clock tree,
-# repair and hold buffers then grow by about a fifth (1,479 to 1,794 um2 in slice run 09, which
-# left the clusters at 1.94%). Sized at 2.5% there, they stay above 2% of the final area.
-export SPARE_SHARE = 0.025
 
 # scan
 # Four chains on clk, stitched by location once the cells are placed globally.
