@@ -6,12 +6,8 @@ set vt $::env(PRIMARY_VT_TAG)
 # clusters are placed, and a plan at the full reach left cells beyond it (slice run 07).
 set reach [expr {round(0.9 * $::env(SPARE_REACH) * $dbu)}]
 
-# One set of spares: gates, a mux (AO22 with complementary selects) and a scan flop. A level
-# may give its own set in SPARE_SET.
+# One set of spares: gates, a mux (AO22 with complementary selects) and a scan flop.
 set spare_set {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 AO22x1 AOI21x1 OAI21x1 XOR2x1 SDFHx1}
-if {[info exists ::env(SPARE_SET)]} {
-  set spare_set $::env(SPARE_SET)
-}
 
 proc master_area {master} {
   return [expr {double([$master getWidth]) * [$master getHeight]}]

@@ -24,12 +24,6 @@ export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-# Spare clusters are sized against the cell area at global placement, which the clock tree,
-# repair and hold buffers then grow by about a fifth (1,479 to 1,794 um2 in slice run 09, which
-# left the clusters at 1.94%). A third set in each cluster kept the incremental global route in
-# its congestion loop (slice run 10), so the slice's sets take the simple gates at twice the
-# drive. That is the same cells and pins with a fifth more area.
-export SPARE_SET = NAND2x2 NAND2x2 NOR2x2 NOR2x2 INVx2 INVx2 AO22x2 AOI21x1 OAI21x1 XOR2x1 SDFHx1
 
 # scan
 # Four chains on clk, stitched by location once the cells are placed globally.

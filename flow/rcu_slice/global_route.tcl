@@ -9,6 +9,3 @@ set_global_routing_layer_adjustment M5-M6 0.10
 # low. The repair on global-route wires splits every net of more than half that fanout. It
 # comes after the tree, where the timing repair that follows can size the new buffers.
 set_max_fanout $::env(SLICE_MAX_FANOUT) [current_design]
-
-# hold margin of the repair that follows global routing (layout.mk)
-set ::env(HOLD_SLACK_MARGIN) $::env(SLICE_GRT_HOLD_MARGIN)

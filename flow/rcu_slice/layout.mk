@@ -19,11 +19,6 @@ export CTS_DELAY_BUFFER = BUFx16f_ASAP7_75t_L
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 export SLICE_MAX_FANOUT = 32
-# Sign-off read 2.3 ps of hold where the flow had repaired to 10 ps (slice run 09), and flat
-# timing reads hold inside a block 4 to 6 ps worse than the block alone. The repair on
-# global-route wires keeps 15 ps. At the clock stage the same margin added 1,316 hold buffers
-# and global routing then overflowed.
-export SLICE_GRT_HOLD_MARGIN = 15
 
 # finishing
 export GDS_ALLOW_EMPTY = fake.*
