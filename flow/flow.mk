@@ -89,8 +89,9 @@ slice-final: slice-route
 # from which the final database, netlist, parasitics and GDS are made again.
 # Drivers of slews within 5% of the 320 ps limit on the extracted wires, and the clock drivers of
 # port registers clocked more than 40 ps after the mean (47 ps allowed), go to a faster Vt. The
-# memories' clock buffers then go to RVT.
-SLICE_ECO = ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=5 ECO_SKEW_PS=40
+# drivers of endpoints with less than 5 ps of hold go to a slower one where 20 ps of setup stays.
+# The memories' clock buffers then go to RVT.
+SLICE_ECO = ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=5 ECO_SKEW_PS=40 ECO_HOLD_PS=5 ECO_HOLD_SETUP_PS=20
 slice-eco: slice-final
 	cmp -s $(SLICE_KEYS)/route.key $(SLICE_KEYS)/routed.key || \
 	  { cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_routed.odb && \

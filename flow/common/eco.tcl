@@ -140,6 +140,57 @@ dict for {name register} $late {
 utl::info FLW 944 [format "mean clock arrival %.1f ps, %d late clock drivers, %d swapped" \
   $mean [dict size $late] $skew_swaps]
 
+# Hold: the driver of every endpoint within ECO_HOLD_PS of its hold limit goes to the next
+# slower Vt, where the paths through it keep ECO_HOLD_SETUP_PS of setup slack. Flat timing reads
+# hold inside a block 4 to 6 ps worse than the block alone. Flops are left as they are.
+proc slower {master} {
+  global db
+  set name [$master getName]
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match *_ASAP7_75t$from $name]} {
+      set twin [$db findMaster [string range $name 0 end-[string length $from]]$to]
+      if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth]} {
+        return $twin
+      }
+    }
+  }
+  return ""
+}
+
+set hold_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  # names first, since a swap leaves the found paths stale
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_PS) \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  set swapped 0
+  foreach {name slack} $endpoints {
+    set endpoint [get_pins $name]
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $endpoint] \
+                  -filter "direction == output"]
+    if {![llength $driver] || [get_property $driver slack_max] < $::env(ECO_HOLD_SETUP_PS)} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set twin [slower [$inst getMaster]]
+    if {[[$inst getMaster] isSequential] || $twin eq ""} {
+      continue
+    }
+    utl::info FLW 963 [format "%s %s to %s: hold %.1f ps at %s" [$inst getName] \
+      [[$inst getMaster] getName] [$twin getName] $slack $name]
+    $inst swapMaster $twin
+    incr swapped
+  }
+  incr hold_swaps $swapped
+  if {!$swapped} {
+    break
+  }
+}
+utl::info FLW 964 [format "%d hold drivers to a slower Vt, worst hold now %.1f ps" $hold_swaps \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 # what is left at the limit itself, on the same parasitics
 set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
 file delete $::env(REPORTS_DIR)/7_eco_slews_after.rpt
