@@ -11,6 +11,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# balance at the port registers (cts_post.tcl)
+export CTS_BRANCH_REACH = 10
+export CTS_GATE_EARLY_PS = 15
+export CTS_DELAY_BUFFER = BUFx16f_ASAP7_75t_L
+
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 export SLICE_MAX_FANOUT = 32
