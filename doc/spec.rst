@@ -433,7 +433,10 @@ The outline comes from the first synthesis of both levels, at 52% starting utili
 At 52% this needs a core of 40,086 um2. At 2:1 that is 283.2 x 141.6 um, but the band above the
 slices is then too shallow for the nets that cross it (see below), so the core is 10.8 um
 narrower and 5.4 um taller, at an aspect of 1.85. On the placement grid the core is
-272.322 x 147.15 um (52.0%) and the die 275.778 x 149.31 um.
+272.322 x 147.15 um (52.0%) and the die 275.778 x 149.31 um. After RTL freeze the writeback
+register's load enable (see RTL freeze) added multiplexers, and that netlist filled the core to
+53.2% (run top-17), so the core is eight rows (2.16 um) taller: 272.322 x 149.31 um, where it
+starts at about 52.4%, in a die of 275.778 x 151.47 um.
 
 The slice is 60.48 x 80.46 um. Its eight lane memories stand in facing pairs, the even lane of
 each pair mirrored, across 10 um pin channels, and the four pairs stand two by two against the
@@ -445,7 +448,7 @@ The four slices stand in a row along the south of the core, slice 0 at the west,
 so the channels between them are 5.18 um (the limit is 12 um). The row of four is 257.5 um wide
 and centred, with bays of about 7.4 um at each end. The channels and bays hold no rows and are
 blocked for placement, since a cell deep in them would lie beyond every spare cluster. The band
-above the slices is 66.69 um deep rather than the 42 um first planned, because the top's logic
+above the slices is 68.85 um deep rather than the 42 um first planned, because the top's logic
 came out at twice its estimate and the slice at half of its own. Each slice's spill memory
 stands in the band above that slice.
 

@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 6
+# Thread count, pinned: placement and routing repeat exactly only at a fixed count.
+FLOW_CORES ?= 12
 STAGE = flow/common/stage.sh
 
 # The platform's own list bars SDF* and ICG*, which scan and clock gating need, and it overrides a

@@ -19,7 +19,7 @@ $(TOP_SLICE_VIEWS) &:
 	$(MAKE) --no-print-directory slice-abstract
 
 TOP_ORFS_ARGS = PROJECT_ROOT=. \
-  NUM_CORES=8 \
+  NUM_CORES=12 \
   WORK_HOME=$(TOP_BUILD) \
   RESULTS_DIR=$(TOP_RESULTS) \
   LOG_DIR=$(TOP_BUILD)/logs \
@@ -32,7 +32,7 @@ TOP_ORFS_ARGS = PROJECT_ROOT=. \
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/cabinet_rcu/config.mk $(TOP_ORFS_ARGS)
 
-.PHONY: top-synth top-floorplan top-place top-check top-grt top-ir top-image top-cts top-route \
+.PHONY: top-synth top-floorplan top-place top-check top-grt top-ir top-image top-cts top-route-grt top-route \
   top-final top-views
 
 # the top's own logic, with rcu_slice a black box
@@ -103,12 +103,17 @@ top-cts: top-place
 	  flow/cabinet_rcu/post_cts.tcl flow/common/scan_reorder.tcl flow/common/cts_post.tcl -- \
 	  $(TOP_BACKEND_ORFS) do-cts
 
-# Global route, which stops on any overflow, then detailed route with antenna repair and
-# filler cells.
-top-route: top-cts
-	$(STAGE) $(TOP_KEYS)/route.key $(TOP_RESULTS)/5_route.odb \
+# Global route with repair, which stops on any overflow, saved as a stage of its own, then
+# detailed route with antenna repair and filler cells.
+top-route-grt: top-cts
+	$(STAGE) $(TOP_KEYS)/route_grt.key $(TOP_RESULTS)/5_1_grt.odb \
 	  $(TOP_KEYS)/cts.key $(TOP_BACKEND_SETTINGS) flow/cabinet_rcu/global_route.tcl -- \
-	  $(TOP_BACKEND_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(TOP_BACKEND_ORFS) do-5_1_grt
+
+top-route: top-route-grt
+	$(STAGE) $(TOP_KEYS)/route.key $(TOP_RESULTS)/5_route.odb \
+	  $(TOP_KEYS)/route_grt.key $(TOP_BACKEND_SETTINGS) -- \
+	  $(TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, netlist, parasitics and GDS with the slice's GDS merged
 top-final: top-route

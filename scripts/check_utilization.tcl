@@ -97,12 +97,12 @@ if {[llength $arguments] == 2} {
     puts "FAIL utilization: [lindex $arguments 0] holds [$block getName], not cabinet_rcu"
     exit 1
   }
-  outline $block 275.778 149.31
+  outline $block 275.778 151.47
   set core [$block getCoreArea]
   set core_width [um $block [$core dx]]
   set core_height [um $block [$core dy]]
-  if {abs($core_width - 272.322) > 0.0005 || abs($core_height - 147.15) > 0.0005} {
-    fail [format "core %.3f x %.3f um, not the specification's 272.322 x 147.15 um" $core_width $core_height]
+  if {abs($core_width - 272.322) > 0.0005 || abs($core_height - 149.31) > 0.0005} {
+    fail [format "core %.3f x %.3f um, not the specification's 272.322 x 149.31 um" $core_width $core_height]
   }
 
   set top_cells 0.0

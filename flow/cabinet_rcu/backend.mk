@@ -22,5 +22,9 @@ export HOLD_SLACK_MARGIN = 10
 # 529 endpoints and was not done.
 export TNS_END_PERCENT = 5
 
+# detailed routing: the stock arguments (-verbose 1), with a violation report after every pass
+# rather than every fifth, so that the first passes show where the router starts dirty
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
+
 # finishing
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/rcu_slice/results/6_final.gds

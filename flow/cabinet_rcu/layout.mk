@@ -1,12 +1,13 @@
 # floorplan
-# The core of 272.3 x 147.15 um holds both levels' first synthesis (20,845 um2 of cells and
-# memories) at 52%, at an aspect of 1.85. The slices stand centred along its south edge about
-# 5 um apart, which leaves the band 66.7 um deep and a bay about 7.4 um wide beside each end
-# slice. At the 2:1 core of 283.1 x 141.75 um the band was 61.3 um deep, and the nets across
+# The core of 272.3 x 147.15 um held both levels' first synthesis (20,845 um2 of cells and
+# memories) at 52%, at an aspect of 1.85. The writeback fix's multiplexers took the netlist to
+# 53.2% of it (run top-17), so the core is eight rows (2.16 um) taller, 272.3 x 149.31 um, where
+# that netlist starts at about 52.4%. The slices stand centred along its south edge about 5 um
+# apart, which leaves the band 68.85 um deep and a bay about 7.4 um wide beside each end slice. At the 2:1 core of 283.1 x 141.75 um the band was 61.3 um deep, and the nets across
 # the second spill memory overflowed its 2,107 east-west tracks on M2 to M7 (run top-15). The
 # margins keep the core on the 0.576 um and row grids.
-export DIE_AREA = 0 0 275.778 149.31
-export CORE_AREA = 1.728 1.08 274.05 148.23
+export DIE_AREA = 0 0 275.778 151.47
+export CORE_AREA = 1.728 1.08 274.05 150.39
 export CHANNEL_UM = 5.2
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export NORTH_PIN_TRACKS = 3
