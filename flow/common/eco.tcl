@@ -202,4 +202,23 @@ set left [regexp -all -line {\(VIOLATED\)} [read $input]]
 close $input
 utl::info FLW 949 "$left pins over the slew limit of $::env(ECO_SLEW_LIMIT_PS) ps after the swaps"
 
+# Verilog gives a module's instances and nets one name space, so a net named like an instance
+# (the clock stage's gate_delay_N buffers drive nets of their own name) makes the final netlist
+# illegal: such nets take a suffix. No wire changes.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL"} {
+      append new _
+    }
+    if {![$net rename $new]} {
+      utl::error FLW 966 "net $name could not be renamed $new"
+    }
+    incr renamed
+  }
+}
+utl::info FLW 965 "$renamed nets renamed apart from instances of the same name"
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
