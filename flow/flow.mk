@@ -90,8 +90,8 @@ slice-final: slice-route
 # from which the final database, netlist, parasitics and GDS are made again.
 # Drivers of slews within 5% of the 320 ps limit on the extracted wires, and the clock drivers of
 # port registers clocked more than 40 ps after the mean (47 ps allowed), go to a faster Vt. The
-# drivers of endpoints with less than 5 ps of hold go to a slower one where 20 ps of setup stays.
-# The memories' clock buffers then go to RVT.
+# memories' clock buffers go to RVT first; then, on each path with less than 5 ps of hold, the
+# cell nearest its endpoint that can goes to a slower Vt where 20 ps of setup stays.
 SLICE_ECO = ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=5 ECO_SKEW_PS=40 ECO_HOLD_PS=5 ECO_HOLD_SETUP_PS=20
 slice-eco: slice-final
 	cmp -s $(SLICE_KEYS)/route.key $(SLICE_KEYS)/routed.key || \
@@ -104,8 +104,8 @@ slice-eco: slice-final
 
 slice-eco-steps:
 	$(SLICE_LAYOUT_ORFS) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=7_1_eco_extract
-	$(SLICE_LAYOUT_ORFS) $(SLICE_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_2_eco
-	$(SLICE_LAYOUT_ORFS) run RUN_SCRIPT=flow/rcu_slice/eco_memory_clock.tcl RUN_LOG_NAME_STEM=7_3_eco_memory_clock
+	$(SLICE_LAYOUT_ORFS) run RUN_SCRIPT=flow/rcu_slice/eco_memory_clock.tcl RUN_LOG_NAME_STEM=7_2_eco_memory_clock
+	$(SLICE_LAYOUT_ORFS) $(SLICE_ECO) ECO_INPUT=5_eco_memory.odb run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_3_eco
 	$(SLICE_LAYOUT_ORFS) do-finish do-gds
 
 # Views for the top from the final database, one corner a session, or the fast view takes the

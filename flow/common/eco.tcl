@@ -4,7 +4,8 @@
 # the database needs only its final views again. A rerouting ECO broke the routed block into
 # over 200,000 violations (slice run 08).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_routed.odb 5_route.sdc
+# ECO_INPUT names the database to start from when a level's own step ran first.
+load_design [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_routed.odb"}] 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -140,9 +141,13 @@ dict for {name register} $late {
 utl::info FLW 944 [format "mean clock arrival %.1f ps, %d late clock drivers, %d swapped" \
   $mean [dict size $late] $skew_swaps]
 
-# Hold: the driver of every endpoint within ECO_HOLD_PS of its hold limit goes to the next
-# slower Vt, where the paths through it keep ECO_HOLD_SETUP_PS of setup slack. Flat timing reads
-# hold inside a block 4 to 6 ps worse than the block alone. Flops are left as they are.
+# Hold: on each path within ECO_HOLD_PS of its hold limit, the cell nearest the endpoint that
+# has a slower twin of the same footprint goes to it, where the paths through the cell keep
+# ECO_HOLD_SETUP_PS of setup slack. Flat timing reads hold inside a block 4 to 6 ps worse than
+# the block alone. Flops and macros are left as they are. The memories' clocks must be final
+# before this runs, since a later memory clock is a later hold check at its inputs (slice run
+# slice-10 missed hold at FF by 1.0 ps at a lane memory's write data when its clock buffers went
+# to RVT after this step).
 proc slower {master} {
   global db
   set name [$master getName]
@@ -158,37 +163,56 @@ proc slower {master} {
 }
 
 set hold_swaps 0
-for {set round 0} {$round < 3} {incr round} {
-  # names first, since a swap leaves the found paths stale
-  set endpoints {}
+set hold_stuck {}
+for {set round 0} {$round < 4} {incr round} {
+  # the path's driver pins first, since a swap leaves the found paths stale
+  set paths {}
   foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_PS) \
                   -group_path_count 1000 -endpoint_path_count 1] {
-    lappend endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    set drivers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        set drivers [linsert $drivers 0 [get_full_name $pin]]
+      }
+    }
+    lappend paths [get_full_name [get_property $path endpoint]] [get_property $path slack] $drivers
   }
   set swapped 0
-  foreach {name slack} $endpoints {
-    set endpoint [get_pins $name]
-    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $endpoint] \
-                  -filter "direction == output"]
-    if {![llength $driver] || [get_property $driver slack_max] < $::env(ECO_HOLD_SETUP_PS)} {
-      continue
+  set hold_stuck {}
+  foreach {name slack drivers} $paths {
+    set done 0
+    foreach driver_name $drivers {
+      set driver [get_pins $driver_name]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      set twin [slower $master]
+      if {$twin eq "" || [get_property $driver slack_max] < $::env(ECO_HOLD_SETUP_PS)} {
+        continue
+      }
+      utl::info FLW 963 [format "%s %s to %s: hold %.1f ps at %s" [$inst getName] \
+        [$master getName] [$twin getName] $slack $name]
+      $inst swapMaster $twin
+      incr swapped
+      set done 1
+      break
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set twin [slower [$inst getMaster]]
-    if {[[$inst getMaster] isSequential] || $twin eq ""} {
-      continue
+    if {!$done} {
+      lappend hold_stuck $name
     }
-    utl::info FLW 963 [format "%s %s to %s: hold %.1f ps at %s" [$inst getName] \
-      [[$inst getMaster] getName] [$twin getName] $slack $name]
-    $inst swapMaster $twin
-    incr swapped
   }
   incr hold_swaps $swapped
   if {!$swapped} {
     break
   }
 }
-utl::info FLW 964 [format "%d hold drivers to a slower Vt, worst hold now %.1f ps" $hold_swaps \
+foreach name $hold_stuck {
+  utl::warn FLW 967 "hold within $::env(ECO_HOLD_PS) ps at $name: no cell on its path can go slower"
+}
+utl::info FLW 964 [format "%d hold path cells to a slower Vt, worst hold now %.1f ps" $hold_swaps \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # what is left at the limit itself, on the same parasitics
