@@ -120,9 +120,10 @@ First review
        On the 2:1 core 2,107 east-west tracks remained at each memory, against up to about
        1,700 crossing nets at memory 2 (``scripts/top_band_tracks.tcl``), and global routing on
        M2 to M7 overflowed there (runs top-13 and top-15). Routing on M8 cleared it (run top-14)
-       but breaks the layer plan, which keeps M8 for the supply. The core is now 1.85:1 with a
-       band 66.7 um deep, which leaves 2,432 tracks at each memory. Memory 2 takes 57% of them
-       (1,377 nets), and global routing on M2 to M7 ended without overflow (run top-16).
+       but breaks the layer plan, which keeps M8 for the supply. The core is now 1.82:1 with a
+       band 68.85 um deep, which leaves 2,565 tracks at each memory. Memory 2 takes 57% of them
+       (1,462 nets), and global routing on M2 to M7 ends without overflow (runs top-16 and
+       top-18).
    * - DR-13
      - The plan's tables need about 6,000 flops in the top, which brings it near 30,000 cells
        against the 18,000 of the estimate.

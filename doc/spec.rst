@@ -436,7 +436,7 @@ narrower and 5.4 um taller, at an aspect of 1.85. On the placement grid the core
 272.322 x 147.15 um (52.0%) and the die 275.778 x 149.31 um. After RTL freeze the writeback
 register's load enable (see RTL freeze) added multiplexers, and that netlist filled the core to
 53.2% (run top-17), so the core is eight rows (2.16 um) taller: 272.322 x 149.31 um, where it
-starts at about 52.4%, in a die of 275.778 x 151.47 um.
+starts at 52.4% (run top-18), in a die of 275.778 x 151.47 um.
 
 The slice is 60.48 x 80.46 um. Its eight lane memories stand in facing pairs, the even lane of
 each pair mirrored, across 10 um pin channels, and the four pairs stand two by two against the
@@ -468,18 +468,19 @@ tracks across its depth.
    * - Layer
      - Tracks
    * - M2
-     - 857
+     - 913
    * - M4
-     - 688
+     - 733
    * - M6
-     - 887
+     - 919
    * - Total
-     - 2,432
+     - 2,565
 
-The memory blocks M2 to M4 over its own height. In the placement of run top-16, 152, 797, 1,377
-and 160 nets crossed the memories of slices 0 to 3, so memory 2 takes 57% of its tracks, and
-global routing on M2 to M7 ended without overflow. On the 2:1 core the band offered 2,107 tracks
-there, memory 2 took 81% of them, and global routing overflowed 733 edges (run top-15).
+The memory blocks M2 to M4 over its own height. In the placement of run top-18, 143, 799, 1,462
+and 153 nets crossed the memories of slices 0 to 3, so memory 2 takes 57% of its tracks, and
+global routing on M2 to M7 ended without overflow. The core 2.16 um shorter left 2,432 tracks
+there, and memory 2 also took 57% of them (run top-16). On the 2:1 core the band offered 2,107
+tracks there, memory 2 took 81% of them, and global routing overflowed 733 edges (run top-15).
 
 Power grid
 ----------
