@@ -130,6 +130,16 @@ wires. Records of the runs are beside this table.
      - 0
      - 0
      - 1,794
+   * - slice-10
+     - ``rcu_slice``
+     - ``510907f``
+     - ECO, full sign-off (port registers balanced after the tree; ECO order)
+     - +1.4
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 1,788
    * - top-00
      - ``cabinet_rcu``
      - about ``d8e549c``
