@@ -33,7 +33,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/cabinet_rcu/config.mk $(TOP_ORFS_ARGS)
 
 .PHONY: top-synth top-floorplan top-place top-check top-grt top-ir top-image top-cts top-route-grt top-route \
-  top-final top-views
+  top-eco top-eco-steps top-final top-views
 
 # the top's own logic, with rcu_slice a black box
 top-synth:
@@ -115,10 +115,32 @@ top-route: top-route-grt
 	  $(TOP_KEYS)/route_grt.key $(TOP_BACKEND_SETTINGS) -- \
 	  $(TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO on the routed database, as for the slice (flow/flow.mk), kept as 5_routed.odb whenever the
+# route is new. Setup first (flow/common/eco_setup.tcl): cells on paths with less than 5 ps of
+# setup go to a faster Vt where their outputs keep 10 ps of hold. Then flow/common/eco.tcl:
+# slews within 5% of the 320 ps limit and port registers clocked over 40 ps after the mean take
+# a faster driver, and on each path with less than 5 ps of hold the cell nearest its endpoint that
+# can goes to a slower Vt where 20 ps of setup stays. No wire changes.
+TOP_ECO = ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=5 ECO_SKEW_PS=40 ECO_HOLD_PS=5 ECO_HOLD_SETUP_PS=20 \
+  ECO_SETUP_PS=5 ECO_SETUP_HOLD_PS=10
+top-eco: top-route
+	cmp -s $(TOP_KEYS)/route.key $(TOP_KEYS)/routed.key || \
+	  { cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_routed.odb && \
+	    cp $(TOP_KEYS)/route.key $(TOP_KEYS)/routed.key; }
+	$(STAGE) $(TOP_KEYS)/eco.key $(TOP_RESULTS)/5_route.odb \
+	  $(TOP_KEYS)/routed.key $(TOP_BACKEND_SETTINGS) flow/common/eco_extract.tcl \
+	  flow/common/eco_setup.tcl flow/common/eco.tcl $(TOP_ECO) -- \
+	  $(MAKE) --no-print-directory -f flow/top.mk top-eco-steps
+
+top-eco-steps:
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=7_1_eco_extract
+	$(TOP_BACKEND_ORFS) $(TOP_ECO) run RUN_SCRIPT=flow/common/eco_setup.tcl RUN_LOG_NAME_STEM=7_2_eco_setup
+	$(TOP_BACKEND_ORFS) $(TOP_ECO) ECO_INPUT=5_eco_setup.odb run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_3_eco
+
 # final database, netlist, parasitics and GDS with the slice's GDS merged
-top-final: top-route
+top-final: top-eco
 	$(STAGE) $(TOP_KEYS)/final.key $(TOP_RESULTS)/6_final.gds \
-	  $(TOP_KEYS)/route.key $(TOP_BACKEND_SETTINGS) $(SLICE_RESULTS)/6_final.gds -- \
+	  $(TOP_KEYS)/eco.key $(TOP_BACKEND_SETTINGS) $(SLICE_RESULTS)/6_final.gds -- \
 	  $(TOP_BACKEND_ORFS) do-finish do-gds
 
 # Views of the final top for chip integration, one corner a session, from the functional SDC.
