@@ -363,10 +363,11 @@ wires. Records of the runs are beside this table.
    * - top-17
      - ``cabinet_rcu``
      - ``faf5bd6``
-     - clock tree, then routing (1.85:1 outline, chains reordered)
-     - -74.5 / -189.1 / -0.28
+     - detailed route, stopped at half of its first pass by the session's end (1.85:1 outline,
+       chains reordered)
+     - -74.5 / -189.1 / -0.28 / -55.0
      - -3,086 / -17,808
-     - +6.3
+     - +6.3 / +7.4
      - 0 (10 rounds), 0 (17 rounds)
-     - -
+     - 15,264 in the first pass at 50%
      - 48,175 cells (synthesis), 2,503 hold buffers

@@ -46,3 +46,12 @@ setup to -0.28 ps. No ``wb_ready`` path is among the misses.
    * - global route of the route stage
      - clean, 15 extra rounds
      - clean, 17 extra rounds
+
+Routing stopped
+---------------
+
+The route stage's repair on global-route wires left -55.0 ps at a clock gate's enable
+(``_84214_/ENA``, 189 endpoints) with hold at +7.4 ps. Detailed routing had reached half of its
+first pass, with 15,264 violations, when the session's end stopped every run; its database was
+not kept, and the machine that held it was replaced. Run top-18 routes the same RTL on a core
+eight rows taller.
