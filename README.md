@@ -9,9 +9,9 @@ writebacks. The block is built in ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-
 lane slice (`rcu_slice`) hardened once and placed four times under the top (`cabinet_rcu`), with
 32 lane memories and 4 spill memories.
 
-![Routed lane slice, run slice-09](doc/images/rcu_slice_layout.png)
+![Routed lane slice, run slice-10](doc/images/rcu_slice_layout.png)
 
-![Placed top on the 1.85:1 outline, run top-17](doc/images/cabinet_rcu_placement.png)
+![Placed top on the 1.82:1 outline, run top-18](doc/images/cabinet_rcu_placement.png)
 
 ## Status
 
@@ -35,15 +35,15 @@ from the CI check at commit `22e1cfb`. The slice's figures come from run slice-0
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +5.2 ps, hold +2.3 ps, every mode and corner | slice-09 |
-| Port skew, slice | 47.15 ps at port registers | 50.2 ps at SS, 75 of 1,159 port registers over | slice-09 |
+| Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +1.4 ps at SS, hold +2.5 ps at FF, every mode and corner | slice-10 |
+| Port skew, slice | 47.15 ps at port registers | 31.2 / 31.8 / 32.7 ps at SS / TT / FF, none of 1,159 over | slice-10 |
 | Core clock, top | 943 ps at SS with OCV | after the tree and its repair, -0.28 ps on placement parasitics; -55.0 ps on global-route wires, at a clock gate's enable; not yet routed | top-17 |
 | Placed timing, top | within about 5% (-47 ps) | -74.5 ps before repair (267 endpoints) | top-17 |
 | APB clock, scan shift | 5.0 ns, 10 ns | slice shift mode passes (the slice has no APB clock); the top's pclk and shift mode not yet signed off | slice-09 |
-| Slews, slice | Liberty limit 320 ps | pass at every corner, worst 244 ps at FF | slice-09 |
+| Slews, slice | Liberty limit 320 ps | pass at every corner | slice-10 |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
 | Throughput, random lanes | recorded, no limit | 9.266 | bench, test=random_lanes |
-| Cells, slice | about 24,000 | 8,682 at `LINES` = 64 | slice-09 |
+| Cells, slice | about 24,000 | 8,682 at `LINES` = 64 | slice-10 |
 | Cells, top | about 18,000 | 48,175 at `LINES` = 64 | top-17 |
 | SRAM macros | 36 | 36 | synth-01 |
 | Outline | about 2:1, 52% start | die 275.778 x 149.310 um, core 272.322 x 147.150 um (1.85:1); 53.2% with the current netlist, 1.2 points over (52.9% before the writeback fix); slice 52.4% | top-17, top-16 |
