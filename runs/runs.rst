@@ -371,3 +371,13 @@ wires. Records of the runs are beside this table.
      - 0 (10 rounds), 0 (17 rounds)
      - 15,264 in the first pass at 50%
      - 48,175 cells (synthesis), 2,503 hold buffers
+   * - top-18
+     - ``cabinet_rcu``
+     - ``faf5bd6``
+     - detailed route (core eight rows taller, slice-10's views)
+     - -75.3 / -174.4 / -30.1 / -13.3
+     - -4,539 / -23,649 / - / -6,590
+     - +8.7
+     - 0, 0 (7 rounds)
+     - 55,730 after the first pass
+     - 48,175 cells (synthesis), 4,107 + 1,129 hold buffers

@@ -15,11 +15,10 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 
 ## Status
 
-The design is not signed off. The lane slice is routed and through its ECO with clock gates on
-its lane memories, and its full `signoff` run reads SIGNOFF OPEN: every check passes but port
-skew, which is listed. The top has no GDS. On a 1.85:1 outline its global route on M2 to M7
-ends without overflow, and after the clock tree it meets setup on placement parasitics (run
-top-17), but its detailed route has not yet finished, so it has no `signoff` run.
+The design is not signed off. The lane slice reads SIGNOFF PASS from its full `signoff` run
+(run slice-10). The top has no GDS yet: on a 1.82:1 outline its global route on M2 to M7 ends
+without overflow, and the route stage's repair leaves -13.3 ps of setup on global-route wires
+(run top-18), but its detailed route has not finished, so it has no `signoff` run.
 
 RTL freeze is declared at commit `2015a4c` (see the specification, section RTL freeze). Since
 then the allocation loop was cut at the take (reason: placed timing, run top-alloc-03), the
@@ -29,32 +28,32 @@ slice-09), and the writeback register takes `wb_ready` at the last gate of its l
 section.
 
 The figures below name their runs (`runs/runs.rst`). Bench, coverage and mutant figures come
-from the CI check at commit `22e1cfb`. The slice's figures come from run slice-09 (RTL of
-`510907f`, unchanged in the slice since). The top's figures come from runs top-16 (RTL of
-`22e1cfb`) and top-17 (current RTL), on the flow files of this commit.
+from a CI check of commit `5b272b6` (RTL unchanged since). The slice's figures come from run
+slice-10 (RTL of `510907f`, unchanged in the slice since) and the top's from run top-18 (RTL of
+`faf5bd6`), both on the flow of commit `fb09c96`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +1.4 ps at SS, hold +2.5 ps at FF, every mode and corner | slice-10 |
 | Port skew, slice | 47.15 ps at port registers | 31.2 / 31.8 / 32.7 ps at SS / TT / FF, none of 1,159 over | slice-10 |
-| Core clock, top | 943 ps at SS with OCV | after the tree and its repair, -0.28 ps on placement parasitics; -55.0 ps on global-route wires, at a clock gate's enable; not yet routed | top-17 |
-| Placed timing, top | within about 5% (-47 ps) | -74.5 ps before repair (267 endpoints) | top-17 |
-| APB clock, scan shift | 5.0 ns, 10 ns | slice shift mode passes (the slice has no APB clock); the top's pclk and shift mode not yet signed off | slice-09 |
+| Core clock, top | 943 ps at SS with OCV | after the tree and its repair -30.1 ps on placement parasitics; after the route stage's repair -13.3 ps on global-route wires; not yet routed | top-18 |
+| Placed timing, top | within about 5% (-47 ps) | -75.3 ps before repair (310 endpoints), in the allocation stage's take | top-18 |
+| APB clock, scan shift | 5.0 ns, 10 ns | slice shift mode passes (the slice has no APB clock); the top's pclk and shift mode not yet signed off | slice-10 |
 | Slews, slice | Liberty limit 320 ps | pass at every corner | slice-10 |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
 | Throughput, random lanes | recorded, no limit | 9.266 | bench, test=random_lanes |
 | Cells, slice | about 24,000 | 8,682 at `LINES` = 64 | slice-10 |
-| Cells, top | about 18,000 | 48,175 at `LINES` = 64 | top-17 |
+| Cells, top | about 18,000 | 48,175 at `LINES` = 64 | top-18 |
 | SRAM macros | 36 | 36 | synth-01 |
-| Outline | about 2:1, 52% start | die 275.778 x 149.310 um, core 272.322 x 147.150 um (1.85:1); 53.2% with the current netlist, 1.2 points over (52.9% before the writeback fix); slice 52.4% | top-17, top-16 |
-| Channels between slices | at most 12 um | 5.184 um | top-17 |
-| SLVT share | at most 28% of cells | slice 1.0%, top 1.2% after the tree | slice-09, top-17 |
-| Spare cells | 2% of cell area, 20 um reach | slice 1.94% (below), farthest cell 17.9 um; top 2.71% at placement | slice-09, top-17 |
-| Scan chains | at most about 1,000 flops | slice 4 of 520 to 521; top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree; shift simulation passes through all 27 | slice-07, top-scan-01 |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.30% VDD, 0.28% VSS (signoff, 21.1 mW); top 1.73% / 1.56% of 119 mW at 21.1 mW a slice (flow's analysis of the top-16 placement, not signoff's) | slice-09, top-16 |
-| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes globally on M2-M7 without overflow; detailed route not finished | slice-09, top-16 |
-| RTL coverage | 90% lines and branches | 99.72% lines, 99.43% branches | CI at `22e1cfb` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 caught; signoff proved 1 and 2 more equivalent | CI at `22e1cfb` |
+| Outline | about 2:1, 52% start | die 275.778 x 151.470 um, core 272.322 x 149.310 um (1.82:1), 52.4% at the floorplan; slice 52.4% | top-18 |
+| Channels between slices | at most 12 um | 5.184 um | top-18 |
+| SLVT share | at most 28% of cells | slice 0.9%, top 2.4% after the tree | slice-10, top-18 |
+| Spare cells | 2% of cell area, 20 um reach | slice 1.95% (below), farthest cell 17.9 um; top 2.63% at placement | slice-10, top-18 |
+| Scan chains | at most about 1,000 flops | slice 4 of 520 to 521, shift simulation passes (2,345 bits); top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree | slice-10, top-18 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.38% VDD, 0.28% VSS (signoff, 21.1 mW); top 1.87% / 1.88% of 121 mW at 21.1 mW a slice (flow's analysis of the top-18 placement, not signoff's) | slice-10, top-18 |
+| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes globally on M2-M7 without overflow; detailed route not finished | slice-10, top-18 |
+| RTL coverage | 90% lines and branches | 99.72% lines, 99.43% branches | CI at `5b272b6` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | CI at `5b272b6` |
 
 Closed:
 
@@ -66,16 +65,18 @@ Closed:
   measures every line of a sweep from one reference, and it withdraws a victim that takes a
   return before the commit.
 - The constraints of both levels in both modes.
-- The slice flow from RTL to GDS, with its ECO stage. The ECO swaps cells for same-footprint
-  twins of another Vt, so no wire changes.
+- The slice, signed off: SIGNOFF PASS from `signoff run signoff/rcu_slice.toml` (run
+  slice-10), with the flow from RTL to GDS and its ECO stage. The clock stage balances the port
+  registers after the tree, and the ECO swaps cells for same-footprint twins of another Vt, so
+  no wire changes.
 - The slice's power and drop. Gating each lane memory's clocks with its write and read
   requests took the slice from 61.4 to 21.1 mW on the workload.
 - Scan stitching and the shift simulation on both levels. The top's chains are reordered by
   clock net after the tree, which halved its hold buffers (top-scan-01).
 - The writeback register's load enable takes `wb_ready` at its last gate, and the register has
   no clock gate. No `wb_ready` path misses after the tree (top-wb-01, top-17).
-- The top's floorplan on M2 to M7: the 1.85:1 outline routes globally without overflow
-  (top-16).
+- The top's floorplan on M2 to M7: the 1.82:1 outline starts at 52.4% and routes globally
+  without overflow (top-18).
 - The project's own scripts, each seen to fail on a bad input (`scripts/run_script_faults.sh`):
   - flat timing
   - the four-state reset simulation
@@ -88,29 +89,28 @@ Closed:
 
 Open, with the work that comes next:
 
-- **Top routing.** The 1.85:1 outline leaves 2,432 east-west tracks at each spill memory,
-  memory 2 takes 57% of them, and global routing on M2 to M7 ends without overflow (top-16).
-  Detailed routing is slow and starts dirty: top-16's first pass reached 40,469 violations at
-  90% of its tiles after 92 minutes and was stopped, as was top-14's. The cause is not yet
-  diagnosed, because the router reports violations only from its fifth pass. Run top-17 was
-  routing when these figures were taken. There is no top GDS, views or `signoff` run yet.
-- **Top utilization.** With the writeback fix's multiplexers the top's floorplan starts at
-  53.2% against 52% (the check allows one point), where top-16 started at 52.9%. The next
-  floorplan change should make the core about 1 um taller.
-- **Top timing.** After the tree, run top-17 reads -0.28 ps on placement parasitics and -55.0 ps
-  on global-route wires, at a clock gate's enable (189 endpoints). Clock gates take their clock
-  ahead of their registers, so their enables lose that lead; the writeback registers no longer
-  use one.
-- **Slice port skew.** 75 port registers are clocked up to 50.2 ps from the mean against
-  47.15 ps. Their leaf buffers are already at the fastest Vt, so the clock stage must place them
-  again. The ECO's fast-corner slew check reads one SPEF for both corners, which understated the
-  FF slews of slice-08; it should read one for each corner.
-- **Slice spares.** After the slice's rerun the spare clusters take 1.94% of its cell area,
-  below 2%, because repair and hold buffers grew the area after the clusters were sized. The
-  clusters need sizing with that growth in hand.
-- **Top IR.** The flow's analysis of the top-16 placement on the new die reads 1.73% on VDD
-  and 1.56% on VSS against 2.0% (119 mW in all, the top's own cells vectorless). Signoff's own
-  drop run needs the routed top.
+- **Top routing.** The 1.82:1 outline leaves 2,565 east-west tracks at each spill memory,
+  memory 2 takes 57% of them, and global routing on M2 to M7 ends without overflow (top-18).
+  Detailed routing starts dirty and is slow: the first pass of run top-18 ended with 55,730
+  violations after 33 minutes, two thirds of them on M2 (end-of-line keep-out, shorts and
+  spacing), and later passes were still running when these figures were taken. There is no top
+  GDS, views or `signoff` run yet.
+- **Top timing.** Placement reads -75.3 ps (310 endpoints) against about -47 ps. The worst path
+  runs from a return port's lookup registers through the query compare and the take's AND
+  trees to the allocation stage's other-port flags (`u_alloc.other_on_take`). The best placed
+  figure was -25.3 ps, on an earlier floorplan (top-09); RTL changes on the allocation stage
+  (runs top-alloc-01, top-06 and top-alloc-03) and the writeback fix have not brought the
+  current outline within the limit. After the tree and its repair -30.1 ps remain on placement
+  parasitics, and after the route stage's repair -13.3 ps on global-route wires. The top's ECO
+  stage (`flow/common/eco_setup.tcl`, Vt swaps on the routed database) is written for what
+  routing leaves, and has so far run only as a trial on the slice.
+- **Slice spares.** The spare clusters take 1.95% of the slice's final cell area, below 2%,
+  because repair, the tree and hold buffers grow the area by a fifth after the clusters are
+  sized at placement. Whole extra sets per cluster, or gates of twice the drive, left the
+  repair's incremental global route unfinished in trials. The clusters need a finer step.
+- **Top IR.** The flow's analysis of the top-18 placement reads 1.87% on VDD and 1.88% on VSS
+  against 2.0% (121 mW in all, the top's own cells vectorless), where the shorter die of top-16
+  read 1.73% and 1.56%. Signoff's own drop run needs the routed top.
 - **B0 grant margin.** The B0 hook gate (`rcu_eco_gate`) stands on each port's claim, but
   `few_left` settles at 548 ps against 390 ps for the offer, so a spare gate there would cost up
   to about 190 ps against the 60 ps kept. A trial placement with the B0 rule in the RTL missed
@@ -152,7 +152,8 @@ Open, with the work that comes next:
   - Timing repair's count of inserted hold buffers (RSZ-0032) reports only its last pass, so a run
     record that quotes it can understate the buffers (slice-09 quoted 36 against about 1,400
     in its database).
-  - Slice margins are thin: setup +5.2 ps and hold +2.3 ps, both at memory write pins.
+  - Slice margins are thin: setup +1.4 ps at SS and hold +2.5 ps at FF, at port-register and
+    memory write paths (slice-10).
 
 `signoff/pending` lists every open item with its figure.
 
