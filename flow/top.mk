@@ -110,10 +110,16 @@ top-route-grt: top-cts
 	  $(TOP_KEYS)/cts.key $(TOP_BACKEND_SETTINGS) flow/cabinet_rcu/global_route.tcl -- \
 	  $(TOP_BACKEND_ORFS) do-5_1_grt
 
+# TOP_ROUTE_PASSES, when set, stops detailed routing after that many passes: a dirty route, for a
+# first look at the later stages. It replaces backend.mk's router arguments with the same ones
+# and the cap, and the route stage's key holds it. Empty: the router's own limit.
+TOP_ROUTE_PASSES ?=
+TOP_ROUTE_CAP = $(if $(TOP_ROUTE_PASSES),\
+  DETAILED_ROUTE_ARGS='-verbose 1 -drc_report_iter_step 1 -droute_end_iter $(TOP_ROUTE_PASSES)')
 top-route: top-route-grt
 	$(STAGE) $(TOP_KEYS)/route.key $(TOP_RESULTS)/5_route.odb \
-	  $(TOP_KEYS)/route_grt.key $(TOP_BACKEND_SETTINGS) -- \
-	  $(TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(TOP_KEYS)/route_grt.key $(TOP_BACKEND_SETTINGS) TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES) -- \
+	  $(TOP_BACKEND_ORFS) $(TOP_ROUTE_CAP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed database, as for the slice (flow/flow.mk), kept as 5_routed.odb whenever the
 # route is new. Setup first (flow/common/eco_setup.tcl): cells on paths with less than 5 ps of
