@@ -68,3 +68,12 @@ two thirds of them on M2:
    Recheck             17   4632      0   2716      0    921      0    247      0     78      0      6
    Short                0   5650    272   1840     44   2327     86    741     28    447      7     18
    eolKeepOut           0  13494      0   3024      0   3656      0    639      0    162      0     24
+
+The second pass had reached 60% of its tiles with 40,931 violations after about 27 minutes more
+when the run was stopped. On the slice (run slice-10) the first pass found 9,855 violations
+(about one a cell, as here) and routing took 13 passes and 41 minutes, the second to fourth
+passes each as long as the first or longer. At that rate the top's full route would take about
+three and a half hours at 12 threads, which left no time in the session for the stages after
+it, none of which had yet run on the top. The route was therefore run again from the saved
+global route with ``TOP_ROUTE_PASSES=1``: one pass, a dirty route, for a first look at the ECO,
+final, views and sign-off stages.
