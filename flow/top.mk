@@ -110,9 +110,10 @@ top-route-grt: top-cts
 	  $(TOP_KEYS)/cts.key $(TOP_BACKEND_SETTINGS) flow/cabinet_rcu/global_route.tcl -- \
 	  $(TOP_BACKEND_ORFS) do-5_1_grt
 
-# TOP_ROUTE_PASSES, when set, stops detailed routing after that many passes: a dirty route, for a
-# first look at the later stages. It replaces backend.mk's router arguments with the same ones
-# and the cap, and the route stage's key holds it. Empty: the router's own limit.
+# TOP_ROUTE_PASSES, when set, is the router's -droute_end_iter: it stops after the pass of that
+# number, counted from 0, so 1 gives two passes (run top-18). A dirty route, for a first look at
+# the later stages. It replaces backend.mk's router arguments with the same ones and the cap, and
+# the route stage's key holds it. Empty: the router's own limit.
 TOP_ROUTE_PASSES ?=
 TOP_ROUTE_CAP = $(if $(TOP_ROUTE_PASSES),\
   DETAILED_ROUTE_ARGS='-verbose 1 -drc_report_iter_step 1 -droute_end_iter $(TOP_ROUTE_PASSES)')

@@ -75,5 +75,6 @@ when the run was stopped. On the slice (run slice-10) the first pass found 9,855
 passes each as long as the first or longer. At that rate the top's full route would take about
 three and a half hours at 12 threads, which left no time in the session for the stages after
 it, none of which had yet run on the top. The route was therefore run again from the saved
-global route with ``TOP_ROUTE_PASSES=1``: one pass, a dirty route, for a first look at the ECO,
-final, views and sign-off stages.
+global route with ``TOP_ROUTE_PASSES=1``, meant as one pass; the router's ``-droute_end_iter 1``
+counts from 0 and runs two. The result is a dirty route, for a first look at the ECO, final,
+views and sign-off stages.
