@@ -78,3 +78,61 @@ it, none of which had yet run on the top. The route was therefore run again from
 global route with ``TOP_ROUTE_PASSES=1``, meant as one pass; the router's ``-droute_end_iter 1``
 counts from 0 and runs two. The result is a dirty route, for a first look at the ECO, final,
 views and sign-off stages.
+
+Capped route, ECO and final
+---------------------------
+
+With ``TOP_ROUTE_PASSES=1`` the router ran two passes (55,730 and then 24,343 violations, 33 and
+47 minutes, peak 25.1 GB) and stopped. The top's ECO stage then ran for the first time:
+
+.. code-block:: text
+
+   [INFO FLW-0970] worst setup -127.9 ps, worst hold 1.6 ps before the swaps
+   [INFO FLW-0968] setup round 0: 401 paths short of 5.0 ps, 498 cells to a faster Vt, worst setup now -111.0 ps
+   [INFO FLW-0968] setup round 7: 90 paths short of 5.0 ps, 13 cells to a faster Vt, worst setup now -111.4 ps
+   [INFO FLW-0969] 817 cells to a faster Vt for setup
+   [INFO FLW-0964] 21 hold path cells to a slower Vt, worst hold now 2.4 ps
+   [INFO FLW-0949] 1407 pins over the slew limit of 320 ps after the swaps
+
+The final stage merged the slice's GDS into a top GDS of 131 MB; the top's views were written,
+one corner a session. The top's own checks on the final database: SLVT 5.3% (3,093 of 58,362
+cells), spares 2.19% of 8,443 um2 with every cell within 19.1 um of a cluster, utilization and
+channels, and the pin record, all pass.
+
+Sign-off
+--------
+
+The first full ``signoff run signoff/cabinet_rcu.toml`` on this dirty GDS read SIGNOFF FAIL with
+19 checks passing, among them bench, gate simulation, coverage, mutants, constraints, grid,
+macros, power (141.2 mW on the workload at TT) and drop (1.98% on VDD and on VSS against 2.0%).
+Four failures came from the configuration, which lacked entries that the slice's has: scan as
+inserted (equiv and rtl), the unread APB inputs (structure) and the APB crossing and resets
+(crossings). With those entries, runs of those checks alone pass equiv, structure and crossings.
+The rest are listed in the pending file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - routing, drc, lvs
+     - 37 of 41 rule items, 17 of 20 deck rules, 502 shorts (VDD to VSS among them)
+     - the route stopped after two passes
+   * - slack
+     - setup -101.2 ps at SS (244 of 18,301 endpoints); scan_out[12] -9.6 ps
+     - on ``stalled[3]_reg`` to ``u_sched.read_state[0]_reg`` the launch clock arrives 108 ps
+       after the capture clock; every cell of the path is already SLVT
+   * - clocks
+     - port skew 68.4 ps against 47.15 ps (33 of 2,173 port registers); clock slew 128 ps at TT
+       against 60 ps (21 pins)
+     - the top's clock stage does not balance its port registers; the slews lie on the unfinished
+       route
+   * - electrical
+     - 181 pins over 320 ps at SS, worst 436.3 ps
+     - the unfinished route's wires
+
+Flat timing across both levels (``make script-flat-timing``) reads setup -101.2 ps at SS, as
+sign-off does, but also hold misses at every corner, worst -23.3 ps at FF at
+``wb_data[120]_reg`` (TNS -1,552 ps), which sign-off on the slice's views does not see. That
+difference is not yet traced.
