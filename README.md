@@ -16,9 +16,10 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 ## Status
 
 The design is not signed off. The lane slice reads SIGNOFF PASS from its full `signoff` run
-(run slice-10). The top has no GDS yet: on a 1.82:1 outline its global route on M2 to M7 ends
-without overflow, and the route stage's repair leaves -13.3 ps of setup on global-route wires
-(run top-18), but its detailed route has not finished, so it has no `signoff` run.
+(run slice-10). The top has a first GDS, from a detailed route stopped after two passes with
+24,343 violations left, and its first full `signoff` run reads SIGNOFF FAIL: 19 checks pass,
+among them the drop (1.98% against 2.0%), and routing, DRC, LVS, setup, clocks and slews fail on
+the unfinished route (run top-18). Each miss is in `signoff/pending` with its figure.
 
 RTL freeze is declared at commit `2015a4c` (see the specification, section RTL freeze). Since
 then the allocation loop was cut at the take (reason: placed timing, run top-alloc-03), the
@@ -30,15 +31,17 @@ section.
 The figures below name their runs (`runs/runs.rst`). Bench, coverage and mutant figures come
 from a CI check of commit `5b272b6` (RTL unchanged since). The slice's figures come from run
 slice-10 (RTL of `510907f`, unchanged in the slice since) and the top's from run top-18 (RTL of
-`faf5bd6`), both on the flow of commit `fb09c96`.
+`faf5bd6`), on the flow of commits `fb09c96` (slice) and `342430a` (top), whose configuration
+entries for the top's sign-off were completed in `7a6c54c`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +1.4 ps at SS, hold +2.5 ps at FF, every mode and corner | slice-10 |
 | Port skew, slice | 47.15 ps at port registers | 31.2 / 31.8 / 32.7 ps at SS / TT / FF, none of 1,159 over | slice-10 |
-| Core clock, top | 943 ps at SS with OCV | after the tree and its repair -30.1 ps on placement parasitics; after the route stage's repair -13.3 ps on global-route wires; not yet routed | top-18 |
+| Port skew, top | 47.15 ps at port registers | 68.4 ps at SS, 33 of 2,173 over | top-18 |
+| Core clock, top | 943 ps at SS with OCV | signoff: setup -101.2 ps at SS on the unfinished route (-30.1 ps after the tree, -13.3 ps after the route stage's repair); hold passes on the slice's views, flat timing misses it by up to 23.3 ps at FF | top-18 |
 | Placed timing, top | within about 5% (-47 ps) | -75.3 ps before repair (310 endpoints), in the allocation stage's take | top-18 |
-| APB clock, scan shift | 5.0 ns, 10 ns | slice shift mode passes (the slice has no APB clock); the top's pclk and shift mode not yet signed off | slice-10 |
+| APB clock, scan shift | 5.0 ns, 10 ns | signoff: slice shift mode passes (the slice has no APB clock); the top's shift mode and pclk paths pass (flat timing's hold misses aside) | slice-10, top-18 |
 | Slews, slice | Liberty limit 320 ps | pass at every corner | slice-10 |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
 | Throughput, random lanes | recorded, no limit | 9.266 | bench, test=random_lanes |
@@ -47,11 +50,11 @@ slice-10 (RTL of `510907f`, unchanged in the slice since) and the top's from run
 | SRAM macros | 36 | 36 | synth-01 |
 | Outline | about 2:1, 52% start | die 275.778 x 151.470 um, core 272.322 x 149.310 um (1.82:1), 52.4% at the floorplan; slice 52.4% | top-18 |
 | Channels between slices | at most 12 um | 5.184 um | top-18 |
-| SLVT share | at most 28% of cells | slice 0.9%, top 2.4% after the tree | slice-10, top-18 |
-| Spare cells | 2% of cell area, 20 um reach | slice 1.95% (below), farthest cell 17.9 um; top 2.63% at placement | slice-10, top-18 |
+| SLVT share | at most 28% of cells | slice 0.9%, top 5.3% after its ECO | slice-10, top-18 |
+| Spare cells | 2% of cell area, 20 um reach | slice 1.95% (below), farthest cell 17.9 um; top 2.19%, farthest cell 19.1 um | slice-10, top-18 |
 | Scan chains | at most about 1,000 flops | slice 4 of 520 to 521, shift simulation passes (2,345 bits); top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree | slice-10, top-18 |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.38% VDD, 0.28% VSS (signoff, 21.1 mW); top 1.87% / 1.88% of 121 mW at 21.1 mW a slice (flow's analysis of the top-18 placement, not signoff's) | slice-10, top-18 |
-| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes globally on M2-M7 without overflow; detailed route not finished | slice-10, top-18 |
+| Static IR drop | 1.0% slice, 2.0% top | signoff: slice 0.38% VDD, 0.28% VSS (21.1 mW); top 1.98% on each rail (141.2 mW), on the unfinished route | slice-10, top-18 |
+| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7, globally without overflow, detailed route unfinished | slice-10, top-18 |
 | RTL coverage | 90% lines and branches | 99.72% lines, 99.43% branches | CI at `5b272b6` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | CI at `5b272b6` |
 
@@ -89,28 +92,32 @@ Closed:
 
 Open, with the work that comes next:
 
-- **Top routing.** The 1.82:1 outline leaves 2,565 east-west tracks at each spill memory,
-  memory 2 takes 57% of them, and global routing on M2 to M7 ends without overflow (top-18).
-  Detailed routing starts dirty and is slow: the first pass of run top-18 ended with 55,730
-  violations after 33 minutes, two thirds of them on M2 (end-of-line keep-out, shorts and
-  spacing), and later passes were still running when these figures were taken. There is no top
-  GDS, views or `signoff` run yet.
+- **Top routing.** Global routing on M2 to M7 ends without overflow, but detailed routing is
+  slow: two passes took 80 minutes and left 24,343 violations, most of them end-of-line
+  keep-out, shorts and spacing on M2 to M4 (run top-18). By the slice's pass profile a full
+  route takes about three and a half hours at 12 threads, so a rebuild of both levels from a new
+  machine does not fit in one working session. The top's GDS, views and `signoff` run come from
+  the route stopped after two passes (`TOP_ROUTE_PASSES=1`): LVS reads 502 shorts, and routing
+  and DRC fail with them.
 - **Top timing.** Placement reads -75.3 ps (310 endpoints) against about -47 ps. The worst path
   runs from a return port's lookup registers through the query compare and the take's AND
   trees to the allocation stage's other-port flags (`u_alloc.other_on_take`). The best placed
   figure was -25.3 ps, on an earlier floorplan (top-09); RTL changes on the allocation stage
   (runs top-alloc-01, top-06 and top-alloc-03) and the writeback fix have not brought the
-  current outline within the limit. After the tree and its repair -30.1 ps remain on placement
-  parasitics, and after the route stage's repair -13.3 ps on global-route wires. The top's ECO
-  stage (`flow/common/eco_setup.tcl`, Vt swaps on the routed database) is written for what
-  routing leaves, and has so far run only as a trial on the slice.
+  current outline within the limit. On the unfinished route signoff reads -101.2 ps, on a path
+  whose launch clock arrives 108 ps after its capture clock; the top's ECO (Vt swaps) took the
+  flow's figure from -127.9 to -111.4 ps and could go no further. The top's port registers are
+  spread over 68.4 ps against 47.15 ps: its clock stage does not yet balance them as the
+  slice's does.
+- **Flat hold.** Flat timing across both levels misses hold at every corner, worst -23.3 ps at
+  FF at `wb_data[120]_reg` (TNS -1,552 ps), where signoff on the slice's views passes. The
+  difference between the slice's views and its netlist at the boundary is not yet traced.
 - **Slice spares.** The spare clusters take 1.95% of the slice's final cell area, below 2%,
   because repair, the tree and hold buffers grow the area by a fifth after the clusters are
   sized at placement. Whole extra sets per cluster, or gates of twice the drive, left the
   repair's incremental global route unfinished in trials. The clusters need a finer step.
-- **Top IR.** The flow's analysis of the top-18 placement reads 1.87% on VDD and 1.88% on VSS
-  against 2.0% (121 mW in all, the top's own cells vectorless), where the shorter die of top-16
-  read 1.73% and 1.56%. Signoff's own drop run needs the routed top.
+- **Top IR.** Signoff reads 1.98% on each rail against 2.0% at 141.2 mW on the workload, a thin
+  margin, on the unfinished route.
 - **B0 grant margin.** The B0 hook gate (`rcu_eco_gate`) stands on each port's claim, but
   `few_left` settles at 548 ps against 390 ps for the offer, so a spare gate there would cost up
   to about 190 ps against the 60 ps kept. A trial placement with the B0 rule in the RTL missed
