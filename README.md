@@ -13,6 +13,8 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 
 ![Placed top on the 1.82:1 outline, run top-18](doc/images/cabinet_rcu_placement.png)
 
+![Final top of run top-18, from a route stopped after two passes](doc/images/cabinet_rcu_layout.png)
+
 ## Status
 
 The design is not signed off. The lane slice reads SIGNOFF PASS from its full `signoff` run
@@ -52,7 +54,7 @@ entries for the top's sign-off were completed in `7a6c54c`.
 | Channels between slices | at most 12 um | 5.184 um | top-18 |
 | SLVT share | at most 28% of cells | slice 0.9%, top 5.3% after its ECO | slice-10, top-18 |
 | Spare cells | 2% of cell area, 20 um reach | slice 1.95% (below), farthest cell 17.9 um; top 2.19%, farthest cell 19.1 um | slice-10, top-18 |
-| Scan chains | at most about 1,000 flops | slice 4 of 520 to 521, shift simulation passes (2,345 bits); top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree | slice-10, top-18 |
+| Scan chains | at most about 1,000 flops | slice 4 of 520 to 521; top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree; shift simulation of the final top netlist passes through all 27 chains (29,150 bits) | slice-10, top-18 |
 | Static IR drop | 1.0% slice, 2.0% top | signoff: slice 0.38% VDD, 0.28% VSS (21.1 mW); top 1.98% on each rail (141.2 mW), on the unfinished route | slice-10, top-18 |
 | Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7, globally without overflow, detailed route unfinished | slice-10, top-18 |
 | RTL coverage | 90% lines and branches | 99.72% lines, 99.43% branches | CI at `5b272b6` |
