@@ -73,12 +73,15 @@ expect_failure top_band_tracks "need more than 75% of the band's tracks" \
   env ODB="$(broken top_band_tracks top_band_blocked.tcl "$top/3_place.odb")" \
   openroad -no_init -no_splash -exit scripts/top_band_tracks.tcl
 
+# The chain report is the one that the clock stage's reorder wrote, so the case breaks the clock
+# stage's database, whose chains it lists in order; on the placed database the report's order is
+# not the netlist's, and the case's relink closed a loop instead of skipping a flop.
 mkdir -p "$out/scan_reorder"
 cp "$top/../reports/scan_chains.txt" "$out/scan_reorder/scan_chains.txt"
 expect_failure scan_reorder "in the netlist misses" \
   env REPORTS_DIR="$out/scan_reorder" openroad -no_init -no_splash -exit \
   -db "$(FAULT_CHAINS=$out/scan_reorder/scan_chains.txt \
-    broken scan_reorder top_scan_link_moved.tcl "$top/3_place.odb")" flow/common/scan_reorder.tcl
+    broken scan_reorder top_scan_link_moved.tcl "$top/4_cts.odb")" flow/common/scan_reorder.tcl
 
 echo "faults: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
