@@ -136,3 +136,16 @@ Flat timing across both levels (``make script-flat-timing``) reads setup -101.2 
 sign-off does, but also hold misses at every corner, worst -23.3 ps at FF at
 ``wb_data[120]_reg`` (TNS -1,552 ps), which sign-off on the slice's views does not see. That
 difference is not yet traced.
+
+A second full run with those entries (configuration of ``7a6c54c``) reads SIGNOFF OPEN: 22
+checks pass, and rtl, routing, DRC, LVS, slack, clocks, electrical and record fail, each under a
+row of the pending file. The rtl check pairs the netlist's registers with the RTL's and finds
+1,128 of 8,290 that differ or have no partner: each slice's ``u_spill.capture_slot`` is two bits
+in the RTL and four in the netlist, and the registers it selects follow. The equivalence of the
+final and the synthesized netlist passes, and so does the gate-level simulation of every bench
+run.
+
+The scan shift simulation of the final top netlist, slices included, passes through all 27
+chains (29,150 bits). ``make handoff`` collects both levels' GDS, LEF, Liberty at three corners,
+netlist, SPEF, SDC and pin record.
+

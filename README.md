@@ -19,9 +19,10 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 
 The design is not signed off. The lane slice reads SIGNOFF PASS from its full `signoff` run
 (run slice-10). The top has a first GDS, from a detailed route stopped after two passes with
-24,343 violations left, and its first full `signoff` run reads SIGNOFF FAIL: 19 checks pass,
-among them the drop (1.98% against 2.0%), and routing, DRC, LVS, setup, clocks and slews fail on
-the unfinished route (run top-18). Each miss is in `signoff/pending` with its figure.
+24,343 violations left. Its full `signoff` run reads SIGNOFF OPEN: 22 checks pass, among them
+equivalence, crossings and the drop (1.98% against 2.0%), and rtl, routing, DRC, LVS, setup,
+clocks, slews and the record fail, each listed in `signoff/pending` with its figure (run
+top-18).
 
 RTL freeze is declared at commit `2015a4c` (see the specification, section RTL freeze). Since
 then the allocation loop was cut at the take (reason: placed timing, run top-alloc-03), the
