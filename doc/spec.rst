@@ -406,7 +406,11 @@ The paths that need care are these.
   on the request, acknowledge and held data, with ``set_false_path -hold``.
 
 Long paths are fixed in the RTL until the placed design at SS is within about 5% of the period
-(WNS no worse than about -47 ps).
+(WNS no worse than about -47 ps). The top's placement step ends with a setup repair by sizing,
+pin swaps and threshold-voltage swaps, with no new buffers, after the resizer has mended slews
+and loads and before detailed placement. Its worst placed paths were drivers left with long
+wires, which moved from one unit to another between placements of nearly the same netlist (run
+top-19).
 
 Floorplan
 ---------
@@ -568,3 +572,9 @@ Later RTL changes need such a reason too. These were made after the freeze:
      - top placement at -129.0 ps from ``wb_ready`` through four gates ahead of the enable tree
        (52 endpoints), and the writeback clock gates' enable at -127.9 ps after the clock tree
        (runs top-14 and top-wb-01)
+   * - The free list registers the picked and freed lines decoded, one bit a line, so that the
+       pool applies the last cycle's changes without a compare; each return port keeps four
+       copies of its lookup register, one for each quarter of the line table
+     - top placement at -75.3 ps from port 3's lookup register, whose six bits each fanned out to
+       the line table's 64 compares through two buffers, and at -66.5 ps from the free list's
+       drop register through the pool's 64 compares into the ready slots (run top-18)

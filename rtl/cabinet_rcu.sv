@@ -71,6 +71,8 @@ module cabinet_rcu
 );
 
   localparam int HALF = SLICE_LANES / 2;
+  // copies of each return port's lookup register, one for each quarter of the line table
+  localparam int LOOKUP_COPIES = 4;
 
   // core reset
   logic                                   core_reset_n;
@@ -93,8 +95,8 @@ module cabinet_rcu
   logic [PORTS-1:0][LANE_W-1:0]           head_lane;
   logic [PORTS-1:0][COUNT_W-1:0]          head_count;
   logic [PORTS-1:0][REG_W-1:0]            head_reg;
-  logic [PORTS-1:0][WARP_W-1:0]           lookup_warp;
-  logic [PORTS-1:0]                       lookup_slot;
+  logic [PORTS-1:0][LOOKUP_COPIES-1:0][WARP_W-1:0] lookup_warp;
+  logic [PORTS-1:0][LOOKUP_COPIES-1:0]    lookup_slot;
   logic [PORTS-1:0][RECORD_W-1:0]         stage_record;
   logic [PORTS-1:0]                       ev_return;
 
@@ -245,7 +247,9 @@ module cabinet_rcu
   assign ret3_ready = port_ready[3];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    rcu_ret_input u_input (
+    rcu_ret_input #(
+      .LOOKUP_COPIES (LOOKUP_COPIES)
+    ) u_input (
       .clk           (clk),
       .rst_n         (unit_reset_n),
       .reset_level_n (core_reset_n),
@@ -272,7 +276,9 @@ module cabinet_rcu
   end
 
   // allocation
-  rcu_alloc u_alloc (
+  rcu_alloc #(
+    .LOOKUP_COPIES (LOOKUP_COPIES)
+  ) u_alloc (
     .clk                (clk),
     .rst_n              (unit_reset_n),
     .in_valid           (head_valid),

@@ -1,5 +1,9 @@
 module rcu_alloc
   import rcu_pkg::*;
+#(
+  // copies of each port's lookup register, one for each quarter of the line table
+  parameter int LOOKUP_COPIES = 4
+)
 (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -11,8 +15,8 @@ module rcu_alloc
   input  logic [PORTS-1:0][LANE_W-1:0]      in_lane,
   input  logic [PORTS-1:0][COUNT_W-1:0]     in_count,
   input  logic [PORTS-1:0][REG_W-1:0]       in_reg,
-  input  logic [PORTS-1:0][WARP_W-1:0]      lookup_warp,
-  input  logic [PORTS-1:0]                  lookup_slot,
+  input  logic [PORTS-1:0][LOOKUP_COPIES-1:0][WARP_W-1:0] lookup_warp,
+  input  logic [PORTS-1:0][LOOKUP_COPIES-1:0] lookup_slot,
 
   // dispatch
   input  logic [PORTS-1:0]                  stalled,
@@ -210,18 +214,19 @@ module rcu_alloc
       logic [RECEIVED_W-1:0] update_count;
       logic [QUERY_W-1:0] lookup_query;
 
-      lookup_query = {lookup_warp[p], lookup_slot[p]};
+      lookup_query = {lookup_warp[p][0], lookup_slot[p][0]};
       head_query[p] = {in_warp[p], in_slot[p]};
       table_open = 1'b0;
       table_line = '0;
       table_other = 1'b0;
       for (int l = 0; l < LINES; l++) begin
-        warp_hit[l] = partial_lines[l] && owner_warp[l] == lookup_warp[p];
-        if (warp_hit[l] && owner_slot[l] == lookup_slot[p]) begin
+        // each quarter of the table compares against a copy of its own
+        warp_hit[l] = partial_lines[l] && owner_warp[l] == lookup_warp[p][l / (LINES / LOOKUP_COPIES)];
+        if (warp_hit[l] && owner_slot[l] == lookup_slot[p][l / (LINES / LOOKUP_COPIES)]) begin
           table_open = 1'b1;
           table_line = table_line | LINE_W'(l);
         end
-        if (warp_hit[l] && owner_slot[l] != lookup_slot[p]) begin
+        if (warp_hit[l] && owner_slot[l] != lookup_slot[p][l / (LINES / LOOKUP_COPIES)]) begin
           table_other = 1'b1;
         end
       end
@@ -230,7 +235,7 @@ module rcu_alloc
       update_count = '0;
       for (int u = 0; u < PORTS; u++) begin
         own_update[u] = update_valid[u] && update_query[u] == lookup_query;
-        other_update[u] = update_valid[u] && update_warp[u] == lookup_warp[p] && update_slot[u] != lookup_slot[p];
+        other_update[u] = update_valid[u] && update_warp[u] == lookup_warp[p][0] && update_slot[u] != lookup_slot[p][0];
         update_open_line = update_open_line | (own_update[u] ? update_line[u] : '0);
         update_count = update_count | (own_update[u] ? update_received[u] : '0);
       end

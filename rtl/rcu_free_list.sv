@@ -25,7 +25,9 @@ module rcu_free_list
   // The lines that leave the pool for a slot, and a freed line that finds no slot, reach the
   // pool register a cycle later, through the drop and put registers. The grant then drives
   // those few registers and not the pool's 64 bits, and the pool as seen by the picks is the
-  // register with the last cycle's changes applied.
+  // register with the last cycle's changes applied. The picked and freed lines are registered
+  // decoded, one bit a line, so that applying them takes one gate and no compare; the grant
+  // still drives only the three flags.
 
   localparam int GROUPS = (LINES + 7) / 8;
   localparam int GROUP_W = $clog2(GROUPS);
@@ -41,9 +43,9 @@ module rcu_free_list
   logic                    drop_low_q;
   logic                    drop_high_q;
   logic                    put_q;
-  logic [LINE_W-1:0]       drop_low_line_q;
-  logic [LINE_W-1:0]       drop_high_line_q;
-  logic [LINE_W-1:0]       put_line_q;
+  logic [LINES-1:0]        drop_low_hot_q;
+  logic [LINES-1:0]        drop_high_hot_q;
+  logic [LINES-1:0]        put_hot_q;
 
   logic                    low_valid;
   logic [LINE_W-1:0]       low_line;
@@ -71,13 +73,13 @@ module rcu_free_list
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
       pool[l] = pool_q[l];
-      if (drop_low_q && drop_low_line_q == LINE_W'(l)) begin
+      if (drop_low_q && drop_low_hot_q[l]) begin
         pool[l] = 1'b0;
       end
-      if (drop_high_q && drop_high_line_q == LINE_W'(l)) begin
+      if (drop_high_q && drop_high_hot_q[l]) begin
         pool[l] = 1'b0;
       end
-      if (put_q && put_line_q == LINE_W'(l)) begin
+      if (put_q && put_hot_q[l]) begin
         pool[l] = 1'b1;
       end
     end
@@ -276,9 +278,11 @@ module rcu_free_list
   end
 
   always_ff @(posedge clk) begin
-    drop_low_line_q <= low_line;
-    drop_high_line_q <= high_line;
-    put_line_q <= free_line;
+    for (int l = 0; l < LINES; l++) begin
+      drop_low_hot_q[l] <= low_line == LINE_W'(l);
+      drop_high_hot_q[l] <= high_line == LINE_W'(l);
+      put_hot_q[l] <= free_line == LINE_W'(l);
+    end
   end
 
   assign ready_line = slot_line_q;

@@ -1,5 +1,9 @@
 module rcu_ret_input
   import rcu_pkg::*;
+#(
+  // copies of the lookup register, one for each quarter of the line table
+  parameter int LOOKUP_COPIES = 4
+)
 (
   input  logic                clk,
   input  logic                rst_n,
@@ -20,8 +24,8 @@ module rcu_ret_input
   output logic [LANE_W-1:0]   head_lane,
   output logic [COUNT_W-1:0]  head_count,
   output logic [REG_W-1:0]    head_reg,
-  output logic [WARP_W-1:0]   lookup_warp,
-  output logic                lookup_slot,
+  output logic [LOOKUP_COPIES-1:0][WARP_W-1:0] lookup_warp,
+  output logic [LOOKUP_COPIES-1:0]             lookup_slot,
 
   input  logic                stage_advance,
   output logic [RECORD_W-1:0] stage_record,
@@ -95,13 +99,16 @@ module rcu_ret_input
     end
   end
 
-  // The allocator's table search takes the head's query from a copy of its register, which
-  // the placer can move to the tables while the head stays by the pins. Both carry keep, since
-  // synthesis merges a register into an equal one that has it.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      {lookup_slot, lookup_warp} <= (count_q == 2'd2) ? skid_control[WARP_W:0] : {ret_slot, ret_warp};
+  // The allocator's table search takes the head's query from copies of its register, one for
+  // each quarter of the line table, which the placer can move to the tables while the head
+  // stays by the pins; each copy drives 16 of the 64 compares. All carry keep, since synthesis
+  // merges a register into an equal one that has it.
+  for (genvar c = 0; c < LOOKUP_COPIES; c++) begin : g_lookup
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (head_load) begin
+        {lookup_slot[c], lookup_warp[c]} <= (count_q == 2'd2) ? skid_control[WARP_W:0] : {ret_slot, ret_warp};
+      end
     end
   end
 

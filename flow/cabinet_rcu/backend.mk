@@ -15,6 +15,14 @@ export CTS_DETACH_MASTERS = fakeregfile_128x64
 # Clock gates over more registers than this are split by location before the tree.
 export CLOCK_GATE_SINKS = 32
 export SKIP_CTS_REPAIR_TIMING = 1
+# Balance at the port registers (flow/common/cts_post.tcl), as in the slice, each clock against its
+# own mean: signoff holds the top's port registers within 47.15 ps of their mean arrival, and
+# run top-18, built without it, had 33 of 2,173 over. The tree's branch buffers stay where the
+# tree builder put them (a reach beyond the die): in a trial that moved them and held both clocks
+# to one mean, hold repair after the tree stopped 50 ps short on a scan path (run top-19).
+export CTS_BRANCH_REACH = 1000
+export CTS_GATE_EARLY_PS = 15
+export CTS_DELAY_BUFFER = BUFx16f_ASAP7_75t_L
 export FLOW_SDC_FILE = $(TOP_FLOW_DIR)/backend.sdc
 export HOLD_SLACK_MARGIN = 10
 # The worst paths are long in the RTL. Repair goes after the worst slack and every hold miss,

@@ -11,6 +11,10 @@ export SYNTH_BLACKBOXES = rcu_slice
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_canonicalize.tcl
 export SDC_FILE = $(TOP_FLOW_DIR)/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943
+# Synthesis keeps the RTL's state encodings. Its FSM pass recoded each spill unit's two-bit
+# capture_slot as four one-hot bits, so that signoff's comparison of the netlist's registers with
+# the RTL's paired them wrongly (run top-18).
+export SYNTH_ARGS = -noabc -nofsm
 
 # The writeback output registers load on wb_ready, 425 ps into the cycle.
 export SYNTH_UNGATED_WIRES = wb_data wb_mask wb_warp wb_reg u_wb_out.line_q u_wb_out.part_q \

@@ -208,27 +208,69 @@ if {[info exists ::env(CTS_GATE_EARLY_PS)]} {
     return ""
   }
 
-  # mean arrival of all port registers, and the arrivals of those behind each clock gate
-  proc gate_groups {pins} {
+  # the clock port at the root of a register's tree, through buffers and clock gates
+  proc clock_root_of {clock_pin} {
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms]} {
+        return [[lindex $bterms 0] getName]
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set net [[$inst findITerm CLK] getNet]
+      } elseif {[string match BUF* $master]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        return ""
+      }
+    }
+    return ""
+  }
+
+  # Each clock's port registers are held to their own mean: for each clock gate, the lead of its
+  # port registers over the mean of all port registers on the same clock.
+  proc gate_leads {pins} {
     set arrivals {}
     set groups {}
+    set roots {}
     foreach pin $pins {
       set arrival [get_property $pin arrival_max_rise]
-      lappend arrivals $arrival
+      set root [clock_root_of $pin]
+      dict lappend arrivals $root $arrival
       set gate [clock_gate_of $pin]
       if {$gate ne ""} {
+        dict set roots [$gate getName] $root
         dict lappend groups [$gate getName] $arrival
       }
     }
-    return [list [mean $arrivals] $groups]
+    set leads {}
+    dict for {name group} $groups {
+      set root [dict get $roots $name]
+      dict set leads $name [list [llength $group] \
+        [expr {[mean [dict get $arrivals $root]] - [mean $group]}]]
+    }
+    return $leads
   }
 
   proc port_skew {pins} {
-    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-    set centre [mean $arrivals]
-    return [format "mean %.1f ps, from %+.1f to %+.1f ps" $centre \
-      [expr {[tcl::mathfunc::min {*}$arrivals] - $centre}] \
-      [expr {[tcl::mathfunc::max {*}$arrivals] - $centre}]]
+    set arrivals {}
+    foreach pin $pins {
+      dict lappend arrivals [clock_root_of $pin] [get_property $pin arrival_max_rise]
+    }
+    set text {}
+    dict for {root values} $arrivals {
+      set centre [mean $values]
+      lappend text [format "%s: %d, mean %.1f ps, from %+.1f to %+.1f ps" $root [llength $values] \
+        $centre [expr {[tcl::mathfunc::min {*}$values] - $centre}] \
+        [expr {[tcl::mathfunc::max {*}$values] - $centre}]]
+    }
+    return [join $text "; "]
   }
 
   set pins [port_clock_pins]
@@ -300,17 +342,17 @@ if {[info exists ::env(CTS_GATE_EARLY_PS)]} {
   set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
   set delayed 0
   for {set round 0} {$round < 3} {incr round} {
-    lassign [gate_groups $pins] port_mean groups
     set early {}
-    dict for {name arrivals} $groups {
-      if {$port_mean - [mean $arrivals] > $::env(CTS_GATE_EARLY_PS)} {
-        lappend early $name [expr {$port_mean - [mean $arrivals]}]
+    dict for {name lead} [gate_leads $pins] {
+      lassign $lead count ahead
+      if {$ahead > $::env(CTS_GATE_EARLY_PS)} {
+        lappend early $name $count $ahead
       }
     }
     if {![llength $early]} {
       break
     }
-    foreach {name lead} $early {
+    foreach {name count lead} $early {
       set gate [$block findInst $name]
       set clock_pin [$gate findITerm CLK]
       set feed [$clock_pin getNet]
@@ -323,8 +365,8 @@ if {[info exists ::env(CTS_GATE_EARLY_PS)]} {
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $net
       $clock_pin connect $net
-      utl::info FLW 962 [format "%s: %d port registers %.1f ps ahead of the mean, delay buffer added" \
-        $name [llength [dict get $groups $name]] $lead]
+      utl::info FLW 962 [format "%s: %d port registers %.1f ps ahead of their clock's mean, delay buffer added" \
+        $name $count $lead]
       incr delayed
     }
     global_connect

@@ -54,7 +54,8 @@ proc clock_source {iterm} {
   return {}
 }
 
-# Register or port behind a data pin through buffers alone.
+# Register or port behind a data pin through buffers and inverters. On the top the other clock's
+# register reaches a synchronizer's first stage through an inverter.
 proc data_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
@@ -69,7 +70,7 @@ proc data_source {iterm} {
     if {[[$inst getMaster] isSequential]} {
       return [list register $inst]
     }
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       return {}
     }
     set net [[$inst findITerm A] getNet]
@@ -213,6 +214,8 @@ dict for {clock flops} $flops_of {
     }
   }
 }
+
+utl::info FLW 979 "[dict size $first_stages] synchronizer first stages, which end no chain"
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set total_length 0
