@@ -381,3 +381,13 @@ wires. Records of the runs are beside this table.
      - 0, 0 (7 rounds)
      - 55,730 after the first pass
      - 48,175 cells (synthesis), 4,107 + 1,129 hold buffers
+   * - top-19
+     - ``cabinet_rcu``
+     - ``5216088``
+     - trials at 3 threads: placement with its sizing repair, three clock trees, global route
+     - -5.8 / -187.0 / -12.0 / -40.2
+     - -36 / -10,446 / -153 / -8,359
+     - +9.4 / +0.7
+     - 0, 0
+     - -
+     - 48,713 cells (synthesis), 4,296 + 1,662 hold buffers

@@ -22,34 +22,43 @@ The design is not signed off. The lane slice reads SIGNOFF PASS from its full `s
 24,343 violations left. Its full `signoff` run reads SIGNOFF OPEN: 22 checks pass, among them
 equivalence, crossings and the drop (1.98% against 2.0%), and rtl, routing, DRC, LVS, setup,
 clocks, slews and the record fail, each listed in `signoff/pending` with its figure (run
-top-18).
+top-18). Since then the RTL and the top's flow changed for its timing (commit `5216088`): in
+trials of synthesis, placement, clock tree and global route at 3 threads (run top-19), the top
+places at -5.8 ps against about -47 ps, and reads -12.0 ps after the tree and -40.2 ps after the
+route stage's repair. The top has not yet been built to GDS from these changes.
 
 RTL freeze is declared at commit `2015a4c` (see the specification, section RTL freeze). Since
 then the allocation loop was cut at the take (reason: placed timing, run top-alloc-03), the
 lane memories' clocks were gated (reason: the top's static drop at the slice's power, run
 slice-09), and the writeback register takes `wb_ready` at the last gate of its load enable
-(reason: the top's placed and post-tree timing, runs top-14 and top-wb-01), each listed in that
+(reason: the top's placed and post-tree timing, runs top-14 and top-wb-01), and each return
+port keeps four copies of its lookup register and the free list registers its picked and freed
+lines decoded (reason: the top's placed timing, runs top-18 and top-19), each listed in that
 section.
 
 The figures below name their runs (`runs/runs.rst`). Bench, coverage and mutant figures come
-from a CI check of commit `5b272b6` (RTL unchanged since). The slice's figures come from run
+from `signoff run signoff/cabinet_rcu.toml --only design,bench,coverage,mutants` at commit
+`5216088`. The slice's figures come from run
 slice-10 (RTL of `510907f`, unchanged in the slice since) and the top's from run top-18 (RTL of
 `faf5bd6`), on the flow of commits `fb09c96` (slice) and `342430a` (top), whose configuration
-entries for the top's sign-off were completed in `7a6c54c`.
+entries for the top's sign-off were completed in `7a6c54c`. Run top-19's trials are on the RTL
+and flow of `5216088`. That commit also changed two scripts that the slice's flow runs (the
+clock stage's port balance, now per clock, and scan stitching, whose synchronizer trace now
+passes inverters); the slice has one clock and was not rebuilt with them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +1.4 ps at SS, hold +2.5 ps at FF, every mode and corner | slice-10 |
 | Port skew, slice | 47.15 ps at port registers | 31.2 / 31.8 / 32.7 ps at SS / TT / FF, none of 1,159 over | slice-10 |
-| Port skew, top | 47.15 ps at port registers | 68.4 ps at SS, 33 of 2,173 over | top-18 |
+| Port skew, top | 47.15 ps at port registers | signoff: 68.4 ps at SS, 33 of 2,173 over (no balance at the top); the flow's estimate after the tree with the per-clock balance: -27.0 to +32.3 ps of the mean | top-18, top-19 |
 | Core clock, top | 943 ps at SS with OCV | signoff: setup -101.2 ps at SS on the unfinished route (-30.1 ps after the tree, -13.3 ps after the route stage's repair); hold passes on the slice's views, flat timing misses it by up to 23.3 ps at FF | top-18 |
-| Placed timing, top | within about 5% (-47 ps) | -75.3 ps before repair (310 endpoints), in the allocation stage's take | top-18 |
+| Placed timing, top | within about 5% (-47 ps) | -5.8 ps (9 endpoints) after the placement's sizing repair, -111.5 ps before it; trial at 3 threads on the RTL of this commit (top-18: -75.3 ps, no such repair) | top-19 |
 | APB clock, scan shift | 5.0 ns, 10 ns | signoff: slice shift mode passes (the slice has no APB clock); the top's shift mode and pclk paths pass (flat timing's hold misses aside) | slice-10, top-18 |
 | Slews, slice | Liberty limit 320 ps | pass at every corner | slice-10 |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
 | Throughput, random lanes | recorded, no limit | 9.266 | bench, test=random_lanes |
 | Cells, slice | about 24,000 | 8,682 at `LINES` = 64 | slice-10 |
-| Cells, top | about 18,000 | 48,175 at `LINES` = 64 | top-18 |
+| Cells, top | about 18,000 | 48,713 at `LINES` = 64 | top-19 |
 | SRAM macros | 36 | 36 | synth-01 |
 | Outline | about 2:1, 52% start | die 275.778 x 151.470 um, core 272.322 x 149.310 um (1.82:1), 52.4% at the floorplan; slice 52.4% | top-18 |
 | Channels between slices | at most 12 um | 5.184 um | top-18 |
@@ -58,8 +67,8 @@ entries for the top's sign-off were completed in `7a6c54c`.
 | Scan chains | at most about 1,000 flops | slice 4 of 520 to 521; top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree; shift simulation of the final top netlist passes through all 27 chains (29,150 bits) | slice-10, top-18 |
 | Static IR drop | 1.0% slice, 2.0% top | signoff: slice 0.38% VDD, 0.28% VSS (21.1 mW); top 1.98% on each rail (141.2 mW), on the unfinished route | slice-10, top-18 |
 | Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7, globally without overflow, detailed route unfinished | slice-10, top-18 |
-| RTL coverage | 90% lines and branches | 99.72% lines, 99.43% branches | CI at `5b272b6` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | CI at `5b272b6` |
+| RTL coverage | 90% lines and branches | 99.72% lines, 99.43% branches | signoff at `5216088` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | signoff at `5216088` |
 
 Closed:
 
@@ -82,7 +91,12 @@ Closed:
 - The writeback register's load enable takes `wb_ready` at its last gate, and the register has
   no clock gate. No `wb_ready` path misses after the tree (top-wb-01, top-17).
 - The top's floorplan on M2 to M7: the 1.82:1 outline starts at 52.4% and routes globally
-  without overflow (top-18).
+  without overflow (top-18, top-19).
+- The top's placed timing: -5.8 ps at SS (9 endpoints) against about -47 ps, in a trial at 3
+  threads (top-19). Four lookup copies per port and a decoded free list took out run top-18's
+  two worst paths, and the placement now ends with a setup repair by sizing, pin swaps and Vt
+  swaps (-111.5 ps before it), since the worst placed paths were weak drivers on long wires
+  that moved between units from one placement to the next.
 - The project's own scripts, each seen to fail on a bad input (`scripts/run_script_faults.sh`):
   - flat timing
   - the four-state reset simulation
@@ -102,19 +116,26 @@ Open, with the work that comes next:
   machine does not fit in one working session. The top's GDS, views and `signoff` run come from
   the route stopped after two passes (`TOP_ROUTE_PASSES=1`): LVS reads 502 shorts, and routing
   and DRC fail with them.
-- **Top timing.** Placement reads -75.3 ps (310 endpoints) against about -47 ps. The worst path
-  runs from a return port's lookup registers through the query compare and the take's AND
-  trees to the allocation stage's other-port flags (`u_alloc.other_on_take`). The best placed
-  figure was -25.3 ps, on an earlier floorplan (top-09); RTL changes on the allocation stage
-  (runs top-alloc-01, top-06 and top-alloc-03) and the writeback fix have not brought the
-  current outline within the limit. On the unfinished route signoff reads -101.2 ps, on a path
-  whose launch clock arrives 108 ps after its capture clock; the top's ECO (Vt swaps) took the
-  flow's figure from -127.9 to -111.4 ps and could go no further. The top's port registers are
-  spread over 68.4 ps against 47.15 ps: its clock stage does not yet balance them as the
-  slice's does.
-- **Flat hold.** Flat timing across both levels misses hold at every corner, worst -23.3 ps at
-  FF at `wb_data[120]_reg` (TNS -1,552 ps), where signoff on the slice's views passes. The
-  difference between the slice's views and its netlist at the boundary is not yet traced.
+- **Top timing.** On run top-18's unfinished route signoff reads -101.2 ps, from
+  `stalled[3]_reg` to `u_sched.read_state[0]_reg`, whose launch clock arrives 108 ps after its
+  capture clock; the top's ECO (Vt swaps) took the flow's figure from -127.9 to -111.4 ps and
+  could go no further. The top's port registers are spread over 68.4 ps against 47.15 ps there.
+  The flow of `5216088` balances them per clock in the clock stage, but only by delaying clock
+  gates: in the trial global route (top-19) `u_sched.read_state[0]_reg`, a port register on the
+  ungated register tree, is clocked 118 ps before the port registers' mean and its path from
+  `wb_ready` reads -86.3 ps on global-route wires, -40.2 ps being the route stage's figure after
+  repair. Next: balance early port registers on the ungated tree too, then the full build at
+  12 threads.
+- **Flat hold.** Flat timing across both levels misses hold at every corner on run top-18,
+  worst -23.3 ps at FF at `wb_data[120]_reg` (TNS -1,552 ps), where signoff on the slice's views
+  passes. Traced: a view written by `write_timing_model` holds one clock-to-output delay for each
+  output, the late one, which the top also reads as the early delay (225 ps at FF for
+  `beat_data[120]`, where the slice's netlist gives 180 ps). The top's flow now reads the views'
+  delays a fifth earlier for hold (`flow/cabinet_rcu/backend.sdc`); not yet seen on a routed
+  top.
+- **The top's rtl check.** Yosys's FSM pass recoded each spill unit's two-bit `capture_slot` as
+  four one-hot bits, so signoff paired 1,128 registers wrongly (run top-18). The top's synthesis
+  now keeps the RTL's encodings (`-nofsm`); the check has not yet run on a top built from it.
 - **Slice spares.** The spare clusters take 1.95% of the slice's final cell area, below 2%,
   because repair, the tree and hold buffers grow the area by a fifth after the clusters are
   sized at placement. Whole extra sets per cluster, or gates of twice the drive, left the
@@ -130,7 +151,6 @@ Open, with the work that comes next:
   cells and each slice by 440 (record synth-01).
 - **Locked planned sizes.** The locked planned sizes are twice the statement of work's
   estimates.
-- **Flat timing across both levels** runs only as an estimate until the top is routed.
 - **Surviving mutants.** Five survive, and each was traced without a test that could show it
   at the ports under the specification.
   - The slice bank's round-robin winner: under A0 every loss holds all four ports alike, so
@@ -151,10 +171,12 @@ Open, with the work that comes next:
   - The lane memories' clock gates take no reset in their enables, unlike the register clock
     gates (review finding DR-11). The memories hold no reset state and their own enables still
     guard them.
-  - The scan stitching step finds a synchronizer's first stage by tracing D through buffers
-    only. On the top the other clock's register reaches D through an inverter, so its rule
-    against ending a chain there never fires. The reorder step traces inverters too and finds
-    that neither first stage ends a chain, but the stitching step should be fixed.
+  - The ECO's check of late port registers takes the mean clock arrival of all registers, both
+    clocks together, where signoff and the clock stage hold each clock to its own mean. At the
+    top the 84 APB registers on `pclk` are about 1% of the registers, so the mean moves by a few
+    ps.
+  - The placement's setup repair makes the placed figure depend on sizing as well as on the
+    RTL: before it the same netlist places at -111.5 ps (top-19).
   - The top's reordered chains carry 18.8 mm of scan wiring against 10.9 mm stitched
     (top-scan-01), which the band's routing pays for.
   - The writeback registers lose their clock gate, so the top's clock power rises by an amount
