@@ -125,11 +125,16 @@ The route stage's repair on global-route wires, from trial 3's tree:
 Global route ends without overflow (33.3% of M2 to M7, 790,522 um). Setup is -40.2 ps against
 -13.3 ps in run top-18, and the worst endpoint is the one that run top-18's sign-off failed at,
 ``u_sched.read_state[0]_reg``. Read on global-route wires at SS, its path starts at ``wb_ready``,
-whose input delay counts from the clock of a port register at the port registers' mean
-arrival (643.7 ps there), and the register itself sits on the ungated register tree at
-525.6 ps, 118 ps earlier; the path reads -86.3 ps there. The
-clock stage's port balance delays only clock gates whose port registers are early; port
-registers on the ungated tree that arrive early are not yet balanced.
+whose input delay counts from the clock of a port register near the port registers' mean
+arrival (643.7 ps there; the mean of the 2,240 ``clk`` port registers is 635.5 ps, and they
+span -43.1 to +63.9 ps about it). The register itself sits on the ungated register tree: its
+clock arrives at 600.4 ps late and, with the 5% early derate, at 525.6 ps for the capture,
+118 ps before the reference. Its data path crosses one long net, 64.9 ps of wire from
+``place7351`` (a BUFx10 driving 32.6 fF) to ``_76351_``, whose input slew is 196 ps. The path
+reads -86.3 ps there. The clock stage's port balance delays only clock gates whose port
+registers are early; the ungated register tree is not balanced against the gated branches, and
+the spread grows from placement wires (-26.9 to +32.5 ps) to global-route wires (-43.1 to
++63.9 ps), where ``g_port[3].u_input.head_control`` is the latest group.
 
 Decided
 -------

@@ -120,12 +120,14 @@ Open, with the work that comes next:
   `stalled[3]_reg` to `u_sched.read_state[0]_reg`, whose launch clock arrives 108 ps after its
   capture clock; the top's ECO (Vt swaps) took the flow's figure from -127.9 to -111.4 ps and
   could go no further. The top's port registers are spread over 68.4 ps against 47.15 ps there.
-  The flow of `5216088` balances them per clock in the clock stage, but only by delaying clock
-  gates: in the trial global route (top-19) `u_sched.read_state[0]_reg`, a port register on the
-  ungated register tree, is clocked 118 ps before the port registers' mean and its path from
-  `wb_ready` reads -86.3 ps on global-route wires, -40.2 ps being the route stage's figure after
-  repair. Next: balance early port registers on the ungated tree too, then the full build at
-  12 threads.
+  The flow of `5216088` balances them per clock in the clock stage, by delaying clock gates
+  whose port registers are early, on placement wires (-26.9 to +32.5 ps of the mean). On the
+  trial's global-route wires (top-19) they spread from -43.1 to +63.9 ps, and the worst path,
+  from `wb_ready` to `u_sched.read_state[0]_reg`, reads -86.3 ps: its capture register is on
+  the ungated register tree, 43 ps before the input's reference register and 118 ps before it
+  with the early derate, and its data crosses a 65 ps wire. The route stage's repair leaves
+  -40.2 ps. Next: balance the port registers again on global-route wires, the ungated tree
+  included, shorten that net, then the full build at 12 threads.
 - **Flat hold.** Flat timing across both levels misses hold at every corner on run top-18,
   worst -23.3 ps at FF at `wb_data[120]_reg` (TNS -1,552 ps), where signoff on the slice's views
   passes. Traced: a view written by `write_timing_model` holds one clock-to-output delay for each
