@@ -384,7 +384,8 @@ wires. Records of the runs are beside this table.
    * - top-19
      - ``cabinet_rcu``
      - ``5216088``
-     - trials at 3 threads: placement with its sizing repair, three clock trees, global route
+     - trials at 3 threads: placement with its sizing repair (repeated at 12 threads, same
+       figures), three clock trees, global route
      - -5.8 / -187.0 / -12.0 / -40.2
      - -36 / -10,446 / -153 / -8,359
      - +9.4 / +0.7

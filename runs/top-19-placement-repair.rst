@@ -56,6 +56,10 @@ Synthesis and placement
    place hold: worst 13.3 ps, 0 endpoints
    grt setup: wns -187.0 ps, tns -10446.2 ps, 315 endpoints
 
+The floorplan and placement were then repeated at the pinned 12 threads from the committed
+flow, and gave the same figures, to the digit, in the repair's messages and in the placement
+report.
+
 Before the repair the worst placed path was no longer in the allocation stage but from
 ``u_line_table.start_pending_line[5]_reg`` to ``u_sched.candidate_next[1]_reg`` (-105.0 ps in a
 first placement without the repair): an x1 register driving 17.6 fF took 147.5 ps. The worst
@@ -141,5 +145,6 @@ Decided
 
 The RTL changes, ``-nofsm``, the placement's setup repair, the per-clock port balance and the
 early derate of the slices' views go into the top's flow. Placed timing at SS is within the
-limit on this netlist (-5.8 ps against about -47 ps). Not yet done: the full build at 12 threads,
+limit on this netlist (-5.8 ps against about -47 ps, at 3 and at 12 threads). Not yet done: the
+full build at 12 threads past placement,
 its detailed route and sign-off, and a balance of the early port registers on the ungated tree.

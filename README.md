@@ -52,7 +52,7 @@ passes inverters); the slice has one clock and was not rebuilt with them.
 | Port skew, slice | 47.15 ps at port registers | 31.2 / 31.8 / 32.7 ps at SS / TT / FF, none of 1,159 over | slice-10 |
 | Port skew, top | 47.15 ps at port registers | signoff: 68.4 ps at SS, 33 of 2,173 over (no balance at the top); the flow's estimate after the tree with the per-clock balance: -27.0 to +32.3 ps of the mean | top-18, top-19 |
 | Core clock, top | 943 ps at SS with OCV | signoff: setup -101.2 ps at SS on the unfinished route (-30.1 ps after the tree, -13.3 ps after the route stage's repair); hold passes on the slice's views, flat timing misses it by up to 23.3 ps at FF | top-18 |
-| Placed timing, top | within about 5% (-47 ps) | -5.8 ps (9 endpoints) after the placement's sizing repair, -111.5 ps before it; trial at 3 threads on the RTL of this commit (top-18: -75.3 ps, no such repair) | top-19 |
+| Placed timing, top | within about 5% (-47 ps) | -5.8 ps (9 endpoints) after the placement's sizing repair, -111.5 ps before it, at 3 and at the pinned 12 threads alike, RTL and flow of `5216088` (top-18: -75.3 ps, no such repair) | top-19 |
 | APB clock, scan shift | 5.0 ns, 10 ns | signoff: slice shift mode passes (the slice has no APB clock); the top's shift mode and pclk paths pass (flat timing's hold misses aside) | slice-10, top-18 |
 | Slews, slice | Liberty limit 320 ps | pass at every corner | slice-10 |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
@@ -92,8 +92,8 @@ Closed:
   no clock gate. No `wb_ready` path misses after the tree (top-wb-01, top-17).
 - The top's floorplan on M2 to M7: the 1.82:1 outline starts at 52.4% and routes globally
   without overflow (top-18, top-19).
-- The top's placed timing: -5.8 ps at SS (9 endpoints) against about -47 ps, in a trial at 3
-  threads (top-19). Four lookup copies per port and a decoded free list took out run top-18's
+- The top's placed timing: -5.8 ps at SS (9 endpoints) against about -47 ps (top-19, at 3 and
+  at 12 threads). Four lookup copies per port and a decoded free list took out run top-18's
   two worst paths, and the placement now ends with a setup repair by sizing, pin swaps and Vt
   swaps (-111.5 ps before it), since the worst placed paths were weak drivers on long wires
   that moved between units from one placement to the next.
