@@ -379,7 +379,7 @@ wires. Records of the runs are beside this table.
      - -4,539 / -23,649 / - / -6,590
      - +8.7
      - 0, 0 (7 rounds)
-     - 55,730 after the first pass
+     - 55,730 after the first pass; 3,221 after the sixth in a later full route, stopped
      - 48,175 cells (synthesis), 4,107 + 1,129 hold buffers
    * - top-19
      - ``cabinet_rcu``

@@ -149,3 +149,49 @@ The scan shift simulation of the final top netlist, slices included, passes thro
 chains (29,150 bits). ``make handoff`` collects both levels' GDS, LEF, Liberty at three corners,
 netlist, SPEF, SDC and pin record.
 
+Full route from the saved global route
+--------------------------------------
+
+In the next session the machine and the build were the same, so the full detailed route was
+run from this run's saved global route (``5_1_grt.odb``, no pass cap, 12 threads, flow of
+``3754bab``). The router's passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes
+   * - 0
+     - 55,730
+     - 30.7
+   * - 1
+     - 24,343
+     - 50.0
+   * - 2
+     - 22,595
+     - 44.2
+   * - 3
+     - 7,706
+     - 37.2
+   * - 4
+     - 4,463
+     - 33.5
+   * - 5
+     - 3,221
+     - 33.0
+
+From the third pass on each pass removed only about a third of what was left, at about half an
+hour a pass, so the route could not end within the session; it was stopped early in the sixth
+pass after 3 h 57 min (peak 25.1 GB), and nothing of it was saved, since the router writes its
+database only at its end. The saved global route and the capped route of this run stay in the
+build.
+
+The router's violation reports after each pass place what is left. Of the 3,221 after pass 5,
+3,188 lie between 80 and 110 um in y, the lowest 30 um of the band just above the slices' north
+edges, where the slices' 582 pins each and the top's dispatch and writeback registers meet, and
+most of those in two areas, x 40 to 80 um (slice 0's east end and slice 1's west end) and x 120
+to 200 um (slice 1's east end and slice 2). 747 of them involve a clock net (23%, against 7% of
+the 23,674 listed after pass 1), 726 of those a net of the trees behind clock gates and 463 such
+a tree's root net, which carries the tree builder's double-spacing rule. Next: less cell density and fewer clock-gate roots in that strip,
+judged by the first pass's violations and their map before a full route is started again.

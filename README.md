@@ -109,13 +109,16 @@ Closed:
 
 Open, with the work that comes next:
 
-- **Top routing.** Global routing on M2 to M7 ends without overflow, but detailed routing is
-  slow: two passes took 80 minutes and left 24,343 violations, most of them end-of-line
-  keep-out, shorts and spacing on M2 to M4 (run top-18). By the slice's pass profile a full
-  route takes about three and a half hours at 12 threads, so a rebuild of both levels from a new
-  machine does not fit in one working session. The top's GDS, views and `signoff` run come from
-  the route stopped after two passes (`TOP_ROUTE_PASSES=1`): LVS reads 502 shorts, and routing
-  and DRC fail with them.
+- **Top routing.** Global routing on M2 to M7 ends without overflow, but detailed routing
+  does not converge in a session. A full route from run top-18's saved global route ran for
+  3 h 57 min at 12 threads and was stopped in its sixth pass: 55,730 violations after the first
+  pass, 7,706 after the fourth and 3,221 after the sixth, each later pass removing only about a
+  third at about half an hour a pass. What is left lies almost all (3,188) in the 30 um of the
+  band just above the slices' pin edges, and 23% of it involves the clock gates' trees, whose
+  root nets carry double spacing. The top's GDS, views and `signoff` run therefore still come
+  from the route stopped after two passes (`TOP_ROUTE_PASSES=1`): LVS reads 502 shorts, and
+  routing and DRC fail with them. Next: less density and fewer clock-gate roots in that strip,
+  judged by the first pass, and the route's end-of-line load on M2.
 - **Top timing.** On run top-18's unfinished route signoff reads -101.2 ps, from
   `stalled[3]_reg` to `u_sched.read_state[0]_reg`, whose launch clock arrives 108 ps after its
   capture clock; the top's ECO (Vt swaps) took the flow's figure from -127.9 to -111.4 ps and
