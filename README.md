@@ -22,10 +22,12 @@ The design is not signed off. The lane slice reads SIGNOFF PASS from its full `s
 24,343 violations left. Its full `signoff` run reads SIGNOFF OPEN: 22 checks pass, among them
 equivalence, crossings and the drop (1.98% against 2.0%), and rtl, routing, DRC, LVS, setup,
 clocks, slews and the record fail, each listed in `signoff/pending` with its figure (run
-top-18). Since then the RTL and the top's flow changed for its timing (commit `5216088`): in
-trials of synthesis, placement, clock tree and global route at 3 threads (run top-19), the top
-places at -5.8 ps against about -47 ps, and reads -12.0 ps after the tree and -40.2 ps after the
-route stage's repair. The top has not yet been built to GDS from these changes.
+top-18). A full detailed route from that run's global route did not converge within a session
+(3,221 violations after six passes, stopped). Since then the RTL and the top's flow changed for
+its timing (commit `5216088`): in trials of synthesis, placement, clock tree and global route at
+3 threads (run top-19), the top places at -5.8 ps against about -47 ps (the same at the pinned 12
+threads), and reads -12.0 ps after the tree and -40.2 ps after the route stage's repair. The
+top has not yet been built to GDS from these changes.
 
 RTL freeze is declared at commit `2015a4c` (see the specification, section RTL freeze). Since
 then the allocation loop was cut at the take (reason: placed timing, run top-alloc-03), the
@@ -52,6 +54,7 @@ passes inverters); the slice has one clock and was not rebuilt with them.
 | Port skew, slice | 47.15 ps at port registers | 31.2 / 31.8 / 32.7 ps at SS / TT / FF, none of 1,159 over | slice-10 |
 | Port skew, top | 47.15 ps at port registers | signoff: 68.4 ps at SS, 33 of 2,173 over (no balance at the top); the flow's estimate after the tree with the per-clock balance: -27.0 to +32.3 ps of the mean | top-18, top-19 |
 | Core clock, top | 943 ps at SS with OCV | signoff: setup -101.2 ps at SS on the unfinished route (-30.1 ps after the tree, -13.3 ps after the route stage's repair); hold passes on the slice's views, flat timing misses it by up to 23.3 ps at FF | top-18 |
+| Placed timing, slice | within about 5% (-47 ps) | +104.4 ps at SS, none failing: slice-10's placement read with the functional SDC, scan held, ideal clocks, placement wires | slice-10 |
 | Placed timing, top | within about 5% (-47 ps) | -5.8 ps (9 endpoints) after the placement's sizing repair, -111.5 ps before it, at 3 and at the pinned 12 threads alike, RTL and flow of `5216088` (top-18: -75.3 ps, no such repair) | top-19 |
 | APB clock, scan shift | 5.0 ns, 10 ns | signoff: slice shift mode passes (the slice has no APB clock); the top's shift mode and pclk paths pass (flat timing's hold misses aside) | slice-10, top-18 |
 | Slews, slice | Liberty limit 320 ps | pass at every corner | slice-10 |
