@@ -392,3 +392,13 @@ wires. Records of the runs are beside this table.
      - 0, 0
      - -
      - 48,713 cells (synthesis), 4,296 + 1,662 hold buffers
+   * - route-01
+     - ``rcu_slice``
+     - ``510907f``
+     - global and detailed route from slice-10's tree, M2 reserve 0.50 against 0.25
+     - -
+     - -
+     - -
+     - 0, 0
+     - 8,893 after the first pass, 0 after 12 (30.1 min); 9,855, 0 after 13 (25.2 min)
+     - -

@@ -120,8 +120,10 @@ Open, with the work that comes next:
   band just above the slices' pin edges, and 23% of it involves the clock gates' trees, whose
   root nets carry double spacing. The top's GDS, views and `signoff` run therefore still come
   from the route stopped after two passes (`TOP_ROUTE_PASSES=1`): LVS reads 502 shorts, and
-  routing and DRC fail with them. Next: less density and fewer clock-gate roots in that strip,
-  judged by the first pass, and the route's end-of-line load on M2.
+  routing and DRC fail with them. Half of M2 in reserve at global route, tried on the slice,
+  cut the first pass's violations by a tenth but lengthened the route by five minutes (run
+  route-01), so the reserve stays. Next: less density and fewer clock-gate roots in that strip,
+  judged by the first pass.
 - **Top timing.** On run top-18's unfinished route signoff reads -101.2 ps, from
   `stalled[3]_reg` to `u_sched.read_state[0]_reg`, whose launch clock arrives 108 ps after its
   capture clock; the top's ECO (Vt swaps) took the flow's figure from -127.9 to -111.4 ps and
