@@ -442,6 +442,14 @@ register's load enable (see RTL freeze) added multiplexers, and that netlist fil
 53.2% (run top-17), so the core is eight rows (2.16 um) taller: 272.322 x 149.31 um, where it
 starts at 52.4% (run top-18), in a die of 275.778 x 151.47 um.
 
+The planned sizes follow the first synthesis at ``LINES`` = 64: 17,400 cells for ``rcu_slice``
+and 97,400 for ``cabinet_rcu``, twice the measured counts of 8,682 and 48,713. The statement of
+work estimated about 24,000 cells a slice and 18,000 for the top's own logic; the slice came out
+at about a third of its estimate and the top at 2.7 times its own, and ``LINES`` stays at 64,
+where the total is nearest the estimates. The outline is frozen as a goal: the top's die is at
+most 42,100 um2 (the 52% outline) with a width over height between 1.8 and 2.2, and the slice's
+die at most 4,900 um2. The die below is 41,772 um2 at 1.82 and the slice's 4,866 um2.
+
 The slice is 60.48 x 80.46 um. Its eight lane memories stand in facing pairs, the even lane of
 each pair mirrored, across 10 um pin channels, and the four pairs stand two by two against the
 south and east edges of the slice. Its 582 signal pins lie on the north edge on M5, at least two

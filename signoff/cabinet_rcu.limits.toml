@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 97400
 
 [[timing.clock]]
 name = "clk"
@@ -61,3 +61,13 @@ fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_cycles_per_line"
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 42100
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.8
+max = 2.2

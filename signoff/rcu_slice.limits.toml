@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 17400
 
 [[timing.clock]]
 name = "clk"
@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeregfile_64x64 = 1.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 4900

@@ -60,8 +60,8 @@ passes inverters); the slice has one clock and was not rebuilt with them.
 | Slews, slice | Liberty limit 320 ps | pass at every corner | slice-10 |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
 | Throughput, random lanes | recorded, no limit | 9.266 | bench, test=random_lanes |
-| Cells, slice | about 24,000 | 8,682 at `LINES` = 64 | slice-10 |
-| Cells, top | about 18,000 | 48,713 at `LINES` = 64 | top-19 |
+| Cells, slice | about 24,000 (statement of work); planned size 17,400 | 8,682 at `LINES` = 64 | slice-10 |
+| Cells, top | about 18,000 (statement of work); planned size 97,400 | 48,713 at `LINES` = 64 | top-19 |
 | SRAM macros | 36 | 36 | synth-01 |
 | Outline | about 2:1, 52% start | die 275.778 x 151.470 um, core 272.322 x 149.310 um (1.82:1), 52.4% at the floorplan; slice 52.4% | top-18 |
 | Channels between slices | at most 12 um | 5.184 um | top-18 |
@@ -156,11 +156,11 @@ Open, with the work that comes next:
   `few_left` settles at 548 ps against 390 ps for the offer, so a spare gate there would cost up
   to about 190 ps against the 60 ps kept. A trial placement with the B0 rule in the RTL missed
   by 187.0 ps (top-alloc-03). The trial B0 ECO has not been run.
-- **Cell counts.** The top is 2.6 times its cell estimate and the slice a third of its own.
-  `LINES` stays at 64, where the total is nearest the estimate. At 48 the top falls by 3,830
-  cells and each slice by 440 (record synth-01).
-- **Locked planned sizes.** The locked planned sizes are twice the statement of work's
-  estimates.
+- **Cell counts.** The top is 2.7 times the statement of work's estimate and the slice a third
+  of its own. `LINES` stays at 64, where the total is nearest the estimates; at 48 the top falls
+  by 3,830 cells and each slice by 440 (record synth-01). The specification's planned sizes
+  (17,400 and 97,400 cells) are twice these first counts, and the outline is frozen as a goal
+  (top die at most 42,100 um2 at 1.8 to 2.2:1, slice at most 4,900 um2).
 - **Surviving mutants.** Five survive, and each was traced without a test that could show it
   at the ports under the specification.
   - The slice bank's round-robin winner: under A0 every loss holds all four ports alike, so
