@@ -239,5 +239,5 @@ SPEF, SDC of both modes and the recorded pin order.
 | `signoff/` | sign-off configurations and the specification's limits |
 | `scripts/` | the project's own checks |
 | `tests/cases/` | bad inputs that each of the project's checks must fail on |
-| `doc/` | specification, interface, design review, protocol models |
+| `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | run table, run records and the sign-off figures (`signoff.csv`) |
