@@ -246,6 +246,13 @@ read clock gates. The slice has one clock, ``clk``. Uncertainty is 28 ps for set
 hold on both clocks in both modes, with derates of 0.95 and 1.05 (5% OCV) on cells and wires and
 0.90 and 1.10 on the memories, which have a typical view only.
 
+Each Liberty view is written from its level's own constraints, with those derates, so its
+delays are the late ones and its checks carry the block's own margins. A chip that reads a
+view must give the block's instance no further late derate and read its early delays at
+0.95 / 1.05 of the view's delays, as the top does with its slices (``func.sdc`` of the top).
+Read with the chip's own 5% derates as well, the late delays count the margin twice and the
+early ones miss it.
+
 The crossing between ``pclk`` and ``clk`` is bounded in each direction by ``set_max_delay
 -ignore_clock_latency`` of one ``clk`` period (943 ps), with hold not checked. Chip constraints
 must not declare the two clocks as clock groups, because that would remove the bound.

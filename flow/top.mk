@@ -55,7 +55,7 @@ top-floorplan: top-synth $(TOP_SLICE_VIEWS)
 top-place: top-floorplan
 	$(STAGE) $(TOP_KEYS)/place.key $(TOP_RESULTS)/3_place.odb \
 	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) flow/cabinet_rcu/layout.mk flow/common/spares.tcl \
-	  flow/cabinet_rcu/fences_release.tcl flow/cabinet_rcu/place_repair.tcl \
+	  flow/cabinet_rcu/fences_release.tcl flow/cabinet_rcu/place_repair.tcl flow/cabinet_rcu/strip.tcl \
 	  flow/common/scan_stitch.tcl flow/common/supplies.tcl -- \
 	  $(TOP_ORFS) do-place
 
@@ -107,7 +107,8 @@ top-cts: top-place
 # detailed route with antenna repair and filler cells.
 top-route-grt: top-cts
 	$(STAGE) $(TOP_KEYS)/route_grt.key $(TOP_RESULTS)/5_1_grt.odb \
-	  $(TOP_KEYS)/cts.key $(TOP_BACKEND_SETTINGS) flow/cabinet_rcu/global_route.tcl -- \
+	  $(TOP_KEYS)/cts.key $(TOP_BACKEND_SETTINGS) flow/cabinet_rcu/global_route.tcl \
+	  flow/cabinet_rcu/geometry.tcl -- \
 	  $(TOP_BACKEND_ORFS) do-5_1_grt
 
 # TOP_ROUTE_PASSES, when set, is the router's -droute_end_iter: it stops after the pass of that

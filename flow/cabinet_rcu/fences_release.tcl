@@ -14,3 +14,15 @@ foreach region [$block getRegions] {
   incr released
 }
 utl::info FLW 945 "$released fences released ahead of detailed placement"
+
+# The strip's partial blockages (strip.tcl) guided global placement only. The full blockages
+# over the channels and bays, whose maximum density reads 0, stay.
+set removed 0
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100 && [$blockage getInstance] eq "NULL"} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+utl::info FLW 981 "$removed partial placement blockages removed ahead of detailed placement"
