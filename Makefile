@@ -17,6 +17,14 @@ function:
 	signoff run signoff/cabinet_rcu.toml --only lock,design,bench,coverage,mutants --out build/checks/function_top
 	signoff run signoff/rcu_slice.toml --only lock,design,bench --out build/checks/function_slice
 
+# B0's second-line rule in simulation, with each claim gate driven as B0 drives it; the last
+# run counts one query on two ports as two and must fail
+.PHONY: b0-check
+b0-check:
+	tests/b0/run.sh a0 1
+	tests/b0/run.sh b0 1 2 3
+	! tests/b0/run.sh broken 1
+
 # constraints and taps before routing
 early: slice-place top-synth
 	signoff run signoff/rcu_slice.toml --early build/rcu_slice/results/3_place.odb --out build/checks/early_slice

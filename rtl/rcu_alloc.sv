@@ -139,7 +139,6 @@ module rcu_alloc
 
   // merge
   logic [PORTS-1:0]                  eligible;
-  logic [PORTS-1:0]                  asks;
   logic [PORTS-1:0][PORTS-1:0]       same;
   logic [PORTS-1:0][PORTS-1:0]       other_slot;
   logic [PORTS-1:0][PORTS-1:0]       member;
@@ -179,6 +178,10 @@ module rcu_alloc
   (* keep *) logic [PORTS-1:0]       claim;
   (* keep *) logic [PORTS-1:0]       second_line;
   (* keep *) logic [PORTS-1:0]       few_left;
+  logic [PORTS-1:0]                  took_copy;
+  logic [PORTS-1:0]                  head_valid_q;
+  logic [PORTS-1:0]                  copy_other_open;
+  (* keep *) logic [PORTS-2:0]       pending;
 
   // starvation guard
   logic [PORTS-1:0][5:0]             wait_count;
@@ -322,8 +325,21 @@ module rcu_alloc
   end
 
   // lookup and waiting state
+  // The B0 readiness nets read a copy of took of their own, away from the load of the stage's
+  // multiplexers. Both registers carry keep, since synthesis merges a register into an equal
+  // one that has it.
+  (* keep *)
   always_ff @(posedge clk) begin
     took <= in_take;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    took_copy <= in_take;
+  end
+
+  always_ff @(posedge clk) begin
+    head_valid_q <= in_valid;
     head_line_q <= head_line;
     head_received_q <= head_received;
     held_line_q <= open_line;
@@ -453,14 +469,11 @@ module rcu_alloc
   end
 
   // requests
-  // asks[p] marks a port whose query wants a line, leader or not. Every group with an asking
-  // port has an asking leader, since the ports of one query share open and guard.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       need[p] = leader[p][p] && !open[p];
       blocked[p] = guard_valid && !guard_owner[p] && !(|(guard_owner & same[p]));
       request[p] = need[p] && !blocked[p];
-      asks[p] = eligible[p] && !open[p] && !blocked[p];
     end
   end
 
@@ -519,27 +532,44 @@ module rcu_alloc
   assign taken = claims & ready_valid;
 
   // B0 readiness
-  // The lower requests are counted as distinct asking queries below the port, which needs no
-  // leader and no claim, so that both nets settle about when the port's own request does and
-  // the B0 gate on claim costs one gate. free_below is a registered thermometer, so the count
-  // picks its entry as an OR.
+  // Only the B0 gate behind a port's offer and the counters behind its grant read these nets, so
+  // they are formed for a port that offers and leave out what the offer already holds. A lower
+  // port is pending when it is eligible and its query holds no line, which matches its request
+  // as a group, since the ports of one query share their open flag. Lower ports count only while
+  // the starvation guard is off, because under the guard no lower port can ask beside an
+  // offering one. So second_line drops the port's own need, and neither net waits for the
+  // leaders, the guard owner or the stage's own valid and open flags, whose loads make them late.
+  // A held return always leaves the stage valid, so the head's valid flag stands for it after a
+  // take alone.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      copy_other_open[p] = took_copy[p] ? other_on_take[p] || done_on_take[p]
+                                        : other_on_hold[p] || done_on_hold[p];
+    end
+    for (int q = 0; q < PORTS - 1; q++) begin
+      pending[q] = !stalled[q] && (took_copy[q] ? head_valid_q[q] && !open_on_take[q] : !open_on_hold[q]);
+    end
+  end
+
+  // The lower requests are counted as distinct pending queries below the port. free_below is a
+  // registered thermometer, so the count picks its entry as an OR.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       lower_other[p] = 1'b0;
       lower_groups[p] = '0;
       for (int q = 0; q < p; q++) begin
-        lower_other[p] = lower_other[p] | (asks[q] && other_slot[p][q]);
-        lower_groups[p][0] = lower_groups[p][0] | asks[q];
+        lower_other[p] = lower_other[p] | (pending[q] && other_slot[p][q]);
+        lower_groups[p][0] = lower_groups[p][0] | pending[q];
         for (int r = q + 1; r < p; r++) begin
-          lower_groups[p][1] = lower_groups[p][1] | (asks[q] && asks[r] && !same[r][q]);
+          lower_groups[p][1] = lower_groups[p][1] | (pending[q] && pending[r] && !same[r][q]);
         end
       end
       if (p == PORTS - 1) begin
-        lower_groups[p][2] = asks[0] && asks[1] && asks[2] && !same[1][0] && !same[2][0] && !same[2][1];
+        lower_groups[p][2] = pending[0] && pending[1] && pending[2] && !same[1][0] && !same[2][0] && !same[2][1];
       end
-      second_line[p] = need[p] && (other_open[p] || lower_other[p]);
-      few_left[p] = free_below[0] || (lower_groups[p][0] && free_below[1])
-                    || (lower_groups[p][1] && free_below[2]) || (lower_groups[p][2] && free_below[3]);
+      second_line[p] = copy_other_open[p] || (!guard_valid && lower_other[p]);
+      few_left[p] = free_below[0] || (!guard_valid && ((lower_groups[p][0] && free_below[1])
+                    || (lower_groups[p][1] && free_below[2]) || (lower_groups[p][2] && free_below[3])));
     end
   end
 
