@@ -167,10 +167,14 @@ Second review
      - The per-port condition nets are kept through synthesis and named, and their arrival at
        the grant is reported at each placement. A trial B0 ECO on the routed database comes
        before A0 freezes.
-     - Each port's claim now passes a kept gate (``rcu_eco_gate``) with its second input tied
-       high, which survives into the placed database. On global-route wires a spare gate there
-       would still cost 130 to 180 ps, not 60, because ``second_line`` and ``few_left`` arrive
-       up to 540 ps into the cycle. Listed open. The trial ECO is not run yet.
+     - Each port's claim passes a kept gate (``rcu_eco_gate``) with its second input tied high,
+       which survives into the placed database. Both nets are now formed for a port that offers,
+       from kept registers of their own, and in the synthesized netlist at SS each settles no
+       later than the port's offer, within 2 ps on port 3, where ``few_left`` came 159 ps after
+       it before. The B0 rule check drives the gate as B0 will and matches every grant with the
+       stated rule, three free lines with all four ports refused among them. Listed open. Their
+       arrival on placed wires is not measured yet, and the trial B0 ECO on the routed A0
+       database is not run yet.
    * - DR-17
      - The core acknowledges an APB read, and the core reset clears the read-data register on an
        edge that can meet the APB side's capture, which returns a mixture of old and cleared

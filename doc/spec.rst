@@ -352,15 +352,81 @@ Late change readiness (B0)
 B0 is a metal-only respin. Both changes use signals that the A0 netlist already has.
 
 1. A port may open a warp's second line only if the free-line count, less the lines granted to
-   lower ports in the same cycle, is at least four. The A0 allocation stage computes, for each
-   port, ``second_line`` (the port asks for a new line, and the warp's other slot holds a line
-   or is granted one on a lower port in that cycle) and ``few_left`` (fewer than four lines are
-   left for that port). A0 counts both over APB, and the nets are kept through synthesis. Each
-   port's claim passes through a kept two-input AND (``rcu_eco_gate``) whose second input is
-   tied high in A0, so synthesis leaves the grant a gate that B0 can feed from spare cells.
+   lower ports in the same cycle, is at least four. Each port's claim passes through a kept
+   two-input AND (``rcu_eco_gate``) whose second input is tied high in A0. B0 feeds that input
+   from one spare NAND a port, four gates in all, whose inputs are the port's kept nets
+   ``second_line`` (the warp's other slot holds a line, or a lower port asks for one for it in
+   the same cycle) and ``few_left`` (fewer than four lines would be left after one line for
+   each distinct query that the lower ports ask for). A0 counts both nets over APB for the
+   ports that are granted.
 2. On a lane-bank conflict, a slice holds only the losing ports. The slice already has a
    per-port ``lost`` signal, because losers stay buffered. B0 connects each hold register to its
    own port's ``lost`` in place of the shared OR, a metal change in the one slice master.
+
+The gate and the counters read the two nets only while the port's offer is up, so the nets
+are formed for that case alone and need not repeat what the offer holds. ``second_line``
+leaves out the port's own request. A lower port counts while it is pending, which means that
+its return is valid, not stalled and its query holds no line, because the lowest port of each
+query then requests for the group. Lower ports count only while the starvation guard is off,
+since under the guard no lower port can ask beside a port that offers. The pending flags come
+from a copy of ``took`` and from the head's valid flag registered in every cycle, and are kept
+through synthesis. The nets therefore wait neither for the leaders and the guard owner nor for
+the stage's valid and open flags, whose loads made them late. A return that is held leaves the
+stage valid, so the head's flag stands for the stage's own after a take alone.
+
+The lower requests stand in for the lower grants without changing any grant. A lower port that
+asks and gets no line leaves none for this port either. A lower port that B0 refuses had fewer
+than four lines left, and so has this port. A lower port that B0 refuses never carries the
+only other slot of this port's warp, since this port's query would then hold a line or have a
+lower port of its own.
+
+The following table gives the arrivals in the top's synthesized netlist at SS, with ideal
+clocks, no wire load and the 5% late derate. Before the change ``few_left`` on port 3 settled
+159 ps after the offer, and on the placed top of run top-alloc-03 it settled at 548 ps against
+390 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Offer at the gate (ps)
+     - ``second_line`` (ps)
+     - ``few_left`` (ps)
+     - Before: offer, ``second_line``, ``few_left`` (ps)
+   * - 0
+     - 300.5
+     - 138.4
+     - 80.8
+     - 300.6, 279.8, 67.9
+   * - 1
+     - 300.8
+     - 227.2
+     - 224.0
+     - 373.7, 345.3, 338.0
+   * - 2
+     - 284.2
+     - 225.7
+     - 273.7
+     - 383.1, 410.5, 439.9
+   * - 3
+     - 320.8
+     - 276.9
+     - 322.6
+     - 311.5, 443.1, 470.9
+
+In A0 the nets end at the event registers with several hundred picoseconds of slack, so
+synthesis and placement give them no drive of their own. Their arrival on placed wires has to
+be read from each placement until the B0 ECO has run.
+
+The B0 rule check (``make b0-check``) simulates the top with the gate's second input driven as
+B0 drives it. A checker bound into the allocation stage forms the rule port by port from the
+free-line count, the lines granted to the lower ports and the line table's own search for the
+other slot, and compares every grant in every cycle. In every cycle it also compares both nets
+of each offering port with their former formulation from the requests, and each copied
+register with its original. Its stimulus holds 58 to 61 lines partial and presents four first
+returns in one cycle, second lines, first lines, both slots of one warp and one query on two
+ports among them, then runs random traffic near and below four free lines. The check also runs
+once with the lower queries counted without telling one query from two, and fails there.
 
 Spare-cell clusters of gates, muxes and scan flops take 2% of the cell area of every level, and
 lie so that no cell is more than 20 um from one.
@@ -586,3 +652,8 @@ Later RTL changes need such a reason too. These were made after the freeze:
      - top placement at -75.3 ps from port 3's lookup register, whose six bits each fanned out to
        the line table's 64 compares through two buffers, and at -66.5 ps from the free list's
        drop register through the pool's 64 compares into the ready slots (run top-18)
+   * - B0's ``second_line`` and ``few_left`` are formed for a port that offers, from the pending
+       flags of the lower ports, which read a copy of ``took`` and the head's registered valid
+       flag, and leave out the port's own request
+     - a trial placement with B0's rule in the RTL missed setup by 187.0 ps (run top-alloc-03),
+       because ``few_left`` settled at 548 ps against 390 ps for the offer
