@@ -68,6 +68,22 @@ foreach name $spare_set {
 }
 set sets [expr {int(ceil($::env(SPARE_SHARE) * $cell_area / ($set_area * [llength $sites])))}]
 
+# Repair, the tree and hold buffers grow the cell area after this point (SPARE_GROWTH), so each
+# cluster takes the first members of one more set until the spares reach SPARE_SHARE of the
+# grown area. Whole extra sets crowded the slice's channels so that the repair's incremental
+# global route did not end (slice run 10).
+set growth [expr {[info exists ::env(SPARE_GROWTH)] ? $::env(SPARE_GROWTH) : 1.0}]
+set target [expr {$::env(SPARE_SHARE) * $growth * $cell_area}]
+set extra {}
+set planned [expr {$sets * $set_area * [llength $sites]}]
+foreach name $spare_set {
+  if {$planned >= $target} {
+    break
+  }
+  lappend extra $name
+  set planned [expr {$planned + [master_area [$db findMaster ${name}_ASAP7_75t_$vt]] * [llength $sites]}]
+}
+
 # rows and fixed cells, for a legal spot near each site
 # The flow sources this file inside a procedure, so what the procedures share is global.
 set ::spare_dbu $dbu
@@ -197,21 +213,24 @@ for {set pass 0} {[llength $queue] > 0} {incr pass} {
     set tie_net [odb::dbNet_create $block ${prefix}_low]
     [$tie findITerm L] connect $tie_net
     set members [list $tie]
+    set names {}
     for {set k 0} {$k < $sets} {incr k} {
-      foreach name $spare_set {
-        set master [$db findMaster ${name}_ASAP7_75t_$vt]
-        set inst [odb::dbInst_create $block $master ${prefix}_[string tolower $name]_[llength $members]]
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal]} {
-            if {[[$iterm getMTerm] getName] eq "CLK"} {
-              $iterm connect $clock
-            } else {
-              $iterm connect $tie_net
-            }
+      lappend names {*}$spare_set
+    }
+    lappend names {*}$extra
+    foreach name $names {
+      set master [$db findMaster ${name}_ASAP7_75t_$vt]
+      set inst [odb::dbInst_create $block $master ${prefix}_[string tolower $name]_[llength $members]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          if {[[$iterm getMTerm] getName] eq "CLK"} {
+            $iterm connect $clock
+          } else {
+            $iterm connect $tie_net
           }
         }
-        lappend members $inst
       }
+      lappend members $inst
     }
 
     # A small block of cells on legal sites near the site, fixed, so that detailed placement
@@ -258,6 +277,6 @@ foreach net $tie_nets {
   $net setDoNotTouch 1
 }
 
-utl::info FLW 910 [format "%d spare clusters of %d sets, %.1f um2 (%.2f%% of %.0f um2 of cells)" \
-  $index $sets [expr {$added_area / $dbu / $dbu}] \
+utl::info FLW 910 [format "%d spare clusters of %d sets and %d more cells, %.1f um2 (%.2f%% of %.0f um2 of cells)" \
+  $index $sets [llength $extra] [expr {$added_area / $dbu / $dbu}] \
   [expr {100.0 * $added_area / $cell_area}] [expr {$cell_area / $dbu / $dbu}]]

@@ -27,6 +27,9 @@ export PLACE_DENSITY = 0.62
 
 # scan
 # Four chains on clk, stitched by location once the cells are placed globally.
+# Repair, the tree and hold buffers took the cell area from 1,479 to 1,788 um2 after the spare
+# clusters were placed (run slice-10), so the clusters are sized for a fifth more.
+export SPARE_GROWTH = 1.25
 export PRE_RESIZE_TCL = $(PROJECT_FLOW)/common/scan_stitch.tcl
 export SCAN_CHAINS = clk {0 1 2 3}
 export SCAN_CHAIN_LIMIT = 1000
