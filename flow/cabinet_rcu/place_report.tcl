@@ -62,9 +62,42 @@ proc timing_summary {stage} {
     > $reports/top_${stage}_paths.txt
 }
 
+# B0 readiness: the latest arrival of each port's offer at its claim gate and of the nets that
+# B0 wires to the gate's second input
+proc named {objects name} {
+  return [lsearch -all -inline -exact -index 1 [lmap object $objects {list $object [get_full_name $object]}] $name]
+}
+
+proc b0_arrivals {stage} {
+  for {set port 0} {$port < 4} {incr port} {
+    set line "$stage B0 port $port:"
+    set gate_pins [named [get_pins -quiet u_alloc.g_b0*/A] "u_alloc.g_b0\[$port\].u_gate/_0_/A"]
+    set offer [lmap entry $gate_pins {lindex $entry 0}]
+    set drivers [list offer $offer]
+    foreach net_name {second_line few_left} {
+      set nets [named [get_nets -quiet u_alloc.${net_name}*] "u_alloc.$net_name\[$port\]"]
+      set pins {}
+      foreach entry $nets {
+        lappend pins {*}[get_pins -quiet -of_objects [lindex $entry 0] -filter "direction == output"]
+      }
+      lappend drivers $net_name $pins
+    }
+    foreach {label pins} $drivers {
+      if {[llength $pins] != 1} {
+        append line " $label not found,"
+        continue
+      }
+      set arrival [expr {max([get_property $pins arrival_max_rise], [get_property $pins arrival_max_fall])}]
+      append line [format " %s %.1f ps," $label $arrival]
+    }
+    puts [string trimright $line ,]
+  }
+}
+
 # placement
 estimate_parasitics -placement
 timing_summary place
+b0_arrivals place
 
 # global route at the flow's layer settings and rip-up rounds
 source $::env(FASTROUTE_TCL)
@@ -75,3 +108,5 @@ write_db $::env(RESULTS_DIR)/3_place_grt.odb
 
 estimate_parasitics -global_routing
 timing_summary grt
+b0_arrivals grt
+
