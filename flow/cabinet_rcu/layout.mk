@@ -79,12 +79,11 @@ export REMOVE_ABC_BUFFERS = 1
 # (runs top-03 and top-04).
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-# The strip above the slices' pin edges keeps less of that density (strip.tcl): at most 50% of
-# it in the first 12 um and 70% in the next 12 um, where run top-18's route left its violations.
+# The strip above the slices' pin edges keeps less of that density (strip.tcl), in three steps
+# of 12 um.
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/strip.tcl
-export STRIP_UM = 24
-export STRIP_DENSITY_LOW = 50
-export STRIP_DENSITY_HIGH = 70
+export STRIP_UM = 36
+export STRIP_DENSITIES = 50 65 80
 # Setup repair by sizing, pin swaps and Vt swaps once the resizer has mended slews and loads
 # (place_repair.tcl): from -105.0 ps to -4.0 ps in 22 s on a trial of this netlist's placement.
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl

@@ -6,11 +6,12 @@
 # on M4 and M6 within a few microns. Run top-18's detailed route left 3,188 of its last 3,221
 # violations in the 24 um above those edges (y 85 to 105), on M2 to M4, where the placer had put
 # the densest logic of the band (60 to 100% of the rows) and global route, which reads no pin
-# access, found no overflow. Two partial placement blockages over the core's width halve the
-# density the placer may reach in the first STRIP_UM / 2 above the edges (pin escape takes about
-# half of M5 there) and take a third off it in the next STRIP_UM / 2; in a trial on the placed
-# netlist of run top-19, a single 40% blockage over 20 um halved the strip's cells and heaped
-# them just above it, so the step is graded. fences_release.tcl removes the blockages ahead of
+# access, found no overflow. Partial placement blockages over the core's width hold the
+# density the placer may reach in three steps of STRIP_UM / 3 above the edges: about half where
+# pin escape takes half of M5, then two thirds, then four fifths. With two steps of 12 um (50 and
+# 70%, run top-20) the strip routed clean, but the band's most pin-dense logic, the line table's
+# compares, heaped just above it, and every violation left after the route's ninth pass lay in
+# that heap (x 140 to 180 um, y 110 to 120 um). fences_release.tcl removes the blockages ahead of
 # detailed placement, so legalization and the later stages see none.
 global top
 source $::env(TOP_FLOW_DIR)/geometry.tcl
@@ -19,10 +20,10 @@ top_geometry
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign $top(core) core_llx core_lly core_urx core_ury
-set half [expr {$::env(STRIP_UM) / 2.0}]
+set step [expr {$::env(STRIP_UM) / double([llength $::env(STRIP_DENSITIES)])}]
 set bottom $top(band_bottom)
-foreach {depth density} [list $half $::env(STRIP_DENSITY_LOW) $half $::env(STRIP_DENSITY_HIGH)] {
-  set top_edge [expr {$bottom + $depth}]
+foreach density $::env(STRIP_DENSITIES) {
+  set top_edge [expr {$bottom + $step}]
   set blockage [odb::dbBlockage_create $block [expr {round($core_llx * $dbu)}] \
     [expr {round($bottom * $dbu)}] [expr {round($core_urx * $dbu)}] [expr {round($top_edge * $dbu)}]]
   $blockage setMaxDensity $density
