@@ -100,7 +100,8 @@ top-cts: top-place
 	$(STAGE) $(TOP_KEYS)/cts.key $(TOP_RESULTS)/4_cts.odb \
 	  $(TOP_KEYS)/place.key $(TOP_BACKEND_SETTINGS) $(TOP_SLICE_VIEWS) flow/cabinet_rcu/func.sdc \
 	  flow/cabinet_rcu/backend.sdc flow/cabinet_rcu/pre_cts.tcl flow/common/cts_detach.tcl \
-	  flow/cabinet_rcu/post_cts.tcl flow/common/scan_reorder.tcl flow/common/cts_post.tcl -- \
+	  flow/cabinet_rcu/post_cts.tcl flow/common/scan_reorder.tcl flow/common/cts_post.tcl \
+	  flow/cabinet_rcu/hold_mopup.tcl -- \
 	  $(TOP_BACKEND_ORFS) do-cts
 
 # Global route with repair, which stops on any overflow, saved as a stage of its own, then
@@ -108,7 +109,7 @@ top-cts: top-place
 top-route-grt: top-cts
 	$(STAGE) $(TOP_KEYS)/route_grt.key $(TOP_RESULTS)/5_1_grt.odb \
 	  $(TOP_KEYS)/cts.key $(TOP_BACKEND_SETTINGS) flow/cabinet_rcu/global_route.tcl \
-	  flow/cabinet_rcu/geometry.tcl -- \
+	  flow/cabinet_rcu/geometry.tcl flow/cabinet_rcu/hold_mopup.tcl flow/cabinet_rcu/grt_hold.tcl -- \
 	  $(TOP_BACKEND_ORFS) do-5_1_grt
 
 # TOP_ROUTE_PASSES, when set, is the router's -droute_end_iter: it stops after the pass of that

@@ -25,6 +25,10 @@ export CTS_GATE_EARLY_PS = 15
 export CTS_DELAY_BUFFER = BUFx16f_ASAP7_75t_L
 export FLOW_SDC_FILE = $(TOP_FLOW_DIR)/backend.sdc
 export HOLD_SLACK_MARGIN = 10
+# Endpoints that repair leaves short of hold take buffers of their own after the tree and after
+# global route (hold_mopup.tcl) while their setup keeps this much.
+export HOLD_MOPUP_SETUP_PS = 50
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_hold.tcl
 # The worst paths are long in the RTL. Repair goes after the worst slack and every hold miss,
 # and stops at 5% of the total negative slack, which after the tree took over 20 minutes for
 # 529 endpoints and was not done.

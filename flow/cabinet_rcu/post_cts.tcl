@@ -49,3 +49,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 982 "double spacing kept on $kept trunk nets, taken off $cleared nets behind clock gates"
+
+# endpoints that hold repair left short
+source $::env(TOP_FLOW_DIR)/hold_mopup.tcl
+estimate_parasitics -placement
+if {[sta::worst_slack_cmd min] < 0} {
+  ::mop_up_hold $::env(HOLD_SLACK_MARGIN) $::env(HOLD_MOPUP_SETUP_PS) 10 30 12
+  detailed_placement
+  check_placement -verbose
+}
