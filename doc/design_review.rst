@@ -183,3 +183,89 @@ Second review
      - The core-side read-data holding register is outside the core reset and loads only when a
        new request is served.
      - ``test=reset_apb_access``, a reset asserted just after the acknowledge of a read.
+
+Closure review
+--------------
+
+The closure of both levels was reviewed by reading what had landed: the run records, the
+violation reports of the top's detailed routes and the sign-off reports. Each row gives the
+finding, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The top's detailed route does not converge: 55,730 violations after the first pass and
+       3,221 after the sixth (run top-18), 3,188 of them in the 30 um above the slices' pin
+       edges, on M2 to M4, where global route saw no overflow.
+     - high
+     - Partial placement blockages hold the density down above the pin edges in steps of 12 um,
+       global route keeps more of M2 to M5 in reserve over the pins, and the tree's double
+       spacing stays on the trunks.
+     - Runs top-20 (two steps: 43,907 after the first pass, the strip clean from the fourth, a
+       heap of the line table's compares just above it left 88 after the seventeenth) and
+       top-21 (three steps).
+   * - CR-2
+     - ``make signoff`` from a clean checkout does not fit a session while the top's route takes
+       longer than one.
+     - high
+     - The route's time is brought down first (CR-1). The whole rebuild's wall time is to be
+       measured and recorded.
+     - Not yet run.
+   * - CR-3
+     - The top misses setup (-101.2 ps on run top-18's unfinished route) and its port registers
+       spread over 68.4 ps against 47.15 ps.
+     - high
+     - The tree balances the port registers per clock. The top's slice arcs are no longer
+       derated twice late (CR-4), and the route stage's repair runs on global-route wires.
+     - Run top-21's sign-off.
+   * - CR-4
+     - Flat timing across both levels misses hold by up to 23.3 ps at FF where sign-off on the
+       slices' views passes.
+     - high
+     - The views carry the slice's own 5% derates. The top now reads their late delays with no
+       further derate and their early delays at 0.95 / 1.05, which returns each arc to the
+       slice netlist's early delay (204.2 ps against 237.7 ps late at FF for
+       ``beat_data[120]``), in place of the flow's 0.80 early derate.
+     - Flat timing and sign-off on run top-21.
+   * - CR-5
+     - Slews and clock slews at the top fail on run top-18's unfinished route (181 pins over
+       320 ps, 21 clock pins over 60 ps at TT).
+     - medium
+     - Measured again on a finished route before any change.
+     - Run top-21's sign-off.
+   * - CR-6
+     - The top's rtl check paired 1,128 registers wrongly after Yosys recoded a state register,
+       and the record holds no figures of the top.
+     - medium
+     - The top's synthesis keeps the RTL's encodings (``-nofsm``). The record is renewed from
+       the first clean sign-off of the top.
+     - Run top-21's sign-off.
+   * - CR-7
+     - The slice's spare clusters take 1.95% of its final cell area, below 2%.
+     - medium
+     - Each cluster takes the first members of one more set until the spares reach 2% of the
+       placed area times 1.25, the growth that run slice-10 saw.
+     - Run slice-11: 2.24%, but that slice misses setup by 13.5 ps, so slice-10 stays signed
+       off.
+   * - CR-8
+     - The top's drop passes by 0.02% (1.98% against 2.0%) on a route with supply shorts.
+     - medium
+     - Measured again on a clean route; the grid is strengthened where the drop is made if it
+       stays within 0.1% of the limit.
+     - Run top-21's sign-off.
+   * - CR-9
+     - B0 cannot be a metal-only change of A0: ``few_left`` settles at 548 ps against 390 ps
+       for the offer into the B0 gate (run top-alloc-03).
+     - high
+     - The condition nets are formed for the offering port from registers of their own, so
+       they settle by the offer in the synthesized top (port 3's ``few_left`` at 322.6 ps
+       against 320.8 ps). The trial B0 ECO on the routed A0 databases comes before A0 is final.
+     - ``make b0-check``; the placement report's B0 arrivals on run top-21. The trial ECO is
+       not run yet.

@@ -402,3 +402,24 @@ wires. Records of the runs are beside this table.
      - 0, 0
      - 8,893 after the first pass, 0 after 12 (30.1 min); 9,855, 0 after 13 (25.2 min)
      - -
+   * - top-20
+     - ``cabinet_rcu``
+     - ``5216088``
+     - detailed route (density held down above the slices' pins, trunk-only double spacing,
+       views read with their own derates), at 12 threads
+     - +0.4 (before legalization) / - / -30.5 / -21.6
+     - 0 / - / - / -1,192
+     - +8.1 / +8.9
+     - 0, 0
+     - 43,907 after the first pass, 2,752 after the fourth, 88 after the seventeenth
+     - 57,875 cells after global route
+   * - slice-11
+     - ``rcu_slice``
+     - ``510907f``
+     - sign-off (spares sized for growth)
+     - -13.5
+     - -150.3
+     - +3.5
+     - 0, 0
+     - 0 after 22 passes
+     - 1,808

@@ -10,7 +10,7 @@
 # density the placer may reach in three steps of STRIP_UM / 3 above the edges: about half where
 # pin escape takes half of M5, then two thirds, then four fifths. With two steps of 12 um (50 and
 # 70%, run top-20) the strip routed clean, but the band's most pin-dense logic, the line table's
-# compares, heaped just above it, and every violation left after the route's ninth pass lay in
+# compares, heaped just above it, and every violation left after the route's tenth pass lay in
 # that heap (x 140 to 180 um, y 110 to 120 um). fences_release.tcl removes the blockages ahead of
 # detailed placement, so legalization and the later stages see none.
 global top

@@ -18,16 +18,25 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 ## Status
 
 The design is not signed off. The lane slice reads SIGNOFF PASS from its full `signoff` run
-(run slice-10). The top has a first GDS, from a detailed route stopped after two passes with
-24,343 violations left. Its full `signoff` run reads SIGNOFF OPEN: 22 checks pass, among them
-equivalence, crossings and the drop (1.98% against 2.0%), and rtl, routing, DRC, LVS, setup,
-clocks, slews and the record fail, each listed in `signoff/pending` with its figure (run
-top-18). A full detailed route from that run's global route did not converge within a session
-(3,221 violations after six passes, stopped). Since then the RTL and the top's flow changed for
-its timing (commit `5216088`): in trials of synthesis, placement, clock tree and global route at
-3 threads (run top-19), the top places at -5.8 ps against about -47 ps (the same at the pinned 12
-threads), and reads -12.0 ps after the tree and -40.2 ps after the route stage's repair. The
-top has not yet been built to GDS from these changes.
+(run slice-10). The top's GDS and its full `signoff` run (SIGNOFF OPEN) still come from run
+top-18, whose detailed route was stopped after two passes with 24,343 violations; rtl, routing,
+DRC, LVS, setup, clocks, slews and the record fail there, each listed in `signoff/pending`.
+
+The top's detailed route now converges. Run top-20 holds the placement density down in the
+24 um above the slices' pin edges, where run top-18's route had left 3,188 of its last 3,221
+violations, keeps more global-route reserve over the pins and keeps the tree's double spacing on
+the trunks only. Its route left 43,907 violations after the first pass (top-18: 55,730), 2,752
+after the fourth (7,706) and a single one from the 33rd pass on, 3 h 20 min into the route at
+12 threads, far over the 90 minutes aimed at: from the tenth pass every violation lay in one heap of the line table's compares just above the strip, which the router worked one
+tile at a time. That route was still running at this commit, so it has no GDS or sign-off yet.
+A third density step (run top-21) overflowed global route. The slices' views are now read with
+their own derates (the early ones at 0.95 / 1.05), in place of a 0.80 early derate, which took
+the tree's hold buffers from 4,296 to 1,681.
+
+Run slice-11 sized the spare clusters for the slice's growth after placement (2.24% of the final
+cell area against 1.95%) but missed setup by 13.5 ps, so slice-10 stays the signed-off slice.
+The B0 condition nets now settle by the offer into the B0 gate in the synthesized top
+(commit `23799fe`), and integration notes for chip integration are in `doc/integration.rst`.
 
 RTL freeze is declared at commit `2015a4c` (see the specification, section RTL freeze). Since
 then the allocation loop was cut at the take (reason: placed timing, run top-alloc-03), the
@@ -35,18 +44,17 @@ lane memories' clocks were gated (reason: the top's static drop at the slice's p
 slice-09), and the writeback register takes `wb_ready` at the last gate of its load enable
 (reason: the top's placed and post-tree timing, runs top-14 and top-wb-01), and each return
 port keeps four copies of its lookup register and the free list registers its picked and freed
-lines decoded (reason: the top's placed timing, runs top-18 and top-19), each listed in that
-section.
+lines decoded (reason: the top's placed timing, runs top-18 and top-19), and the B0 condition
+nets are formed from registers of their own (reason: the B0 trial placement of run
+top-alloc-03), each listed in that section.
 
 The figures below name their runs (`runs/runs.rst`). Bench, coverage and mutant figures come
 from `signoff run signoff/cabinet_rcu.toml --only design,bench,coverage,mutants` at commit
-`5216088`. The slice's figures come from run
-slice-10 (RTL of `510907f`, unchanged in the slice since) and the top's from run top-18 (RTL of
-`faf5bd6`), on the flow of commits `fb09c96` (slice) and `342430a` (top), whose configuration
-entries for the top's sign-off were completed in `7a6c54c`. Run top-19's trials are on the RTL
-and flow of `5216088`. That commit also changed two scripts that the slice's flow runs (the
-clock stage's port balance, now per clock, and scan stitching, whose synchronizer trace now
-passes inverters); the slice has one clock and was not rebuilt with them.
+`23799fe`. The slice's figures come from run slice-10 (RTL of `510907f`, unchanged in the slice
+since) on the flow of `fb09c96`, and the top's sign-off figures from run top-18 (RTL of
+`faf5bd6`, flow of `342430a` and `7a6c54c`). Runs top-20 and top-21 are on the flow of `7b9898c`
+and `5f01618` with the RTL of `5216088` and of `23799fe`. The slice has not been rebuilt and
+signed off with the shared scripts changed since slice-10 (run slice-11 did, and missed setup).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,8 +78,8 @@ passes inverters); the slice has one clock and was not rebuilt with them.
 | Scan chains | at most about 1,000 flops | slice 4 of 520 to 521; top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree; shift simulation of the final top netlist passes through all 27 chains (29,150 bits) | slice-10, top-18 |
 | Static IR drop | 1.0% slice, 2.0% top | signoff: slice 0.38% VDD, 0.28% VSS (21.1 mW); top 1.98% on each rail (141.2 mW), on the unfinished route | slice-10, top-18 |
 | Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7, globally without overflow, detailed route unfinished | slice-10, top-18 |
-| RTL coverage | 90% lines and branches | 99.72% lines, 99.43% branches | signoff at `5216088` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | signoff at `5216088` |
+| RTL coverage | 90% lines and branches | 99.72% lines, 99.44% branches | signoff at `23799fe` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | signoff at `23799fe` |
 
 Closed:
 
@@ -112,18 +120,17 @@ Closed:
 
 Open, with the work that comes next:
 
-- **Top routing.** Global routing on M2 to M7 ends without overflow, but detailed routing
-  does not converge in a session. A full route from run top-18's saved global route ran for
-  3 h 57 min at 12 threads and was stopped in its sixth pass: 55,730 violations after the first
-  pass, 7,706 after the fourth and 3,221 after the sixth, each later pass removing only about a
-  third at about half an hour a pass. What is left lies almost all (3,188) in the 30 um of the
-  band just above the slices' pin edges, and 23% of it involves the clock gates' trees, whose
-  root nets carry double spacing. The top's GDS, views and `signoff` run therefore still come
-  from the route stopped after two passes (`TOP_ROUTE_PASSES=1`): LVS reads 502 shorts, and
-  routing and DRC fail with them. Half of M2 in reserve at global route, tried on the slice,
-  cut the first pass's violations by a tenth but lengthened the route by five minutes (run
-  route-01), so the reserve stays. Next: less density and fewer clock-gate roots in that strip,
-  judged by the first pass.
+- **Top routing.** Detailed routing of the top now converges, but slowly. Run top-20 holds the
+  placement density down above the slices' pin edges (50% and 70% of it in two steps of 12 um),
+  keeps more global-route reserve over the pins and keeps the tree's double spacing on the
+  trunks only: 43,907 violations after the first pass (top-18: 55,730), the strip clean from
+  the fourth, and one violation from pass 32 on, 3 h 20 min into the route, against the 90
+  minutes aimed at. From the tenth pass every violation lay in one heap of the line table's
+  compares just above the strip, which the router worked one tile at a time. Holding the
+  density in a third step (run top-21) overflowed global route. Next: spread that logic's pins
+  rather than its area, then the full build of the current RTL to GDS and sign-off.
+- **Rebuild time.** One `make signoff` from a clean checkout has not been run. The top's route
+  alone took over 3 h 20 min, so the whole rebuild does not yet fit the 5.5 hours aimed at.
 - **Top timing.** On run top-18's unfinished route signoff reads -101.2 ps, from
   `stalled[3]_reg` to `u_sched.read_state[0]_reg`, whose launch clock arrives 108 ps after its
   capture clock; the top's ECO (Vt swaps) took the flow's figure from -127.9 to -111.4 ps and
@@ -138,18 +145,18 @@ Open, with the work that comes next:
   included, shorten that net, then the full build at 12 threads.
 - **Flat hold.** Flat timing across both levels misses hold at every corner on run top-18,
   worst -23.3 ps at FF at `wb_data[120]_reg` (TNS -1,552 ps), where signoff on the slice's views
-  passes. Traced: a view written by `write_timing_model` holds one clock-to-output delay for each
-  output, the late one, which the top also reads as the early delay (225 ps at FF for
-  `beat_data[120]`, where the slice's netlist gives 180 ps). The top's flow now reads the views'
-  delays a fifth earlier for hold (`flow/cabinet_rcu/backend.sdc`); not yet seen on a routed
-  top.
+  passes. Cause: the views are written with the slice's own 5% derates, and the top derated them
+  again, so late delays counted the margin twice and early ones missed it (237.7 ps late against
+  204.2 ps early at FF for `beat_data[120]` in the slice's netlist). The top's constraints now
+  read the views' late delays with no further derate and their early delays at 0.95 / 1.05, in
+  place of the flow's 0.80 early derate; not yet measured on a routed top.
 - **The top's rtl check.** Yosys's FSM pass recoded each spill unit's two-bit `capture_slot` as
   four one-hot bits, so signoff paired 1,128 registers wrongly (run top-18). The top's synthesis
   now keeps the RTL's encodings (`-nofsm`); the check has not yet run on a top built from it.
-- **Slice spares.** The spare clusters take 1.95% of the slice's final cell area, below 2%,
-  because repair, the tree and hold buffers grow the area by a fifth after the clusters are
-  sized at placement. Whole extra sets per cluster, or gates of twice the drive, left the
-  repair's incremental global route unfinished in trials. The clusters need a finer step.
+- **Slice spares.** The signed-off slice's spare clusters take 1.95% of its final cell area.
+  Sized for the area that repair, the tree and hold buffers add after placement, they take
+  2.24% (run slice-11), but that slice misses setup by 13.5 ps at SS (24 endpoints) and one slew
+  by 8.5 ps, so slice-10 stays signed off. Next: a setup repair in the slice's ECO.
 - **Top IR.** Signoff reads 1.98% on each rail against 2.0% at 141.2 mW on the workload, a thin
   margin, on the unfinished route.
 - **B0 grant margin.** The B0 hook gate (`rcu_eco_gate`) stands on each port's claim. On the
@@ -176,6 +183,13 @@ Open, with the work that comes next:
   - A lane memory's read enable held high: it adds reads whose data a later read replaces
     before the staging takes it.
 - **Weaknesses found.**
+  - Spare clusters are placed after global placement, while the strip's partial blockages are
+    still in the database, and the spare script moves a site that falls on any blockage to the
+    nearest cell, so the clusters above the slices' pin edges sit where the strip's cells are
+    rather than on their grid.
+  - The hold buffers that the top's flow puts in front of endpoints that repair left short
+    (`hold_mopup.tcl`) are counted from a fixed step of 10 ps a buffer and a setup cost of 30 ps,
+    not timed one at a time; a pin can be left short (warning FLW-0984).
   - The scheduler's check that holds a spill read behind a dispatch register holding the
     victim's line guards a case that A0 cannot produce: every A0 hold stops all four ports, so
     the victim is never the last line returned to. `test=evict` kills its mutant by a time bound
