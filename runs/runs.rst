@@ -423,3 +423,14 @@ wires. Records of the runs are beside this table.
      - 0, 0
      - 0 after 22 passes
      - 1,808
+   * - top-21
+     - ``cabinet_rcu``
+     - ``23799fe``
+     - global route, stopped in its overflow iterations (a third density step above the
+       slices, hold buffers for what repair leaves)
+     - 0.0 (before legalization) / - / -23.1 / -
+     - 0 / - / - / -
+     - -78.1, then 0.0 with the hold buffers / -
+     - not ended after 63 extra iterations
+     - -
+     - 48,757 cells (synthesis)
