@@ -79,11 +79,11 @@ export REMOVE_ABC_BUFFERS = 1
 # (runs top-03 and top-04).
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-# The strip above the slices' pin edges keeps less of that density (strip.tcl), in three steps
-# of 12 um.
+# The strip above the slices' pin edges keeps less of that density (strip.tcl), in two steps of
+# 12 um. A third step at 80% overflowed global route (run top-21).
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/strip.tcl
-export STRIP_UM = 36
-export STRIP_DENSITIES = 50 65 80
+export STRIP_UM = 24
+export STRIP_DENSITIES = 50 70
 # Setup repair by sizing, pin swaps and Vt swaps once the resizer has mended slews and loads
 # (place_repair.tcl): from -105.0 ps to -4.0 ps in 22 s on a trial of this netlist's placement.
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl

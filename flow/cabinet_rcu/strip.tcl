@@ -7,11 +7,11 @@
 # violations in the 24 um above those edges (y 85 to 105), on M2 to M4, where the placer had put
 # the densest logic of the band (60 to 100% of the rows) and global route, which reads no pin
 # access, found no overflow. Partial placement blockages over the core's width hold the
-# density the placer may reach in three steps of STRIP_UM / 3 above the edges: about half where
-# pin escape takes half of M5, then two thirds, then four fifths. With two steps of 12 um (50 and
-# 70%, run top-20) the strip routed clean, but the band's most pin-dense logic, the line table's
-# compares, heaped just above it, and every violation left after the route's tenth pass lay in
-# that heap (x 140 to 180 um, y 110 to 120 um). fences_release.tcl removes the blockages ahead of
+# density the placer may reach in steps of equal depth above the edges (STRIP_DENSITIES), about
+# half where pin escape takes half of M5, then more. Two steps of 12 um at 50 and 70% (run
+# top-20) cleared the strip, though the line table's compares heaped just above it and held every
+# violation left after the route's tenth pass. A third step at 80% pushed the band above it
+# into overflow at global route (run top-21). fences_release.tcl removes the blockages ahead of
 # detailed placement, so legalization and the later stages see none.
 global top
 source $::env(TOP_FLOW_DIR)/geometry.tcl
