@@ -267,5 +267,6 @@ finding, the fix and the run that covers it.
      - The condition nets are formed for the offering port from registers of their own, so
        they settle by the offer in the synthesized top (port 3's ``few_left`` at 322.6 ps
        against 320.8 ps). The trial B0 ECO on the routed A0 databases comes before A0 is final.
-     - ``make b0-check``; the placement report's B0 arrivals on run top-21. The trial ECO is
-       not run yet.
+     - ``make b0-check``, and the placement report's B0 arrivals on run top-21: at most 50 ps
+       after the offer, so a B0 gate would still cost up to about 70 ps against the 60 ps
+       kept. The trial ECO is not run yet.

@@ -42,6 +42,39 @@ that pin. The tree was built again with the hold buffers of ``hold_mopup.tcl``:
 
 which took hold from -78.1 ps to 0.0 ps, with setup unchanged at -23.1 ps.
 
+B0 readiness on the placement (placement report's B0 arrivals, ideal clocks, SS, placement
+wires; the latest edge of each net):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - offer
+     - ``second_line``
+     - ``few_left``
+   * - 0
+     - 257.0 ps
+     - 165.3 ps
+     - 124.7 ps
+   * - 1
+     - 273.9 ps
+     - 315.9 ps
+     - 304.9 ps
+   * - 2
+     - 304.4 ps
+     - 293.3 ps
+     - 340.4 ps
+   * - 3
+     - 353.4 ps
+     - 403.4 ps
+     - 360.2 ps
+
+Against run top-alloc-03 (``few_left[3]`` at 548 ps, 158 ps after its offer), the condition now
+settles at most 50 ps after the offer on the placement, on ports 1 to 3. In A0 the nets feed
+only the APB counters, so neither the placer nor repair has a reason to keep them fast, and a
+B0 gate behind them would still take the claim up to about 70 ps later than the offer, against
+the 60 ps kept.
+
 Global route
 ------------
 

@@ -164,7 +164,10 @@ Open, with the work that comes next:
   trial placement with the B0 rule in the RTL missed by 187.0 ps. The nets are now formed from
   registers of their own and settle no later than the offer in the synthesized netlist (322.6
   against 320.8 ps on port 3 at SS), and `make b0-check` matches every grant under B0 with the
-  rule. Their placed arrival is not measured, and the trial B0 ECO has not been run.
+  rule. On run top-21's placement they settle at most 50 ps after the offer (port 3's
+  `second_line` at 403.4 ps against 353.4 ps), since nothing in A0 times them, so a B0 gate
+  would still take the claim up to about 70 ps later, against the 60 ps kept. The trial B0 ECO
+  has not been run.
 - **Cell counts.** The top is 2.7 times the statement of work's estimate and the slice a third
   of its own. `LINES` stays at 64, where the total is nearest the estimates; at 48 the top falls
   by 3,830 cells and each slice by 440 (record synth-01). The specification's planned sizes
