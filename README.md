@@ -11,7 +11,7 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 
 ![Routed lane slice, run slice-10](doc/images/rcu_slice_layout.png)
 
-![Placed top on the 1.82:1 outline, run top-19 (RTL and flow of 5216088)](doc/images/cabinet_rcu_placement.png)
+![Placed top on the 1.82:1 outline, run top-20: density held down in the 24 um above the slices (make top-image)](doc/images/cabinet_rcu_placement.png)
 
 ![Final top of run top-18, from a route stopped after two passes](doc/images/cabinet_rcu_layout.png)
 
