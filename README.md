@@ -141,8 +141,12 @@ Open, with the work that comes next:
   from `wb_ready` to `u_sched.read_state[0]_reg`, reads -86.3 ps: its capture register is on
   the ungated register tree, 43 ps before the input's reference register and 118 ps before it
   with the early derate, and its data crosses a 65 ps wire. The route stage's repair leaves
-  -40.2 ps. Next: balance the port registers again on global-route wires, the ungated tree
-  included, shorten that net, then the full build at 12 threads.
+  -40.2 ps. In run top-20, with the slices' views read with their own derates, the port
+  registers spread from -35.0 to +22.2 ps of their mean after the tree, and the route stage's
+  repair leaves -21.6 ps (1,192 ps in all): the worst paths run from `wb_ready` through the
+  writeback load enable's buffer tree (one buffer drives 59 loads, and the gate after it takes
+  114 ps) to `wb_data[440]` to `wb_data[445]`. Next: split that tree by where its registers
+  stand, and balance the port registers on global-route wires.
 - **Flat hold.** Flat timing across both levels misses hold at every corner on run top-18,
   worst -23.3 ps at FF at `wb_data[120]_reg` (TNS -1,552 ps), where signoff on the slice's views
   passes. Cause: the views are written with the slice's own 5% derates, and the top derated them
