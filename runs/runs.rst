@@ -411,7 +411,8 @@ wires. Records of the runs are beside this table.
      - 0 / - / - / -1,192
      - +8.1 / +8.9
      - 0, 0
-     - 43,907 after the first pass, 2,752 after the fourth, 88 after the seventeenth
+     - 43,907 after the first pass, 2,752 after the fourth, 1 from the 33rd (route not ended
+       after 4 h 24 min)
      - 57,875 cells after global route
    * - slice-11
      - ``rcu_slice``

@@ -105,8 +105,10 @@ worked on one tile at a time, on one core, and each pass took longer (5 to 14 mi
 374, 233, 200, 199 and 99 violations after passes 10 to 15. Pass 16 alone took 41 minutes (88
 left), then the count fell to 7 after pass 22 and to one from pass 32 on, 3 h 20 min into the
 route, an M3 spacing between a signal net (``_13855_``) and VSS at (169.47, 111.76) um, in the
-heap. At 3 h 38 min, after pass 45, the router was still at that one violation, in its
-stubborn-tile passes of one to four minutes each, and the route had not written its database.
+heap. The router then ran stubborn-tile passes of one to four minutes each at that one
+violation, until its 54th pass, which had run for 37 minutes on one tile without ending when
+this record was written, 4 h 24 min into the route. The route had not written its database, so
+the run has no ECO, GDS or sign-off.
 
 Next: run top-21 holds the density in three steps of 12 um (50, 65 and 80%), so that the
 compares are not heaped against the strip's edge.
