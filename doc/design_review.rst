@@ -208,9 +208,10 @@ finding, the fix and the run that covers it.
      - Partial placement blockages hold the density down above the pin edges in steps of 12 um,
        global route keeps more of M2 to M5 in reserve over the pins, and the tree's double
        spacing stays on the trunks.
-     - Runs top-20 (two steps: 43,907 after the first pass, the strip clean from the fourth, a
-       heap of the line table's compares just above it left 88 after the seventeenth) and
-       top-21 (three steps).
+     - Runs top-20 (two steps: 43,907 after the first pass, the strip clean from the fourth, and
+       one violation, in a heap of the line table's compares just above the strip, from the
+       33rd pass on, 3 h 20 min into the route) and top-21 (a third step overflowed global
+       route).
    * - CR-2
      - ``make signoff`` from a clean checkout does not fit a session while the top's route takes
        longer than one.
