@@ -25,6 +25,15 @@ b0-check:
 	tests/b0/run.sh b0 1 2 3
 	! tests/b0/run.sh broken 1
 
+# B0: the frozen RTL in a copy, with the metal-only changes in eco/ applied to it
+B0_RTL = build/b0/rtl
+.PHONY: b0-rtl
+b0-rtl:
+	rm -rf $(B0_RTL)
+	mkdir -p $(dir $(B0_RTL))
+	cp -r rtl $(B0_RTL)
+	for patch in eco/*.patch; do patch -s -d $(dir $(B0_RTL)) -p1 < $$patch || exit 1; done
+
 # constraints and taps before routing
 early: slice-place top-synth
 	signoff run signoff/rcu_slice.toml --early build/rcu_slice/results/3_place.odb --out build/checks/early_slice
