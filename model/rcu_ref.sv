@@ -3,9 +3,12 @@
 package rcu_ref_pkg;
 
   localparam int LANES = 32;
+  localparam int LINES = 64;
   localparam int QUERIES = 128;
   localparam int CREDIT_FIRST = 1;
   localparam int CREDIT_LAST = 3;
+  localparam int PORTS = 4;
+  localparam int FEW_LINES = 4;
 
   typedef struct {
     int          query;
@@ -13,6 +16,21 @@ package rcu_ref_pkg;
     bit          final_line;
     longint      cycle;
   } item_t;
+
+  // a return that may need a line, and whether it completes its query
+  typedef struct {
+    int          query;
+    bit          last;
+  } ask_t;
+
+  typedef struct {
+    bit [PORTS-1:0] refused;
+    int          evictions;
+    int          second_lines;
+    int          second_lines_low;
+    int          free_after;
+    int          served;
+  } serve_t;
 
   class rcu_ref;
 
@@ -50,9 +68,19 @@ package rcu_ref_pkg;
 
     item_t       items[$];
 
+    // allocation rule: B0 opens a warp's second line only while four lines are left
+    bit          b0_rule;
+    ask_t        asking[PORTS][$];
+    bit          holding[QUERIES];
+
     function new();
       completion_bound = 4000;
       single_item = 0;
+`ifdef B0_RULE
+      b0_rule = 1;
+`else
+      b0_rule = 0;
+`endif
       reset();
     endfunction
 
@@ -222,6 +250,123 @@ package rcu_ref_pkg;
                            q >> 1, q & 1, completion_bound);
       end
       return "";
+    endfunction
+
+    // line rules
+
+    // lines_left is the free count less the lines granted to lower ports in the same cycle
+    function bit may_open(bit second_line, int lines_left);
+      if (lines_left < 1)
+        return 0;
+      return !(b0_rule && second_line && lines_left < FEW_LINES);
+    endfunction
+
+    // A0 holds every port on a lane-bank loss in a slice, B0 only the ports that lost
+    function bit port_held(int port, bit [PORTS-1:0] lost);
+      return b0_rule ? lost[port] : lost != 0;
+    endfunction
+
+    // round robin, from the port after the bank's last writer
+    function int bank_winner(bit [PORTS-1:0] asking_ports, int last_writer);
+      for (int i = 1; i <= PORTS; i++)
+        if (asking_ports[(last_writer + i) % PORTS])
+          return (last_writer + i) % PORTS;
+      return -1;
+    endfunction
+
+    function void hold_line(int q);
+      holding[q] = 1;
+    endfunction
+
+    function void ask_line(int port, int q, bit last);
+      asking[port].push_back('{q, last});
+    endfunction
+
+    // Serves the asks, one a port at a time and the ports in order, from free_lines free
+    // lines and the queries in holding. Where no ask can go on, a complete line is freed, or
+    // else the oldest partial line is evicted: victims names their queries where the bench
+    // knows them. Stops at eviction_limit evictions.
+    function serve_t serve(int free_lines, int victims[$], int eviction_limit);
+      serve_t result;
+      bit open[QUERIES];
+      bit closing[QUERIES];
+      int completed = 0;
+      int next_victim = 0;
+      result.refused = 0;
+      result.evictions = 0;
+      result.second_lines = 0;
+      result.second_lines_low = 0;
+      result.served = 0;
+      for (int q = 0; q < QUERIES; q++) begin
+        open[q] = holding[q];
+        closing[q] = 0;
+      end
+      for (int round = 0; round < 4000; round++) begin
+        int taken = 0;
+        bit changed = 0;
+        bit left_over = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          int q;
+          int lines_left;
+          bit second;
+          if (asking[p].size() == 0)
+            continue;
+          q = asking[p][0].query;
+          lines_left = free_lines - taken;
+          second = open[q ^ 1];
+          if (open[q] || may_open(second, lines_left)) begin
+            if (!open[q]) begin
+              taken++;
+              open[q] = 1;
+              if (second)
+                result.second_lines++;
+              if (second && lines_left < FEW_LINES)
+                result.second_lines_low++;
+            end
+            if (asking[p][0].last)
+              closing[q] = 1;
+            void'(asking[p].pop_front());
+            result.served++;
+            changed = 1;
+          end else begin
+            if (round == 0)
+              result.refused[p] = 1;
+          end
+          left_over |= asking[p].size() != 0;
+        end
+        free_lines -= taken;
+        for (int q = 0; q < QUERIES; q++)
+          if (closing[q]) begin
+            open[q] = 0;
+            closing[q] = 0;
+            completed++;
+            changed = 1;
+          end
+        if (!left_over)
+          break;
+        if (changed)
+          continue;
+        // no eviction while a line is complete or being read
+        if (completed > 0) begin
+          free_lines += completed;
+          completed = 0;
+          continue;
+        end
+        if (result.evictions == eviction_limit)
+          break;
+        result.evictions++;
+        free_lines++;
+        if (next_victim < victims.size()) begin
+          open[victims[next_victim]] = 0;
+          next_victim++;
+        end
+      end
+      result.free_after = free_lines + completed;
+      for (int p = 0; p < PORTS; p++)
+        asking[p].delete();
+      for (int q = 0; q < QUERIES; q++)
+        holding[q] = 0;
+      return result;
     endfunction
 
     function bit idle();

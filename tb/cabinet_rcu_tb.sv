@@ -172,6 +172,7 @@ module cabinet_rcu_tb;
   bit        accepted[PORTS];
   longint    port_wait[PORTS];
   longint    max_port_wait[PORTS];
+  longint    stalled_cycles[PORTS];
   longint    return_bound;
 
   // core-side monitors
@@ -273,6 +274,7 @@ module cabinet_rcu_tb;
                    port_current[p].query);
         port_wait[p] = 0;
       end else if (ret_valid[p]) begin
+        stalled_cycles[p]++;
         if (wb_ready)
           port_wait[p]++;
         if (port_wait[p] > max_port_wait[p])
@@ -892,6 +894,23 @@ module cabinet_rcu_tb;
     end
   endtask
 
+  // A waiting return taken into its skid buffer may still wait for a line, so under B0 the
+  // evictions go on after the ports are empty. Returns once no part is written for quiet cycles.
+  task automatic wait_parts_settled(int mark, int quiet, int bound);
+    int parts = -1;
+    int still = 0;
+    for (int waited = 0; still < quiet; waited++) begin
+      int now = 0;
+      for (int i = mark; i < model.items.size(); i++)
+        now += !model.items[i].final_line;
+      still = now == parts ? still + 1 : 0;
+      parts = now;
+      if (waited > bound)
+        fail($sformatf("spilled parts still written %0d cycles after the returns were taken", bound));
+      cycles(1);
+    end
+  endtask
+
   // spilled parts written since item mark, in drain order
   int spilled[$];
   int race_outcomes[2];
@@ -943,6 +962,19 @@ module cabinet_rcu_tb;
     cycles(4);
   endtask
 
+  // evictions that the waiting second lines of race_round need, with free_lines free and no
+  // victim among their warps
+  function automatic int waiting_evictions(int free_lines, int waiters, int waiting[2]);
+    int none[$];
+    serve_t outcome;
+    for (int w = 0; w < 64; w++)
+      model.hold_line(query_of(w, 0));
+    for (int i = 0; i < waiters; i++)
+      model.ask_line(2 * i, waiting[i], 0);
+    outcome = model.serve(free_lines, none, LINES);
+    return outcome.evictions;
+  endfunction
+
   // every line partial, then one or two queries wait for a line while query A (the oldest line)
   // returns lane 9 skew cycles after the first waiter; hold_lead >= 0 adds a lane-bank conflict
   // on ports 2 and 3 that many cycles ahead of A's return, so the slices hold every port
@@ -956,6 +988,7 @@ module cabinet_rcu_tb;
     bit a_spilled;
     int expected[$];
     int needed;
+    int most;
     longint gap;
     bit [31:0] lanes;
     waiting[0] = query_of(40, 1);
@@ -986,12 +1019,37 @@ module cabinet_rcu_tb;
     end
     wait_ports_empty(400);
     cycles(80);
+    if (model.b0_rule)
+      wait_parts_settled(mark, 100, 2000);
     collect_spilled(mark);
     gap = accept_cycle[query_a][9] - accept_cycle[waiting[0]][waiting_lane];
     a_spilled = spilled.size() > 0 && spilled[0] == query_a;
     lanes = part_lanes(mark, query_a);
 
-    if (last_return) begin
+    if (model.b0_rule) begin
+      // The waiting queries are second lines, so each eviction adds a line until four are left.
+      // A's old line, or its one-lane final line, gives back the line it takes, and a
+      // four-lane A that spilled may take its new line before or after the waiting query.
+      needed = waiting_evictions(last_return ? 1 : 0, waiters, waiting) + (a_spilled && last_return ? 1 : 0);
+      most = needed + (a_spilled && !last_return ? 1 : 0);
+      expected.delete();
+      if (a_spilled)
+        expected.push_back(query_a);
+      for (int w = 1; w < 4; w++)
+        expected.push_back(query_of(w, 0));
+      if (spilled.size() < needed || spilled.size() > most)
+        fail($sformatf("A's lane 9 %0d cycles after %0d waiting queries: spilled%s, %0d to %0d parts needed", gap,
+                       waiters, query_list(spilled), needed, most));
+      foreach (spilled[i])
+        if (i < expected.size() ? spilled[i] != expected[i] : (spilled[i] >> 1) < 4 || (spilled[i] >> 1) > 7)
+          fail($sformatf("A's lane 9 %0d cycles after %0d waiting queries: spilled%s, oldest first is%s and then warps 4 to 7",
+                         gap, waiters, query_list(spilled), query_list(expected)));
+      if (last_return && gap <= 0 && a_spilled)
+        fail($sformatf("lane 9 of A taken %0d cycles after the waiting query, yet A spilled:%s", gap,
+                       query_list(spilled)));
+      if (last_return ? a_spilled && lanes != 32'h1 : lanes != 0 && lanes != 32'h1 && lanes != 32'h201)
+        fail($sformatf("spilled part of A carries lanes %h", lanes));
+    end else if (last_return) begin
       // A's line completes, so it is written back whole, or it was spilled before lane 9 came
       if (gap <= 0 && a_spilled)
         fail($sformatf("lane 9 of A taken %0d cycles after the waiting query, yet A spilled:%s", gap,
@@ -1054,6 +1112,11 @@ module cabinet_rcu_tb;
       rotation.push_back(q);
     end
     wait_ports_empty(400);
+    // These returns all meet on lane 0. B0 holds only the ports that lose, so a port that lost
+    // often still has returns to count after the ports are empty, and those would make its
+    // lines younger than the victims.
+    if (model.b0_rule)
+      cycles(40);
 
     for (int round = 0; round < 22; round++) begin
       int count = round < 21 ? 3 : 1;
@@ -1342,6 +1405,9 @@ module cabinet_rcu_tb;
     bit [31:0] evictions;
     int mark;
     int checked;
+    int parts_expected;
+    serve_t stalled;
+    serve_t drained;
     wb_mode = WB_HIGH;
     apb_read(ADDR_EVICTIONS, evictions_before);
     for (int w = 0; w < 17; w++) begin
@@ -1383,7 +1449,7 @@ module cabinet_rcu_tb;
     apb_read(ADDR_LINE_STATE, line_state);
     apb_read(ADDR_EVICTIONS, evictions);
     $display("FIGURE stall_parts_full %0d", line_state[12:8]);
-    if (line_state[12:8] != 16 || line_state[6:0] != 0)
+    if (line_state[12:8] != 16 || (line_state[6:0] != 0 && !model.b0_rule))
       fail($sformatf("stalled spill shows %0d parts and %0d free lines, expected 16 and 0",
                      line_state[12:8], line_state[6:0]));
     if (evictions - evictions_before != 16)
@@ -1395,8 +1461,22 @@ module cabinet_rcu_tb;
     refreshing = 0;
     wait_ports_empty(2000);
     cycles(100);
+    if (model.b0_rule)
+      wait_parts_settled(mark, 100, 3000);
     collect_spilled(mark);
-    if (spilled.size() != 17)
+    parts_expected = 17;
+
+    // Under B0 a waiting query whose warp's first line has not been evicted asks for a second
+    // line, so the free lines and the parts follow from the order of the victims.
+    if (model.b0_rule) begin
+      serve_stall(spilled, 16, stalled);
+      serve_stall(spilled, LINES, drained);
+      parts_expected = drained.evictions;
+      if (line_state[6:0] != 7'(stalled.free_after))
+        fail($sformatf("stalled spill shows %0d free lines, the victims%s leave %0d", line_state[6:0],
+                       query_list(spilled), stalled.free_after));
+    end
+    if (spilled.size() != parts_expected)
       fail($sformatf("%0d parts spilled for seventeen waiting queries:%s", spilled.size(),
                      query_list(spilled)));
     for (int i = mark; i < mark + 16 && i < model.items.size(); i++)
@@ -1422,6 +1502,15 @@ module cabinet_rcu_tb;
     finish_all();
     wait_idle(6000);
   endtask
+
+  // the waiting queries of spill_space served on port 3 in order, with the victims seen
+  function automatic void serve_stall(int victims[$], int eviction_limit, output serve_t outcome);
+    for (int w = 0; w < 64; w++)
+      model.hold_line(query_of(w, 0));
+    for (int i = 0; i < 17; i++)
+      model.ask_line(3, query_of(i, 1), 0);
+    outcome = model.serve(0, victims, eviction_limit);
+  endfunction
 
   task automatic test_wb_stall();
     bit [31:0] line_state;
@@ -1471,6 +1560,8 @@ module cabinet_rcu_tb;
                                    inout bit [31:0] second_low);
     int low_query = query_of(63, swap);
     int high_query = query_of(63, 1 - swap);
+    int no_victims[$];
+    serve_t outcome;
     for (int w = 0; w < 64 - free_lines; w++) begin
       int q = query_of(w, 0);
       open_query(q, 2, random_lanes(2));
@@ -1487,9 +1578,12 @@ module cabinet_rcu_tb;
       cycles(1);
     if (model.live[low_query] || model.live[high_query])
       fail($sformatf("both slots of warp 63 with %0d lines free not served", free_lines));
-    second++;
-    if (free_lines - 1 < 4)
-      second_low++;
+    // B0 refuses the higher port until the lower one's line is complete, and then grants a first line
+    model.ask_line(0, low_query, 1);
+    model.ask_line(1, high_query, 1);
+    outcome = model.serve(free_lines, no_victims, LINES);
+    second += 32'(outcome.second_lines);
+    second_low += 32'(outcome.second_lines_low);
     apb_expect(ADDR_SECOND_LINES, second);
     apb_expect(ADDR_SECOND_LINES_LOW, second_low);
     finish_all();
@@ -1593,6 +1687,11 @@ module cabinet_rcu_tb;
     bit [31:0] rdata;
     bit [31:0] frozen[6];
     int mark;
+    int oldest[$];
+    serve_t second_low;
+    serve_t second_many;
+    serve_t second_pair;
+    serve_t stalled;
     bit [11:0] unmapped[8] = '{12'h00c, 12'h010, 12'h0fc, 12'h10c, 12'h128, 12'h200, 12'h800, 12'hffc};
     bit [11:0] counters[6] = '{ADDR_RETURNS, ADDR_LINES_WRITTEN, ADDR_EVICTIONS, ADDR_CREDITS,
                                ADDR_SECOND_LINES, ADDR_SECOND_LINES_LOW};
@@ -1678,7 +1777,19 @@ module cabinet_rcu_tb;
     apb_expect(ADDR_COUNT_CLEAR, 0);
     model.reset();
 
-    // second lines: 61 lines held, so the second slot of warp 60 is granted with 3 left
+    // second lines: 61 lines held, so the second slot of warp 60 asks with 3 left, which B0
+    // refuses until an eviction of the oldest line leaves 4
+    for (int w = 0; w < 61; w++)
+      model.hold_line(query_of(w, 0));
+    model.ask_line(0, query_of(60, 1), 1);
+    oldest.push_back(query_of(0, 0));
+    second_low = model.serve(3, oldest, LINES);
+    model.hold_line(query_of(10, 0));
+    model.ask_line(3, query_of(10, 1), 1);
+    second_many = model.serve(LINES - 1, oldest, LINES);
+    model.ask_line(1, query_of(20, 1), 1);
+    model.ask_line(2, query_of(20, 0), 1);
+    second_pair = model.serve(LINES, oldest, LINES);
     open_idle_lines(0, 61, 0, 2);
     wait_ports_empty(200);
     cycles(8);
@@ -1702,11 +1813,16 @@ module cabinet_rcu_tb;
     push_return(1, query_of(20, 1), 1);
     push_return(2, query_of(20, 0), 0);
     wait_idle(2000);
-    apb_expect(ADDR_SECOND_LINES, 3);
-    apb_expect(ADDR_SECOND_LINES_LOW, 1);
+    apb_expect(ADDR_SECOND_LINES, 32'(second_low.second_lines + second_many.second_lines + second_pair.second_lines));
+    apb_expect(ADDR_SECOND_LINES_LOW, 32'(second_low.second_lines_low + second_many.second_lines_low
+                                          + second_pair.second_lines_low));
     expect_counters("after second lines");
 
     // one eviction during a writeback stall: the part waits in the spill
+    for (int w = 0; w < 64; w++)
+      model.hold_line(query_of(w, 0));
+    model.ask_line(0, query_of(0, 1), 0);
+    stalled = model.serve(0, oldest, LINES);
     wb_mode = WB_LOW;
     open_idle_lines(0, 64, 0, 2);
     wait_ports_empty(200);
@@ -1714,7 +1830,7 @@ module cabinet_rcu_tb;
     push_return(0, query_of(0, 1), 0);
     wait_ports_empty(400);
     cycles(40);
-    apb_expect(ADDR_EVICTIONS, 1);
+    apb_expect(ADDR_EVICTIONS, 32'(second_low.evictions + stalled.evictions));
     apb_expect(ADDR_LINE_STATE, 32'h0000_0100, 32'h0000_1f7f);
 
     // a line completes behind the waiting part, which must still drain first
@@ -2033,6 +2149,7 @@ module cabinet_rcu_tb;
       port_orphan[p] = 0;
       port_wait[p] = 0;
       max_port_wait[p] = 0;
+      stalled_cycles[p] = 0;
     end
 
     for (int q = 0; q < QUERIES; q++)
