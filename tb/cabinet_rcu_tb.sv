@@ -4,8 +4,8 @@ module cabinet_rcu_tb;
 
   import rcu_ref_pkg::*;
 
-  localparam int PORTS = 4;
   localparam bit [31:0] ID_VALUE = 32'h5243_5501;
+  localparam int STARVE_SECOND_BOUND = 160;
 
   localparam bit [11:0] ADDR_ID = 12'h000;
   localparam bit [11:0] ADDR_SCRATCH = 12'h004;
@@ -1673,6 +1673,8 @@ module cabinet_rcu_tb;
     reset_statistics();
     run_traffic(GEN_CONFLICT, 300, 10, 8000);
     $display("FIGURE conflict_max_wait %0d", max_wait());
+    if (model.b0_rule)
+      test_port_hold();
   endtask
 
   function automatic longint max_wait();
@@ -2076,6 +2078,10 @@ module cabinet_rcu_tb;
     if (worst > 128)
       fail($sformatf("a query waiting for a line was credited after %0d cycles", worst));
     starve_complete_lines();
+    if (model.b0_rule) begin
+      wait_idle(20000);
+      test_starve_second();
+    end
   endtask
 
   // Every line completes during a stall, then one-lane queries stream on every port, so a freed
@@ -2122,6 +2128,291 @@ module cabinet_rcu_tb;
     if (waiting != 0)
       fail($sformatf("%0d lines complete before the stream were never written during it",
                      $countones(waiting)));
+  endtask
+
+  // Holders leave free_count lines free. Then the ports present, in one cycle, the first
+  // returns that pattern names: 's' a second line (slot 1 of a warp whose slot 0 holds one of
+  // the youngest lines), 'f' the first line of a free warp, 'a' and 'b' the two slots of one
+  // free warp, 'm' the query of the port below, '-' nothing. Each port presents four returns
+  // back to back on lanes of its own class, so a port that gets no line fills its skid buffer
+  // and its ready falls, and no two ports meet on a lane bank.
+  task automatic second_lines_case(int free_count, string pattern, inout int cases_refused);
+    int holders = 64 - free_count;
+    int fresh = 63;
+    int pair_warp = 0;
+    int queries[PORTS];
+    bit [31:0] lanes[QUERIES];
+    int none[$];
+    int mark;
+    int parts;
+    bit [31:0] evictions;
+    bit [31:0] second;
+    bit [31:0] second_low;
+    bit [31:0] rdata;
+    serve_t outcome;
+
+    open_idle_lines(0, holders, 0, 2);
+    wait_ports_empty(200);
+    cycles(8);
+    apb_expect(ADDR_LINE_STATE, 32'(free_count), 32'h7f);
+    apb_read(ADDR_EVICTIONS, evictions);
+    apb_read(ADDR_SECOND_LINES, second);
+    apb_read(ADDR_SECOND_LINES_LOW, second_low);
+
+    for (int p = 0; p < PORTS; p++) begin
+      case (pattern[p])
+        "s": queries[p] = query_of(holders - 1 - p, 1);
+        "f": begin
+          queries[p] = query_of(fresh, 0);
+          fresh--;
+        end
+        "a": begin
+          pair_warp = fresh;
+          fresh--;
+          queries[p] = query_of(pair_warp, 0);
+        end
+        "b": queries[p] = query_of(pair_warp, 1);
+        "m": queries[p] = queries[p - 1];
+        default: queries[p] = -1;
+      endcase
+      if (queries[p] >= 0)
+        lanes[queries[p]] |= 32'h0000_1111 << p;
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (queries[p] >= 0 && !model.live[queries[p]])
+        open_query(queries[p], $countones(lanes[queries[p]]) + 1, lanes[queries[p]] | 32'h8000_0000);
+
+    for (int w = 0; w < holders; w++)
+      model.hold_line(query_of(w, 0));
+    for (int p = 0; p < PORTS; p++)
+      if (queries[p] >= 0)
+        model.ask_line(p, queries[p], 0);
+    outcome = model.serve(free_count, none, LINES);
+
+    mark = model.items.size();
+    for (int p = 0; p < PORTS; p++) begin
+      stalled_cycles[p] = 0;
+      if (queries[p] >= 0)
+        for (int i = 0; i < 4; i++)
+          push_return(p, queries[p], p + 4 * i);
+    end
+    wait_ports_empty(1000);
+    wait_parts_settled(mark, 100, 2000);
+
+    for (int p = 0; p < PORTS; p++)
+      if (queries[p] >= 0 && (stalled_cycles[p] != 0) != outcome.refused[p])
+        fail($sformatf("%0d free, ports %s: port %0d %s, the rule refuses %b", free_count, pattern, p,
+                       held_text(stalled_cycles[p] != 0), outcome.refused));
+    parts = 0;
+    for (int i = mark; i < model.items.size(); i++)
+      if (!model.items[i].final_line) begin
+        parts++;
+        if (model.items[i].query >= 2 * holders || model.items[i].query[0])
+          fail($sformatf("%0d free, ports %s: query %0d spilled, which holds no old line", free_count, pattern,
+                         model.items[i].query));
+      end
+    if (parts != outcome.evictions)
+      fail($sformatf("%0d free, ports %s: %0d parts spilled, the rule needs %0d evictions", free_count, pattern,
+                     parts, outcome.evictions));
+    apb_expect(ADDR_EVICTIONS, evictions + 32'(outcome.evictions));
+    apb_expect(ADDR_SECOND_LINES, second + 32'(outcome.second_lines));
+    apb_expect(ADDR_SECOND_LINES_LOW, second_low + 32'(outcome.second_lines_low));
+    apb_read(ADDR_LINE_STATE, rdata);
+    if (rdata[6:0] != 7'(outcome.free_after))
+      fail($sformatf("%0d free, ports %s: %0d lines free after the grants, the rule leaves %0d", free_count, pattern,
+                     rdata[6:0], outcome.free_after));
+    if (verbose)
+      $display("%0d free, ports %s: refused %b, %0d evictions, %0d second lines", free_count, pattern,
+               outcome.refused, outcome.evictions, outcome.second_lines);
+    cases_refused += outcome.refused != 0;
+    finish_all();
+    wait_idle(6000);
+  endtask
+
+  // review findings DR-5 and DR-6: three, four and five free lines with several ports asking
+  task automatic test_second_lines();
+    string patterns[] = '{"ssss", "ss--", "-s-s", "fsss", "sfsf", "ffss", "abss", "sabs", "smss", "smsm",
+                          "abab", "ffab"};
+    int cases_refused = 0;
+    wb_mode = WB_HIGH;
+    watchdog_cycles = 200000;
+    foreach (patterns[i])
+      for (int free_count = 3; free_count <= 5; free_count++)
+        second_lines_case(free_count, patterns[i], cases_refused);
+    $display("FIGURE second_line_cases_refused %0d", cases_refused);
+  endtask
+
+  function automatic string held_text(bit held);
+    if (held)
+      return "was held";
+    return "was not held";
+  endfunction
+
+  // a query of role with lane pending
+  function automatic int query_with_lane(int role[$], int lane);
+    foreach (role[i])
+      if (pending[role[i]][lane])
+        return role[i];
+    fail($sformatf("no query left with lane %0d", lane));
+    return -1;
+  endfunction
+
+  // opens count 32-lane queries of warps from first_warp on, slot 0, each with one return on port 0
+  task automatic open_role(int first_warp, int count, output int role[$]);
+    role.delete();
+    for (int w = first_warp; w < first_warp + count; w++) begin
+      open_query(query_of(w, 0), 32, 32'hffff_ffff);
+      push_return(0, query_of(w, 0), (w * 7) % LANES);
+      role.push_back(query_of(w, 0));
+    end
+    wait_ports_empty(200);
+  endtask
+
+  // a winner and a loser on one lane bank while the other two ports stream to other slices
+  task automatic winner_and_loser(int winner, int loser, int lane);
+    int slice = lane / 8;
+    int others[$];
+    int role[PORTS][$];
+    int precondition[$];
+    bit [PORTS-1:0] lost;
+    for (int p = 0; p < PORTS; p++)
+      open_role(8 + 3 * p, 3, role[p]);
+    open_role(20, 1, precondition);
+    cycles(20);
+    for (int p = 0; p < PORTS; p++)
+      if (p != winner && p != loser)
+        others.push_back(p);
+
+    // the loser writes the bank last, so round robin puts it last
+    push_return(loser, precondition[0], lane);
+    wait_ports_empty(100);
+    cycles(12);
+    if (model.bank_winner((1 << winner) | (1 << loser), loser) != winner)
+      fail("round robin of the model does not pick the winner");
+
+    for (int p = 0; p < PORTS; p++)
+      stalled_cycles[p] = 0;
+    for (int i = 0; i < 12; i++) begin
+      int same_bank = 8 * slice + (lane + i) % 8;
+      int first_other = 8 * ((slice + 1) % 4) + i % 8;
+      int second_other = 8 * ((slice + 2) % 4) + i % 8;
+      push_return(winner, query_with_lane(role[winner], same_bank), same_bank);
+      push_return(loser, query_with_lane(role[loser], same_bank), same_bank);
+      push_return(others[0], query_with_lane(role[others[0]], first_other), first_other);
+      push_return(others[1], query_with_lane(role[others[1]], second_other), second_other);
+    end
+    wait_ports_empty(200);
+    cycles(8);
+    lost = 1 << loser;
+    for (int p = 0; p < PORTS; p++)
+      if ((stalled_cycles[p] != 0) != model.port_held(p, lost))
+        fail($sformatf("port %0d winning lane %0d over port %0d: port %0d %s", winner, lane, loser, p,
+                       held_text(stalled_cycles[p] != 0)));
+    finish_all();
+    wait_idle(4000);
+  endtask
+
+  // Port streamer writes lane after lane, sixteen returns to each, and the other port meets each
+  // stream with one return on that lane once the streamer has won it twice. Round robin then
+  // grants the other port at once, so only the streamer loses, and B0 holds it alone. A port
+  // that is held while it presents fills its skid buffer and its ready falls.
+  task automatic stream_and_meet(int streamer, int other);
+    int stream_role[$];
+    int meet_role[$];
+    int filler_role[$];
+    int active[2] = '{streamer, other};
+    bit [PORTS-1:0] lost;
+    open_role(8, 18, stream_role);
+    open_role(26, 3, meet_role);
+    open_role(29, 16, filler_role);
+    cycles(20);
+    lost = 1 << streamer;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int filler_slice = (lane / 8 + 2) % 4;
+      if (model.bank_winner((1 << streamer) | (1 << other), streamer) != other)
+        fail("round robin of the model does not pick the other port");
+      for (int p = 0; p < PORTS; p++)
+        stalled_cycles[p] = 0;
+      for (int i = 0; i < 16; i++)
+        push_return(streamer, query_with_lane(stream_role, lane), lane);
+      cycles(2);
+      push_return(other, query_with_lane(meet_role, lane), lane);
+      for (int i = 1; i <= 11; i++) begin
+        int filler = 8 * filler_slice + (lane + i) % 8;
+        push_return(other, query_with_lane(filler_role, filler), filler);
+      end
+      wait_ports_empty(200);
+      cycles(8);
+      foreach (active[i])
+        if ((stalled_cycles[active[i]] != 0) != model.port_held(active[i], lost))
+          fail($sformatf("port %0d meets the stream of port %0d on lane %0d: port %0d %s", other, streamer, lane,
+                         active[i], held_text(stalled_cycles[active[i]] != 0)));
+    end
+    finish_all();
+    wait_idle(4000);
+  endtask
+
+  task automatic test_port_hold();
+    int pairs[4][2] = '{'{0, 1}, '{1, 0}, '{2, 3}, '{3, 2}};
+    wb_mode = WB_HIGH;
+    model.single_item = 1;
+    winner_and_loser(0, 1, 3);
+    winner_and_loser(3, 2, 13);
+    winner_and_loser(1, 3, 22);
+    winner_and_loser(2, 0, 28);
+    foreach (pairs[i])
+      stream_and_meet(pairs[i][0], pairs[i][1]);
+  endtask
+
+  // Review finding DR-15 with a waiting second line: every line but one is held, ports stream
+  // first lines of one lane that take each line as it comes free, and the waiting port asks for
+  // its warp's second line, which B0 grants only with four lines left. The guard stops the
+  // streams after 32 cycles, and evictions then gather the four lines.
+  task automatic test_starve_second();
+    longint worst = 0;
+    wb_mode = WB_HIGH;
+    for (int round = 0; round < 6; round++) begin
+      int waiting_port = 1 + round % 3;
+      int waiting_query = query_of(31, 0);
+      int stream_warp = 0;
+      longint presented;
+
+      for (int w = 0; w < 31; w++) begin
+        open_idle_lines(w, 1, 0, 2);
+        open_idle_lines(w, 1, 1, 2);
+      end
+      open_idle_lines(31, 1, 1, 2);
+      wait_ports_empty(200);
+
+      open_query(waiting_query, 2, 32'h3);
+      push_return(waiting_port, waiting_query, 0);
+      push_return(waiting_port, waiting_query, 1);
+      presented = cycle;
+      for (int i = 0; i < 600 && model.live[waiting_query]; i++) begin
+        for (int stream = 0; stream < (round >= 3 ? 2 : 1); stream++) begin
+          int stream_port = stream == 0 ? 0 : (waiting_port == 3 ? 2 : 3);
+          for (int tries = 0; tries < 32 && port_queue[stream_port].size() < 2; tries++) begin
+            int q = query_of(32 + stream_warp, 0);
+            if (!model.live[q]) begin
+              open_query(q, 1, random_lanes(1));
+              push_return(stream_port, q, pick_lane(pending[q]));
+            end
+            stream_warp = (stream_warp + 1) % 32;
+          end
+        end
+        cycles(1);
+      end
+      if (model.live[waiting_query])
+        fail($sformatf("second line on port %0d starved by the other ports", waiting_port));
+      if (cycle - presented > worst)
+        worst = cycle - presented;
+      requeue();
+      finish_all();
+      wait_idle(8000);
+    end
+    $display("FIGURE starve_second_max_cycles %0d", worst);
+    if (worst > STARVE_SECOND_BOUND)
+      fail($sformatf("a query waiting for a second line was credited after %0d cycles", worst));
   endtask
 
   // main
@@ -2215,6 +2506,9 @@ module cabinet_rcu_tb;
       "apb_reset": test_apb_reset();
       "reset_apb_access": test_reset_apb_access();
       "starve": test_starve();
+      "second_lines": test_second_lines();
+      "port_hold": test_port_hold();
+      "starve_second": test_starve_second();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(20000);
