@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/top.mk
 -include model/model.mk
+include tests/b0/b0.mk
 
 .DEFAULT_GOAL := check
 .PHONY: check function early
