@@ -58,7 +58,8 @@ First review
      - The eviction request is taken from the grant, after the point where B0 adds its
        condition, and fires when a port waits and no line is complete or being read.
      - The B0 variants of both protocol models (three free lines, every port waiting for a
-       second line). The B0 bench run follows with the B0 respin.
+       second line), and ``test=second_lines`` on the B0 RTL (three, four and five free lines
+       with several ports asking).
    * - DR-6
      - Two slots of one warp open lines on two ports in one cycle and both see no line held, or
        four warps opening second lines all compare four against four.
@@ -159,7 +160,8 @@ Second review
      - high
      - A port that has waited 32 cycles for a line stops the other ports from opening lines until
        it has one, in rotation among such ports.
-     - ``test=starve`` and the allocation-stage model.
+     - ``test=starve`` and the allocation-stage model. On the B0 RTL ``test=starve`` adds rounds
+       in which the waiting port asks for a second line.
    * - DR-16
      - B0's second-line condition for port 3 depends on the grants of ports 0 to 2, may settle
        late in the cycle, and may be merged into the APB counters by synthesis.

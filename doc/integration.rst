@@ -572,8 +572,9 @@ At the ports B0 changes only when ``retP_ready`` is low. A port waits for a line
 fewer than four lines are free, and less often after a lane-bank conflict. The handshakes of
 *Cabinet-RCU interface* are unchanged.
 
-B0 has not been built. Its ECO, sign-off configuration and views do not exist yet, and its
-random-lane throughput has not been measured.
+B0 has not been built. Its ECO and views do not exist yet. Its sign-off configurations exist,
+and only the testbench, coverage and mutants have run on its patched RTL. On random lanes the
+testbench measures a line every 8.3 cycles in B0, against 9.3 in A0.
 
 Open items
 ----------

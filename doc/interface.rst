@@ -79,7 +79,8 @@ There are four return ports, P = 0 to 3. Each carries one lane of one query per 
 A return is transferred at a rising edge of ``clk`` where ``retP_valid`` and ``retP_ready`` are
 both high. The source holds ``retP_valid`` and the payload stable until the transfer.
 ``retP_ready`` can fall in any cycle, for example while no line is free, while a slice holds
-the port after a lane-bank conflict, while the writeback bus is stalled, or during a reset.
+the port after a lane-bank conflict, while the writeback bus is stalled, or during a reset. In
+B0 it also falls while the port waits for four free lines to open a warp's second line.
 
 The source keeps these rules, and the block's behaviour is not specified if it breaks them.
 
@@ -92,7 +93,8 @@ The source keeps these rules, and the block's behaviour is not specified if it b
 
 Every return is accepted within a bounded time while ``wb_ready`` is high often enough to let
 lines drain. A port that has waited 32 cycles for a line stops the other ports from opening
-lines until it has one, so no port starves.
+lines until it has one, so no port starves. In B0 the evictions that follow also gather the four
+free lines that a waiting second line needs.
 
 Writeback bus
 -------------
@@ -206,12 +208,58 @@ Where requests meet
    * - An APB access and a core reset
      - See the reset section below.
 
+Revision B0
+~~~~~~~~~~~
+
+B0 changes two outcomes. A port may open a warp's second line only if the free-line count, less
+the lines granted to lower ports in the same cycle, is at least four. A line is a warp's second
+line when the warp's other slot holds a partial line, or is granted one on a lower port in the
+same cycle. A port that is refused keeps its return in the allocation stage, so its
+``retP_ready`` falls once its skid buffer is full, and the evictions that its wait starts each
+add one free line. The lower ports are served first after every eviction. A port that has waited
+32 cycles is served first instead, as in A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - A0
+     - B0
+   * - Four ports ask for second lines in one cycle with three lines free
+     - Ports 0 to 2 are granted. Port 3 waits for one eviction.
+     - Every port waits. After each of four evictions the lowest waiting port is granted, and
+       three lines stay free.
+   * - The same with four lines free
+     - Every port is granted.
+     - Port 0 is granted. Ports 1 to 3 are granted one after each of three evictions.
+   * - The same with five lines free
+     - Every port is granted.
+     - Ports 0 and 1 are granted. Ports 2 and 3 are granted one after each of two evictions.
+   * - First lines and second lines asked in one cycle
+     - Every port is granted while lines are left.
+     - A first line is granted while any line is left, and it counts as a lower grant for the
+       ports above it.
+   * - First returns of both slots of one warp on two ports in one cycle
+     - Each slot gets its own line. The higher port's grant is the warp's second line.
+     - The higher port needs four lines left after the lower port's grant. If the lower query's
+       line is complete at its grant, the higher port opens a first line two cycles later.
+   * - One port wins a lane bank while another loses
+     - Every port is held in the next cycle.
+     - Only the losing port is held. The winner and the other ports go on.
+   * - A port streams returns to one lane bank and another port meets the stream
+     - The other port wins at once, and every port is held in the next cycle.
+     - The other port wins at once, and only the streaming port is held.
+
+The lane banks grant round-robin from the port after the last writer, in both revisions.
+
 Throughput
 ----------
 
 With four returns a cycle on four distinct lanes and ``wb_ready`` high, the block completes a
 full 32-lane line every eight cycles. With returns on random lanes, two returns meet on one lane
-memory in about 17.7% of cycles and the rate falls to about 9.4 cycles a line.
+memory in about 17.7% of cycles and the rate falls to about 9.4 cycles a line. B0 holds only the
+losing port, which gives about 8.3 cycles a line there (``test=random_lanes``).
 
 APB port
 --------
@@ -345,7 +393,8 @@ Registers
      - core
      - RO
      - 0
-     - Of those, the grants made while fewer than four lines were left for that port.
+     - Of those, the grants made while fewer than four lines were left for that port. It stays 0
+       in B0.
 
 Counters are 32 bits wide and wrap. A write to a read-only register is ignored and completes
 without error. An access to an offset that is not in the table completes with ``apb_pslverr``

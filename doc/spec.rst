@@ -88,7 +88,10 @@ Slice holds
 Each slice drives ``dsp_hold`` from four registers, one per port. The top ORs the four slices'
 holds of each port, and presents no new return on a port in the cycle after its hold was high.
 In A0 every hold register loads the OR of the four ports' ``lost`` signals, so a conflict on
-any bank holds all four ports for a cycle. In B0 each register loads its own port's ``lost``.
+any bank holds all four ports for a cycle. In B0 each register loads its own port's ``lost``, so
+the winner and the ports that write other banks go on while the loser is held. A bank puts its
+last writer last, so a port that streams returns into one bank loses to every port that meets the
+stream, and in B0 only the streaming port is then held.
 
 Each port buffer holds three returns behind the slice's input register. A port that loses in
 cycle k is held from cycle k+1, so the returns already presented in cycles k+1 and k+2 can
@@ -363,6 +366,34 @@ B0 is a metal-only respin. Both changes use signals that the A0 netlist already 
    per-port ``lost`` signal, because losers stay buffered. B0 connects each hold register to its
    own port's ``lost`` in place of the shared OR, a metal change in the one slice master.
 
+A port that B0 refuses keeps its return in the allocation stage and asks again in every cycle.
+Its wait raises the eviction request, and each eviction adds one free line, so once four lines
+are free the refused ports are granted one after each eviction, lowest port first, and three
+lines stay free after the last grant. A first line still needs only one line left, and its grant
+counts for the ports above it. A query whose other slot's line is complete, rather than partial,
+opens a first line. The table gives the outcome when every port asks for a second line in one
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Free lines
+     - A0: ports refused
+     - B0: ports refused
+     - B0: evictions until all are granted
+   * - 3
+     - 3 (no line left), granted after one eviction
+     - 0 to 3
+     - 4
+   * - 4
+     - none
+     - 1 to 3
+     - 3
+   * - 5
+     - none
+     - 2 and 3
+     - 2
+
 The gate and the counters read the two nets only while the port's offer is up, so the nets
 are formed for that case alone and need not repeat what the offer holds. ``second_line``
 leaves out the port's own request. A lower port counts while it is pending, which means that
@@ -427,6 +458,11 @@ register with its original. Its stimulus holds 58 to 61 lines partial and presen
 returns in one cycle, second lines, first lines, both slots of one warp and one query on two
 ports among them, then runs random traffic near and below four free lines. The check also runs
 once with the lower queries counted without telling one query from two, and fails there.
+
+The testbench also runs on the patched RTL (``make b0-rtl``), with the reference model's rule
+switched to B0 by the define ``B0_RULE`` on the bench and model. The model serves each cycle's
+requests in port order under the revision's rule and predicts the refused ports, the evictions,
+the counters and the free lines that follow.
 
 Spare-cell clusters of gates, muxes and scan flops take 2% of the cell area of every level, and
 lie so that no cell is more than 20 um from one.
