@@ -2388,9 +2388,11 @@ module cabinet_rcu_tb;
       push_return(waiting_port, waiting_query, 0);
       push_return(waiting_port, waiting_query, 1);
       presented = cycle;
+      // port 0 streams, and in the later rounds every other port too
       for (int i = 0; i < 600 && model.live[waiting_query]; i++) begin
-        for (int stream = 0; stream < (round >= 3 ? 2 : 1); stream++) begin
-          int stream_port = stream == 0 ? 0 : (waiting_port == 3 ? 2 : 3);
+        for (int stream_port = 0; stream_port < PORTS; stream_port++) begin
+          if (stream_port == waiting_port || (round < 3 && stream_port != 0))
+            continue;
           for (int tries = 0; tries < 32 && port_queue[stream_port].size() < 2; tries++) begin
             int q = query_of(32 + stream_warp, 0);
             if (!model.live[q]) begin
