@@ -4,8 +4,8 @@ module cabinet_rcu_tb;
 
   import rcu_ref_pkg::*;
 
-  localparam int PORTS = 4;
   localparam bit [31:0] ID_VALUE = 32'h5243_5501;
+  localparam int STARVE_SECOND_BOUND = 160;
 
   localparam bit [11:0] ADDR_ID = 12'h000;
   localparam bit [11:0] ADDR_SCRATCH = 12'h004;
@@ -172,6 +172,7 @@ module cabinet_rcu_tb;
   bit        accepted[PORTS];
   longint    port_wait[PORTS];
   longint    max_port_wait[PORTS];
+  longint    stalled_cycles[PORTS];
   longint    return_bound;
 
   // core-side monitors
@@ -273,6 +274,7 @@ module cabinet_rcu_tb;
                    port_current[p].query);
         port_wait[p] = 0;
       end else if (ret_valid[p]) begin
+        stalled_cycles[p]++;
         if (wb_ready)
           port_wait[p]++;
         if (port_wait[p] > max_port_wait[p])
@@ -892,6 +894,23 @@ module cabinet_rcu_tb;
     end
   endtask
 
+  // A waiting return taken into its skid buffer may still wait for a line, so under B0 the
+  // evictions go on after the ports are empty. Returns once no part is written for quiet cycles.
+  task automatic wait_parts_settled(int mark, int quiet, int bound);
+    int parts = -1;
+    int still = 0;
+    for (int waited = 0; still < quiet; waited++) begin
+      int now = 0;
+      for (int i = mark; i < model.items.size(); i++)
+        now += !model.items[i].final_line;
+      still = now == parts ? still + 1 : 0;
+      parts = now;
+      if (waited > bound)
+        fail($sformatf("spilled parts still written %0d cycles after the returns were taken", bound));
+      cycles(1);
+    end
+  endtask
+
   // spilled parts written since item mark, in drain order
   int spilled[$];
   int race_outcomes[2];
@@ -943,6 +962,19 @@ module cabinet_rcu_tb;
     cycles(4);
   endtask
 
+  // evictions that the waiting second lines of race_round need, with free_lines free and no
+  // victim among their warps
+  function automatic int waiting_evictions(int free_lines, int waiters, int waiting[2]);
+    int none[$];
+    serve_t outcome;
+    for (int w = 0; w < 64; w++)
+      model.hold_line(query_of(w, 0));
+    for (int i = 0; i < waiters; i++)
+      model.ask_line(2 * i, waiting[i], 0);
+    outcome = model.serve(free_lines, none, LINES);
+    return outcome.evictions;
+  endfunction
+
   // every line partial, then one or two queries wait for a line while query A (the oldest line)
   // returns lane 9 skew cycles after the first waiter; hold_lead >= 0 adds a lane-bank conflict
   // on ports 2 and 3 that many cycles ahead of A's return, so the slices hold every port
@@ -956,6 +988,7 @@ module cabinet_rcu_tb;
     bit a_spilled;
     int expected[$];
     int needed;
+    int most;
     longint gap;
     bit [31:0] lanes;
     waiting[0] = query_of(40, 1);
@@ -986,12 +1019,37 @@ module cabinet_rcu_tb;
     end
     wait_ports_empty(400);
     cycles(80);
+    if (model.b0_rule)
+      wait_parts_settled(mark, 100, 2000);
     collect_spilled(mark);
     gap = accept_cycle[query_a][9] - accept_cycle[waiting[0]][waiting_lane];
     a_spilled = spilled.size() > 0 && spilled[0] == query_a;
     lanes = part_lanes(mark, query_a);
 
-    if (last_return) begin
+    if (model.b0_rule) begin
+      // The waiting queries are second lines, so each eviction adds a line until four are left.
+      // A's old line, or its one-lane final line, gives back the line it takes, and a
+      // four-lane A that spilled may take its new line before or after the waiting query.
+      needed = waiting_evictions(last_return ? 1 : 0, waiters, waiting) + (a_spilled && last_return ? 1 : 0);
+      most = needed + (a_spilled && !last_return ? 1 : 0);
+      expected.delete();
+      if (a_spilled)
+        expected.push_back(query_a);
+      for (int w = 1; w < 4; w++)
+        expected.push_back(query_of(w, 0));
+      if (spilled.size() < needed || spilled.size() > most)
+        fail($sformatf("A's lane 9 %0d cycles after %0d waiting queries: spilled%s, %0d to %0d parts needed", gap,
+                       waiters, query_list(spilled), needed, most));
+      foreach (spilled[i])
+        if (i < expected.size() ? spilled[i] != expected[i] : (spilled[i] >> 1) < 4 || (spilled[i] >> 1) > 7)
+          fail($sformatf("A's lane 9 %0d cycles after %0d waiting queries: spilled%s, oldest first is%s and then warps 4 to 7",
+                         gap, waiters, query_list(spilled), query_list(expected)));
+      if (last_return && gap <= 0 && a_spilled)
+        fail($sformatf("lane 9 of A taken %0d cycles after the waiting query, yet A spilled:%s", gap,
+                       query_list(spilled)));
+      if (last_return ? a_spilled && lanes != 32'h1 : lanes != 0 && lanes != 32'h1 && lanes != 32'h201)
+        fail($sformatf("spilled part of A carries lanes %h", lanes));
+    end else if (last_return) begin
       // A's line completes, so it is written back whole, or it was spilled before lane 9 came
       if (gap <= 0 && a_spilled)
         fail($sformatf("lane 9 of A taken %0d cycles after the waiting query, yet A spilled:%s", gap,
@@ -1054,6 +1112,11 @@ module cabinet_rcu_tb;
       rotation.push_back(q);
     end
     wait_ports_empty(400);
+    // These returns all meet on lane 0. B0 holds only the ports that lose, so a port that lost
+    // often still has returns to count after the ports are empty, and those would make its
+    // lines younger than the victims.
+    if (model.b0_rule)
+      cycles(40);
 
     for (int round = 0; round < 22; round++) begin
       int count = round < 21 ? 3 : 1;
@@ -1342,6 +1405,9 @@ module cabinet_rcu_tb;
     bit [31:0] evictions;
     int mark;
     int checked;
+    int parts_expected;
+    serve_t stalled;
+    serve_t drained;
     wb_mode = WB_HIGH;
     apb_read(ADDR_EVICTIONS, evictions_before);
     for (int w = 0; w < 17; w++) begin
@@ -1383,7 +1449,7 @@ module cabinet_rcu_tb;
     apb_read(ADDR_LINE_STATE, line_state);
     apb_read(ADDR_EVICTIONS, evictions);
     $display("FIGURE stall_parts_full %0d", line_state[12:8]);
-    if (line_state[12:8] != 16 || line_state[6:0] != 0)
+    if (line_state[12:8] != 16 || (line_state[6:0] != 0 && !model.b0_rule))
       fail($sformatf("stalled spill shows %0d parts and %0d free lines, expected 16 and 0",
                      line_state[12:8], line_state[6:0]));
     if (evictions - evictions_before != 16)
@@ -1395,8 +1461,22 @@ module cabinet_rcu_tb;
     refreshing = 0;
     wait_ports_empty(2000);
     cycles(100);
+    if (model.b0_rule)
+      wait_parts_settled(mark, 100, 3000);
     collect_spilled(mark);
-    if (spilled.size() != 17)
+    parts_expected = 17;
+
+    // Under B0 a waiting query whose warp's first line has not been evicted asks for a second
+    // line, so the free lines and the parts follow from the order of the victims.
+    if (model.b0_rule) begin
+      serve_stall(spilled, 16, stalled);
+      serve_stall(spilled, LINES, drained);
+      parts_expected = drained.evictions;
+      if (line_state[6:0] != 7'(stalled.free_after))
+        fail($sformatf("stalled spill shows %0d free lines, the victims%s leave %0d", line_state[6:0],
+                       query_list(spilled), stalled.free_after));
+    end
+    if (spilled.size() != parts_expected)
       fail($sformatf("%0d parts spilled for seventeen waiting queries:%s", spilled.size(),
                      query_list(spilled)));
     for (int i = mark; i < mark + 16 && i < model.items.size(); i++)
@@ -1422,6 +1502,15 @@ module cabinet_rcu_tb;
     finish_all();
     wait_idle(6000);
   endtask
+
+  // the waiting queries of spill_space served on port 3 in order, with the victims seen
+  function automatic void serve_stall(int victims[$], int eviction_limit, output serve_t outcome);
+    for (int w = 0; w < 64; w++)
+      model.hold_line(query_of(w, 0));
+    for (int i = 0; i < 17; i++)
+      model.ask_line(3, query_of(i, 1), 0);
+    outcome = model.serve(0, victims, eviction_limit);
+  endfunction
 
   task automatic test_wb_stall();
     bit [31:0] line_state;
@@ -1471,6 +1560,8 @@ module cabinet_rcu_tb;
                                    inout bit [31:0] second_low);
     int low_query = query_of(63, swap);
     int high_query = query_of(63, 1 - swap);
+    int no_victims[$];
+    serve_t outcome;
     for (int w = 0; w < 64 - free_lines; w++) begin
       int q = query_of(w, 0);
       open_query(q, 2, random_lanes(2));
@@ -1487,9 +1578,12 @@ module cabinet_rcu_tb;
       cycles(1);
     if (model.live[low_query] || model.live[high_query])
       fail($sformatf("both slots of warp 63 with %0d lines free not served", free_lines));
-    second++;
-    if (free_lines - 1 < 4)
-      second_low++;
+    // B0 refuses the higher port until the lower one's line is complete, and then grants a first line
+    model.ask_line(0, low_query, 1);
+    model.ask_line(1, high_query, 1);
+    outcome = model.serve(free_lines, no_victims, LINES);
+    second += 32'(outcome.second_lines);
+    second_low += 32'(outcome.second_lines_low);
     apb_expect(ADDR_SECOND_LINES, second);
     apb_expect(ADDR_SECOND_LINES_LOW, second_low);
     finish_all();
@@ -1579,6 +1673,8 @@ module cabinet_rcu_tb;
     reset_statistics();
     run_traffic(GEN_CONFLICT, 300, 10, 8000);
     $display("FIGURE conflict_max_wait %0d", max_wait());
+    if (model.b0_rule)
+      test_port_hold();
   endtask
 
   function automatic longint max_wait();
@@ -1593,6 +1689,11 @@ module cabinet_rcu_tb;
     bit [31:0] rdata;
     bit [31:0] frozen[6];
     int mark;
+    int oldest[$];
+    serve_t second_low;
+    serve_t second_many;
+    serve_t second_pair;
+    serve_t stalled;
     bit [11:0] unmapped[8] = '{12'h00c, 12'h010, 12'h0fc, 12'h10c, 12'h128, 12'h200, 12'h800, 12'hffc};
     bit [11:0] counters[6] = '{ADDR_RETURNS, ADDR_LINES_WRITTEN, ADDR_EVICTIONS, ADDR_CREDITS,
                                ADDR_SECOND_LINES, ADDR_SECOND_LINES_LOW};
@@ -1678,7 +1779,19 @@ module cabinet_rcu_tb;
     apb_expect(ADDR_COUNT_CLEAR, 0);
     model.reset();
 
-    // second lines: 61 lines held, so the second slot of warp 60 is granted with 3 left
+    // second lines: 61 lines held, so the second slot of warp 60 asks with 3 left, which B0
+    // refuses until an eviction of the oldest line leaves 4
+    for (int w = 0; w < 61; w++)
+      model.hold_line(query_of(w, 0));
+    model.ask_line(0, query_of(60, 1), 1);
+    oldest.push_back(query_of(0, 0));
+    second_low = model.serve(3, oldest, LINES);
+    model.hold_line(query_of(10, 0));
+    model.ask_line(3, query_of(10, 1), 1);
+    second_many = model.serve(LINES - 1, oldest, LINES);
+    model.ask_line(1, query_of(20, 1), 1);
+    model.ask_line(2, query_of(20, 0), 1);
+    second_pair = model.serve(LINES, oldest, LINES);
     open_idle_lines(0, 61, 0, 2);
     wait_ports_empty(200);
     cycles(8);
@@ -1702,11 +1815,16 @@ module cabinet_rcu_tb;
     push_return(1, query_of(20, 1), 1);
     push_return(2, query_of(20, 0), 0);
     wait_idle(2000);
-    apb_expect(ADDR_SECOND_LINES, 3);
-    apb_expect(ADDR_SECOND_LINES_LOW, 1);
+    apb_expect(ADDR_SECOND_LINES, 32'(second_low.second_lines + second_many.second_lines + second_pair.second_lines));
+    apb_expect(ADDR_SECOND_LINES_LOW, 32'(second_low.second_lines_low + second_many.second_lines_low
+                                          + second_pair.second_lines_low));
     expect_counters("after second lines");
 
     // one eviction during a writeback stall: the part waits in the spill
+    for (int w = 0; w < 64; w++)
+      model.hold_line(query_of(w, 0));
+    model.ask_line(0, query_of(0, 1), 0);
+    stalled = model.serve(0, oldest, LINES);
     wb_mode = WB_LOW;
     open_idle_lines(0, 64, 0, 2);
     wait_ports_empty(200);
@@ -1714,7 +1832,7 @@ module cabinet_rcu_tb;
     push_return(0, query_of(0, 1), 0);
     wait_ports_empty(400);
     cycles(40);
-    apb_expect(ADDR_EVICTIONS, 1);
+    apb_expect(ADDR_EVICTIONS, 32'(second_low.evictions + stalled.evictions));
     apb_expect(ADDR_LINE_STATE, 32'h0000_0100, 32'h0000_1f7f);
 
     // a line completes behind the waiting part, which must still drain first
@@ -1960,6 +2078,10 @@ module cabinet_rcu_tb;
     if (worst > 128)
       fail($sformatf("a query waiting for a line was credited after %0d cycles", worst));
     starve_complete_lines();
+    if (model.b0_rule) begin
+      wait_idle(20000);
+      test_starve_second();
+    end
   endtask
 
   // Every line completes during a stall, then one-lane queries stream on every port, so a freed
@@ -2008,6 +2130,293 @@ module cabinet_rcu_tb;
                      $countones(waiting)));
   endtask
 
+  // Holders leave free_count lines free. Then the ports present, in one cycle, the first
+  // returns that pattern names: 's' a second line (slot 1 of a warp whose slot 0 holds one of
+  // the youngest lines), 'f' the first line of a free warp, 'a' and 'b' the two slots of one
+  // free warp, 'm' the query of the port below, '-' nothing. Each port presents four returns
+  // back to back on lanes of its own class, so a port that gets no line fills its skid buffer
+  // and its ready falls, and no two ports meet on a lane bank.
+  task automatic second_lines_case(int free_count, string pattern, inout int cases_refused);
+    int holders = 64 - free_count;
+    int fresh = 63;
+    int pair_warp = 0;
+    int queries[PORTS];
+    bit [31:0] lanes[QUERIES];
+    int none[$];
+    int mark;
+    int parts;
+    bit [31:0] evictions;
+    bit [31:0] second;
+    bit [31:0] second_low;
+    bit [31:0] rdata;
+    serve_t outcome;
+
+    open_idle_lines(0, holders, 0, 2);
+    wait_ports_empty(200);
+    cycles(8);
+    apb_expect(ADDR_LINE_STATE, 32'(free_count), 32'h7f);
+    apb_read(ADDR_EVICTIONS, evictions);
+    apb_read(ADDR_SECOND_LINES, second);
+    apb_read(ADDR_SECOND_LINES_LOW, second_low);
+
+    for (int p = 0; p < PORTS; p++) begin
+      case (pattern[p])
+        "s": queries[p] = query_of(holders - 1 - p, 1);
+        "f": begin
+          queries[p] = query_of(fresh, 0);
+          fresh--;
+        end
+        "a": begin
+          pair_warp = fresh;
+          fresh--;
+          queries[p] = query_of(pair_warp, 0);
+        end
+        "b": queries[p] = query_of(pair_warp, 1);
+        "m": queries[p] = queries[p - 1];
+        default: queries[p] = -1;
+      endcase
+      if (queries[p] >= 0)
+        lanes[queries[p]] |= 32'h0000_1111 << p;
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (queries[p] >= 0 && !model.live[queries[p]])
+        open_query(queries[p], $countones(lanes[queries[p]]) + 1, lanes[queries[p]] | 32'h8000_0000);
+
+    for (int w = 0; w < holders; w++)
+      model.hold_line(query_of(w, 0));
+    for (int p = 0; p < PORTS; p++)
+      if (queries[p] >= 0)
+        model.ask_line(p, queries[p], 0);
+    outcome = model.serve(free_count, none, LINES);
+
+    mark = model.items.size();
+    for (int p = 0; p < PORTS; p++) begin
+      stalled_cycles[p] = 0;
+      if (queries[p] >= 0)
+        for (int i = 0; i < 4; i++)
+          push_return(p, queries[p], p + 4 * i);
+    end
+    wait_ports_empty(1000);
+    wait_parts_settled(mark, 100, 2000);
+
+    for (int p = 0; p < PORTS; p++)
+      if (queries[p] >= 0 && (stalled_cycles[p] != 0) != outcome.refused[p])
+        fail($sformatf("%0d free, ports %s: port %0d %s, the rule refuses %b", free_count, pattern, p,
+                       held_text(stalled_cycles[p] != 0), outcome.refused));
+    parts = 0;
+    for (int i = mark; i < model.items.size(); i++)
+      if (!model.items[i].final_line) begin
+        parts++;
+        if (model.items[i].query >= 2 * holders || model.items[i].query[0])
+          fail($sformatf("%0d free, ports %s: query %0d spilled, which holds no old line", free_count, pattern,
+                         model.items[i].query));
+      end
+    if (parts != outcome.evictions)
+      fail($sformatf("%0d free, ports %s: %0d parts spilled, the rule needs %0d evictions", free_count, pattern,
+                     parts, outcome.evictions));
+    apb_expect(ADDR_EVICTIONS, evictions + 32'(outcome.evictions));
+    apb_expect(ADDR_SECOND_LINES, second + 32'(outcome.second_lines));
+    apb_expect(ADDR_SECOND_LINES_LOW, second_low + 32'(outcome.second_lines_low));
+    apb_read(ADDR_LINE_STATE, rdata);
+    if (rdata[6:0] != 7'(outcome.free_after))
+      fail($sformatf("%0d free, ports %s: %0d lines free after the grants, the rule leaves %0d", free_count, pattern,
+                     rdata[6:0], outcome.free_after));
+    if (verbose)
+      $display("%0d free, ports %s: refused %b, %0d evictions, %0d second lines", free_count, pattern,
+               outcome.refused, outcome.evictions, outcome.second_lines);
+    cases_refused += outcome.refused != 0;
+    finish_all();
+    wait_idle(6000);
+  endtask
+
+  // review findings DR-5 and DR-6: three, four and five free lines with several ports asking
+  task automatic test_second_lines();
+    string patterns[] = '{"ssss", "ss--", "-s-s", "fsss", "sfsf", "ffss", "abss", "sabs", "smss", "smsm",
+                          "abab", "ffab"};
+    int cases_refused = 0;
+    wb_mode = WB_HIGH;
+    watchdog_cycles = 200000;
+    foreach (patterns[i])
+      for (int free_count = 3; free_count <= 5; free_count++)
+        second_lines_case(free_count, patterns[i], cases_refused);
+    $display("FIGURE second_line_cases_refused %0d", cases_refused);
+  endtask
+
+  function automatic string held_text(bit held);
+    if (held)
+      return "was held";
+    return "was not held";
+  endfunction
+
+  // a query of role with lane pending
+  function automatic int query_with_lane(int role[$], int lane);
+    foreach (role[i])
+      if (pending[role[i]][lane])
+        return role[i];
+    fail($sformatf("no query left with lane %0d", lane));
+    return -1;
+  endfunction
+
+  // opens count 32-lane queries of warps from first_warp on, slot 0, each with one return on port 0
+  task automatic open_role(int first_warp, int count, output int role[$]);
+    role.delete();
+    for (int w = first_warp; w < first_warp + count; w++) begin
+      open_query(query_of(w, 0), 32, 32'hffff_ffff);
+      push_return(0, query_of(w, 0), (w * 7) % LANES);
+      role.push_back(query_of(w, 0));
+    end
+    wait_ports_empty(200);
+  endtask
+
+  // a winner and a loser on one lane bank while the other two ports stream to other slices
+  task automatic winner_and_loser(int winner, int loser, int lane);
+    int slice = lane / 8;
+    int others[$];
+    int role[PORTS][$];
+    int precondition[$];
+    bit [PORTS-1:0] lost;
+    for (int p = 0; p < PORTS; p++)
+      open_role(8 + 3 * p, 3, role[p]);
+    open_role(20, 1, precondition);
+    cycles(20);
+    for (int p = 0; p < PORTS; p++)
+      if (p != winner && p != loser)
+        others.push_back(p);
+
+    // the loser writes the bank last, so round robin puts it last
+    push_return(loser, precondition[0], lane);
+    wait_ports_empty(100);
+    cycles(12);
+    if (model.bank_winner((1 << winner) | (1 << loser), loser) != winner)
+      fail("round robin of the model does not pick the winner");
+
+    for (int p = 0; p < PORTS; p++)
+      stalled_cycles[p] = 0;
+    for (int i = 0; i < 12; i++) begin
+      int same_bank = 8 * slice + (lane + i) % 8;
+      int first_other = 8 * ((slice + 1) % 4) + i % 8;
+      int second_other = 8 * ((slice + 2) % 4) + i % 8;
+      push_return(winner, query_with_lane(role[winner], same_bank), same_bank);
+      push_return(loser, query_with_lane(role[loser], same_bank), same_bank);
+      push_return(others[0], query_with_lane(role[others[0]], first_other), first_other);
+      push_return(others[1], query_with_lane(role[others[1]], second_other), second_other);
+    end
+    wait_ports_empty(200);
+    cycles(8);
+    lost = 1 << loser;
+    for (int p = 0; p < PORTS; p++)
+      if ((stalled_cycles[p] != 0) != model.port_held(p, lost))
+        fail($sformatf("port %0d winning lane %0d over port %0d: port %0d %s", winner, lane, loser, p,
+                       held_text(stalled_cycles[p] != 0)));
+    finish_all();
+    wait_idle(4000);
+  endtask
+
+  // Port streamer writes lane after lane, sixteen returns to each, and the other port meets each
+  // stream with one return on that lane once the streamer has won it twice. Round robin then
+  // grants the other port at once, so only the streamer loses, and B0 holds it alone. A port
+  // that is held while it presents fills its skid buffer and its ready falls.
+  task automatic stream_and_meet(int streamer, int other);
+    int stream_role[$];
+    int meet_role[$];
+    int filler_role[$];
+    int active[2] = '{streamer, other};
+    bit [PORTS-1:0] lost;
+    open_role(8, 18, stream_role);
+    open_role(26, 3, meet_role);
+    open_role(29, 16, filler_role);
+    cycles(20);
+    lost = 1 << streamer;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int filler_slice = (lane / 8 + 2) % 4;
+      if (model.bank_winner((1 << streamer) | (1 << other), streamer) != other)
+        fail("round robin of the model does not pick the other port");
+      for (int p = 0; p < PORTS; p++)
+        stalled_cycles[p] = 0;
+      for (int i = 0; i < 16; i++)
+        push_return(streamer, query_with_lane(stream_role, lane), lane);
+      cycles(2);
+      push_return(other, query_with_lane(meet_role, lane), lane);
+      for (int i = 1; i <= 11; i++) begin
+        int filler = 8 * filler_slice + (lane + i) % 8;
+        push_return(other, query_with_lane(filler_role, filler), filler);
+      end
+      wait_ports_empty(200);
+      cycles(8);
+      foreach (active[i])
+        if ((stalled_cycles[active[i]] != 0) != model.port_held(active[i], lost))
+          fail($sformatf("port %0d meets the stream of port %0d on lane %0d: port %0d %s", other, streamer, lane,
+                         active[i], held_text(stalled_cycles[active[i]] != 0)));
+    end
+    finish_all();
+    wait_idle(4000);
+  endtask
+
+  task automatic test_port_hold();
+    int pairs[4][2] = '{'{0, 1}, '{1, 0}, '{2, 3}, '{3, 2}};
+    wb_mode = WB_HIGH;
+    model.single_item = 1;
+    winner_and_loser(0, 1, 3);
+    winner_and_loser(3, 2, 13);
+    winner_and_loser(1, 3, 22);
+    winner_and_loser(2, 0, 28);
+    foreach (pairs[i])
+      stream_and_meet(pairs[i][0], pairs[i][1]);
+  endtask
+
+  // Review finding DR-15 with a waiting second line: every line but one is held, ports stream
+  // first lines of one lane that take each line as it comes free, and the waiting port asks for
+  // its warp's second line, which B0 grants only with four lines left. The guard stops the
+  // streams after 32 cycles, and evictions then gather the four lines.
+  task automatic test_starve_second();
+    longint worst = 0;
+    wb_mode = WB_HIGH;
+    for (int round = 0; round < 6; round++) begin
+      int waiting_port = 1 + round % 3;
+      int waiting_query = query_of(31, 0);
+      int stream_warp = 0;
+      longint presented;
+
+      for (int w = 0; w < 31; w++) begin
+        open_idle_lines(w, 1, 0, 2);
+        open_idle_lines(w, 1, 1, 2);
+      end
+      open_idle_lines(31, 1, 1, 2);
+      wait_ports_empty(200);
+
+      open_query(waiting_query, 2, 32'h3);
+      push_return(waiting_port, waiting_query, 0);
+      push_return(waiting_port, waiting_query, 1);
+      presented = cycle;
+      // port 0 streams, and in the later rounds every other port too
+      for (int i = 0; i < 600 && model.live[waiting_query]; i++) begin
+        for (int stream_port = 0; stream_port < PORTS; stream_port++) begin
+          if (stream_port == waiting_port || (round < 3 && stream_port != 0))
+            continue;
+          for (int tries = 0; tries < 32 && port_queue[stream_port].size() < 2; tries++) begin
+            int q = query_of(32 + stream_warp, 0);
+            if (!model.live[q]) begin
+              open_query(q, 1, random_lanes(1));
+              push_return(stream_port, q, pick_lane(pending[q]));
+            end
+            stream_warp = (stream_warp + 1) % 32;
+          end
+        end
+        cycles(1);
+      end
+      if (model.live[waiting_query])
+        fail($sformatf("second line on port %0d starved by the other ports", waiting_port));
+      if (cycle - presented > worst)
+        worst = cycle - presented;
+      requeue();
+      finish_all();
+      wait_idle(8000);
+    end
+    $display("FIGURE starve_second_max_cycles %0d", worst);
+    if (worst > STARVE_SECOND_BOUND)
+      fail($sformatf("a query waiting for a second line was credited after %0d cycles", worst));
+  endtask
+
   // main
 
   initial begin
@@ -2033,6 +2442,7 @@ module cabinet_rcu_tb;
       port_orphan[p] = 0;
       port_wait[p] = 0;
       max_port_wait[p] = 0;
+      stalled_cycles[p] = 0;
     end
 
     for (int q = 0; q < QUERIES; q++)
@@ -2098,6 +2508,9 @@ module cabinet_rcu_tb;
       "apb_reset": test_apb_reset();
       "reset_apb_access": test_reset_apb_access();
       "starve": test_starve();
+      "second_lines": test_second_lines();
+      "port_hold": test_port_hold();
+      "starve_second": test_starve_second();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(20000);
