@@ -40,6 +40,13 @@ run function_top signoff run signoff/cabinet_rcu.toml --only lock,design,bench,c
   --out build/checks/function_top
 run function_slice signoff run signoff/rcu_slice.toml --only lock,design,bench --out build/checks/function_slice
 
+# B0: the patched copy of the RTL, with the bench under B0's rule
+run b0_rtl make --no-print-directory b0-rtl
+run function_b0_top signoff run signoff/cabinet_rcu_b0.toml --only lock,design,bench \
+  --out build/checks/function_b0_top
+run function_b0_slice signoff run signoff/rcu_slice_b0.toml --only lock,design,bench \
+  --out build/checks/function_b0_slice
+
 wait $flow_slice
 run slice_place finished slice_place
 run early_slice signoff run signoff/rcu_slice.toml --early build/rcu_slice/results/3_place.odb \
