@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/top.mk
+include flow/b0.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := check

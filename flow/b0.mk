@@ -1,0 +1,134 @@
+ifeq ($(origin SLICE_ORFS),undefined)
+include flow/flow.mk
+include flow/top.mk
+endif
+
+# B0, the metal-only respin of each level: the patched RTL synthesized for the equivalence
+# check, and the level's edits on spare cells and metal, made on its final A0 database
+# (flow/b0/eco.tcl). The slice's B0 is made once, and the top reads its GDS and views.
+B0_RTL ?= build/b0/rtl
+ORFS_TOOLS = YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) \
+  OPENSTA_EXE=$(shell command -v sta) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# B0_ROUTE_PASSES, when set, is the ECO router's -droute_end_iter (counted from 0).
+B0_ROUTE_PASSES ?=
+
+.PHONY: b0 b0-slice b0-slice-synth b0-slice-final b0-slice-steps b0-slice-views b0-slice-timing \
+  b0-top b0-top-synth b0-top-final b0-top-steps b0-top-timing
+b0: b0-slice b0-top
+
+# rcu_slice
+B0_SLICE_BUILD = build/rcu_slice_b0
+B0_SLICE_RESULTS = $(B0_SLICE_BUILD)/results
+B0_SLICE_KEYS = $(B0_SLICE_BUILD)/keys
+B0_SLICE_VIEWS = $(B0_SLICE_BUILD)/views
+B0_SLICE_SOURCES = $(patsubst rtl/%,$(B0_RTL)/%,$(SLICE_SOURCES))
+B0_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/rcu_slice/config.mk \
+  PROJECT_ROOT=. \
+  NUM_CORES=$(FLOW_CORES) \
+  WORK_HOME=$(B0_SLICE_BUILD) \
+  RESULTS_DIR=$(B0_SLICE_RESULTS) \
+  LOG_DIR=$(B0_SLICE_BUILD)/logs \
+  REPORTS_DIR=$(B0_SLICE_BUILD)/reports \
+  OBJECTS_DIR=$(B0_SLICE_BUILD)/objects \
+  $(ORFS_TOOLS)
+B0_SLICE_LAYOUT_ORFS = $(B0_SLICE_ORFS) SLICE_LAYOUT=1
+
+b0-slice: b0-slice-synth b0-slice-views
+
+b0-slice-synth: b0-rtl
+	$(STAGE) $(B0_SLICE_KEYS)/synth.key $(B0_SLICE_RESULTS)/1_2_yosys.v \
+	  $(B0_SLICE_SOURCES) $(SLICE_SETTINGS) flow/common/synth.tcl -- \
+	  $(B0_SLICE_ORFS) VERILOG_FILES='$(B0_SLICE_SOURCES)' do-yosys-canonicalize do-yosys
+
+b0-slice-final: slice-eco
+	$(STAGE) $(B0_SLICE_KEYS)/final.key $(B0_SLICE_RESULTS)/6_final.gds \
+	  $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.sdc $(SLICE_LAYOUT_SETTINGS) \
+	  flow/b0/eco.tcl flow/b0/slice.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) -- \
+	  $(MAKE) --no-print-directory -f flow/b0.mk b0-slice-steps
+
+b0-slice-steps:
+	mkdir -p $(B0_SLICE_RESULTS)
+	cp $(SLICE_RESULTS)/6_final.odb $(B0_SLICE_RESULTS)/a0_final.odb
+	cp $(SLICE_RESULTS)/6_final.sdc $(B0_SLICE_RESULTS)/a0_final.sdc
+	$(B0_SLICE_LAYOUT_ORFS) B0_EDITS=flow/b0/slice.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
+	  run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=7_b0_eco
+	$(B0_SLICE_LAYOUT_ORFS) do-finish do-gds
+
+b0-slice-views: b0-slice-final
+	for corner in SS TT FF; do \
+	  $(STAGE) $(B0_SLICE_KEYS)/views_$$corner.key $(B0_SLICE_VIEWS)/rcu_slice_$$corner.lib \
+	    $(B0_SLICE_KEYS)/final.key $(SLICE_LAYOUT_SETTINGS) flow/rcu_slice/func.sdc \
+	    flow/common/abstract.tcl -- \
+	    $(B0_SLICE_LAYOUT_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    ABSTRACT_CORNER=$$corner VIEWS_DIR=$(B0_SLICE_VIEWS) || exit 1; \
+	done
+
+# setup and hold at SS and FF on the extracted wires, through the changed pins
+b0-slice-timing:
+	$(B0_SLICE_LAYOUT_ORFS) B0_PINS='dsp_hold*_reg/D' run RUN_SCRIPT=flow/b0/timing.tcl \
+	  RUN_LOG_NAME_STEM=7_b0_timing
+
+# cabinet_rcu
+B0_TOP_BUILD = build/cabinet_rcu_b0
+B0_TOP_RESULTS = $(B0_TOP_BUILD)/results
+B0_TOP_KEYS = $(B0_TOP_BUILD)/keys
+B0_TOP_VIEWS = $(B0_TOP_BUILD)/views
+B0_TOP_SOURCES = $(patsubst rtl/%,$(B0_RTL)/%,$(TOP_SOURCES))
+B0_TOP_ARGS = PROJECT_ROOT=. \
+  NUM_CORES=$(FLOW_CORES) \
+  WORK_HOME=$(B0_TOP_BUILD) \
+  RESULTS_DIR=$(B0_TOP_RESULTS) \
+  LOG_DIR=$(B0_TOP_BUILD)/logs \
+  REPORTS_DIR=$(B0_TOP_BUILD)/reports \
+  OBJECTS_DIR=$(B0_TOP_BUILD)/objects \
+  SLICE_VIEWS=$(B0_SLICE_VIEWS) \
+  ADDITIONAL_GDS=$(B0_SLICE_RESULTS)/6_final.gds \
+  $(ORFS_TOOLS)
+B0_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/cabinet_rcu/config.mk $(B0_TOP_ARGS)
+B0_TOP_BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/cabinet_rcu/backend.mk $(B0_TOP_ARGS)
+B0_SLICE_TOP_VIEWS = $(B0_SLICE_VIEWS)/rcu_slice.lef $(B0_SLICE_VIEWS)/rcu_slice_SS.lib \
+  $(B0_SLICE_VIEWS)/rcu_slice_FF.lib
+
+b0-top: b0-top-synth b0-top-final
+
+b0-top-synth: b0-rtl
+	$(STAGE) $(B0_TOP_KEYS)/synth.key $(B0_TOP_RESULTS)/1_2_yosys.v \
+	  $(B0_TOP_SOURCES) $(TOP_SETTINGS) flow/common/synth.tcl flow/cabinet_rcu/synth_canonicalize.tcl -- \
+	  $(B0_TOP_ORFS) VERILOG_FILES='$(B0_TOP_SOURCES)' do-yosys-canonicalize do-yosys
+
+# The claim gates' nets are found through the A0 top's synthesized netlist where the flow
+# renamed them.
+b0-top-final: top-final b0-slice-views
+	$(STAGE) $(B0_TOP_KEYS)/final.key $(B0_TOP_RESULTS)/6_final.gds \
+	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/1_2_yosys.v \
+	  $(TOP_BACKEND_SETTINGS) $(B0_SLICE_TOP_VIEWS) $(B0_SLICE_RESULTS)/6_final.gds \
+	  flow/b0/eco.tcl flow/b0/top.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) -- \
+	  $(MAKE) --no-print-directory -f flow/b0.mk b0-top-steps
+
+b0-top-steps:
+	mkdir -p $(B0_TOP_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(B0_TOP_RESULTS)/a0_final.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(B0_TOP_RESULTS)/a0_final.sdc
+	$(B0_TOP_BACKEND_ORFS) B0_EDITS=flow/b0/top.tcl B0_SYNTH=$(TOP_RESULTS)/1_2_yosys.v \
+	  B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=7_b0_eco
+	$(B0_TOP_BACKEND_ORFS) do-finish do-gds
+
+b0-top-timing:
+	$(B0_TOP_BACKEND_ORFS) B0_PINS='u_alloc.g_b0*u_gate/_0_/B' run RUN_SCRIPT=flow/b0/timing.tcl \
+	  RUN_LOG_NAME_STEM=7_b0_timing
+
+# A0 against B0 at each level: cells in place, the spare gates of each change, and the layers
+.PHONY: script-revisions
+script-revisions:
+	scripts/compare_revisions.tcl $(SLICE_RESULTS)/6_final.odb $(B0_SLICE_RESULTS)/6_final.odb \
+	  $(SLICE_RESULTS)/6_final.gds $(B0_SLICE_RESULTS)/6_final.gds
+	scripts/compare_revisions.tcl $(TOP_RESULTS)/6_final.odb $(B0_TOP_RESULTS)/6_final.odb \
+	  $(TOP_RESULTS)/6_final.gds $(B0_TOP_RESULTS)/6_final.gds
+
+# make signoff builds both revisions and compares them
+signoff: b0
+signoff-scripts: script-revisions

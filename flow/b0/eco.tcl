@@ -1,0 +1,104 @@
+# B0 on the routed A0 database: the level's edits (B0_EDITS) on spare cells and metal, then a
+# route of the nets whose pins changed. Every other wire stays as it is, and no cell moves.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design a0_final.odb a0_final.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+
+# edits
+# Each edit file lists the nets whose pins it changed in ::b0_nets.
+global_route -start_incremental
+set ::b0_nets {}
+source $::env(B0_EDITS)
+foreach net [lsort -unique $::b0_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+# hold the other wires
+# The router reroutes every regular net that it reads, so a plain detailed route changes wires far
+# from the edits. Every other routed net is made special for the route, with a copy of its wire
+# as special shapes, which the router keeps as they are. The copies go again after the route, and
+# each net's own wire is never touched. The held nets' global-route guides go, since the router
+# stops on a guide that leads to a special net's pins (DRT-0218).
+set touched {}
+foreach net $::b0_nets {
+  dict set touched [$net getName] 1
+}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set copy [odb::dbSWire_create $net ROUTED]
+  $path_iterator begin [$net getWire]
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        odb::dbSBox_create $copy $via [expr {[$shape xMin] - [$box xMin]}] \
+          [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $net clearGuides
+  $net setSpecial
+  lappend held $net
+}
+utl::info FLW 979 "[llength $held] routed nets held, [dict size $touched] to route"
+
+# detailed route of the changed nets
+# The router can stop on a pin without an access point (DRT-1231) on a net that the edits did not
+# touch. That net is released and its wires destroyed, and the route runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -verbose 1]
+if {[info exists ::env(B0_ROUTE_PASSES)] && $::env(B0_ROUTE_PASSES) ne ""} {
+  lappend route_args -droute_end_iter $::env(B0_ROUTE_PASSES)
+}
+for {set attempt 0} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+  if {$attempt == 3 || ![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  utl::warn FLW 980 "detailed route stopped: $message"
+  foreach name [regexp -all -inline {\S+} $message] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && [lsearch -exact $held $net] >= 0} {
+      utl::info FLW 981 "wires of [$net getName] destroyed"
+      foreach copy [$net getSWires] {
+        odb::dbSWire_destroy $copy
+      }
+      $net clearSpecial
+      odb::dbWire_destroy [$net getWire]
+      set held [lsearch -all -inline -not -exact $held $net]
+    }
+  }
+}
+
+# release the held nets
+foreach net $held {
+  foreach copy [$net getSWires] {
+    odb::dbSWire_destroy $copy
+  }
+  $net clearSpecial
+}
+set report [open $::env(REPORTS_DIR)/b0_route_drc.rpt]
+utl::info FLW 978 "[regexp -all -line {^\s*violation type} [read $report]] violations left by the route"
+close $report
+
+check_antennas -report_file $::env(REPORTS_DIR)/b0_antennas.log
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/a0_final.sdc $::env(RESULTS_DIR)/5_route.sdc
