@@ -118,7 +118,7 @@ b0-top-steps:
 	$(B0_TOP_BACKEND_ORFS) do-finish do-gds
 
 b0-top-timing:
-	$(B0_TOP_BACKEND_ORFS) B0_PINS='u_alloc.g_b0*u_gate/_0_/B' run RUN_SCRIPT=flow/b0/timing.tcl \
+	$(B0_TOP_BACKEND_ORFS) B0_NETS='u_alloc.g_b0*enable' run RUN_SCRIPT=flow/b0/timing.tcl \
 	  RUN_LOG_NAME_STEM=7_b0_timing
 
 # A0 against B0 at each level: cells in place, the spare gates of each change, and the layers

@@ -62,6 +62,26 @@ foreach net [$block getNets] {
 }
 utl::info FLW 979 "[llength $held] routed nets held, [dict size $touched] to route"
 
+# The database keeps the A0 route's pin access, and the router crashed writing its own back over
+# it (a segmentation fault in dbITerm::setAccessPoint) once the held nets' pins had none. The
+# stored access goes, and the router finds it again for the pins that it routes.
+set indexes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPinAccessIdx] >= 0} {
+    dict set indexes [$inst getPinAccessIdx] 1
+  }
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    foreach index [dict keys $indexes] {
+      $master clearPinAccess $index
+    }
+  }
+}
+
 # detailed route of the changed nets
 # The router can stop on a pin without an access point (DRT-1231) on a net that the edits did not
 # touch. That net is released and its wires destroyed, and the route runs again.
