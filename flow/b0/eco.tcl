@@ -23,8 +23,9 @@ global_route -end_incremental
 # The router reroutes every regular net that it reads, so a plain detailed route changes wires far
 # from the edits. Every other routed net is made special for the route, with a copy of its wire
 # as special shapes, which the router keeps as they are. The copies go again after the route, and
-# each net's own wire is never touched. The held nets' global-route guides go, since the router
-# stops on a guide that leads to a special net's pins (DRT-0218).
+# each net's wire is put back from a copy kept as its global wire, since the router drops the
+# wires of special nets. The held nets' global-route guides go, since the router stops on a guide
+# that leads to a special net's pins (DRT-0218).
 set touched {}
 foreach net $::b0_nets {
   dict set touched [$net getName] 1
@@ -56,6 +57,7 @@ foreach net [$block getNets] {
       }
     }
   }
+  [odb::dbWire_create $net 1] append [$net getWire]
   $net clearGuides
   $net setSpecial
   lappend held $net
@@ -102,7 +104,10 @@ for {set attempt 0} {[catch {detailed_route {*}$route_args} message]} {incr atte
         odb::dbSWire_destroy $copy
       }
       $net clearSpecial
-      odb::dbWire_destroy [$net getWire]
+      odb::dbWire_destroy [$net getGlobalWire]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       set held [lsearch -all -inline -not -exact $held $net]
     }
   }
@@ -114,6 +119,11 @@ foreach net $held {
     odb::dbSWire_destroy $copy
   }
   $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  [odb::dbWire_create $net] append [$net getGlobalWire]
+  odb::dbWire_destroy [$net getGlobalWire]
 }
 set report [open $::env(REPORTS_DIR)/b0_route_drc.rpt]
 utl::info FLW 978 "[regexp -all -line {^\s*violation type} [read $report]] violations left by the route"
