@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# usage: scripts/run_script_faults.sh [SLICE_RESULTS] [TOP_RESULTS]
+# usage: scripts/run_script_faults.sh [SLICE_RESULTS] [TOP_RESULTS] [SLICE_B0_RESULTS]
 # Each of the project's own checks on a bad input from tests/cases, which it must fail with its
 # own finding. Defaults are the final databases of both levels and the top's floorplan and
-# placement.
+# placement, and the slice's B0.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 slice=${1:-build/rcu_slice/results}
 top=${2:-build/cabinet_rcu/results}
+slice_b0=${3:-build/rcu_slice_b0/results}
 out=build/script_faults
 rm -rf "$out"
 mkdir -p "$out"
@@ -82,6 +83,11 @@ expect_failure scan_reorder "in the netlist misses" \
   env REPORTS_DIR="$out/scan_reorder" openroad -no_init -no_splash -exit \
   -db "$(FAULT_CHAINS=$out/scan_reorder/scan_chains.txt \
     broken scan_reorder top_scan_link_moved.tcl "$top/4_cts.odb")" flow/common/scan_reorder.tcl
+
+expect_failure compare_revisions "base cell dsp_hold" \
+  scripts/compare_revisions.tcl "$slice/6_final.odb" \
+  "$(broken compare_revisions b0_base_cell_moved.tcl "$slice_b0/6_final.odb")" \
+  "$slice/6_final.gds" "$slice_b0/6_final.gds"
 
 echo "faults: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
