@@ -113,7 +113,8 @@ foreach inst [$revision getInsts] {
     continue
   }
   if {[is_spare [$inst getName]]} {
-    lappend gates "[$inst getName] ([[$inst getMaster] getName]): $after"
+    set pins [lmap {pin net} $after {string cat $pin " " $net}]
+    lappend gates "[$inst getName] ([[$inst getMaster] getName]): [join $pins {, }]"
     continue
   }
   foreach pin [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
