@@ -43,15 +43,23 @@ early: slice-place top-synth
 
 # Sign-off of every level, rebuilt from a clean checkout to GDS, then the project's own checks.
 # It takes hours and runs outside CI; -k lets every check run after a failure.
-.PHONY: signoff signoff-slice signoff-top signoff-scripts handoff top-scan-sim
+.PHONY: signoff signoff-slice signoff-top signoff-slice-b0 signoff-top-b0 signoff-scripts handoff \
+  top-scan-sim
 signoff: slice-final slice-views slice-scan-sim top-final top-scan-sim
-	$(MAKE) --no-print-directory -k signoff-slice signoff-top signoff-scripts
+	$(MAKE) --no-print-directory -k signoff-slice signoff-top signoff-slice-b0 signoff-top-b0 \
+	  signoff-scripts
 
 signoff-slice:
 	signoff run signoff/rcu_slice.toml --out build/signoff/rcu_slice
 
 signoff-top:
 	signoff run signoff/cabinet_rcu.toml --out build/signoff/cabinet_rcu
+
+signoff-slice-b0:
+	signoff run signoff/rcu_slice_b0.toml --out build/signoff/rcu_slice_b0
+
+signoff-top-b0:
+	signoff run signoff/cabinet_rcu_b0.toml --out build/signoff/cabinet_rcu_b0
 
 SCRIPT_CHECKS = script-flat-timing script-x-after-reset script-spares script-utilization \
   script-pin-order script-vt-share script-faults
