@@ -88,24 +88,29 @@ slice-final: slice-route
 # ECO on the routed database, as flow/common/eco.tcl describes. It starts from the route as the
 # route stage left it, kept as 5_routed.odb whenever the route is new, and writes 5_route.odb,
 # from which the final database, netlist, parasitics and GDS are made again.
-# Drivers of slews within 5% of the 320 ps limit on the extracted wires, and the clock drivers of
-# port registers clocked more than 40 ps after the mean (47 ps allowed), go to a faster Vt. The
-# memories' clock buffers go to RVT first; then, on each path with less than 5 ps of hold, the
-# cell nearest its endpoint that can goes to a slower Vt where 20 ps of setup stays.
-SLICE_ECO = ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=5 ECO_SKEW_PS=40 ECO_HOLD_PS=5 ECO_HOLD_SETUP_PS=20
+# The memories' clock buffers go to RVT first. Then, as at the top, cells on paths with less than
+# 5 ps of setup go to a faster Vt where their outputs keep 10 ps of hold (flow/common/eco_setup.tcl):
+# run slice-11 read 27 ps less setup on its extracted wires than on global-route wires at its worst
+# path. Last, drivers of slews within 5% of the 320 ps limit, and the clock drivers of port
+# registers clocked more than 40 ps after the mean (47 ps allowed), go to a faster Vt, and on each
+# path with less than 5 ps of hold the cell nearest its endpoint that can goes to a slower Vt where
+# 20 ps of setup stays.
+SLICE_ECO = ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=5 ECO_SKEW_PS=40 ECO_HOLD_PS=5 ECO_HOLD_SETUP_PS=20 \
+  ECO_SETUP_PS=5 ECO_SETUP_HOLD_PS=10
 slice-eco: slice-final
 	cmp -s $(SLICE_KEYS)/route.key $(SLICE_KEYS)/routed.key || \
 	  { cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_routed.odb && \
 	    cp $(SLICE_KEYS)/route.key $(SLICE_KEYS)/routed.key; }
 	$(STAGE) $(SLICE_KEYS)/eco.key $(SLICE_RESULTS)/6_final.gds \
 	  $(SLICE_KEYS)/routed.key $(SLICE_LAYOUT_SETTINGS) flow/common/eco_extract.tcl \
-	  flow/common/eco.tcl flow/rcu_slice/eco_memory_clock.tcl $(SLICE_ECO) -- \
+	  flow/rcu_slice/eco_memory_clock.tcl flow/common/eco_setup.tcl flow/common/eco.tcl $(SLICE_ECO) -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk slice-eco-steps
 
 slice-eco-steps:
 	$(SLICE_LAYOUT_ORFS) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=7_1_eco_extract
 	$(SLICE_LAYOUT_ORFS) run RUN_SCRIPT=flow/rcu_slice/eco_memory_clock.tcl RUN_LOG_NAME_STEM=7_2_eco_memory_clock
-	$(SLICE_LAYOUT_ORFS) $(SLICE_ECO) ECO_INPUT=5_eco_memory.odb run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_3_eco
+	$(SLICE_LAYOUT_ORFS) $(SLICE_ECO) ECO_INPUT=5_eco_memory.odb run RUN_SCRIPT=flow/common/eco_setup.tcl RUN_LOG_NAME_STEM=7_3_eco_setup
+	$(SLICE_LAYOUT_ORFS) $(SLICE_ECO) ECO_INPUT=5_eco_setup.odb run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_4_eco
 	$(SLICE_LAYOUT_ORFS) do-finish do-gds
 
 # Views for the top from the final database, one corner a session, or the fast view takes the

@@ -5,7 +5,8 @@
 # Macros and hardened blocks are left as they are. Rounds repeat on the new timing until no path
 # is short or nothing can move. No wire changes, so the database needs only its final views.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_routed.odb 5_route.sdc
+# ECO_INPUT names the database to start from when a level's own step ran first.
+load_design [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_routed.odb"}] 5_route.sdc
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 
