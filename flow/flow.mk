@@ -71,7 +71,8 @@ slice-cts: slice-place
 
 slice-grt: slice-cts
 	$(STAGE) $(SLICE_KEYS)/grt.key $(SLICE_RESULTS)/5_1_grt.odb \
-	  $(SLICE_KEYS)/cts.key $(SLICE_LAYOUT_SETTINGS) flow/rcu_slice/global_route.tcl -- \
+	  $(SLICE_KEYS)/cts.key $(SLICE_LAYOUT_SETTINGS) flow/rcu_slice/global_route.tcl \
+	  flow/rcu_slice/global_route_slews.tcl -- \
 	  $(SLICE_LAYOUT_ORFS) do-5_1_grt
 
 slice-route: slice-grt

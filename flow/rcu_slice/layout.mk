@@ -10,6 +10,9 @@ export CTS_DETACH_MASTERS = fakeregfile_64x64
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired 20 ps inside the period. On run slice-11's worst path the extracted wires
+# read 27 ps less slack than the global-route wires, whose repair had stopped at zero.
+export SETUP_SLACK_MARGIN = 20
 
 # balance at the port registers (cts_post.tcl)
 export CTS_BRANCH_REACH = 10
@@ -19,6 +22,7 @@ export CTS_DELAY_BUFFER = BUFx16f_ASAP7_75t_L
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 export SLICE_MAX_FANOUT = 32
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route_slews.tcl
 
 # finishing
 export GDS_ALLOW_EMPTY = fake.*
