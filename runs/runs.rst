@@ -435,3 +435,34 @@ wires. Records of the runs are beside this table.
      - not ended after 63 extra iterations
      - -
      - 48,757 cells (synthesis)
+   * - slice-12
+     - ``rcu_slice``
+     - ``510907f``
+     - sign-off (setup repaired 20 ps inside the period, slews again on global-route wires, setup ECO)
+     - +9.8
+     - 0
+     - +5.5
+     - 0, 0
+     - 0
+     - 1,811
+   * - top-22 to top-30
+     - ``cabinet_rcu``
+     - ``23799fe``
+     - global route, stopped in its overflow iterations (reserve, padding, fence, routability,
+       memory-column relief and blockages; see the record)
+     - -
+     - -
+     - -
+     - best 1,292 after 15 extra iterations (top-29), not converging
+     - -
+     - -
+   * - b0-01
+     - both
+     - B0 patches on ``23799fe``
+     - B0 ECO on routed A0 databases (slice-12, top-18)
+     - slice +9.4; top -194 (top-18)
+     - -
+     - +5.5
+     - -
+     - slice 16 after the ECO route
+     - slice 1,811

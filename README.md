@@ -22,19 +22,27 @@ The design is not signed off. The lane slice reads SIGNOFF PASS from its full `s
 top-18, whose detailed route was stopped after two passes with 24,343 violations; rtl, routing,
 DRC, LVS, setup, clocks, slews and the record fail there, each listed in `signoff/pending`.
 
-The top's detailed route now converges. Run top-20 holds the placement density down in the
-24 um above the slices' pin edges, where run top-18's route had left 3,188 of its last 3,221
-violations, keeps more global-route reserve over the pins and keeps the tree's double spacing on
-the trunks only. Its route left 43,907 violations after the first pass (top-18: 55,730), 2,752
-after the fourth (7,706) and a single one from the 33rd pass on, 3 h 20 min into the route at
-12 threads, far over the 90 minutes aimed at: from the tenth pass every violation lay in one heap of the line table's compares just above the strip, which the router worked one
-tile at a time. That route was still running at this commit, so it has no GDS or sign-off yet.
-A third density step (run top-21) overflowed global route. The slices' views are now read with
-their own derates (the early ones at 0.95 / 1.05), in place of a 0.80 early derate, which took
-the tree's hold buffers from 4,296 to 1,681.
+The top does not route on the current RTL (`23799fe`). Run top-20, on the RTL of `5216088`,
+held the placement density down above the slices' pin edges; its detailed route reached a
+single violation after 3 h 20 min at 12 threads and did not end, far over the 90 minutes aimed
+at. On the current RTL the global placer puts the victim search at the band's west end, the
+line table and owner registers move against the second spill memory's column, and 1,922 nets
+cross it (top-20: 1,069) where only M6 passes over the memory, so global route overflows. Nine
+runs and trials (top-22 to top-30: reserve, padding, a fence, routability mode, relief and
+blockages at the memory columns) did not bring it below 1,292 overflowed edges
+(`runs/top-22-memory-crossing.rst`). The flow of main is still top-20's. The slices' views are
+read with their own derates (the early ones at 0.95 / 1.05).
 
-Run slice-11 sized the spare clusters for the slice's growth after placement (2.24% of the final
-cell area against 1.95%) but missed setup by 13.5 ps, so slice-10 stays the signed-off slice.
+Run slice-12 (flow of `bf245ab`) repairs setup 20 ps inside the period and runs a setup ECO:
+the slice now meets setup (+9.8 ps) and hold (+5.5 ps) with spares at 2.24%, but five pins stay
+over the slew limit (worst 329.6 ps against 320 ps, port registers at the pin edge driving
+nets of about 71 um), so slice-10 stays the signed-off slice. The B0 metal-only ECO ran on
+slice-12's database (run b0-01): its frozen, equivalence and bench checks pass, and 16 route
+violations of the new nets, one short and the B0 mutant score (83.3% against 85%) stay open.
+The top's B0 trial ran only on run top-18's database and misses setup through the claim gates.
+The build folder was lost with its machine; the slice was rebuilt from committed files, the
+top was not, so no top database of the current RTL exists.
+
 The B0 condition nets now settle by the offer into the B0 gate in the synthesized top
 (commit `23799fe`), and integration notes for chip integration are in `doc/integration.rst`.
 
@@ -53,19 +61,19 @@ from `signoff run signoff/cabinet_rcu.toml --only design,bench,coverage,mutants`
 `23799fe`. The slice's figures come from run slice-10 (RTL of `510907f`, unchanged in the slice
 since) on the flow of `fb09c96`, and the top's sign-off figures from run top-18 (RTL of
 `faf5bd6`, flow of `342430a` and `7a6c54c`). Runs top-20 and top-21 are on the flow of `7b9898c`
-and `5f01618` with the RTL of `5216088` and of `23799fe`. The slice has not been rebuilt and
-signed off with the shared scripts changed since slice-10 (run slice-11 did, and missed setup).
+and `5f01618` with the RTL of `5216088` and of `23799fe`. Run slice-12 rebuilt the slice on the flow of `bf245ab`
+and missed only five slews and the record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +1.4 ps at SS, hold +2.5 ps at FF, every mode and corner | slice-10 |
+| Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +1.4 ps at SS, hold +2.5 ps at FF, every mode and corner (slice-10); +9.8 ps and +5.5 ps (slice-12, flow of `bf245ab`) | slice-10, slice-12 |
 | Port skew, slice | 47.15 ps at port registers | 31.2 / 31.8 / 32.7 ps at SS / TT / FF, none of 1,159 over | slice-10 |
 | Port skew, top | 47.15 ps at port registers | signoff: 68.4 ps at SS, 33 of 2,173 over (no balance at the top); the flow's estimate after the tree with the per-clock balance: -27.0 to +32.3 ps of the mean | top-18, top-19 |
 | Core clock, top | 943 ps at SS with OCV | signoff: setup -101.2 ps at SS on the unfinished route (-30.1 ps after the tree, -13.3 ps after the route stage's repair); hold passes on the slice's views, flat timing misses it by up to 23.3 ps at FF | top-18 |
 | Placed timing, slice | within about 5% (-47 ps) | +104.4 ps at SS, none failing: slice-10's placement read with the functional SDC, scan held, ideal clocks, placement wires | slice-10 |
 | Placed timing, top | within about 5% (-47 ps) | -5.8 ps (9 endpoints) after the placement's sizing repair, -111.5 ps before it, at 3 and at the pinned 12 threads alike, RTL and flow of `5216088` (top-18: -75.3 ps, no such repair) | top-19 |
 | APB clock, scan shift | 5.0 ns, 10 ns | signoff: slice shift mode passes (the slice has no APB clock); the top's shift mode and pclk paths pass (flat timing's hold misses aside) | slice-10, top-18 |
-| Slews, slice | Liberty limit 320 ps | pass at every corner | slice-10 |
+| Slews, slice | Liberty limit 320 ps | pass at every corner (slice-10); 5 pins over, worst 329.6 ps (slice-12) | slice-10, slice-12 |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
 | Throughput, random lanes | recorded, no limit | 9.266 | bench, test=random_lanes |
 | Cells, slice | about 24,000 (statement of work); planned size 17,400 | 8,682 at `LINES` = 64 | slice-10 |
@@ -120,15 +128,19 @@ Closed:
 
 Open, with the work that comes next:
 
-- **Top routing.** Detailed routing of the top now converges, but slowly. Run top-20 holds the
-  placement density down above the slices' pin edges (50% and 70% of it in two steps of 12 um),
-  keeps more global-route reserve over the pins and keeps the tree's double spacing on the
-  trunks only: 43,907 violations after the first pass (top-18: 55,730), the strip clean from
-  the fourth, and one violation from pass 32 on, 3 h 20 min into the route, against the 90
-  minutes aimed at. From the tenth pass every violation lay in one heap of the line table's
-  compares just above the strip, which the router worked one tile at a time. Holding the
-  density in a third step (run top-21) overflowed global route. Next: spread that logic's pins
-  rather than its area, then the full build of the current RTL to GDS and sign-off.
+- **Top routing.** On the current RTL the top overflows global route at the second spill
+  memory's column (1,922 nets across it against top-20's 1,069, after the victim search moved to
+  the band's west end); runs top-22 to top-30 (reserve, padding, a fence, routability mode,
+  relief and blockages at the memory columns) left at best 1,292 overflowed edges, not
+  converging. On the RTL of `5216088` run top-20's detailed route reached one violation after
+  3 h 20 min and did not end. Next: find why the placer moves the victim search, or seed the
+  units' arrangement from a committed placement, then the full build to GDS and sign-off.
+- **Slice slews.** Run slice-12 meets setup (+9.8 ps) and hold (+5.5 ps) but leaves five pins
+  over 320 ps (worst 329.6 ps), nets of about 71 um from port registers at the pin edge that
+  the global-route stage's repair left; next a buffer near each such flop, then `--record`.
+- **B0.** The slice's B0 ECO (run b0-01) passes frozen, equivalence and the B0 bench, and
+  leaves 16 route violations of its new nets, one short and 83.3% of mutants caught against
+  85%; the top's B0 trial exists only on run top-18's database and misses setup.
 - **Rebuild time.** One `make signoff` from a clean checkout has not been run. The top's route
   alone took over 3 h 20 min, so the whole rebuild does not yet fit the 5.5 hours aimed at.
 - **Top timing.** On run top-18's unfinished route signoff reads -101.2 ps, from
