@@ -213,7 +213,9 @@ finding, the fix and the run that covers it.
      - Runs top-20 (two steps: 43,907 after the first pass, the strip clean from the fourth, and
        one violation, in a heap of the line table's compares just above the strip, from the
        33rd pass on, 3 h 20 min into the route) and top-21 (a third step overflowed global
-       route).
+       route). Open: on the RTL of ``23799fe`` global route overflows at the second spill
+       memory's column, since the victim search moved to the band's west end; runs top-22 to
+       top-30 left at best 1,292 overflowed edges.
    * - CR-2
      - ``make signoff`` from a clean checkout does not fit a session while the top's route takes
        longer than one.
@@ -256,7 +258,8 @@ finding, the fix and the run that covers it.
      - Each cluster takes the first members of one more set until the spares reach 2% of the
        placed area times 1.25, the growth that run slice-10 saw.
      - Run slice-11: 2.24%, but that slice misses setup by 13.5 ps, so slice-10 stays signed
-       off.
+       off. Run slice-12 on the same clusters meets setup (+9.8 ps) and hold (+5.5 ps) and
+       leaves five slews over 320 ps (worst 329.6 ps); open.
    * - CR-8
      - The top's drop passes by 0.02% (1.98% against 2.0%) on a route with supply shorts.
      - medium
@@ -272,4 +275,6 @@ finding, the fix and the run that covers it.
        against 320.8 ps). The trial B0 ECO on the routed A0 databases comes before A0 is final.
      - ``make b0-check``, and the placement report's B0 arrivals on run top-21: at most 50 ps
        after the offer, so a B0 gate would still cost up to about 70 ps against the 60 ps
-       kept. The trial ECO is not run yet.
+       kept. Trial ECOs (run b0-01): on the slice, frozen, equivalence and the B0 bench pass
+       with 16 route violations left; on the top only on run top-18's database, missing setup
+       by up to 194 ps. The trial on the final A0 is not run; open.
