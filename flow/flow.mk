@@ -128,6 +128,21 @@ slice-views: slice-eco
 
 slice-abstract: slice-views
 
+# Early views from the clock-tree database, for trials of the top while the slice is routed
+# (flow/common/early_views.tcl): make -f flow/top.mk top-place SLICE_VIEWS=$(SLICE_EARLY_VIEWS)
+# TOP_BUILD=build/SOME_TRIAL. Nothing signed off or handed off reads them.
+SLICE_EARLY_VIEWS = $(SLICE_BUILD)/early_views
+.PHONY: slice-early-views
+slice-early-views: slice-cts
+	for corner in SS FF; do \
+	  $(STAGE) $(SLICE_KEYS)/early_views_$$corner.key $(SLICE_EARLY_VIEWS)/rcu_slice_$$corner.lib \
+	    $(SLICE_KEYS)/cts.key $(SLICE_LAYOUT_SETTINGS) flow/rcu_slice/func.sdc \
+	    flow/common/early_views.tcl -- \
+	    $(SLICE_LAYOUT_ORFS) run RUN_SCRIPT=flow/common/early_views.tcl \
+	    RUN_LOG_NAME_STEM=early_views_$$corner ABSTRACT_CORNER=$$corner \
+	    VIEWS_DIR=$(SLICE_EARLY_VIEWS) || exit 1; \
+	done
+
 # a pattern through every chain of the final netlist
 slice-scan-sim: slice-eco
 	scripts/scan_shift_sim.py $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/reports/scan_chains.txt \

@@ -56,6 +56,7 @@ top-place: top-floorplan
 	$(STAGE) $(TOP_KEYS)/place.key $(TOP_RESULTS)/3_place.odb \
 	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) flow/cabinet_rcu/layout.mk flow/common/spares.tcl \
 	  flow/cabinet_rcu/fences_release.tcl flow/cabinet_rcu/place_repair.tcl flow/cabinet_rcu/strip.tcl \
+	  flow/cabinet_rcu/anchors.tcl \
 	  flow/common/scan_stitch.tcl flow/common/supplies.tcl -- \
 	  $(TOP_ORFS) do-place
 

@@ -15,6 +15,20 @@ foreach region [$block getRegions] {
 }
 utl::info FLW 945 "$released fences released ahead of detailed placement"
 
+# Anchored registers (anchors.tcl) go back to the detailed placer.
+set anchors 0
+if {[info exists ::env(ANCHOR_PATTERN)] && $::env(ANCHOR_PATTERN) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isSequential]
+        && ![[$inst getMaster] isBlock]
+        && [regexp $::env(ANCHOR_PATTERN) [string map {\\ ""} [$inst getName]]]} {
+      $inst setPlacementStatus PLACED
+      incr anchors
+    }
+  }
+}
+utl::info FLW 992 "$anchors anchored registers released ahead of detailed placement"
+
 # The strip's partial blockages (strip.tcl) guided global placement only. The full blockages
 # over the channels and bays, whose maximum density reads 0, stay.
 set removed 0

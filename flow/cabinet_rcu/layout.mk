@@ -82,6 +82,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # The strip above the slices' pin edges keeps less of that density (strip.tcl), in two steps of
 # 12 um. A third step at 80% overflowed global route (run top-21).
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/strip.tcl
+# The line table's owner registers, which every port's lookup compares against, are held at the
+# core's centre through global placement (anchors.tcl), half the rows' area in use.
+export ANCHOR_PATTERN = ^owners_
+export ANCHOR_USE = 0.5
+export ANCHOR_CENTRE_UM = 138 125
 export STRIP_UM = 24
 export STRIP_DENSITIES = 50 70
 # Setup repair by sizing, pin swaps and Vt swaps once the resizer has mended slews and loads

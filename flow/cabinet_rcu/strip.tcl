@@ -31,3 +31,5 @@ foreach density $::env(STRIP_DENSITIES) {
     $density $bottom $top_edge]
   set bottom $top_edge
 }
+
+source $::env(TOP_FLOW_DIR)/anchors.tcl
