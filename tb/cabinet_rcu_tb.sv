@@ -1639,6 +1639,9 @@ module cabinet_rcu_tb;
 
   task automatic test_bank_conflict();
     int queries[PORTS];
+    int idle_counts[4] = '{0, 12, 24, 32};
+    int depths[8] = '{1, 1, 2, 3, 3, 3, 3, 3};
+    bit [11:0] completing[8] = '{12'h00f, 12'h008, 12'h080, 12'h800, 12'h100, 12'h020, 12'h040, 12'hfff};
     model.single_item = 1;
     wb_mode = WB_HIGH;
     return_bound = 64;
@@ -1673,8 +1676,87 @@ module cabinet_rcu_tb;
     reset_statistics();
     run_traffic(GEN_CONFLICT, 300, 10, 8000);
     $display("FIGURE conflict_max_wait %0d", max_wait());
+
+    // last returns still in the slice at the read
+    // Each group holds a different number of lines open, so the rounds take lines from other
+    // parts of the line range.
+    foreach (idle_counts[group]) begin
+      open_idle_lines(32, idle_counts[group], 0, 2);
+      wait_ports_empty(200);
+      for (int last_port = 0; last_port < PORTS; last_port++)
+        foreach (completing[shape]) begin
+          int slice = (group + last_port) % 4;
+          int lane = 8 * slice + (3 * last_port + shape + group) % 8;
+          buffered_round(last_port, lane, depths[shape], completing[shape]);
+        end
+      finish_all();
+      wait_idle(2000);
+    end
+
     if (model.b0_rule)
       test_port_hold();
+  endtask
+
+  task automatic wait_credited(int queries[$], int bound);
+    for (int waited = 0; waited < bound; waited++) begin
+      bit waiting = 0;
+      foreach (queries[i])
+        waiting |= model.live[queries[i]];
+      if (!waiting)
+        return;
+      cycles(1);
+    end
+    fail($sformatf("queries%s not credited within %0d cycles", query_list(queries), bound));
+  endtask
+
+  // Port last_port writes the bank of lane just before the round. When every port then presents
+  // depth returns on that lane back to back, round robin ranks the port after it first and
+  // last_port last, and the k-th return of rank r is written 4k + r cycles after the first step
+  // reaches the bank. The slices get a line's read command four cycles after its last return, so
+  // the return of rank 3 in the first step is still in the write stage at the read, and those of
+  // the later steps are mostly still in a port buffer. Bit 4k + r of completing marks a return
+  // that completes its line, and the others leave a lane in the far slice for after the round.
+  task automatic buffered_round(int last_port, int lane, int depth, bit [11:0] completing);
+    int early_lane = (lane + 8) % LANES;
+    int far_lane = (lane + 16) % LANES;
+    int primer = free_query();
+    int queries[$];
+
+    open_query(primer, 1, 32'h1 << lane);
+    push_return(last_port, primer, lane);
+    queries.push_back(primer);
+    wait_ports_empty(100);
+    wait_credited(queries, 200);
+
+    // The pool refills only two ready lines a cycle, so the queries after the first step open
+    // their lines ahead of the round, and no port waits for a line in it.
+    queries.delete();
+    for (int k = 0; k < depth; k++)
+      for (int rank = 0; rank < PORTS; rank++) begin
+        int q = free_query();
+        bit [31:0] lanes = 32'h1 << lane;
+        if (k > 0)
+          lanes[early_lane] = 1;
+        if (!completing[4 * k + rank])
+          lanes[far_lane] = 1;
+        open_query(q, $countones(lanes), lanes);
+        if (k > 0)
+          push_return(rank, q, early_lane);
+        queries.push_back(q);
+      end
+    wait_ports_empty(100);
+    cycles(8);
+
+    foreach (queries[i])
+      push_return((last_port + 1 + i) % PORTS, queries[i], lane);
+    wait_ports_empty(100);
+    cycles(16);
+
+    foreach (queries[i])
+      if (pending[queries[i]] != 0)
+        push_return(i % PORTS, queries[i], far_lane);
+    wait_ports_empty(100);
+    wait_credited(queries, 400);
   endtask
 
   function automatic longint max_wait();
