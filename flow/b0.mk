@@ -12,6 +12,8 @@ ORFS_TOOLS = YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v
 
 # B0_ROUTE_PASSES, when set, is the ECO router's -droute_end_iter (counted from 0).
 B0_ROUTE_PASSES ?=
+# Nets within this many microns of a changed net's pins are routed again too (flow/b0/eco.tcl).
+B0_FREE_HALO_UM ?= 2.0
 
 .PHONY: b0 b0-slice b0-slice-synth b0-slice-final b0-slice-steps b0-slice-views b0-slice-timing \
   b0-top b0-top-synth b0-top-final b0-top-steps b0-top-timing
@@ -45,7 +47,8 @@ b0-slice-synth: b0-rtl
 b0-slice-final: slice-eco
 	$(STAGE) $(B0_SLICE_KEYS)/final.key $(B0_SLICE_RESULTS)/6_final.gds \
 	  $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.sdc $(SLICE_LAYOUT_SETTINGS) \
-	  flow/b0/eco.tcl flow/b0/slice.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) -- \
+	  flow/b0/eco.tcl flow/b0/slice.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
+	  B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) -- \
 	  $(MAKE) --no-print-directory -f flow/b0.mk b0-slice-steps
 
 b0-slice-steps:
@@ -53,6 +56,7 @@ b0-slice-steps:
 	cp $(SLICE_RESULTS)/6_final.odb $(B0_SLICE_RESULTS)/a0_final.odb
 	cp $(SLICE_RESULTS)/6_final.sdc $(B0_SLICE_RESULTS)/a0_final.sdc
 	$(B0_SLICE_LAYOUT_ORFS) B0_EDITS=flow/b0/slice.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
+	  B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) \
 	  run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=7_b0_eco
 	$(B0_SLICE_LAYOUT_ORFS) do-finish do-gds
 
@@ -106,7 +110,8 @@ b0-top-final: top-final b0-slice-views
 	$(STAGE) $(B0_TOP_KEYS)/final.key $(B0_TOP_RESULTS)/6_final.gds \
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/1_2_yosys.v \
 	  $(TOP_BACKEND_SETTINGS) $(B0_SLICE_TOP_VIEWS) $(B0_SLICE_RESULTS)/6_final.gds \
-	  flow/b0/eco.tcl flow/b0/top.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) -- \
+	  flow/b0/eco.tcl flow/b0/top.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
+	  B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) -- \
 	  $(MAKE) --no-print-directory -f flow/b0.mk b0-top-steps
 
 b0-top-steps:
@@ -114,7 +119,8 @@ b0-top-steps:
 	cp $(TOP_RESULTS)/6_final.odb $(B0_TOP_RESULTS)/a0_final.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(B0_TOP_RESULTS)/a0_final.sdc
 	$(B0_TOP_BACKEND_ORFS) B0_EDITS=flow/b0/top.tcl B0_SYNTH=$(TOP_RESULTS)/1_2_yosys.v \
-	  B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=7_b0_eco
+	  B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) \
+	  run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=7_b0_eco
 	$(B0_TOP_BACKEND_ORFS) do-finish do-gds
 
 b0-top-timing:

@@ -1,7 +1,16 @@
 # B0 on the routed A0 database: the level's edits (B0_EDITS) on spare cells and metal, then a
 # route of the nets whose pins changed. Every other wire stays as it is, and no cell moves.
+# With ECO_ROUTE_MEND set, the same route mends a level's own routed database instead: the edits
+# file names the nets of the detailed route's violations (flow/common/route_mend_nets.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design a0_final.odb a0_final.sdc
+set mend [expr {[info exists ::env(ECO_ROUTE_MEND)] && $::env(ECO_ROUTE_MEND) ne ""}]
+if {$mend} {
+  load_design 5_routed.odb 5_route.sdc
+  set stem mend
+} else {
+  load_design a0_final.odb a0_final.sdc
+  set stem b0
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -11,6 +20,7 @@ source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 # Each edit file lists the nets whose pins it changed in ::b0_nets.
 global_route -start_incremental
 set ::b0_nets {}
+set ::b0_windows {}
 source $::env(B0_EDITS)
 foreach net [lsort -unique $::b0_nets] {
   if {[$net getWire] ne "NULL"} {
@@ -30,6 +40,41 @@ set touched {}
 foreach net $::b0_nets {
   dict set touched [$net getName] 1
 }
+
+# Nets that pass within B0_FREE_HALO_UM of a changed net's pins are routed again as well, on
+# their A0 guides, so that the router can move them aside. With every other wire held, the
+# slice's first trial (run b0-01) left 16 violations and a short where the new lost nets reach
+# the hold registers' inputs beside the supply vias at the pin edge.
+set halo [expr {[info exists ::env(B0_FREE_HALO_UM)] && $::env(B0_FREE_HALO_UM) ne "" ?
+  round($::env(B0_FREE_HALO_UM) * [$block getDbUnitsPerMicron]) : 0}]
+set windows {}
+if {$halo > 0} {
+  foreach net $::b0_nets {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend windows [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+}
+# the route mend adds the violations' own boxes
+if {$halo > 0 && [info exists ::b0_windows]} {
+  foreach box $::b0_windows {
+    lassign $box llx lly urx ury
+    lappend windows [list [expr {$llx - $halo}] [expr {$lly - $halo}] [expr {$urx + $halo}] \
+      [expr {$ury + $halo}]]
+  }
+}
+proc in_windows {shape} {
+  foreach window $::windows {
+    lassign $window llx lly urx ury
+    if {[$shape xMax] >= $llx && [$shape xMin] <= $urx && [$shape yMax] >= $lly && [$shape yMin] <= $ury} {
+      return 1
+    }
+  }
+  return 0
+}
+set freed {}
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -37,6 +82,23 @@ set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
     continue
+  }
+  if {[llength $windows] && [llength [$net getGuides]]} {
+    set near 0
+    $path_iterator begin [$net getWire]
+    while {!$near && [$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        if {[in_windows [$path_shape cget -shape]]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      odb::dbWire_destroy [$net getWire]
+      lappend freed $net
+      continue
+    }
   }
   set copy [odb::dbSWire_create $net ROUTED]
   $path_iterator begin [$net getWire]
@@ -62,7 +124,8 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net
 }
-utl::info FLW 979 "[llength $held] routed nets held, [dict size $touched] to route"
+utl::info FLW 979 "[llength $held] routed nets held, [dict size $touched] to route, [llength $freed] more\
+ within [expr {$halo / double([$block getDbUnitsPerMicron])}] um of their pins routed again"
 
 # The database keeps the A0 route's pin access, and the router crashed writing its own back over
 # it (a segmentation fault in dbITerm::setAccessPoint) once the held nets' pins had none. The
@@ -87,7 +150,7 @@ foreach lib [$db getLibs] {
 # detailed route of the changed nets
 # The router can stop on a pin without an access point (DRT-1231) on a net that the edits did not
 # touch. That net is released and its wires destroyed, and the route runs again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_route_drc.rpt -verbose 1]
 if {[info exists ::env(B0_ROUTE_PASSES)] && $::env(B0_ROUTE_PASSES) ne ""} {
   lappend route_args -droute_end_iter $::env(B0_ROUTE_PASSES)
 }
@@ -125,10 +188,14 @@ foreach net $held {
   [odb::dbWire_create $net] append [$net getGlobalWire]
   odb::dbWire_destroy [$net getGlobalWire]
 }
-set report [open $::env(REPORTS_DIR)/b0_route_drc.rpt]
+set report [open $::env(REPORTS_DIR)/${stem}_route_drc.rpt]
 utl::info FLW 978 "[regexp -all -line {^\s*violation type} [read $report]] violations left by the route"
 close $report
 
-check_antennas -report_file $::env(REPORTS_DIR)/b0_antennas.log
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/a0_final.sdc $::env(RESULTS_DIR)/5_route.sdc
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+if {$mend} {
+  orfs_write_db $::env(RESULTS_DIR)/5_mended.odb
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/a0_final.sdc $::env(RESULTS_DIR)/5_route.sdc
+}

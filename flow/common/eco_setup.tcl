@@ -6,7 +6,7 @@
 # is short or nothing can move. No wire changes, so the database needs only its final views.
 source $::env(SCRIPTS_DIR)/load.tcl
 # ECO_INPUT names the database to start from when a level's own step ran first.
-load_design [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_routed.odb"}] 5_route.sdc
+load_design [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_mended.odb"}] 5_route.sdc
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 

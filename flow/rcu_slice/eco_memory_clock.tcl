@@ -5,7 +5,7 @@
 # launched and missed setup by 11 ps (slice run 09). The slower twins, of the same footprint,
 # move the memory clock about 16 ps later and change no wire.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_routed.odb 5_route.sdc
+load_design 5_mended.odb 5_route.sdc
 set db [ord::get_db]
 
 set swapped 0
