@@ -215,7 +215,10 @@ finding, the fix and the run that covers it.
        33rd pass on, 3 h 20 min into the route) and top-21 (a third step overflowed global
        route). Open: on the RTL of ``23799fe`` global route overflows at the second spill
        memory's column, since the victim search moved to the band's west end; runs top-22 to
-       top-30 left at best 1,292 overflowed edges.
+       top-30 left at best 1,292 overflowed edges. Trial top-32, with the owner registers
+       anchored at the core's centre, cut the nets across that column from 2,032 to 1,288 and
+       routed globally without overflow; its detailed route left 59,757 violations after the
+       first pass and was stopped.
    * - CR-2
      - ``make signoff`` from a clean checkout does not fit a session while the top's route takes
        longer than one.
@@ -259,7 +262,9 @@ finding, the fix and the run that covers it.
        placed area times 1.25, the growth that run slice-10 saw.
      - Run slice-11: 2.24%, but that slice misses setup by 13.5 ps, so slice-10 stays signed
        off. Run slice-12 on the same clusters meets setup (+9.8 ps) and hold (+5.5 ps) and
-       leaves five slews over 320 ps (worst 329.6 ps); open.
+       leaves five slews over 320 ps (worst 329.6 ps). Run slice-13 mends them on global-route
+       wires (one pin left at 294.8 ps against 288 ps), but its detailed route stood at one
+       violation and had not ended; open.
    * - CR-8
      - The top's drop passes by 0.02% (1.98% against 2.0%) on a route with supply shorts.
      - medium
@@ -277,4 +282,5 @@ finding, the fix and the run that covers it.
        after the offer, so a B0 gate would still cost up to about 70 ps against the 60 ps
        kept. Trial ECOs (run b0-01): on the slice, frozen, equivalence and the B0 bench pass
        with 16 route violations left; on the top only on run top-18's database, missing setup
-       by up to 194 ps. The trial on the final A0 is not run; open.
+       by up to 194 ps. The B0 route now also reroutes the nets within 2 um of the changed pins,
+       not yet run. The trial on the final A0 is not run; open.

@@ -466,3 +466,24 @@ wires. Records of the runs are beside this table.
      - -
      - slice 16 after the ECO route
      - slice 1,811
+   * - slice-13
+     - ``rcu_slice``
+     - ``510907f``
+     - detailed route, one violation left from the 15th pass (slews mended on global-route wires)
+     - -
+     - -
+     - -
+     - 0, 0
+     - 1 (route, not ended)
+     - -
+   * - top-31, top-32
+     - ``cabinet_rcu``
+     - ``23799fe``
+     - top-31 placement (flow of main); top-32 detailed route's first pass (owner registers
+       anchored at the core's centre), both on the slice's early views
+     - top-32: -1.1 / -256.0; -66.5 after the route stage's repair
+     - -
+     - top-32: -9.7 on global-route wires
+     - top-32: 0 at placement, 0 after the tree
+     - top-32: 59,757 after the first pass, then stopped
+     - -

@@ -22,26 +22,27 @@ The design is not signed off. The lane slice reads SIGNOFF PASS from its full `s
 top-18, whose detailed route was stopped after two passes with 24,343 violations; rtl, routing,
 DRC, LVS, setup, clocks, slews and the record fail there, each listed in `signoff/pending`.
 
-The top does not route on the current RTL (`23799fe`). Run top-20, on the RTL of `5216088`,
-held the placement density down above the slices' pin edges; its detailed route reached a
-single violation after 3 h 20 min at 12 threads and did not end, far over the 90 minutes aimed
-at. On the current RTL the global placer puts the victim search at the band's west end, the
-line table and owner registers move against the second spill memory's column, and 1,922 nets
-cross it (top-20: 1,069) where only M6 passes over the memory, so global route overflows. Nine
-runs and trials (top-22 to top-30: reserve, padding, a fence, routability mode, relief and
-blockages at the memory columns) did not bring it below 1,292 overflowed edges
-(`runs/top-22-memory-crossing.rst`). The flow of main is still top-20's. The slices' views are
-read with their own derates (the early ones at 0.95 / 1.05).
+The top has no finished route on the current RTL (`23799fe`). Runs top-22 to top-30 overflowed
+global route at the second spill memory's column, where the line table's owner registers had
+settled. With those 448 registers anchored at the core's centre through global placement
+(trial top-32, on the slice's early views, flow of `c48f055`), 1,288 nets cross that column
+instead of 2,032, and the placement-level and route-stage global routes end without overflow,
+the first on this RTL. Setup on the route stage's wires stands at -66.5 ps after repair. Its
+detailed route's first pass left 59,757 violations in 37 minutes and was stopped
+(`runs/top-31-owner-anchors.rst`). The top's sign-off figures still come from run top-18. The
+slices' views are read with their own derates (the early ones at 0.95 / 1.05).
 
-Run slice-12 (flow of `bf245ab`) repairs setup 20 ps inside the period and runs a setup ECO:
-the slice now meets setup (+9.8 ps) and hold (+5.5 ps) with spares at 2.24%, but five pins stay
-over the slew limit (worst 329.6 ps against 320 ps, port registers at the pin edge driving
-nets of about 71 um), so slice-10 stays the signed-off slice. The B0 metal-only ECO ran on
-slice-12's database (run b0-01): its frozen, equivalence and bench checks pass, and 16 route
-violations of the new nets, one short and the B0 mutant score (83.3% against 85%) stay open.
-The top's B0 trial ran only on run top-18's database and misses setup through the claim gates.
-The build folder was lost with its machine; the slice was rebuilt from committed files, the
-top was not, so no top database of the current RTL exists.
+The slice's global-route stage now mends the nets that `repair_design` leaves over the slew
+limit (run slice-13: 10 pins over 288 ps before, 1 at 294.8 ps after). Slice-13's detailed
+route then stood at one M3 spacing violation from its 15th pass and had not ended when this
+status was written, so slice-10 stays the signed-off slice and slice-12's five slews stay
+open. A route that ends with violations is now mended in the ECO stage by routing their nets
+again with every other wire held, not yet run on a routed database. The B0 ECO (run b0-01, on
+slice-12) passed frozen, equivalence and the B0 bench but left 16 route violations. The B0 route
+now also reroutes the nets within 2 um of the changed pins, not yet run. A new bank-conflict
+phase of the bench raised the B0 slice's mutant score from 25 to 29 of 30. The top's B0 trial
+ran only on run top-18's database and misses setup through the claim gates. The build folder
+was lost with its machine again, so no B0 database and no top database on final views exists.
 
 The B0 condition nets now settle by the offer into the B0 gate in the synthesized top
 (commit `23799fe`), and integration notes for chip integration are in `doc/integration.rst`.
@@ -128,19 +129,23 @@ Closed:
 
 Open, with the work that comes next:
 
-- **Top routing.** On the current RTL the top overflows global route at the second spill
-  memory's column (1,922 nets across it against top-20's 1,069, after the victim search moved to
-  the band's west end); runs top-22 to top-30 (reserve, padding, a fence, routability mode,
-  relief and blockages at the memory columns) left at best 1,292 overflowed edges, not
-  converging. On the RTL of `5216088` run top-20's detailed route reached one violation after
-  3 h 20 min and did not end. Next: find why the placer moves the victim search, or seed the
-  units' arrangement from a committed placement, then the full build to GDS and sign-off.
-- **Slice slews.** Run slice-12 meets setup (+9.8 ps) and hold (+5.5 ps) but leaves five pins
-  over 320 ps (worst 329.6 ps), nets of about 71 um from port registers at the pin edge that
-  the global-route stage's repair left; next a buffer near each such flop, then `--record`.
+- **Top routing.** Anchoring the owner registers at the core's centre took the nets across the
+  second spill memory's column from 2,032 to 1,288 and both global routes to no overflow (trial
+  top-32, slice early views). Runs top-22 to top-30 without it left at best 1,292 overflowed
+  edges. The trial's detailed route left 59,757 violations after its first pass and was stopped,
+  so its convergence within 90 minutes is not known. Next: the full build on the final slice
+  views, routed to its end, then sign-off.
+- **Slice slews and route.** Run slice-12 meets setup (+9.8 ps) and hold (+5.5 ps) but leaves
+  five pins over 320 ps (worst 329.6 ps). The global-route stage now buffers or upsizes the
+  drivers of such nets (slice-13: one pin left at 294.8 ps against 288 ps), but slice-13's
+  detailed route stood at one M3 spacing violation beside a supply via from its 15th pass and
+  had not ended. Next: the route mend in the ECO stage on that route, then sign-off with
+  `--record`.
 - **B0.** The slice's B0 ECO (run b0-01) passes frozen, equivalence and the B0 bench, and
-  leaves 16 route violations of its new nets, one short and 83.3% of mutants caught against
-  85%; the top's B0 trial exists only on run top-18's database and misses setup.
+  leaves 16 route violations of its new nets and one short; the route now frees the nets within
+  2 um of the changed pins, not yet run. The B0 slice's mutants stand at 29 of 30 with the new
+  bank-conflict phase (was 25). The top's B0 trial exists only on run top-18's database and
+  misses setup.
 - **Rebuild time.** One `make signoff` from a clean checkout has not been run. The top's route
   alone took over 3 h 20 min, so the whole rebuild does not yet fit the 5.5 hours aimed at.
 - **Top timing.** On run top-18's unfinished route signoff reads -101.2 ps, from
@@ -202,6 +207,13 @@ Open, with the work that comes next:
   - A lane memory's read enable held high: it adds reads whose data a later read replaces
     before the staging takes it.
 - **Weaknesses found.**
+  - On the B0 slice's bench one drawn mutant survives: port 0's buffer compare stuck at 1,
+    which only holds a read back longer while any entry is buffered. Only a bound on the read's
+    latency, which the specification does not give, would show it. The deferral for a return
+    still in a slice's input register cannot be reached from the top's ports, since a read comes
+    at least three cycles after the line's last dispatch.
+  - The owner registers' anchor is a fixed point in the core (138, 125 um) chosen from one
+    trial's cut counts on the slice's early views, not from the final views.
   - Spare clusters are placed after global placement, while the strip's partial blockages are
     still in the database, and the spare script moves a site that falls on any blockage to the
     nearest cell, so the clusters above the slices' pin edges sit where the strip's cells are
