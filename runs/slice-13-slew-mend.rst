@@ -44,9 +44,11 @@ The route went down to one violation by its 15th pass and then stayed there:
 
 The net joins ``g_port[2].u_port.entry_line[4]_reg/QN`` to three loads in a cluster of port
 registers under the supply vias near the pin edge. Slice-12's route of the same netlist ended
-clean. The router's later passes ("stubborn tiles") ran 5 to over 30 minutes each, on a machine
-shared with a top route, so the route had not ended when this record was written. The ECO stage
-now mends such a route before its own steps (``flow/common/route_mend_nets.tcl``), which is not
-yet run on this database.
+clean. The router's later passes ("stubborn tiles") ran 5 to over 30 minutes each, partly on a
+machine shared with a top route. After 4 h 15 min, in its 46th pass, the route still read the
+one violation, and it was stopped at the session's end without writing a database. The ECO
+stage now mends such a route before its own steps (``flow/common/route_mend_nets.tcl``), which
+has not yet run on a routed database. A cap on the route's passes would let the mend take over
+sooner; the number is to be set from the next route's convergence.
 
 Not run in this record: the ECO, the views, sign-off and the B0 ECO on this database.
