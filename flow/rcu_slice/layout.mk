@@ -24,5 +24,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 export SLICE_MAX_FANOUT = 32
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route_slews.tcl
 
+# detailed routing
+# Run slice-13's route reached one violation by its 15th pass and held it past the 46th, over 4 h
+# at up to 30 minutes a pass. The route stops after 25 passes, and the ECO stage mends what is
+# left by routing those nets again with every other wire held.
+export DETAILED_ROUTE_END_ITERATION = 24
+
 # finishing
 export GDS_ALLOW_EMPTY = fake.*
