@@ -139,7 +139,7 @@ Open, with the work that comes next:
   five pins over 320 ps (worst 329.6 ps). The global-route stage now buffers or upsizes the
   drivers of such nets (slice-13: one pin left at 294.8 ps against 288 ps), but slice-13's
   detailed route stood at one M3 spacing violation beside a supply via from its 15th pass and
-  had not ended. Next: the route mend in the ECO stage on that route, then sign-off with
+  had not ended. The route now stops after 25 passes. Next: the route mend in the ECO stage, then sign-off with
   `--record`.
 - **B0.** The slice's B0 ECO (run b0-01) passes frozen, equivalence and the B0 bench, and
   leaves 16 route violations of its new nets and one short; the route now frees the nets within
