@@ -100,22 +100,12 @@ top-scan-sim: top-final slice-final
 	  --block rcu_slice:$(SLICE_RESULTS)/6_final.v:$(SLICE_BUILD)/reports/scan_chains.txt \
 	  --model tb/macros/fakeregfile_128x64.v
 
-# Hand-off views of each level for chip integration: GDS, abstract LEF, Liberty at SS, TT and
-# FF, netlist, parasitics and the constraints of both modes.
+# Hand-off views of each level and revision for chip integration (scripts/handoff.sh): GDS,
+# abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, the constraints of both modes and the
+# recorded pin order.
 HANDOFF = build/handoff
-handoff: slice-final slice-views top-final top-views
-	mkdir -p $(HANDOFF)/rcu_slice $(HANDOFF)/cabinet_rcu
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/rcu_slice/rcu_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/rcu_slice/rcu_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/rcu_slice/rcu_slice.spef
-	cp $(SLICE_VIEWS)/rcu_slice.lef $(SLICE_VIEWS)/rcu_slice_*.lib $(HANDOFF)/rcu_slice/
-	cp flow/rcu_slice/func.sdc $(HANDOFF)/rcu_slice/rcu_slice_func.sdc
-	cp flow/rcu_slice/shift.sdc $(HANDOFF)/rcu_slice/rcu_slice_shift.sdc
-	cp flow/rcu_slice/pin_order.txt $(HANDOFF)/rcu_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/cabinet_rcu/cabinet_rcu.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/cabinet_rcu/cabinet_rcu.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/cabinet_rcu/cabinet_rcu.spef
-	cp $(TOP_VIEWS)/cabinet_rcu.lef $(TOP_VIEWS)/cabinet_rcu_*.lib $(HANDOFF)/cabinet_rcu/
-	cp flow/cabinet_rcu/func.sdc $(HANDOFF)/cabinet_rcu/cabinet_rcu_func.sdc
-	cp flow/cabinet_rcu/shift.sdc $(HANDOFF)/cabinet_rcu/cabinet_rcu_shift.sdc
-	cp flow/cabinet_rcu/pin_order.txt $(HANDOFF)/cabinet_rcu/
+handoff: slice-views top-views b0-slice-views b0-top-views
+	scripts/handoff.sh rcu_slice A0 $(SLICE_RESULTS) $(SLICE_VIEWS) flow/rcu_slice $(HANDOFF)/A0/rcu_slice
+	scripts/handoff.sh cabinet_rcu A0 $(TOP_RESULTS) $(TOP_VIEWS) flow/cabinet_rcu $(HANDOFF)/A0/cabinet_rcu
+	scripts/handoff.sh rcu_slice B0 $(B0_SLICE_RESULTS) $(B0_SLICE_VIEWS) flow/rcu_slice $(HANDOFF)/B0/rcu_slice
+	scripts/handoff.sh cabinet_rcu B0 $(B0_TOP_RESULTS) $(B0_TOP_VIEWS) flow/cabinet_rcu $(HANDOFF)/B0/cabinet_rcu

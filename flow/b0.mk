@@ -123,6 +123,17 @@ b0-top-steps:
 	  run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=7_b0_eco
 	$(B0_TOP_BACKEND_ORFS) do-finish do-gds
 
+# Views of the B0 top, one corner a session, from the functional SDC, as for A0 (flow/top.mk).
+.PHONY: b0-top-views
+b0-top-views: b0-top-final
+	for corner in SS TT FF; do \
+	  $(STAGE) $(B0_TOP_KEYS)/views_$$corner.key $(B0_TOP_VIEWS)/cabinet_rcu_$$corner.lib \
+	    $(B0_TOP_KEYS)/final.key $(TOP_BACKEND_SETTINGS) flow/cabinet_rcu/func.sdc \
+	    flow/common/abstract.tcl -- \
+	    $(B0_TOP_BACKEND_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    ABSTRACT_CORNER=$$corner VIEWS_DIR=$(B0_TOP_VIEWS) FLOW_SDC_FILE=flow/cabinet_rcu/func.sdc || exit 1; \
+	done
+
 b0-top-timing:
 	$(B0_TOP_BACKEND_ORFS) B0_NETS='u_alloc.g_b0*enable' run RUN_SCRIPT=flow/b0/timing.tcl \
 	  RUN_LOG_NAME_STEM=7_b0_timing
