@@ -104,17 +104,18 @@ slice-eco: slice-final
 	    cp $(SLICE_KEYS)/route.key $(SLICE_KEYS)/routed.key; }
 	$(STAGE) $(SLICE_KEYS)/eco.key $(SLICE_RESULTS)/6_final.gds \
 	  $(SLICE_KEYS)/routed.key $(SLICE_LAYOUT_SETTINGS) flow/common/eco_extract.tcl \
-	  flow/b0/eco.tcl flow/common/route_mend_nets.tcl ROUTE_MEND_HALO_UM=$(ROUTE_MEND_HALO_UM) \
+	  flow/common/route_mend.tcl flow/common/route_mend_nets.tcl ROUTE_MEND_HALO_UM=$(ROUTE_MEND_HALO_UM) \
 	  flow/rcu_slice/eco_memory_clock.tcl flow/common/eco_setup.tcl flow/common/eco.tcl $(SLICE_ECO) -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk slice-eco-steps
 
-# A route that ended with violations is mended first: their nets, and those within
-# ROUTE_MEND_HALO_UM of them, are routed again with every other wire held (flow/b0/eco.tcl).
-ROUTE_MEND_HALO_UM = 2.0
+# A route that ended with violations is mended first: their nets, and those with wires within
+# ROUTE_MEND_HALO_UM of their boxes, are routed again among the other wires
+# (flow/common/route_mend.tcl). Run slice-14's mend at 2 um freed 350 nets in the slice's densest
+# corner for one violation, and read 269 violations after eight passes.
+ROUTE_MEND_HALO_UM = 0.5
 slice-eco-steps:
 	if grep -q "violation type" $(SLICE_BUILD)/reports/5_route_drc.rpt; then \
-	  $(SLICE_LAYOUT_ORFS) ECO_ROUTE_MEND=1 B0_EDITS=flow/common/route_mend_nets.tcl \
-	    B0_FREE_HALO_UM=$(ROUTE_MEND_HALO_UM) run RUN_SCRIPT=flow/b0/eco.tcl \
+	  $(SLICE_LAYOUT_ORFS) ROUTE_MEND_HALO_UM=$(ROUTE_MEND_HALO_UM) run RUN_SCRIPT=flow/common/route_mend.tcl \
 	    RUN_LOG_NAME_STEM=7_0_route_mend; \
 	else cp $(SLICE_RESULTS)/5_routed.odb $(SLICE_RESULTS)/5_mended.odb; fi
 	$(SLICE_LAYOUT_ORFS) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=7_1_eco_extract

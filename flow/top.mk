@@ -139,14 +139,13 @@ top-eco: top-route
 	    cp $(TOP_KEYS)/route.key $(TOP_KEYS)/routed.key; }
 	$(STAGE) $(TOP_KEYS)/eco.key $(TOP_RESULTS)/5_route.odb \
 	  $(TOP_KEYS)/routed.key $(TOP_BACKEND_SETTINGS) flow/common/eco_extract.tcl \
-	  flow/b0/eco.tcl flow/common/route_mend_nets.tcl ROUTE_MEND_HALO_UM=$(ROUTE_MEND_HALO_UM) \
+	  flow/common/route_mend.tcl flow/common/route_mend_nets.tcl ROUTE_MEND_HALO_UM=$(ROUTE_MEND_HALO_UM) \
 	  flow/common/eco_setup.tcl flow/common/eco.tcl $(TOP_ECO) -- \
 	  $(MAKE) --no-print-directory -f flow/top.mk top-eco-steps
 
 top-eco-steps:
 	if grep -q "violation type" $(TOP_BUILD)/reports/5_route_drc.rpt; then \
-	  $(TOP_BACKEND_ORFS) ECO_ROUTE_MEND=1 B0_EDITS=flow/common/route_mend_nets.tcl \
-	    B0_FREE_HALO_UM=$(ROUTE_MEND_HALO_UM) run RUN_SCRIPT=flow/b0/eco.tcl \
+	  $(TOP_BACKEND_ORFS) ROUTE_MEND_HALO_UM=$(ROUTE_MEND_HALO_UM) run RUN_SCRIPT=flow/common/route_mend.tcl \
 	    RUN_LOG_NAME_STEM=7_0_route_mend; \
 	else cp $(TOP_RESULTS)/5_routed.odb $(TOP_RESULTS)/5_mended.odb; fi
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=7_1_eco_extract

@@ -1,7 +1,9 @@
 # B0 on the routed A0 database: the level's edits (B0_EDITS) on spare cells and metal, then a
 # route of the nets whose pins changed. Every other wire stays as it is, and no cell moves.
 # With ECO_ROUTE_MEND set, the same route mends a level's own routed database instead: the edits
-# file names the nets of the detailed route's violations (flow/common/route_mend_nets.tcl).
+# file names the nets of the detailed route's violations (flow/common/route_mend_nets.tcl). The
+# flow's mend no longer uses it (run slice-14: the held wires left the freed nets no room), but
+# flow/common/route_mend.tcl, a plain incremental route.
 source $::env(SCRIPTS_DIR)/load.tcl
 set mend [expr {[info exists ::env(ECO_ROUTE_MEND)] && $::env(ECO_ROUTE_MEND) ne ""}]
 if {$mend} {
