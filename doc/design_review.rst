@@ -217,8 +217,12 @@ finding, the fix and the run that covers it.
        memory's column, since the victim search moved to the band's west end; runs top-22 to
        top-30 left at best 1,292 overflowed edges. Trial top-32, with the owner registers
        anchored at the core's centre, cut the nets across that column from 2,032 to 1,288 and
-       routed globally without overflow; its detailed route left 59,757 violations after the
-       first pass and was stopped.
+       routed globally without overflow; its detailed route left 59,757, 31,022 and 29,470
+       violations after its first three passes, 72% of the last in a zone south-west of the
+       anchors whose rows were 78 to 81% full. Trial top-33 held that zone at 55% in global
+       placement with smaller clock buffers: the cells moved west and east, and the route
+       stage's global route did not end within 60 extra iterations, so both changes were taken
+       out again (``runs/top-32-33-centre-zone.rst``). Open.
    * - CR-2
      - ``make signoff`` from a clean checkout does not fit a session while the top's route takes
        longer than one.
@@ -264,7 +268,9 @@ finding, the fix and the run that covers it.
        off. Run slice-12 on the same clusters meets setup (+9.8 ps) and hold (+5.5 ps) and
        leaves five slews over 320 ps (worst 329.6 ps). Run slice-13 mends them on global-route
        wires (one pin left at 294.8 ps against 288 ps), but its detailed route stood at one
-       violation and had not ended; open.
+       violation and had not ended. Run slice-14 capped the route at 25 passes (the same one
+       violation) and mended it in the ECO stage; the mend had not ended clean when the
+       session closed; open.
    * - CR-8
      - The top's drop passes by 0.02% (1.98% against 2.0%) on a route with supply shorts.
      - medium

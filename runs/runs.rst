@@ -487,3 +487,26 @@ wires. Records of the runs are beside this table.
      - top-32: 0 at placement, 0 after the tree
      - top-32: 59,757 after the first pass, then stopped
      - -
+   * - slice-14
+     - ``rcu_slice``
+     - ``510907f``
+     - detailed route capped at 25 passes, one violation left; route mends on it
+       (``runs/slice-14-route-mend.rst``)
+     - -
+     - -
+     - -
+     - 0, 0
+     - route 1; mends 2,468 (held, stopped), 269 (2 um, stopped), 0.5 um running
+     - -
+   * - top-32 (route), top-33
+     - ``cabinet_rcu``
+     - ``23799fe``
+     - top-32's route to its third pass; top-33 (zone beside the anchors held down, smaller
+       clock buffers) to the route stage's global route, both on the slice's early views
+       (``runs/top-32-33-centre-zone.rst``)
+     - top-33: -47.0 after the tree
+     - -
+     - -
+     - top-33: not ended after 60 extra iterations
+     - top-32: 59,757, 31,022, 29,470; 72% of the last beside the anchors
+     - -

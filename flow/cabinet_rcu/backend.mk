@@ -23,11 +23,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BRANCH_REACH = 1000
 export CTS_GATE_EARLY_PS = 15
 export CTS_DELAY_BUFFER = BUFx16f_ASAP7_75t_L
-# Left to choose, the tree builder took BUFx24 alone, for gated branches of two to seven sinks
-# too: in trial top-32, 278 of them stood among the line table's clock gates, a sixth of the
-# rows' area where that route left most of its violations. With smaller buffers in the list it
-# can size those branches down.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export FLOW_SDC_FILE = $(TOP_FLOW_DIR)/backend.sdc
 export HOLD_SLACK_MARGIN = 10
 # Endpoints that repair leaves short of hold take buffers of their own after the tree and after

@@ -19,11 +19,3 @@ foreach x $top(slice_x) {
   set_global_routing_region_adjustment $region -layer M4 -adjustment 0.35
   set_global_routing_region_adjustment $region -layer M5 -adjustment 0.50
 }
-# The zone beside the line table's owner registers (HOT_ZONE_UM, layout.mk), where trial top-32's
-# route left most of its violations on M2 to M4 with no overflow at global route.
-if {[info exists ::env(HOT_ZONE_UM)] && $::env(HOT_ZONE_UM) ne ""} {
-  set zone $::env(HOT_ZONE_UM)
-  set_global_routing_region_adjustment $zone -layer M2 -adjustment 0.40
-  set_global_routing_region_adjustment $zone -layer M3 -adjustment 0.40
-  set_global_routing_region_adjustment $zone -layer M4 -adjustment 0.30
-}

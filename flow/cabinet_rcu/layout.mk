@@ -89,13 +89,6 @@ export ANCHOR_USE = 0.5
 export ANCHOR_CENTRE_UM = 138 125
 export STRIP_UM = 24
 export STRIP_DENSITIES = 50 70
-# Trial top-32's route, with the owner registers anchored, left the strip clean, and 72% of the
-# violations after its third pass in a zone south-west of the anchors (x 95 to 155 um, y 105 to
-# 140 um), whose rows were 78 to 81% full of the line table's compares, clock gates and clock
-# buffers. Global placement keeps that zone at HOT_ZONE_DENSITY percent (strip.tcl), and global
-# route keeps more of M2 to M4 in reserve there (global_route.tcl).
-export HOT_ZONE_UM = 95 105.54 155 140
-export HOT_ZONE_DENSITY = 55
 # Setup repair by sizing, pin swaps and Vt swaps once the resizer has mended slews and loads
 # (place_repair.tcl): from -105.0 ps to -4.0 ps in 22 s on a trial of this netlist's placement.
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl

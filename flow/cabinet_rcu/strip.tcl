@@ -32,14 +32,4 @@ foreach density $::env(STRIP_DENSITIES) {
   set bottom $top_edge
 }
 
-# the zone beside the anchors where trial top-32's route left most of its violations (layout.mk)
-if {[info exists ::env(HOT_ZONE_UM)] && $::env(HOT_ZONE_UM) ne ""} {
-  lassign $::env(HOT_ZONE_UM) zx0 zy0 zx1 zy1
-  set blockage [odb::dbBlockage_create $block [expr {round($zx0 * $dbu)}] [expr {round($zy0 * $dbu)}] \
-    [expr {round($zx1 * $dbu)}] [expr {round($zy1 * $dbu)}]]
-  $blockage setMaxDensity $::env(HOT_ZONE_DENSITY)
-  utl::info FLW 993 [format "placement density at most %s%% in the zone from (%.2f, %.2f) to (%.2f, %.2f) um" \
-    $::env(HOT_ZONE_DENSITY) $zx0 $zy0 $zx1 $zy1]
-}
-
 source $::env(TOP_FLOW_DIR)/anchors.tcl

@@ -26,23 +26,30 @@ The top has no finished route on the current RTL (`23799fe`). Runs top-22 to top
 global route at the second spill memory's column, where the line table's owner registers had
 settled. With those 448 registers anchored at the core's centre through global placement
 (trial top-32, on the slice's early views, flow of `c48f055`), 1,288 nets cross that column
-instead of 2,032, and the placement-level and route-stage global routes end without overflow,
-the first on this RTL. Setup on the route stage's wires stands at -66.5 ps after repair. Its
-detailed route's first pass left 59,757 violations in 37 minutes and was stopped
-(`runs/top-31-owner-anchors.rst`). The top's sign-off figures still come from run top-18. The
-slices' views are read with their own derates (the early ones at 0.95 / 1.05).
+instead of 2,032, and both global routes end without overflow. Its detailed route read 59,757,
+31,022 and 29,470 violations after its first three passes: the strip above the slices is now
+clean, and 72% of the violations sit in a zone south-west of the anchors whose rows are 78 to
+81% full. Holding that zone at 55% in global placement, with smaller clock buffers allowed
+(trial top-33), moved the cells west and east, and the route stage's global route no longer
+ended, so both were taken out again (`runs/top-32-33-centre-zone.rst`). The top's sign-off
+figures still come from run top-18. The slices' views are read with their own derates (the
+early ones at 0.95 / 1.05).
 
-The slice's global-route stage now mends the nets that `repair_design` leaves over the slew
-limit (run slice-13: 10 pins over 288 ps before, 1 at 294.8 ps after). Slice-13's detailed
-route then stood at one M3 spacing violation from its 15th pass and had not ended when this
-status was written, so slice-10 stays the signed-off slice and slice-12's five slews stay
-open. A route that ends with violations is now mended in the ECO stage by routing their nets
-again with every other wire held, not yet run on a routed database. The B0 ECO (run b0-01, on
-slice-12) passed frozen, equivalence and the B0 bench but left 16 route violations. The B0 route
-now also reroutes the nets within 2 um of the changed pins, not yet run. A new bank-conflict
-phase of the bench raised the B0 slice's mutant score from 25 to 29 of 30. The top's B0 trial
-ran only on run top-18's database and misses setup through the claim gates. The build folder
-was lost with its machine again, so no B0 database and no top database on final views exists.
+The slice's global-route stage mends the nets that `repair_design` leaves over the slew limit
+(runs slice-13 and slice-14: 10 pins over 288 ps before, 1 at 294.8 ps after). Both detailed
+routes then stood at one M3 spacing violation near the pin edge. Slice-14's route is capped at
+25 passes, and the ECO stage mends what is left with a plain incremental route of the
+violation's nets and those near it (`flow/common/route_mend.tcl`). Its first mends, of 714 and
+350 nets, did not converge, and one of 59 nets was still running when this status was written
+(`runs/slice-14-route-mend.rst`), so slice-10 stays the signed-off slice and slice-12's five
+slews stay open. The B0 ECO (run b0-01, on slice-12) passed frozen, equivalence and the B0
+bench but left 16 route violations. The B0 route now also reroutes the nets within 2 um of the
+changed pins, not yet run. A bank-conflict phase of the bench raised the B0 slice's mutant
+score from 25 to 29 of 30. The top's B0 trial ran only on run top-18's database and misses
+setup through the claim gates. No B0 database and no top database on final views exists on the
+current build. `make handoff` now writes GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF,
+both modes' SDC and the pin order for both levels and both revisions (`scripts/handoff.sh`); it
+has not run, since no final database of either level exists here.
 
 The B0 condition nets now settle by the offer into the B0 gate in the synthesized top
 (commit `23799fe`), and integration notes for chip integration are in `doc/integration.rst`.
@@ -132,15 +139,20 @@ Open, with the work that comes next:
 - **Top routing.** Anchoring the owner registers at the core's centre took the nets across the
   second spill memory's column from 2,032 to 1,288 and both global routes to no overflow (trial
   top-32, slice early views). Runs top-22 to top-30 without it left at best 1,292 overflowed
-  edges. The trial's detailed route left 59,757 violations after its first pass and was stopped,
-  so its convergence within 90 minutes is not known. Next: the full build on the final slice
-  views, routed to its end, then sign-off.
+  edges. The trial's detailed route read 29,470 violations after its third pass, 72% of them in
+  a zone south-west of the anchors with rows 78 to 81% full; holding that zone down in global
+  placement (trial top-33) moved the crowding west and east and the route stage's global route
+  no longer ended. Next: the anchors' box at a lower use, so that the owner registers and their
+  compares spread over more rows, judged at placement by `scripts/density_map.tcl`, then the
+  full build on the final slice views.
 - **Slice slews and route.** Run slice-12 meets setup (+9.8 ps) and hold (+5.5 ps) but leaves
   five pins over 320 ps (worst 329.6 ps). The global-route stage now buffers or upsizes the
   drivers of such nets (slice-13: one pin left at 294.8 ps against 288 ps), but slice-13's
   detailed route stood at one M3 spacing violation beside a supply via from its 15th pass and
-  had not ended. The route now stops after 25 passes. Next: the route mend in the ECO stage, then sign-off with
-  `--record`.
+  had not ended. The route now stops after 25 passes (slice-14: the same one violation), and
+  the ECO stage mends it with a plain incremental route; mends of 714 and 350 nets did not
+  converge, and one of 59 nets had not ended (`runs/slice-14-route-mend.rst`). Next: the mend to
+  its end, then sign-off with `--record`.
 - **B0.** The slice's B0 ECO (run b0-01) passes frozen, equivalence and the B0 bench, and
   leaves 16 route violations of its new nets and one short; the route now frees the nets within
   2 um of the changed pins, not yet run. The B0 slice's mutants stand at 29 of 30 with the new
