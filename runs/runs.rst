@@ -510,3 +510,14 @@ wires. Records of the runs are beside this table.
      - top-33: not ended after 60 extra iterations
      - top-32: 59,757, 31,022, 29,470; 72% of the last beside the anchors
      - -
+   * - top-34
+     - ``cabinet_rcu``
+     - ``23799fe``
+     - placement with the anchors' box at a use of 0.3 (``runs/top-32-33-centre-zone.rst``),
+       slice early views
+     - +0.1 after the placement's repair
+     - 0.0
+     - -
+     - -
+     - -
+     - -

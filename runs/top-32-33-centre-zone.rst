@@ -61,3 +61,15 @@ the route stage's global route, which top-32 passed, no longer ends. The next at
 the zone's cells where they are and gives them room instead: the anchors' box at a lower use,
 so that the owner registers and their compares spread over more rows, judged first at
 placement by the density map.
+
+top-34: the anchors' box at a lower use (placement only)
+--------------------------------------------------------
+
+The flow of ``537bb59`` with ``ANCHOR_USE=0.3`` on make's command line (not committed), to
+placement: the 448 owner registers stand in 23.3 x 24.3 um instead of 18.1 x 17.3 um. At
+placement the densest bin of the zone south-west of the anchors (x 125 to 150 um, y 120 to
+130 um) reads 64% against top-32's 70%, and no bin of the band's middle is over 65%. Placed
+setup after the placement's repair reads +0.1 ps (top-32: -1.1 ps). In top-32 the zone went from
+70% at placement to 78 to 81% after the tree and hold repair, so the placement figure alone
+does not show whether the route would converge. The clock tree, global route and first passes
+of this trial had not run when this record was written.

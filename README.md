@@ -142,9 +142,10 @@ Open, with the work that comes next:
   edges. The trial's detailed route read 29,470 violations after its third pass, 72% of them in
   a zone south-west of the anchors with rows 78 to 81% full; holding that zone down in global
   placement (trial top-33) moved the crowding west and east and the route stage's global route
-  no longer ended. Next: the anchors' box at a lower use, so that the owner registers and their
-  compares spread over more rows, judged at placement by `scripts/density_map.tcl`, then the
-  full build on the final slice views.
+  no longer ended. The anchors' box at a use of 0.3 (trial top-34, placement only) took the
+  zone's densest bin from 70% to 64% at placement and placed at +0.1 ps. Next: that trial
+  through the tree and global route, where top-32's zone grew to 78 to 81% with clock and hold
+  buffers, then the full build on the final slice views.
 - **Slice slews and route.** Run slice-12 meets setup (+9.8 ps) and hold (+5.5 ps) but leaves
   five pins over 320 ps (worst 329.6 ps). The global-route stage now buffers or upsizes the
   drivers of such nets (slice-13: one pin left at 294.8 ps against 288 ps), but slice-13's
