@@ -66,7 +66,8 @@ SLICE_LAYOUT_SETTINGS = flow/rcu_slice/layout.mk flow/common/layer_rc.tcl
 slice-cts: slice-place
 	$(STAGE) $(SLICE_KEYS)/cts.key $(SLICE_RESULTS)/4_cts.odb \
 	  $(SLICE_KEYS)/place.key $(SLICE_LAYOUT_SETTINGS) flow/rcu_slice/func.sdc \
-	  flow/common/cts_detach.tcl flow/common/cts_post.tcl -- \
+	  flow/common/cts_detach.tcl flow/common/cts_post.tcl flow/rcu_slice/post_cts.tcl \
+	  flow/common/scan_reorder.tcl -- \
 	  $(SLICE_LAYOUT_ORFS) do-cts
 
 slice-grt: slice-cts
@@ -110,9 +111,10 @@ slice-eco: slice-final
 
 # A route that ended with violations is mended first: their nets, and those with wires within
 # ROUTE_MEND_HALO_UM of their boxes, are routed again among the other wires
-# (flow/common/route_mend.tcl). Run slice-14's mend at 2 um freed 350 nets in the slice's densest
-# corner for one violation, and read 269 violations after eight passes.
-ROUTE_MEND_HALO_UM = 0.5
+# (flow/common/route_mend.tcl). Run slice-14's mends of its one violation read 269 violations
+# after eight passes at 2 um (350 nets), 85 after eight at 0.5 um (59 nets), and 1 after seven at
+# 0 um, the violation's own net, which it then held (runs/slice-15-16-pin-edge.rst).
+ROUTE_MEND_HALO_UM = 0
 slice-eco-steps:
 	if grep -q "violation type" $(SLICE_BUILD)/reports/5_route_drc.rpt; then \
 	  $(SLICE_LAYOUT_ORFS) ROUTE_MEND_HALO_UM=$(ROUTE_MEND_HALO_UM) run RUN_SCRIPT=flow/common/route_mend.tcl \

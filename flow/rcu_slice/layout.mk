@@ -5,7 +5,7 @@ export LAYER_PARASITICS_FILE = $(PROJECT_FLOW)/common/layer_rc.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(PROJECT_FLOW)/common/cts_detach.tcl
-export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_post.tcl
+export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
 export CTS_DETACH_MASTERS = fakeregfile_64x64
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)

@@ -1,0 +1,61 @@
+slice-15 and slice-16: the crowded pin edge, and the supply via stacks
+=====================================================================
+
+Run slice-14's route and its mends stood at one violation in the slice's north-west corner
+(``runs/slice-14-route-mend.rst``). Both trials below start from its flow, at the pinned 12
+threads.
+
+What the corner holds
+---------------------
+
+``scripts/density_map.tcl`` on slice-14's databases, bins of 6 x 4 um: the rows of x 0 to
+36 um, y 64 to 80 um stood at 75 to 85% after placement and at 93 to 102% after the clock tree
+and hold repair. Counted in x 0 to 36 um, y 64 to 80 um after the tree (cell area in um2):
+
+.. code-block:: text
+
+   registers 795 (290.5), logic 1,023 (100.0), hold buffers 826 (60.2),
+   clock buffers 88 (30.4), dummy clock loads 60 (7.5), other buffers 441 (36.8)
+
+Of the slice's 1,281 chains of hold buffers, 894 end on a scan input fed by the flop before it
+and 308 begin at an input port. The top reorders its chains by clock net once the tree stands
+(``runs/top-scan-01-chain-order.rst``); the slice did not.
+
+The route mend of the one violation alone (``ROUTE_MEND_HALO_UM=0``, one net) read 212, 206,
+206, 12, 9, 9, 1 and then 1 in every later pass, about 40 in all, and was stopped. The violation's M3 jog, 13 nm from the pad, runs beside the M3 pad of a
+supply via stack (two or three cuts a level, 90 nm wide, off the routing tracks), one of which
+stands at every rail along each M5 strap.
+
+Trial: smaller clock buffers in the slice (tree only)
+-----------------------------------------------------
+
+With ``CTS_BUF_LIST`` = ``BUFx8`` on slice-14's placement, the corner's clock buffers took
+18.1 um2 instead of 30.4 um2, but hold repair put 1,096 buffers there instead of 826 (1,892 in
+the slice), so the corner held more cell area than before. Not taken for the slice.
+
+slice-15: a density limit along the pin edge and the chains reordered
+---------------------------------------------------------------------
+
+- A partial placement blockage over the 16 um along the north edge at 70% for global placement
+  (a trial hook, removed ahead of detailed placement, not kept): the strip read 53 to 68% after
+  placement, but the rows below it (y 56 to 64 um) rose to 68 to 95%.
+- ``flow/common/scan_reorder.tcl`` ahead of the tree's hold repair (``flow/rcu_slice/post_cts.tcl``):
+  1,240 changes of clock net along the four chains before, 239 after; 562 endpoints short of hold
+  after the tree instead of 1,223, and 1,057 hold buffers instead of 1,415.
+- After the tree the top 4 um of the corner read 87 to 99% again, with the input ports' hold
+  buffers under the pins. The global route ran its 30 extra iterations without ending, took the
+  double spacing off ``delaynet_10_clk`` and ran 13 more, and was stopped (slice-14 ended after
+  9).
+
+Outcome: the density limit is taken out again, since it moved the crowding south between the
+memories and global route no longer ended; the chain reorder stays.
+
+slice-16: single via stacks on the tracks, and the chains reordered
+-------------------------------------------------------------------
+
+``flow/rcu_slice/pdn.tcl`` joins the rails to the M5 straps with ``-max_columns 1 -ongrid
+{M3 M4}``: each stack's M3 pad is 28 nm wide on an M3 track (12.703 to 12.731 um at the
+violation's strap) instead of 90 nm off the tracks (12.677 to 12.767 um), and its M4 pad 84 nm
+instead of 120 nm. The last violation of slice-13 and slice-14 and all 16 of the B0 route's
+(run b0-01) were signal wires against those pads. Built from synthesis with the chain reorder
+and without the density limit.
