@@ -55,7 +55,24 @@ Top-34's placement (anchors' box at 0.3), then the clock stage with ``BUFx8``:
   at ``parts_waiting[2]_reg/D``).
 - The route stage's global route ended without overflow after 18 extra iterations (top-32:
   20).
-- The first detailed pass read 56,364 violations (top-32: 59,757).
+- The first detailed pass read 56,364 violations (top-32: 59,757), the second 26,871 (top-32:
+  31,022); the route was then stopped. The second pass's report, binned by
+  ``scripts/drc_regions.py`` in 25 x 10 um (24,591 boxes):
+
+  .. code-block:: text
+
+     y from        0     25     50     75    100    125    150    175    200    225    250
+        130        5    145    237    148    763    673    234     37     46     58     19
+        120       13     86    124    973   3041   1891    845     70     33     47     14
+        110        4     42    205   1723   4524   2024    892    178     80     50     20
+        100       36     35    162    381    695    334    246    103     75     68     24
+
+  17,569 of them (71%) lie in x 75 to 175 um, y 100 to 130 um. The registers there are the line
+  table's per-line state (``u_line_table``: 424 owner bits; complete, allocated, evicted and
+  reading, 55 to 60 each), 251 of the anchored ``owners_warp`` copies, 64 ``owners_slot`` bits
+  and 51 of ``u_alloc.victim_select``: every port's lookup, the allocator, the victim search and
+  the scheduler read that state, so their wires meet there. Largest classes: end-of-line
+  keep-out on M2 (4,781), M4 (2,583) and M3 (1,720), shorts on M2 (2,613), M3 spacing (2,436).
 
 Outcome: neither change is kept. The zone's clock buffers went from a sixth of its area to a
 twentieth and its rows from about 72% to about 61%, but the first pass barely moved, so the

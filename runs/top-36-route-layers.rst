@@ -24,3 +24,20 @@ Change
 ``flow/cabinet_rcu/global_route.tcl``: the reserve on M2 and M3 is 0.40, on M4 0.30 and on M5
 to M7 0.05, so that global route lifts the wires through crowded rows onto M5 to M7; the
 region adjustments over the slices' pin edges stay.
+
+Result
+------
+
+The route stage's global route (``make -f flow/top.mk top-route-grt``, from top-32's tree)
+ran its 30 extra iterations without ending, took the double spacing off ``clk``, ran 30 more,
+took it off ``clknet_0_clk``, and was stopped in the third round, after about 2 h 10 min;
+top-32 had ended without overflow after 20. No detailed pass ran.
+
+Where the violations stand was read meanwhile from trial top-35's second pass
+(``runs/top-34-35-clock-buffers.rst``): 71% of them in x 75 to 175 um, y 100 to 130 um, where
+the line table's per-line state and the anchored owner copies stand. So the band's lower layers
+there are short of room for the wires of that state itself, not only for wires that pass
+through: with a fifth less room on M2 to M4, global route could no longer place them.
+
+Outcome: the reserves go back to 0.25 on M2 and M3 and 0.10 on M4 to M7. The next attempt
+splits the hub itself, by where the readers of the line table stand, rather than the layers.
