@@ -222,7 +222,12 @@ finding, the fix and the run that covers it.
        anchors whose rows were 78 to 81% full. Trial top-33 held that zone at 55% in global
        placement with smaller clock buffers: the cells moved west and east, and the route
        stage's global route did not end within 60 extra iterations, so both changes were taken
-       out again (``runs/top-32-33-centre-zone.rst``). Open.
+       out again (``runs/top-32-33-centre-zone.rst``). Trial top-35 (anchors' box at a use of
+       0.3, tree built from ``BUFx8``) took the zone's rows from about 72% to 61%, and its first
+       two passes read 56,364 and 26,871, 71% of the latter around the line table's per-line
+       state (``runs/top-34-35-clock-buffers.rst``). Trial top-36 (0.40 of M2 and M3 and 0.30
+       of M4 in reserve) stopped global route from ending (``runs/top-36-route-layers.rst``).
+       None is kept. Open, with the hub of the line table's state as the cause to fix next.
    * - CR-2
      - ``make signoff`` from a clean checkout does not fit a session while the top's route takes
        longer than one.
@@ -269,8 +274,10 @@ finding, the fix and the run that covers it.
        leaves five slews over 320 ps (worst 329.6 ps). Run slice-13 mends them on global-route
        wires (one pin left at 294.8 ps against 288 ps), but its detailed route stood at one
        violation and had not ended. Run slice-14 capped the route at 25 passes (the same one
-       violation) and mended it in the ECO stage; the mend had not ended clean when the
-       session closed; open.
+       violation) and mended it in the ECO stage; a mend of that one net held one violation
+       for about 40 passes. Runs slice-15 (a density limit along the pin edge: global route did
+       not end) and slice-16 (single via stacks on the tracks: 841 violations after ten
+       passes) did not route clean either (``runs/slice-15-16-pin-edge.rst``); open.
    * - CR-8
      - The top's drop passes by 0.02% (1.98% against 2.0%) on a route with supply shorts.
      - medium

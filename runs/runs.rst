@@ -521,3 +521,47 @@ wires. Records of the runs are beside this table.
      - -
      - -
      - -
+   * - top-35
+     - ``cabinet_rcu``
+     - ``23799fe``
+     - top-34's placement, the tree built from ``BUFx8``, route stopped after two passes, slice
+       early views (``runs/top-34-35-clock-buffers.rst``); not kept
+     - -94.0 after the tree; -130.2 after the route stage's repair
+     - -2,917 after the tree
+     - +8.5 after the tree
+     - 0 after 18 extra iterations
+     - 56,364, 26,871; 71% of the last around the line table's state
+     - -
+   * - top-36
+     - ``cabinet_rcu``
+     - ``23799fe``
+     - top-32's tree, global route with 0.40 of M2 and M3, 0.30 of M4 and 0.05 of M5 to M7 in
+       reserve (``runs/top-36-route-layers.rst``); not kept
+     - -
+     - -
+     - -
+     - not ended after 60 extra iterations
+     - -
+     - -
+   * - slice-15
+     - ``rcu_slice``
+     - ``510907f``
+     - density at most 70% in the 16 um along the pin edge, chains reordered by clock net, to
+       global route (``runs/slice-15-16-pin-edge.rst``); not kept
+     - -
+     - -
+     - -
+     - not ended after 43 extra iterations
+     - -
+     - -
+   * - slice-16
+     - ``rcu_slice``
+     - ``510907f``
+     - supply via stacks of single vias on the tracks, chains reordered by clock net, detailed
+       route stopped (``runs/slice-15-16-pin-edge.rst``); the via stacks not kept
+     - +20.4 on global-route wires
+     - -
+     - +5.9 on global-route wires
+     - 0, 0
+     - 10,959, 4,433, 4,807, 2,103, 1,622, 1,521, 1,303, 1,186, 1,047, 841
+     - -

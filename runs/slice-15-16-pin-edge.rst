@@ -3,7 +3,11 @@ slice-15 and slice-16: the crowded pin edge, and the supply via stacks
 
 Run slice-14's route and its mends stood at one violation in the slice's north-west corner
 (``runs/slice-14-route-mend.rst``). Both trials below start from its flow, at the pinned 12
-threads.
+threads. Slice-15 ran on the flow of ``aa5f80f`` with its changes in the working copy (not
+committed), slice-16 on the flow of ``00823bc``. The counts of cells by kind in a window and the
+hold buffers' sources come from short scripts run by hand on the databases, which are not part
+of the repository; the density figures come from ``scripts/density_map.tcl`` and the violation
+bins from ``scripts/drc_regions.py``.
 
 What the corner holds
 ---------------------
@@ -59,3 +63,31 @@ violation's strap) instead of 90 nm off the tracks (12.677 to 12.767 um), and it
 instead of 120 nm. The last violation of slice-13 and slice-14 and all 16 of the B0 route's
 (run b0-01) were signal wires against those pads. Built from synthesis with the chain reorder
 and without the density limit.
+
+Result: the route converged more slowly than slice-14's, and was stopped in its eleventh pass:
+
+.. code-block:: text
+
+   slice-16: 10,959  4,433  4,807  2,103  1,622  1,521  1,303  1,186  1,047    841
+   slice-14: 11,547  4,279  3,914  1,154    658    551    501    393    345    228
+
+Its sixth pass's report (1,521 boxes) put 1,517 of them in x 0 to 20 um, y 70 to 80 um, the same
+corner, led by end-of-line keep-out on M4 (231), M5 (144) and M3 (123), shorts on M3 (137) and
+M3 spacing (118). The corner's rows were 95 to 101% full after the tree, as in slice-14.
+
+The corner's hold buffers after the tree, traced back through the hold buffers to their source
+and forward to their end (x 0 to 36 um, y 64 to 80 um):
+
+.. code-block:: text
+
+                                       slice-14   slice-16
+   from an input port or its buffer         361        685
+   scan input from the flop before it       462         61
+
+So the reorder took the scan inputs' hold buffers out of the corner, but more hold buffers for
+the port inputs stood there under the pins, and the corner was as full as before.
+
+Outcome: the single via stacks are taken out of ``flow/rcu_slice/pdn.tcl`` again. The chain
+reorder stays. The port inputs' hold buffers in the corner, from the 20 ps minimum input delay
+that the slice's constraints allow for the top's registers at its boundary, are the next
+cause to read.

@@ -3,7 +3,10 @@ top-34 and top-35: the anchors' box at a use of 0.3, and the tree built from BUF
 
 Both trials are on the slice's early views (``make -f flow/flow.mk slice-early-views``), RTL of
 ``23799fe``, at the pinned 12 threads, with ``ANCHOR_USE=0.3`` on make's command line. Nothing
-signed off reads them.
+signed off reads them. The tree-only trials, the counts of cells by kind in a window, the hold
+buffers' sources and the register names in a window below come from short scripts run by hand
+on the databases, which are not part of the repository; the density figures come from
+``scripts/density_map.tcl`` and the violation bins from ``scripts/drc_regions.py``.
 
 What the tree builder does with its buffer list
 -----------------------------------------------
@@ -35,7 +38,8 @@ in the flow) show why:
   placement parasitics), and 5% to 95% of them lie within 48 ps instead of 38 ps.
 
 Trial top-35 therefore set ``CTS_BUF_LIST`` to ``BUFx8_ASAP7_75t_L`` in
-``flow/cabinet_rcu/backend.mk``, on top-34's placement.
+``flow/cabinet_rcu/backend.mk`` (in the working copy of the flow of ``aa5f80f``, not committed),
+on top-34's placement.
 
 top-35: the flow with both changes
 ----------------------------------

@@ -30,7 +30,7 @@ Result
 
 The route stage's global route (``make -f flow/top.mk top-route-grt``, from top-32's tree)
 ran its 30 extra iterations without ending, took the double spacing off ``clk``, ran 30 more,
-took it off ``clknet_0_clk``, and was stopped in the third round, after about 2 h 10 min;
+took it off ``clknet_0_clk``, and was stopped in the third round, about 2 h 15 min after the stage started;
 top-32 had ended without overflow after 20. No detailed pass ran.
 
 Where the violations stand was read meanwhile from trial top-35's second pass

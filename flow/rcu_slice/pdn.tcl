@@ -14,12 +14,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.19
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
-# Each rail meets each M5 strap through a stack of single vias whose M3 and M4 pads stand on
-# the routing tracks. The stacks pdngen builds by default, with two or three cuts a level,
-# leave an M3 pad 90 nm wide off the tracks at every rail, 0.54 um apart along each strap, and
-# the last violation of runs slice-13 and slice-14, as well as all 16 of the B0 route's (run
-# b0-01), were signal wires against those pads.
-add_pdn_connect -grid core -layers {M2 M5} -max_columns 1 -ongrid {M3 M4}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # lane memories

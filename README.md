@@ -27,22 +27,43 @@ global route at the second spill memory's column, where the line table's owner r
 settled. With those 448 registers anchored at the core's centre through global placement
 (trial top-32, on the slice's early views, flow of `c48f055`), 1,288 nets cross that column
 instead of 2,032, and both global routes end without overflow. Its detailed route read 59,757,
-31,022 and 29,470 violations after its first three passes: the strip above the slices is now
-clean, and 72% of the violations sit in a zone south-west of the anchors whose rows are 78 to
-81% full. Holding that zone at 55% in global placement, with smaller clock buffers allowed
-(trial top-33), moved the cells west and east, and the route stage's global route no longer
-ended, so both were taken out again (`runs/top-32-33-centre-zone.rst`). The top's sign-off
-figures still come from run top-18. The slices' views are read with their own derates (the
-early ones at 0.95 / 1.05).
+31,022 and 29,470 violations after its first three passes. Three further attempts at the zone
+beside the anchors have missed (`runs/top-32-33-centre-zone.rst`,
+`runs/top-34-35-clock-buffers.rst`, `runs/top-36-route-layers.rst`):
+
+- Holding the zone at 55% (top-33) moved the cells west and east, and the route stage's global
+  route no longer ended.
+- Giving the anchors more rows and building the tree from `BUFx8` (top-35) took the zone's rows
+  from about 72% to 61%. The first two passes still read 56,364 and 26,871, and setup at the
+  clock gates' enables fell to -130.2 ps.
+- A fifth less global-route room on M2 to M4 (top-36) stopped global route from ending.
+
+Top-35's second pass puts 71% of its violations around the line table's per-line state and the
+anchored owner copies, which every port's lookup, the allocator, the victim search and the
+scheduler read. None of these changes is kept. The next attempt splits that hub by where its
+readers stand. The tree builder also turned out to take only the largest buffer of its list,
+so top-33's list had built the same tree as top-32. The top's sign-off figures still come from
+run top-18. The slices' views are read with their own derates (the early ones at 0.95 / 1.05).
 
 The slice's global-route stage mends the nets that `repair_design` leaves over the slew limit
-(runs slice-13 and slice-14: 10 pins over 288 ps before, 1 at 294.8 ps after). Both detailed
-routes then stood at one M3 spacing violation near the pin edge. Slice-14's route is capped at
-25 passes, and the ECO stage mends what is left with a plain incremental route of the
-violation's nets and those near it (`flow/common/route_mend.tcl`). Its first mends, of 714 and
-350 nets, did not converge, and one of 59 nets was still running when this status was written
-(`runs/slice-14-route-mend.rst`), so slice-10 stays the signed-off slice and slice-12's five
-slews stay open. The B0 ECO (run b0-01, on slice-12) passed frozen, equivalence and the B0
+(runs slice-13, slice-14 and slice-16: none left over 288 ps on slice-16). No detailed route
+of the current flow has ended clean, and the attempts are in `runs/slice-14-route-mend.rst` and
+`runs/slice-15-16-pin-edge.rst`:
+
+- Slice-14 stood at one M3 spacing violation beside a supply via stack in the north-west
+  corner of the pin edge. That corner's rows are 93 to 102% full after the tree and hold
+  repair. A route mend of that one net reached one violation again and held it for about 40
+  passes.
+- A density limit along the pin edge (slice-15) moved the crowding south between the memories,
+  and global route did not end.
+- Via stacks of single vias on the tracks (slice-16) converged more slowly: 841 violations
+  after ten passes, nearly all in that corner. They were taken out again.
+
+The flow keeps slice-16's other change: the chains are reordered by clock net ahead of hold
+repair, as at the top (1,269 clock-net changes to 230, hold buffers 1,415 to 926). Slice-10
+stays the signed-off slice, and slice-12's five slews stay open.
+
+The B0 ECO (run b0-01, on slice-12) passed frozen, equivalence and the B0
 bench but left 16 route violations. The B0 route now also reroutes the nets within 2 um of the
 changed pins, not yet run. A bank-conflict phase of the bench raised the B0 slice's mutant
 score from 25 to 29 of 30. The top's B0 trial ran only on run top-18's database and misses
@@ -70,7 +91,10 @@ from `signoff run signoff/cabinet_rcu.toml --only design,bench,coverage,mutants`
 since) on the flow of `fb09c96`, and the top's sign-off figures from run top-18 (RTL of
 `faf5bd6`, flow of `342430a` and `7a6c54c`). Runs top-20 and top-21 are on the flow of `7b9898c`
 and `5f01618` with the RTL of `5216088` and of `23799fe`. Run slice-12 rebuilt the slice on the flow of `bf245ab`
-and missed only five slews and the record.
+and missed only five slews and the record. Trials top-35 (flow of `aa5f80f`, with the anchors' use on make's
+command line and the tree's buffer list in its working copy, not committed), top-36 (flow of `8d6c8e8`) and slice-16 (flow of
+`00823bc`) ran on the RTL of `23799fe`; none of their changes but slice-16's chain reorder is
+kept, and none is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -139,21 +163,23 @@ Open, with the work that comes next:
 - **Top routing.** Anchoring the owner registers at the core's centre took the nets across the
   second spill memory's column from 2,032 to 1,288 and both global routes to no overflow (trial
   top-32, slice early views). Runs top-22 to top-30 without it left at best 1,292 overflowed
-  edges. The trial's detailed route read 29,470 violations after its third pass, 72% of them in
-  a zone south-west of the anchors with rows 78 to 81% full; holding that zone down in global
-  placement (trial top-33) moved the crowding west and east and the route stage's global route
-  no longer ended. The anchors' box at a use of 0.3 (trial top-34, placement only) took the
-  zone's densest bin from 70% to 64% at placement and placed at +0.1 ps. Next: that trial
-  through the tree and global route, where top-32's zone grew to 78 to 81% with clock and hold
-  buffers, then the full build on the final slice views.
+  edges. The trial's detailed route read 29,470 violations after its third pass. Three attempts
+  at the zone beside the anchors missed: holding it down (top-33), more rows for the anchors with
+  a `BUFx8` tree (top-35: 56,364 and 26,871 after the first two passes), and less global-route
+  room on M2 to M4 (top-36, global route did not end). The best figure is top-35's 26,871 after
+  the second pass. What limits it: 71% of those violations lie around the line table's
+  per-line state, which every port's lookup, the allocator, the victim search and the scheduler
+  read. Next: split that state's placement by where its readers stand, judged at the first
+  pass, then the full build on the final slice views.
 - **Slice slews and route.** Run slice-12 meets setup (+9.8 ps) and hold (+5.5 ps) but leaves
   five pins over 320 ps (worst 329.6 ps). The global-route stage now buffers or upsizes the
-  drivers of such nets (slice-13: one pin left at 294.8 ps against 288 ps), but slice-13's
-  detailed route stood at one M3 spacing violation beside a supply via from its 15th pass and
-  had not ended. The route now stops after 25 passes (slice-14: the same one violation), and
-  the ECO stage mends it with a plain incremental route; mends of 714 and 350 nets did not
-  converge, and one of 59 nets had not ended (`runs/slice-14-route-mend.rst`). Next: the mend to
-  its end, then sign-off with `--record`.
+  drivers of such nets (none left over 288 ps on slice-16). No detailed route of the current
+  flow has ended clean. Slice-14 stood at one violation, and a mend of its one net held one
+  violation for about 40 passes. A pin-edge density limit (slice-15) and single via stacks
+  (slice-16: 841 after ten passes) did not help. All of them stand in the north-west corner of
+  the pin edge, whose rows are 93 to 102% full after the tree and hold repair, with 755 to 826
+  hold buffers there. Next: the port inputs' hold buffers, which sit under the pins, and the
+  corner's share of the port registers, then sign-off with `--record`.
 - **B0.** The slice's B0 ECO (run b0-01) passes frozen, equivalence and the B0 bench, and
   leaves 16 route violations of its new nets and one short; the route now frees the nets within
   2 um of the changed pins, not yet run. The B0 slice's mutants stand at 29 of 30 with the new
