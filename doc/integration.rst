@@ -382,13 +382,13 @@ inside the block. They matter to integration only where the slice views are used
      - Input delay, max / min (ps)
      - Output delay, max / min (ps)
    * - ``dsp_valid``, ``dsp_lane``, ``dsp_line``, ``dsp_record``
-     - 450 / 20
+     - 450 / 40
      -
    * - ``dsp_hold``
      -
      - 600 / 0
    * - ``rd_valid``, ``rd_line``, ``beat_valid``, ``beat_odd``
-     - 450 / 20
+     - 450 / 40
      -
    * - ``rd_staged``
      -
@@ -403,8 +403,9 @@ inside the block. They matter to integration only where the slice views are used
      - 300 / 20
      - 300 / 0
 
-In the shift mode of the slice the inputs have 2.0 ns (minimum 20 ps) and the outputs 2.0 ns
-(minimum 0) against ``clk`` at 10 ns.
+In the shift mode of the slice the inputs have 2.0 ns (minimum 40 ps for the dispatch, read and
+beat inputs, 20 ps for ``rst_n`` and ``scan_in``) and the outputs 2.0 ns (minimum 0) against
+``clk`` at 10 ns.
 
 Power
 -----

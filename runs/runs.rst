@@ -565,3 +565,14 @@ wires. Records of the runs are beside this table.
      - 0, 0
      - 10,959, 4,433, 4,807, 2,103, 1,622, 1,521, 1,303, 1,186, 1,047, 841
      - -
+   * - slice-17
+     - ``rcu_slice``
+     - ``510907f``
+     - chains reordered, minimum input delay 40 ps on the dispatch, read and beat inputs, to the
+       tree; route running (``runs/slice-15-16-pin-edge.rst``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -91,3 +91,33 @@ Outcome: the single via stacks are taken out of ``flow/rcu_slice/pdn.tcl`` again
 reorder stays. The port inputs' hold buffers in the corner, from the 20 ps minimum input delay
 that the slice's constraints allow for the top's registers at its boundary, are the next
 cause to read.
+
+slice-17: the port inputs' minimum delay at 40 ps
+-------------------------------------------------
+
+The slice's constraints let the top's boundary registers hold the dispatch, read and beat
+inputs for only 20 ps after the clock, so the slice padded each such input under its pins. The
+top reaches those pins from registers whose own clock-to-output delay exceeds 20 ps, and its
+hold repair, which reads the slice's views, pads any path that is shorter in the top's band,
+whose strip above the slices is held at 50 and 70% (``flow/cabinet_rcu/strip.tcl``). So
+``flow/rcu_slice/func.sdc`` and ``shift.sdc`` set 40 ps for those inputs (20 ps stays for
+``rst_n`` and ``scan_in``), with the port budgets of ``signoff/rcu_slice.toml`` and
+``signoff/rcu_slice_b0.toml`` and the table in ``doc/integration.rst`` to match; the chain
+reorder stays, and the supply grid is slice-14's.
+
+After the tree (same placement and tree as slice-14: port registers at a mean of 307.1 ps,
+-18.0 to +12.6 ps of it after balancing):
+
+.. code-block:: text
+
+                                       slice-14   slice-17
+   endpoints short of hold                1,223        219
+   hold buffers in the slice              1,415        244
+   corner: from an input port               361         74
+   corner: scan input from the flop before  462         70
+
+The corner's rows (bins of 6 x 4 um, x 0 to 36 um, y 64 to 80 um) read 73 to 101% after the
+tree, most of them 79 to 93%, against 93 to 102%. The early sign-off on its placement passes
+the constraint and port-budget checks (``signoff run signoff/rcu_slice.toml --early``). Its
+global and detailed route were running when this record was written; the route's outcome and
+the top's hold on the slice's new views are not yet known.

@@ -45,19 +45,19 @@ load_ff = 4.0
 [[timing.port]]
 name = "dsp_*"
 modes = ["func"]
-input_ns = [0.02, 0.45]
+input_ns = [0.04, 0.45]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "rd_*"
 modes = ["func"]
-input_ns = [0.02, 0.45]
+input_ns = [0.04, 0.45]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "beat_*"
 modes = ["func"]
-input_ns = [0.02, 0.45]
+input_ns = [0.04, 0.45]
 output_ns = [0.0, 0.3]
 
 [[timing.port]]
@@ -74,5 +74,16 @@ output_ns = [0.0, 0.3]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.02, 2.0]
+input_ns = [0.04, 2.0]
 output_ns = [0.0, 2.0]
+
+# the reset and the chains keep 20 ps in the shift mode too
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.02, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.02, 2.0]

@@ -29,17 +29,22 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
 set_load 4.0 [all_outputs]
 
 set outside [at_mean_arrival clk]
+# The top's registers at the slice's edge hold the dispatch, read and beat inputs for at least
+# 40 ps after the clock, the top's own hold repair making up the rest (run slice-17). At 20 ps,
+# the slice padded those inputs under its pins with 361 to 685 hold buffers in the pin edge's
+# crowded north-west corner, whose rows stood at 93 to 102% after the tree (runs slice-14 and
+# slice-16).
 
 # dispatch, from the top's dispatch registers along the band
 set_input_delay {*}$outside -max 450 [get_ports {dsp_valid* dsp_lane* dsp_line* dsp_record*}]
-set_input_delay {*}$outside -min 20 [get_ports {dsp_valid* dsp_lane* dsp_line* dsp_record*}]
+set_input_delay {*}$outside -min 40 [get_ports {dsp_valid* dsp_lane* dsp_line* dsp_record*}]
 # the top ORs the four slices' holds into its dispatch and allocation stall
 set_output_delay {*}$outside -max 600 [get_ports dsp_hold*]
 set_output_delay {*}$outside -min 0 [get_ports dsp_hold*]
 
 # read and beat commands, from the top's scheduler
 set_input_delay {*}$outside -max 450 [get_ports {rd_valid rd_line* beat_valid beat_odd}]
-set_input_delay {*}$outside -min 20 [get_ports {rd_valid rd_line* beat_valid beat_odd}]
+set_input_delay {*}$outside -min 40 [get_ports {rd_valid rd_line* beat_valid beat_odd}]
 # the scheduler waits for all four slices' rd_staged
 set_output_delay {*}$outside -max 550 [get_ports rd_staged]
 set_output_delay {*}$outside -min 0 [get_ports rd_staged]

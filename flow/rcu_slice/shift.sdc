@@ -35,7 +35,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # functional ports hold still during shift, but keep a bound
 set functional_inputs [get_ports {dsp_valid* dsp_lane* dsp_line* dsp_record* rd_valid rd_line* beat_valid beat_odd rst_n}]
 set_input_delay {*}$outside -max 2000 $functional_inputs
-set_input_delay {*}$outside -min 20 $functional_inputs
+# the same 40 ps as in the functional mode (func.sdc), 20 ps for the reset
+set_input_delay {*}$outside -min 40 [get_ports {dsp_valid* dsp_lane* dsp_line* dsp_record* rd_valid rd_line* beat_valid beat_odd}]
+set_input_delay {*}$outside -min 20 [get_ports rst_n]
 set functional_outputs [get_ports {dsp_hold* rd_staged beat_data* beat_lanes*}]
 set_output_delay {*}$outside -max 2000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

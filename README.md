@@ -60,8 +60,12 @@ of the current flow has ended clean, and the attempts are in `runs/slice-14-rout
   after ten passes, nearly all in that corner. They were taken out again.
 
 The flow keeps slice-16's other change: the chains are reordered by clock net ahead of hold
-repair, as at the top (1,269 clock-net changes to 230, hold buffers 1,415 to 926). Slice-10
-stays the signed-off slice, and slice-12's five slews stay open.
+repair, as at the top (1,269 clock-net changes to 230, hold buffers 1,415 to 926). Trial
+slice-17 also lets the top's boundary registers hold the dispatch, read and beat inputs for
+40 ps rather than 20 ps, the top's own hold repair making up the difference. On slice-14's placement and tree that leaves
+244 hold buffers in the slice instead of 1,415, and the corner's rows at 73 to 101% instead of
+93 to 102%. Its route was running at this commit, so its outcome is not known. Slice-10 stays
+the signed-off slice, and slice-12's five slews stay open.
 
 The B0 ECO (run b0-01, on slice-12) passed frozen, equivalence and the B0
 bench but left 16 route violations. The B0 route now also reroutes the nets within 2 um of the
@@ -178,8 +182,9 @@ Open, with the work that comes next:
   violation for about 40 passes. A pin-edge density limit (slice-15) and single via stacks
   (slice-16: 841 after ten passes) did not help. All of them stand in the north-west corner of
   the pin edge, whose rows are 93 to 102% full after the tree and hold repair, with 755 to 826
-  hold buffers there. Next: the port inputs' hold buffers, which sit under the pins, and the
-  corner's share of the port registers, then sign-off with `--record`.
+  hold buffers there. Trial slice-17 (the port inputs' minimum delay at 40 ps) takes the
+  slice's hold buffers from 1,415 to 244. Next: its route, then sign-off with `--record`, and
+  the top's hold on the slice's new views.
 - **B0.** The slice's B0 ECO (run b0-01) passes frozen, equivalence and the B0 bench, and
   leaves 16 route violations of its new nets and one short; the route now frees the nets within
   2 um of the changed pins, not yet run. The B0 slice's mutants stand at 29 of 30 with the new
