@@ -119,5 +119,12 @@ After the tree (same placement and tree as slice-14: port registers at a mean of
 The corner's rows (bins of 6 x 4 um, x 0 to 36 um, y 64 to 80 um) read 73 to 101% after the
 tree, most of them 79 to 93%, against 93 to 102%. The early sign-off on its placement passes
 the constraint and port-budget checks (``signoff run signoff/rcu_slice.toml --early``). Its
-global and detailed route were running when this record was written; the route's outcome and
-the top's hold on the slice's new views are not yet known.
+global route ended without overflow (416 s). Its detailed route's first six passes read:
+
+.. code-block:: text
+
+   slice-17:  8,364  2,193  2,068    327    156     62
+   slice-14: 11,547  4,279  3,914  1,154    658    551
+
+The route was still running when this record was written; its end and the top's hold on the
+slice's new views are not yet known.
