@@ -126,5 +126,7 @@ global route ended without overflow (416 s). Its detailed route's first six pass
    slice-17:  8,364  2,193  2,068    327    156     62
    slice-14: 11,547  4,279  3,914  1,154    658    551
 
-The route was still running when this record was written; its end and the top's hold on the
-slice's new views are not yet known.
+The route went on to 22, 22 and 0: it ended clean after nine passes, so no mend was needed. The
+ECO stage, the final database and the SS, TT and FF views were then written by
+``make -f flow/flow.mk slice-views``. Its sign-off run and the top's hold on the new views had
+not run when this record was written.

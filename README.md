@@ -64,8 +64,8 @@ repair, as at the top (1,269 clock-net changes to 230, hold buffers 1,415 to 926
 slice-17 also lets the top's boundary registers hold the dispatch, read and beat inputs for
 40 ps rather than 20 ps, the top's own hold repair making up the difference. On slice-14's placement and tree that leaves
 244 hold buffers in the slice instead of 1,415, and the corner's rows at 73 to 101% instead of
-93 to 102%. Its route read 8,364, 2,193, 2,068, 327, 156 and 62 violations after its first six passes
-(slice-14: 551 after six) and was still running at this commit, so its outcome is not known. Slice-10 stays
+93 to 102%. Its detailed route ended clean after nine passes (8,364 to 0; slice-14 stood at one violation
+after 25), and its ECO and views were written; its sign-off has not run yet. Slice-10 stays
 the signed-off slice, and slice-12's five slews stay open.
 
 The B0 ECO (run b0-01, on slice-12) passed frozen, equivalence and the B0
