@@ -277,7 +277,11 @@ finding, the fix and the run that covers it.
        violation) and mended it in the ECO stage; a mend of that one net held one violation
        for about 40 passes. Runs slice-15 (a density limit along the pin edge: global route did
        not end) and slice-16 (single via stacks on the tracks: 841 violations after ten
-       passes) did not route clean either (``runs/slice-15-16-pin-edge.rst``); open.
+       passes) did not route clean either (``runs/slice-15-16-pin-edge.rst``). Run slice-17
+       (the dispatch, read and beat inputs' minimum delay at 40 ps, so that the slice no
+       longer pads them under its pins) routed clean after nine passes and reads SIGNOFF PASS
+       with the spares at 2.36% (``scripts/check_spares.tcl``), setup +26.4 ps and no slew
+       over the limit (worst 296.2 ps); closed.
    * - CR-8
      - The top's drop passes by 0.02% (1.98% against 2.0%) on a route with supply shorts.
      - medium

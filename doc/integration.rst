@@ -9,7 +9,7 @@ The return ports, the writeback bus and the credits leave through the north edge
 clocks, resets and scan through the west edge. The behaviour at the ports is specified in
 *Cabinet-RCU interface*, and the floorplan and clocking in *Cabinet-RCU specification*.
 
-The block is not signed off. The lane slice reads SIGNOFF PASS (run slice-10). The top reads
+The block is not signed off. The lane slice reads SIGNOFF PASS (run slice-17). The top reads
 SIGNOFF OPEN on a detailed route that was stopped before it finished (run top-18). The open
 items are listed in the last section.
 
@@ -41,7 +41,7 @@ Both levels are rectangles with their origin at the lower-left corner of the die
      - M6
 
 The outlines are set in the flow settings of each level and were measured by sign-off at
-41,772 um2 (1.82:1) for the top in run top-18 and 4,866 um2 for the slice in run slice-10. The
+41,772 um2 (1.82:1) for the top in run top-18 and 4,866 um2 for the slice in run slice-17. The
 specification's goals are at most 42,100 um2 with a width over height of 1.8 to 2.2, and at
 most 4,900 um2.
 
@@ -49,7 +49,7 @@ The four slices stand unturned in a row along the south edge of the core of the 
 apart, which leaves channels of 5.184 um between them. Their lower-left corners are at y = 1.080
 um and x = 8.640, 74.304, 139.968 and 205.632 um for slices 0 to 3 (floorplan of run top-18).
 The abstract LEF of the top blocks M1 to M9 over the whole outline, and that of the slice M1 to
-M6 (views of runs top-18 and slice-10), so no chip signal is routed across the block.
+M6 (views of runs top-18 and slice-17), so no chip signal is routed across the block.
 
 Pins
 ----
@@ -262,8 +262,8 @@ not from the clock pin, so the insertion delay of the block lies outside them. T
 are written with propagated clocks, and their arcs include that insertion delay. The insertion
 delay of the handed-off top is not recorded. The clock-tree trial of run top-19 estimated a mean
 of 585.5 ps for ``clk`` and 183.8 ps for ``pclk`` on placement wires, and 635.5 ps for ``clk``
-on global-route wires. In the slice the clock stage of run slice-10 estimated a mean
-port-register arrival of 306.7 ps.
+on global-route wires. In the slice, sign-off of run slice-17 reads a mean port-register arrival
+of 273.8 ps at SS, 202.6 ps at TT and 164.0 ps at FF on extracted wires.
 
 Resets
 ------
@@ -438,7 +438,7 @@ Its supply pins are the M9 straps of the top, which run north to south over the 
      - 5.4
      - 16
 
-The pin counts are those of the abstract LEF of runs top-18 and slice-10. Inside the top, M7
+The pin counts are those of the abstract LEF of runs top-18 and slice-17. Inside the top, M7
 straps (0.544 um wide, 10.8 um pitch for each net) cross the slices' M6 pins and carry the
 supply up to M8 (1.6 um wide, 10.8 um pitch) and M9. In the band above the slices the top repeats
 the slice grid of M1 rails with M5 and M6 straps.
@@ -469,10 +469,10 @@ power.
      - Run
    * - ``rcu_slice``
      - 1.0%
-     - 0.38%
-     - 0.28%
-     - 21.1 mW
-     - slice-10
+     - 0.29%
+     - 0.33%
+     - 20.9 mW
+     - slice-17
    * - ``cabinet_rcu``
      - 2.0%
      - 1.98%
@@ -547,8 +547,9 @@ typical-only Liberty view but no layout. Both GDS files therefore carry them as 
 lane memories in the slices, 4 spill memories in the top), and the timing and power figures that
 rest on them are estimates.
 
-The views now in ``build/handoff`` come from run slice-10 for the slice and run top-18 for the
-top. The top views are those of a route stopped after two passes, with 24,343 router violations
+The slice's hand-off views are to come from the signed-off database of run slice-17. No top
+database of the current RTL exists, so ``make handoff`` does not yet run; the last top views
+written (run top-18) are those of a route stopped after two passes, with 24,343 router violations
 and 502 LVS shorts, on the RTL of commit ``faf5bd6``. The RTL of the top has changed since for
 timing (commit ``5216088``) without changing a port, and no top has been built to GDS from it.
 These views serve floorplanning and early timing, not tape-out.
@@ -636,13 +637,9 @@ with its figure.
    * - ``cabinet_rcu:record``
      - No sign-off figures of the top are recorded yet.
      - none
-   * - ``spares_slice``
-     - The spare cells of the slice take 1.95% of its cell area against 2%.
-     - slice-10
    * - ``b0_grant_margin``
      - The B0 gate on the grant could cost about 190 ps against the 60 ps kept, and the B0 ECO
        has not run.
      - top-alloc-03
 
-The SIGNOFF PASS of the slice comes from the flow of commit ``fb09c96``. Two scripts that the slice
-flow runs have changed since (commit ``5216088``), and the slice has not been rebuilt with them.
+The SIGNOFF PASS of the slice comes from run slice-17, on the flow of commit ``e06c188``.

@@ -568,11 +568,12 @@ wires. Records of the runs are beside this table.
    * - slice-17
      - ``rcu_slice``
      - ``510907f``
-     - chains reordered, minimum input delay 40 ps on the dispatch, read and beat inputs, to the
-       tree; route running (``runs/slice-15-16-pin-edge.rst``)
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - chains reordered, minimum input delay 40 ps on the dispatch, read and beat inputs, flow of
+       ``e06c188``; detailed route clean after nine passes, ECO, views, SIGNOFF PASS
+       (``runs/slice-15-16-pin-edge.rst``); the signed-off slice
+     - +26.4 signoff
+     - 0
+     - +5.0 signoff, at FF
+     - 0
+     - 8,364, 2,193, 2,068, 327, 156, 62, 22, 22, 0
+     - 1,719.7

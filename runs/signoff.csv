@@ -18,15 +18,15 @@ rcu_slice,bench_workload_from_ns,301.8
 rcu_slice,bench_workload_to_ns,2346.2
 rcu_slice,bench_young_victim_first,45
 rcu_slice,bench_young_victim_next,18
-rcu_slice,cell_area_um2,1787.84
+rcu_slice,cell_area_um2,1719.67
 rcu_slice,core_area_um2,4715.17
 rcu_slice,die_area_um2,4866.22
 rcu_slice,excepted_endpoints,0
 rcu_slice,exceptions,3
-rcu_slice,hold_slack_ns,0.002538
+rcu_slice,hold_slack_ns,0.005002
 rcu_slice,period_ns,0.943
-rcu_slice,power_mw,21.0794
-rcu_slice,setup_slack_ns,0.001357
+rcu_slice,power_mw,20.8597
+rcu_slice,setup_slack_ns,0.026401
 rcu_slice,synth_cells,8682
 rcu_slice,timed_endpoints,10202
-rcu_slice,wire_length_um,127842
+rcu_slice,wire_length_um,117941

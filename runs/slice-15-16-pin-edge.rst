@@ -128,5 +128,25 @@ global route ended without overflow (416 s). Its detailed route's first six pass
 
 The route went on to 22, 22 and 0: it ended clean after nine passes, so no mend was needed. The
 ECO stage, the final database and the SS, TT and FF views were then written by
-``make -f flow/flow.mk slice-views``. Its sign-off run and the top's hold on the new views had
-not run when this record was written.
+``make -f flow/flow.mk slice-views`` (flow of ``e06c188``).
+
+Sign-off: ``signoff run signoff/rcu_slice.toml --record`` on that database reads SIGNOFF PASS
+(28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable). Its first run
+failed only the record item, on the pending row that no longer had anything to cover; with the
+row taken out the second run passed and wrote the figures to ``runs/signoff.csv``. Excerpt:
+
+.. code-block:: text
+
+   setup/func/SS       +26.4 ps  g_bank[0].u_bank.read_line[2]_reg/QN to staged[4]_reg/D
+   hold/func/SS         +5.7 ps  scan_in[0] to g_port[1].u_port.in_record[22]_reg/SI
+   hold/func/FF         +5.0 ps  g_port[0].u_port.entry_record[143]_reg/QN to the lane memory
+   port_skew/func       36.0 / 34.9 / 34.4 ps at SS / TT / FF (at most 47.15), 0 of 1,161 over
+   clock slew TT        55.6 ps (at most 60)
+   slew                 0 pins over at every corner, worst 296.2 ps at SS (at most 320)
+   IR drop              0.33% VSS, 0.29% VDD (at most 1%), 20.86 mW
+   wire length          117,940 um; cell area 1,719.7 um2
+
+The project's scripts on the same database: spares 2.36% of the cell area in 13 clusters,
+farthest cell 17.7 um from one (``scripts/check_spares.tcl``); SLVT 1.0% of 10,792 cells; the
+pin order matches all 582 recorded pins; the shift simulation passes through the four chains
+(2,345 bits, ``make slice-scan-sim``). Slice-17 replaces slice-10 as the signed-off slice.

@@ -9,7 +9,7 @@ writebacks. The block is built in ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-
 lane slice (`rcu_slice`) hardened once and placed four times under the top (`cabinet_rcu`), with
 32 lane memories and 4 spill memories.
 
-![Routed lane slice, run slice-10](doc/images/rcu_slice_layout.png)
+![Routed lane slice, run slice-17 (signed off)](doc/images/rcu_slice_layout.png)
 
 ![Placed top on the 1.82:1 outline, run top-20: density held down in the 24 um above the slices (make top-image)](doc/images/cabinet_rcu_placement.png)
 
@@ -18,7 +18,7 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 ## Status
 
 The design is not signed off. The lane slice reads SIGNOFF PASS from its full `signoff` run
-(run slice-10). The top's GDS and its full `signoff` run (SIGNOFF OPEN) still come from run
+(run slice-17, flow of `e06c188`, RTL of `510907f`). The top's GDS and its full `signoff` run (SIGNOFF OPEN) still come from run
 top-18, whose detailed route was stopped after two passes with 24,343 violations; rtl, routing,
 DRC, LVS, setup, clocks, slews and the record fail there, each listed in `signoff/pending`.
 
@@ -45,28 +45,18 @@ readers stand. The tree builder also turned out to take only the largest buffer 
 so top-33's list had built the same tree as top-32. The top's sign-off figures still come from
 run top-18. The slices' views are read with their own derates (the early ones at 0.95 / 1.05).
 
-The slice's global-route stage mends the nets that `repair_design` leaves over the slew limit
-(runs slice-13, slice-14 and slice-16: none left over 288 ps on slice-16). No detailed route
-of the current flow has ended clean, and the attempts are in `runs/slice-14-route-mend.rst` and
-`runs/slice-15-16-pin-edge.rst`:
-
-- Slice-14 stood at one M3 spacing violation beside a supply via stack in the north-west
-  corner of the pin edge. That corner's rows are 93 to 102% full after the tree and hold
-  repair. A route mend of that one net reached one violation again and held it for about 40
-  passes.
-- A density limit along the pin edge (slice-15) moved the crowding south between the memories,
-  and global route did not end.
-- Via stacks of single vias on the tracks (slice-16) converged more slowly: 841 violations
-  after ten passes, nearly all in that corner. They were taken out again.
-
-The flow keeps slice-16's other change: the chains are reordered by clock net ahead of hold
-repair, as at the top (1,269 clock-net changes to 230, hold buffers 1,415 to 926). Trial
-slice-17 also lets the top's boundary registers hold the dispatch, read and beat inputs for
-40 ps rather than 20 ps, the top's own hold repair making up the difference. On slice-14's placement and tree that leaves
-244 hold buffers in the slice instead of 1,415, and the corner's rows at 73 to 101% instead of
-93 to 102%. Its detailed route ended clean after nine passes (8,364 to 0; slice-14 stood at one violation
-after 25), and its ECO and views were written; its sign-off has not run yet. Slice-10 stays
-the signed-off slice, and slice-12's five slews stay open.
+The slice is signed off on the current flow (run slice-17). Its detailed route ended clean
+after nine passes (8,364 to 0), where slice-14 stood at one violation after 25 passes. The cause
+of the earlier misses was the pin edge's north-west corner, 93 to 102% full after the tree and
+hold repair, with 826 hold buffers there: 462 on scan inputs and 361 on port inputs under the
+pins. Slice-16 reorders the chains by clock net ahead of hold repair, and slice-17 lets the top's
+boundary registers hold the dispatch, read and beat inputs for 40 ps rather than 20 ps (the
+top's own hold repair makes up the difference). Together they take the slice's hold buffers
+from 1,415 to 244 and the corner's rows to 73 to 101%. Sign-off reads setup +26.4 ps at SS, hold
++5.0 ps at FF, port skew 36.0 ps, no slew over the limit and spares at 2.36%
+(`runs/slice-15-16-pin-edge.rst`). Trials slice-15 (a density limit along the pin edge) and
+slice-16's single via stacks were not kept. The top's hold on the slice's new views is measured
+in the top's next trial.
 
 The B0 ECO (run b0-01, on slice-12) passed frozen, equivalence and the B0
 bench but left 16 route violations. The B0 route now also reroutes the nets within 2 um of the
@@ -92,37 +82,36 @@ top-alloc-03), each listed in that section.
 
 The figures below name their runs (`runs/runs.rst`). Bench, coverage and mutant figures come
 from `signoff run signoff/cabinet_rcu.toml --only design,bench,coverage,mutants` at commit
-`23799fe`. The slice's figures come from run slice-10 (RTL of `510907f`, unchanged in the slice
-since) on the flow of `fb09c96`, and the top's sign-off figures from run top-18 (RTL of
+`23799fe`. The slice's figures come from run slice-17 (RTL of `510907f`, unchanged in the slice
+since) on the flow of `e06c188`, signed off at commit `d55de9e`, and the top's sign-off figures from run top-18 (RTL of
 `faf5bd6`, flow of `342430a` and `7a6c54c`). Runs top-20 and top-21 are on the flow of `7b9898c`
-and `5f01618` with the RTL of `5216088` and of `23799fe`. Run slice-12 rebuilt the slice on the flow of `bf245ab`
-and missed only five slews and the record. Trials top-35 (flow of `aa5f80f`, with the anchors' use on make's
+and `5f01618` with the RTL of `5216088` and of `23799fe`. Trials top-35 (flow of `aa5f80f`, with the anchors' use on make's
 command line and the tree's buffer list in its working copy, not committed), top-36 (flow of `8d6c8e8`) and slice-16 (flow of
 `00823bc`) ran on the RTL of `23799fe`; none of their changes but slice-16's chain reorder is
 kept, and none is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +1.4 ps at SS, hold +2.5 ps at FF, every mode and corner (slice-10); +9.8 ps and +5.5 ps (slice-12, flow of `bf245ab`) | slice-10, slice-12 |
-| Port skew, slice | 47.15 ps at port registers | 31.2 / 31.8 / 32.7 ps at SS / TT / FF, none of 1,159 over | slice-10 |
+| Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +26.4 ps at SS, hold +5.0 ps at FF (+5.7 ps at SS), every mode and corner | slice-17 |
+| Port skew, slice | 47.15 ps at port registers | 36.0 / 34.9 / 34.4 ps at SS / TT / FF, none of 1,161 over | slice-17 |
 | Port skew, top | 47.15 ps at port registers | signoff: 68.4 ps at SS, 33 of 2,173 over (no balance at the top); the flow's estimate after the tree with the per-clock balance: -27.0 to +32.3 ps of the mean | top-18, top-19 |
 | Core clock, top | 943 ps at SS with OCV | signoff: setup -101.2 ps at SS on the unfinished route (-30.1 ps after the tree, -13.3 ps after the route stage's repair); hold passes on the slice's views, flat timing misses it by up to 23.3 ps at FF | top-18 |
 | Placed timing, slice | within about 5% (-47 ps) | +104.4 ps at SS, none failing: slice-10's placement read with the functional SDC, scan held, ideal clocks, placement wires | slice-10 |
 | Placed timing, top | within about 5% (-47 ps) | -5.8 ps (9 endpoints) after the placement's sizing repair, -111.5 ps before it, at 3 and at the pinned 12 threads alike, RTL and flow of `5216088` (top-18: -75.3 ps, no such repair) | top-19 |
-| APB clock, scan shift | 5.0 ns, 10 ns | signoff: slice shift mode passes (the slice has no APB clock); the top's shift mode and pclk paths pass (flat timing's hold misses aside) | slice-10, top-18 |
-| Slews, slice | Liberty limit 320 ps | pass at every corner (slice-10); 5 pins over, worst 329.6 ps (slice-12) | slice-10, slice-12 |
+| APB clock, scan shift | 5.0 ns, 10 ns | signoff: slice shift mode passes (the slice has no APB clock); the top's shift mode and pclk paths pass (flat timing's hold misses aside) | slice-17, top-18 |
+| Slews, slice | Liberty limit 320 ps | none over at any corner, worst 296.2 ps at SS; clock slew 55.6 ps at TT against 60 ps | slice-17 |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
 | Throughput, random lanes | recorded, no limit | 9.266 | bench, test=random_lanes |
-| Cells, slice | about 24,000 (statement of work); planned size 17,400 | 8,682 at `LINES` = 64 | slice-10 |
+| Cells, slice | about 24,000 (statement of work); planned size 17,400 | 8,682 at `LINES` = 64 | slice-17 |
 | Cells, top | about 18,000 (statement of work); planned size 97,400 | 48,713 at `LINES` = 64 | top-19 |
 | SRAM macros | 36 | 36 | synth-01 |
 | Outline | about 2:1, 52% start | die 275.778 x 151.470 um, core 272.322 x 149.310 um (1.82:1), 52.4% at the floorplan; slice 52.4% | top-18 |
 | Channels between slices | at most 12 um | 5.184 um | top-18 |
-| SLVT share | at most 28% of cells | slice 0.9%, top 5.3% after its ECO | slice-10, top-18 |
-| Spare cells | 2% of cell area, 20 um reach | slice 1.95% (below), farthest cell 17.9 um; top 2.19%, farthest cell 19.1 um | slice-10, top-18 |
-| Scan chains | at most about 1,000 flops | slice 4 of 520 to 521; top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree; shift simulation of the final top netlist passes through all 27 chains (29,150 bits) | slice-10, top-18 |
-| Static IR drop | 1.0% slice, 2.0% top | signoff: slice 0.38% VDD, 0.28% VSS (21.1 mW); top 1.98% on each rail (141.2 mW), on the unfinished route | slice-10, top-18 |
-| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7, globally without overflow, detailed route unfinished | slice-10, top-18 |
+| SLVT share | at most 28% of cells | slice 1.0%, top 5.3% after its ECO | slice-17, top-18 |
+| Spare cells | 2% of cell area, 20 um reach | slice 2.36%, farthest cell 17.7 um; top 2.19%, farthest cell 19.1 um | slice-17, top-18 |
+| Scan chains | at most about 1,000 flops | slice 4 of 520 to 521, shift simulation of its final netlist passes (2,345 bits); top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree; shift simulation of the final top netlist passes through all 27 chains (29,150 bits) | slice-17, top-18 |
+| Static IR drop | 1.0% slice, 2.0% top | signoff: slice 0.29% VDD, 0.33% VSS (20.9 mW); top 1.98% on each rail (141.2 mW), on the unfinished route | slice-17, top-18 |
+| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7, globally without overflow, detailed route unfinished | slice-17, top-18 |
 | RTL coverage | 90% lines and branches | 99.72% lines, 99.44% branches | signoff at `23799fe` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | signoff at `23799fe` |
 
@@ -136,8 +125,9 @@ Closed:
   measures every line of a sweep from one reference, and it withdraws a victim that takes a
   return before the commit.
 - The constraints of both levels in both modes.
-- The slice, signed off: SIGNOFF PASS from `signoff run signoff/rcu_slice.toml` (run
-  slice-10), with the flow from RTL to GDS and its ECO stage. The clock stage balances the port
+- The slice, signed off: SIGNOFF PASS from `signoff run signoff/rcu_slice.toml --record` (run
+  slice-17), with the flow from RTL to GDS and its ECO stage, its spares at 2.36% and no slew
+  over the limit. The clock stage balances the port
   registers after the tree, and the ECO swaps cells for same-footprint twins of another Vt, so
   no wire changes.
 - The slice's power and drop. Gating each lane memory's clocks with its write and read
@@ -176,16 +166,6 @@ Open, with the work that comes next:
   per-line state, which every port's lookup, the allocator, the victim search and the scheduler
   read. Next: split that state's placement by where its readers stand, judged at the first
   pass, then the full build on the final slice views.
-- **Slice slews and route.** Run slice-12 meets setup (+9.8 ps) and hold (+5.5 ps) but leaves
-  five pins over 320 ps (worst 329.6 ps). The global-route stage now buffers or upsizes the
-  drivers of such nets (none left over 288 ps on slice-16). No detailed route of the current
-  flow has ended clean. Slice-14 stood at one violation, and a mend of its one net held one
-  violation for about 40 passes. A pin-edge density limit (slice-15) and single via stacks
-  (slice-16: 841 after ten passes) did not help. All of them stand in the north-west corner of
-  the pin edge, whose rows are 93 to 102% full after the tree and hold repair, with 755 to 826
-  hold buffers there. Trial slice-17 (the port inputs' minimum delay at 40 ps) takes the
-  slice's hold buffers from 1,415 to 244. Next: its route, then sign-off with `--record`, and
-  the top's hold on the slice's new views.
 - **B0.** The slice's B0 ECO (run b0-01) passes frozen, equivalence and the B0 bench, and
   leaves 16 route violations of its new nets and one short; the route now frees the nets within
   2 um of the changed pins, not yet run. The B0 slice's mutants stand at 29 of 30 with the new
@@ -219,10 +199,6 @@ Open, with the work that comes next:
 - **The top's rtl check.** Yosys's FSM pass recoded each spill unit's two-bit `capture_slot` as
   four one-hot bits, so signoff paired 1,128 registers wrongly (run top-18). The top's synthesis
   now keeps the RTL's encodings (`-nofsm`); the check has not yet run on a top built from it.
-- **Slice spares.** The signed-off slice's spare clusters take 1.95% of its final cell area.
-  Sized for the area that repair, the tree and hold buffers add after placement, they take
-  2.24% (run slice-11), but that slice misses setup by 13.5 ps at SS (24 endpoints) and one slew
-  by 8.5 ps, so slice-10 stays signed off. Next: a setup repair in the slice's ECO.
 - **Top IR.** Signoff reads 1.98% on each rail against 2.0% at 141.2 mW on the workload, a thin
   margin, on the unfinished route.
 - **B0 grant margin.** The B0 hook gate (`rcu_eco_gate`) stands on each port's claim. On the
@@ -286,8 +262,8 @@ Open, with the work that comes next:
   - Timing repair's count of inserted hold buffers (RSZ-0032) reports only its last pass, so a run
     record that quotes it can understate the buffers (slice-09 quoted 36 against about 1,400
     in its database).
-  - Slice margins are thin: setup +1.4 ps at SS and hold +2.5 ps at FF, at port-register and
-    memory write paths (slice-10).
+  - Slice hold margins are thin: +5.0 ps at FF and +5.7 ps at SS, at a lane memory's write
+    data and a scan input (slice-17).
 
 `signoff/pending` lists every open item with its figure.
 
