@@ -227,7 +227,11 @@ finding, the fix and the run that covers it.
        two passes read 56,364 and 26,871, 71% of the latter around the line table's per-line
        state (``runs/top-34-35-clock-buffers.rst``). Trial top-36 (0.40 of M2 and M3 and 0.30
        of M4 in reserve) stopped global route from ending (``runs/top-36-route-layers.rst``).
-       None is kept. Open, with the hub of the line table's state as the cause to fix next.
+       Trial top-37 laid the owner registers out by line along 173 um of the band: its first
+       pass read 50,270, spread over the band's middle, and setup fell to -193.4 ps after the
+       route stage's repair (``runs/top-37-line-layout.rst``). None is kept. Open: four attempts
+       at the zone have missed; the best first pass is top-37's 50,270 and the best second
+       pass top-35's 26,871.
    * - CR-2
      - ``make signoff`` from a clean checkout does not fit a session while the top's route takes
        longer than one.

@@ -543,6 +543,17 @@ wires. Records of the runs are beside this table.
      - not ended after 60 extra iterations
      - -
      - -
+   * - top-37
+     - ``cabinet_rcu``
+     - ``23799fe``
+     - owner registers anchored by line along the band (flow of ``7e5165c``), slice-17's views,
+       stopped after the first detailed pass (``runs/top-37-line-layout.rst``); not kept
+     - -0.7 placed; -4.6 after the tree; -193.4 after the route stage's repair
+     - -9,068 after the route stage's repair
+     - +9.1 after the tree; -30.7 at FF on global-route wires
+     - 0 after 25 extra iterations
+     - 50,270
+     - -
    * - slice-15
      - ``rcu_slice``
      - ``510907f``

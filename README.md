@@ -27,9 +27,10 @@ global route at the second spill memory's column, where the line table's owner r
 settled. With those 448 registers anchored at the core's centre through global placement
 (trial top-32, on the slice's early views, flow of `c48f055`), 1,288 nets cross that column
 instead of 2,032, and both global routes end without overflow. Its detailed route read 59,757,
-31,022 and 29,470 violations after its first three passes. Three further attempts at the zone
+31,022 and 29,470 violations after its first three passes. Four further attempts at the zone
 beside the anchors have missed (`runs/top-32-33-centre-zone.rst`,
-`runs/top-34-35-clock-buffers.rst`, `runs/top-36-route-layers.rst`):
+`runs/top-34-35-clock-buffers.rst`, `runs/top-36-route-layers.rst`,
+`runs/top-37-line-layout.rst`):
 
 - Holding the zone at 55% (top-33) moved the cells west and east, and the route stage's global
   route no longer ended.
@@ -37,12 +38,18 @@ beside the anchors have missed (`runs/top-32-33-centre-zone.rst`,
   from about 72% to 61%. The first two passes still read 56,364 and 26,871, and setup at the
   clock gates' enables fell to -130.2 ps.
 - A fifth less global-route room on M2 to M4 (top-36) stopped global route from ending.
+- Laying the owner registers out by line along 173 um of the band (top-37, on the signed-off
+  slice's views) took the first pass from 59,757 to 50,270, but the violations still cover the
+  band's middle, and setup after the route stage's repair fell to -193.4 ps.
 
 Top-35's second pass puts 71% of its violations around the line table's per-line state and the
 anchored owner copies, which every port's lookup, the allocator, the victim search and the
-scheduler read. None of these changes is kept. The next attempt splits that hub by where its
-readers stand. The tree builder also turned out to take only the largest buffer of its list,
-so top-33's list had built the same tree as top-32. The top's sign-off figures still come from
+scheduler read. In global route the band's middle stands at 85 to 102% of M2 to M4 (bins of
+25 x 10 um) in every trial, while M7 keeps about half its room. None of these changes is kept,
+and the flow stays at top-32's. The tree builder also turned out to take only the largest
+buffer of its list, so top-33's list had built the same tree as top-32. On top-37's
+global-route wires none of the slices' 1,248 input pins timed for hold is short, so the top
+meets the 40 ps minimum input delay that slice-17 relies on. The top's sign-off figures still come from
 run top-18. The slices' views are read with their own derates (the early ones at 0.95 / 1.05).
 
 The slice is signed off on the current flow (run slice-17). Its detailed route ended clean
@@ -86,7 +93,7 @@ from `signoff run signoff/cabinet_rcu.toml --only design,bench,coverage,mutants`
 since) on the flow of `e06c188`, signed off at commit `d55de9e`, and the top's sign-off figures from run top-18 (RTL of
 `faf5bd6`, flow of `342430a` and `7a6c54c`). Runs top-20 and top-21 are on the flow of `7b9898c`
 and `5f01618` with the RTL of `5216088` and of `23799fe`. Trials top-35 (flow of `aa5f80f`, with the anchors' use on make's
-command line and the tree's buffer list in its working copy, not committed), top-36 (flow of `8d6c8e8`) and slice-16 (flow of
+command line and the tree's buffer list in its working copy, not committed), top-36 (flow of `8d6c8e8`), top-37 (flow of `7e5165c`) and slice-16 (flow of
 `00823bc`) ran on the RTL of `23799fe`; none of their changes but slice-16's chain reorder is
 kept, and none is signed off.
 
@@ -164,8 +171,10 @@ Open, with the work that comes next:
   room on M2 to M4 (top-36, global route did not end). The best figure is top-35's 26,871 after
   the second pass. What limits it: 71% of those violations lie around the line table's
   per-line state, which every port's lookup, the allocator, the victim search and the scheduler
-  read. Next: split that state's placement by where its readers stand, judged at the first
-  pass, then the full build on the final slice views.
+  read. A fourth attempt, the owner registers laid out by line along the band (top-37), took the
+  first pass to 50,270 and setup to -193.4 ps, and was not kept. This target stays open with
+  those best figures; what limits it is the band's middle, at 85 to 102% of M2 to M4 in global
+  route around the line table in every trial.
 - **B0.** The slice's B0 ECO (run b0-01) passes frozen, equivalence and the B0 bench, and
   leaves 16 route violations of its new nets and one short; the route now frees the nets within
   2 um of the changed pins, not yet run. The B0 slice's mutants stand at 29 of 30 with the new
@@ -233,6 +242,9 @@ Open, with the work that comes next:
     latency, which the specification does not give, would show it. The deferral for a return
     still in a slice's input register cannot be reached from the top's ports, since a read comes
     at least three cycles after the line's last dispatch.
+  - The top's repair leaves the nets from its scan inputs to the slices' `scan_in` pins over the
+    320 ps slew limit: up to 636.5 ps on top-32's global-route wires and 1,254 ps on top-37's,
+    where it is also the worst setup path (-193.4 ps).
   - The owner registers' anchor is a fixed point in the core (138, 125 um) chosen from one
     trial's cut counts on the slice's early views, not from the final views.
   - Spare clusters are placed after global placement, while the strip's partial blockages are
