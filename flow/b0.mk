@@ -10,10 +10,22 @@ B0_RTL ?= build/b0/rtl
 ORFS_TOOLS = YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) \
   OPENSTA_EXE=$(shell command -v sta) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# B0_ROUTE_PASSES, when set, is the ECO router's -droute_end_iter (counted from 0).
-B0_ROUTE_PASSES ?=
+# B0_ROUTE_PASSES is the ECO router's -droute_end_iter (counted from 0). On the signed-off slice
+# the ECO route stood at 4 to 6 violations from its eighth pass to its 64th (run b0-02), so
+# it stops after twelve passes. While violations are left, a further round (at most B0_ROUNDS in
+# all) starts again from the A0 database and also frees the signal nets that the earlier rounds'
+# violations name: on the signed-off slice the second round left three markers of one spot,
+# between a net that it had freed and one still held (run b0-02). A plain route mend of the first round's result
+# (flow/common/route_mend.tcl) read 619 violations after its first pass and 153 after fourteen,
+# since the ECO had cleared the cells' stored pin access; it was stopped (run b0-02).
+B0_ROUTE_PASSES ?= 12
+B0_ROUNDS ?= 3
 # Nets within this many microns of a changed net's pins are routed again too (flow/b0/eco.tcl).
-B0_FREE_HALO_UM ?= 2.0
+# At 2 um the slice's ECO freed 1,248 nets; its router reported three markers, but sign-off's own
+# route check read 227 on that database (corner spacing on M2 and M3, end-of-line on M2, M4 and
+# M5), with an LVS short and two clock slews over 60 ps (run b0-02). So only the changed nets,
+# and the nets that the rounds' violations name, are routed again.
+B0_FREE_HALO_UM ?= 0
 
 .PHONY: b0 b0-slice b0-slice-synth b0-slice-final b0-slice-steps b0-slice-views b0-slice-timing \
   b0-top b0-top-synth b0-top-final b0-top-steps b0-top-timing
@@ -47,8 +59,8 @@ b0-slice-synth: b0-rtl
 b0-slice-final: slice-eco
 	$(STAGE) $(B0_SLICE_KEYS)/final.key $(B0_SLICE_RESULTS)/6_final.gds \
 	  $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.sdc $(SLICE_LAYOUT_SETTINGS) \
-	  flow/b0/eco.tcl flow/b0/slice.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
-	  B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) -- \
+	  flow/b0.mk flow/b0/eco.tcl flow/b0/slice.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
+	  B0_ROUNDS=$(B0_ROUNDS) B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) -- \
 	  $(MAKE) --no-print-directory -f flow/b0.mk b0-slice-steps
 
 b0-slice-steps:
@@ -58,6 +70,14 @@ b0-slice-steps:
 	$(B0_SLICE_LAYOUT_ORFS) B0_EDITS=flow/b0/slice.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
 	  B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) \
 	  run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=7_b0_eco
+	rm -f $(B0_SLICE_BUILD)/reports/b0_rounds_drc.rpt
+	for round in $(wordlist 2,$(B0_ROUNDS),2 3 4 5 6); do \
+	  grep -q "violation type" $(B0_SLICE_BUILD)/reports/b0_route_drc.rpt || break; \
+	  cat $(B0_SLICE_BUILD)/reports/b0_route_drc.rpt >> $(B0_SLICE_BUILD)/reports/b0_rounds_drc.rpt; \
+	  $(B0_SLICE_LAYOUT_ORFS) B0_EDITS=flow/b0/slice.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
+	    B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) B0_ROUND_REPORT=$(B0_SLICE_BUILD)/reports/b0_rounds_drc.rpt \
+	    run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=7_b0_eco_round$$round || exit 1; \
+	done
 	$(B0_SLICE_LAYOUT_ORFS) do-finish do-gds
 
 b0-slice-views: b0-slice-final

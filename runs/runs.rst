@@ -466,6 +466,17 @@ wires. Records of the runs are beside this table.
      - -
      - slice 16 after the ECO route
      - slice 1,811
+   * - b0-02
+     - ``rcu_slice``
+     - B0 patches on ``510907f``
+     - B0 ECO on slice-17's database, only the changed nets routed (``runs/b0-02-slice-eco.rst``);
+       SIGNOFF OPEN on two M3 corner markers beside ``lost[2]``
+     - +26.3 signoff
+     - 0
+     - +5.0 signoff, at FF
+     - -
+     - 0 by the router; 2 by sign-off
+     - 1,719.7
    * - slice-13
      - ``rcu_slice``
      - ``510907f``

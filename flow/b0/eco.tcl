@@ -24,6 +24,31 @@ global_route -start_incremental
 set ::b0_nets {}
 set ::b0_windows {}
 source $::env(B0_EDITS)
+# A further round starts again from the A0 database and also routes again, on their A0 guides,
+# the signal nets named in the earlier rounds' violations (B0_ROUND_REPORT), so that a held net
+# that a violation names can move too. Freeing every held net near the violations' boxes
+# instead (2 um) read 681 violations after five passes against the first round's 48 (run b0-02).
+set round_nets {}
+if {[info exists ::env(B0_ROUND_REPORT)] && $::env(B0_ROUND_REPORT) ne ""} {
+  set channel [open $::env(B0_ROUND_REPORT)]
+  set text [read $channel]
+  close $channel
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 983 "net $name of the earlier rounds' violations not found"
+      }
+      if {[$net getSigType] eq "SIGNAL"} {
+        dict set round_nets $name 1
+      }
+    }
+  }
+  if {![dict size $round_nets]} {
+    utl::error FLW 983 "$::env(B0_ROUND_REPORT) names no signal net"
+  }
+  utl::info FLW 985 "[dict size $round_nets] signal nets of the earlier rounds' violations routed again"
+}
 foreach net [lsort -unique $::b0_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -83,6 +108,14 @@ set path_shape [odb::dbWirePathShape]
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  if {[dict exists $round_nets [$net getName]]} {
+    if {![llength [$net getGuides]]} {
+      utl::error FLW 986 "net [$net getName] of the earlier rounds' violations has no A0 guides"
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend freed $net
     continue
   }
   if {[llength $windows] && [llength [$net getGuides]]} {

@@ -65,14 +65,16 @@ from 1,415 to 244 and the corner's rows to 73 to 101%. Sign-off reads setup +26.
 slice-16's single via stacks were not kept. The top's hold on the slice's new views is measured
 in the top's next trial.
 
-The B0 ECO (run b0-01, on slice-12) passed frozen, equivalence and the B0
-bench but left 16 route violations. The B0 route now also reroutes the nets within 2 um of the
-changed pins, not yet run. A bank-conflict phase of the bench raised the B0 slice's mutant
-score from 25 to 29 of 30. The top's B0 trial ran only on run top-18's database and misses
-setup through the claim gates. No B0 database and no top database on final views exists on the
-current build. `make handoff` now writes GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF,
-both modes' SDC and the pin order for both levels and both revisions (`scripts/handoff.sh`); it
-has not run, since no final database of either level exists here.
+The slice's B0 ECO on the signed-off slice (run b0-02, `make b0-slice`) reconnects four base-cell
+pins with no spare gate and routes only the five changed nets. `signoff run
+signoff/rcu_slice_b0.toml --record` reads SIGNOFF OPEN: 27 checks pass (frozen, equivalence to
+the patched RTL, the B0 bench, gate-level simulation, mutants, every mode and corner, LVS, IR),
+and two M3 corner-spacing markers beside the new `lost[2]` wire stay open in routing and DRC.
+The project's comparison of the revisions finds every instance in place and only M1 to M6 and
+V1 to V5 differing. The top's B0 trial exists only on run top-18's database and misses setup;
+no routed top of the current RTL exists for it. `make handoff` writes GDS, LEF, netlist,
+Liberty and SPEF at SS, TT and FF, both modes' SDC and the pin order for both levels and both
+revisions (`scripts/handoff.sh`); it has not run, since no final top database exists here.
 
 The B0 condition nets now settle by the offer into the B0 gate in the synthesized top
 (commit `23799fe`), and integration notes for chip integration are in `doc/integration.rst`.
@@ -175,11 +177,13 @@ Open, with the work that comes next:
   first pass to 50,270 and setup to -193.4 ps, and was not kept. This target stays open with
   those best figures; what limits it is the band's middle, at 85 to 102% of M2 to M4 in global
   route around the line table in every trial.
-- **B0.** The slice's B0 ECO (run b0-01) passes frozen, equivalence and the B0 bench, and
-  leaves 16 route violations of its new nets and one short; the route now frees the nets within
-  2 um of the changed pins, not yet run. The B0 slice's mutants stand at 29 of 30 with the new
-  bank-conflict phase (was 25). The top's B0 trial exists only on run top-18's database and
-  misses setup.
+- **B0.** The slice's B0 ECO on the signed-off slice (run b0-02) reads SIGNOFF OPEN: every
+  check passes but two M3 corner-spacing markers beside the new `lost[2]` wire, which the ECO
+  router did not count against the wires it holds. Freeing more nets around the change made such
+  markers more numerous (227 at a 2 um halo), so only the changed nets are routed. Next: a check
+  of the ECO's own for those corners, so that a further round can route the neighbours it names.
+  The B0 slice's mutants stand at 29 of 30. The top's B0 trial exists only on run top-18's
+  database and misses setup.
 - **Rebuild time.** One `make signoff` from a clean checkout has not been run. The top's route
   alone took over 3 h 20 min, so the whole rebuild does not yet fit the 5.5 hours aimed at.
 - **Top timing.** On run top-18's unfinished route signoff reads -101.2 ps, from
