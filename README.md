@@ -92,7 +92,8 @@ top-alloc-03), each listed in that section.
 The figures below name their runs (`runs/runs.rst`). Bench, coverage and mutant figures come
 from `signoff run signoff/cabinet_rcu.toml --only design,bench,coverage,mutants` at commit
 `23799fe`. The slice's figures come from run slice-17 (RTL of `510907f`, unchanged in the slice
-since) on the flow of `e06c188`, signed off at commit `d55de9e`, and the top's sign-off figures from run top-18 (RTL of
+since) on the flow of `e06c188`, signed off with the pending file of commit `0b336a3`; the B0
+slice's from run b0-02 on the flow of `610b382`; and the top's sign-off figures from run top-18 (RTL of
 `faf5bd6`, flow of `342430a` and `7a6c54c`). Runs top-20 and top-21 are on the flow of `7b9898c`
 and `5f01618` with the RTL of `5216088` and of `23799fe`. Trials top-35 (flow of `aa5f80f`, with the anchors' use on make's
 command line and the tree's buffer list in its working copy, not committed), top-36 (flow of `8d6c8e8`), top-37 (flow of `7e5165c`) and slice-16 (flow of
