@@ -82,16 +82,20 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # The strip above the slices' pin edges keeps less of that density (strip.tcl), in two steps of
 # 12 um. A third step at 80% overflowed global route (run top-21).
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/strip.tcl
-# The line table's owner registers, which every port's lookup compares against, are held at the
-# core's centre through global placement (anchors.tcl), half the rows' area in use. Trial top-37
-# laid them out by line instead (ANCHOR_LAYOUT lines: a column of seven registers a line, lines 0
-# to 63 west to east at y = 110 um): the first detailed pass read 50,270 violations against
-# top-32's 59,757, spread over the band's middle, and setup after the route stage's repair fell to
-# -193.4 ps (runs/top-37-line-layout.rst), so the box stays.
+# The line table's owner registers, which every port's lookup compares against, are held through
+# global placement (anchors.tcl), half the rows' area in use. In one box at the core's centre
+# (runs top-32 to top-36) the table's compares, updates and reads met in about 50 x 25 um, whose
+# guides read about 100% of M2 to M4 (M7: 47%), and the detailed route stalled near 27,000
+# violations there. The table is laid out by line instead: one column of seven registers for
+# each line, lines 0 to 63 from west to east over 173 um, under the spill memories and above the
+# slices' pin strip. Its first detailed pass read 50,270 violations against the box's 59,757
+# (run top-37); trial top-38 takes it with the slew limit of the constraints.
 export ANCHOR_PATTERN = ^owners_
 export ANCHOR_USE = 0.5
-export ANCHOR_LAYOUT = box
-export ANCHOR_CENTRE_UM = 138 125
+export ANCHOR_LAYOUT = lines
+export ANCHOR_ROWS = 7
+export ANCHOR_LINE_WIDTHS = owners_warp 6 owners_slot 1
+export ANCHOR_CENTRE_UM = 138 110
 export STRIP_UM = 24
 export STRIP_DENSITIES = 50 70
 # Setup repair by sizing, pin swaps and Vt swaps once the resizer has mended slews and loads

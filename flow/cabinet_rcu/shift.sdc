@@ -15,6 +15,14 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# slew limit
+# The slices' views carry no transition limit on their pins, so without one here the flow's repair
+# saw no slew at them: on trial top-37's global-route wires 753 pins read over 320 ps, nearly all
+# of them slice inputs (dispatch records, read lines, scan inputs) at the end of unbuffered wires
+# up to 265 um long, up to 1,254 ps at slice 2's scan_in[1]. The limit is the specification's and
+# the cell library's default.
+set_max_transition 320 [current_design]
+
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
