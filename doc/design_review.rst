@@ -304,4 +304,4 @@ finding, the fix and the run that covers it.
        kept. Trial ECOs (run b0-01): on the slice, frozen, equivalence and the B0 bench pass
        with 16 route violations left; on the top only on run top-18's database, missing setup
        by up to 194 ps. The B0 route now also reroutes the nets within 2 um of the changed pins,
-       not yet run. On the signed-off slice (run b0-02) the slice's B0 ECO, routing only the changed nets, passes every sign-off check but two M3 corner-spacing markers beside the new ``lost[2]`` wire (SIGNOFF OPEN); the top's trial on a final A0 is not run, since no routed top of the current RTL exists; open.
+       not yet run. On the signed-off slice (run b0-02) the slice's B0 ECO, routing only the changed nets, passed every sign-off check but two M3 corner-spacing markers beside the new ``lost[2]`` wire (SIGNOFF OPEN). With the router's checker read on the written database between rounds (run b0-03) the fourth round ended clean and ``signoff run signoff/rcu_slice_b0.toml --record`` reads SIGNOFF PASS; the top's trial on a final A0 is not run, since no routed top of the current RTL exists; open.

@@ -18,8 +18,12 @@ ORFS_TOOLS = YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v
 # between a net that it had freed and one still held (run b0-02). A plain route mend of the first round's result
 # (flow/common/route_mend.tcl) read 619 violations after its first pass and 153 after fourteen,
 # since the ECO had cleared the cells' stored pin access; it was stopped (run b0-02).
+# The router's own checker then reads the written database around the routed nets
+# (flow/b0/check.tcl), since the router does not count corner spacing against the held wires,
+# and its markers start further rounds too: on the signed-off slice three rounds read 2, 1 and 1
+# such markers, each between a net routed in that round and a held one (run b0-03).
 B0_ROUTE_PASSES ?= 12
-B0_ROUNDS ?= 3
+B0_ROUNDS ?= 6
 # Nets within this many microns of a changed net's pins are routed again too (flow/b0/eco.tcl).
 # At 2 um the slice's ECO freed 1,248 nets; its router reported three markers, but sign-off's own
 # route check read 227 on that database (corner spacing on M2 and M3, end-of-line on M2, M4 and
@@ -59,7 +63,7 @@ b0-slice-synth: b0-rtl
 b0-slice-final: slice-eco
 	$(STAGE) $(B0_SLICE_KEYS)/final.key $(B0_SLICE_RESULTS)/6_final.gds \
 	  $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.sdc $(SLICE_LAYOUT_SETTINGS) \
-	  flow/b0.mk flow/b0/eco.tcl flow/b0/slice.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
+	  flow/b0.mk flow/b0/eco.tcl flow/b0/check.tcl flow/b0/slice.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
 	  B0_ROUNDS=$(B0_ROUNDS) B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) -- \
 	  $(MAKE) --no-print-directory -f flow/b0.mk b0-slice-steps
 
@@ -70,6 +74,7 @@ b0-slice-steps:
 	$(B0_SLICE_LAYOUT_ORFS) B0_EDITS=flow/b0/slice.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
 	  B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) \
 	  run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=7_b0_eco
+	$(B0_SLICE_LAYOUT_ORFS) B0_STEM=b0 run RUN_SCRIPT=flow/b0/check.tcl RUN_LOG_NAME_STEM=7_b0_check
 	rm -f $(B0_SLICE_BUILD)/reports/b0_rounds_drc.rpt
 	for round in $(wordlist 2,$(B0_ROUNDS),2 3 4 5 6); do \
 	  grep -q "violation type" $(B0_SLICE_BUILD)/reports/b0_route_drc.rpt || break; \
@@ -77,6 +82,8 @@ b0-slice-steps:
 	  $(B0_SLICE_LAYOUT_ORFS) B0_EDITS=flow/b0/slice.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
 	    B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) B0_ROUND_REPORT=$(B0_SLICE_BUILD)/reports/b0_rounds_drc.rpt \
 	    run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=7_b0_eco_round$$round || exit 1; \
+	  $(B0_SLICE_LAYOUT_ORFS) B0_STEM=b0 run RUN_SCRIPT=flow/b0/check.tcl \
+	    RUN_LOG_NAME_STEM=7_b0_check_round$$round || exit 1; \
 	done
 	$(B0_SLICE_LAYOUT_ORFS) do-finish do-gds
 
@@ -130,7 +137,7 @@ b0-top-final: top-final b0-slice-views
 	$(STAGE) $(B0_TOP_KEYS)/final.key $(B0_TOP_RESULTS)/6_final.gds \
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/1_2_yosys.v \
 	  $(TOP_BACKEND_SETTINGS) $(B0_SLICE_TOP_VIEWS) $(B0_SLICE_RESULTS)/6_final.gds \
-	  flow/b0/eco.tcl flow/b0/top.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
+	  flow/b0/eco.tcl flow/b0/check.tcl flow/b0/top.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
 	  B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) -- \
 	  $(MAKE) --no-print-directory -f flow/b0.mk b0-top-steps
 
@@ -141,6 +148,7 @@ b0-top-steps:
 	$(B0_TOP_BACKEND_ORFS) B0_EDITS=flow/b0/top.tcl B0_SYNTH=$(TOP_RESULTS)/1_2_yosys.v \
 	  B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) \
 	  run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=7_b0_eco
+	$(B0_TOP_BACKEND_ORFS) B0_STEM=b0 run RUN_SCRIPT=flow/b0/check.tcl RUN_LOG_NAME_STEM=7_b0_check
 	$(B0_TOP_BACKEND_ORFS) do-finish do-gds
 
 # Views of the B0 top, one corner a session, from the functional SDC, as for A0 (flow/top.mk).

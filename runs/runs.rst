@@ -477,6 +477,17 @@ wires. Records of the runs are beside this table.
      - -
      - 0 by the router; 2 by sign-off
      - 1,719.7
+   * - b0-03
+     - ``rcu_slice``
+     - B0 patches on ``510907f``
+     - B0 ECO on slice-17's database with the router's checker between rounds
+       (``runs/b0-03-slice-checker.rst``); SIGNOFF PASS
+     - +26.3 signoff
+     - 0
+     - +5.0 signoff, at FF
+     - -
+     - 0 by the router's checker after the fourth round; 0 by sign-off
+     - 1,719.7
    * - slice-13
      - ``rcu_slice``
      - ``510907f``

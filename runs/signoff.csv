@@ -58,8 +58,8 @@ rcu_slice_b0,excepted_endpoints,0
 rcu_slice_b0,exceptions,3
 rcu_slice_b0,hold_slack_ns,0.005002
 rcu_slice_b0,period_ns,0.943
-rcu_slice_b0,power_mw,20.8599
-rcu_slice_b0,setup_slack_ns,0.02632
+rcu_slice_b0,power_mw,20.8598
+rcu_slice_b0,setup_slack_ns,0.026323
 rcu_slice_b0,synth_cells,8682
 rcu_slice_b0,timed_endpoints,10202
-rcu_slice_b0,wire_length_um,117984
+rcu_slice_b0,wire_length_um,117986

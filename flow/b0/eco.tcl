@@ -37,10 +37,14 @@ if {[info exists ::env(B0_ROUND_REPORT)] && $::env(B0_ROUND_REPORT) ne ""} {
     foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
+        # the checker's report escapes the brackets of bus bits
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
         utl::error FLW 983 "net $name of the earlier rounds' violations not found"
       }
-      if {[$net getSigType] eq "SIGNAL"} {
-        dict set round_nets $name 1
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set round_nets [$net getName] 1
       }
     }
   }
@@ -223,6 +227,13 @@ foreach net $held {
   [odb::dbWire_create $net] append [$net getGlobalWire]
   odb::dbWire_destroy [$net getGlobalWire]
 }
+# The nets that this round routed, for the router's checker that reads the written database
+# (flow/b0/check.tcl).
+set channel [open $::env(REPORTS_DIR)/${stem}_routed_nets.txt w]
+foreach net [lsort -unique [concat $::b0_nets $freed]] {
+  puts $channel [$net getName]
+}
+close $channel
 set report [open $::env(REPORTS_DIR)/${stem}_route_drc.rpt]
 utl::info FLW 978 "[regexp -all -line {^\s*violation type} [read $report]] violations left by the route"
 close $report
