@@ -65,14 +65,16 @@ from 1,415 to 244 and the corner's rows to 73 to 101%. Sign-off reads setup +26.
 slice-16's single via stacks were not kept. The top's hold on the slice's new views is measured
 in the top's next trial.
 
-The slice's B0 ECO on the signed-off slice (run b0-02, `make b0-slice`) reconnects four base-cell
-pins with no spare gate and routes only the five changed nets. `signoff run
-signoff/rcu_slice_b0.toml --record` reads SIGNOFF OPEN: 27 checks pass (frozen, equivalence to
-the patched RTL, the B0 bench, gate-level simulation, mutants, every mode and corner, LVS, IR),
-and two M3 corner-spacing markers beside the new `lost[2]` wire stay open in routing and DRC.
-The project's comparison of the revisions finds every instance in place and only M1 to M6 and
-V1 to V5 differing. The top's B0 trial exists only on run top-18's database and misses setup;
-no routed top of the current RTL exists for it. `make handoff` writes GDS, LEF, netlist,
+The slice's B0 is signed off: `signoff run signoff/rcu_slice_b0.toml --record` reads SIGNOFF
+PASS on run b0-03 (`make b0-slice`, `runs/b0-03-slice-checker.rst`). The ECO reconnects four
+base-cell pins with no spare gate and routes only the changed nets among the held A0 wires.
+Since the router does not count corner spacing against the held wires (run b0-02 left two M3
+corner markers beside the new `lost[2]` wire), its own checker reads the written database
+around the routed nets after each round, and the next round also routes the nets that its
+markers name; the fourth round ended clean, with nine nets routed. The project's comparison of
+the revisions finds every instance in place and only M1 to M6 and V1 to V5 differing. The top's
+B0 trial exists only on run top-18's database and misses setup; no routed top of the current RTL
+exists for it. `make handoff` writes GDS, LEF, netlist,
 Liberty and SPEF at SS, TT and FF, both modes' SDC and the pin order for both levels and both
 revisions (`scripts/handoff.sh`); it has not run, since no final top database exists here.
 
@@ -93,7 +95,7 @@ The figures below name their runs (`runs/runs.rst`). Bench, coverage and mutant 
 from `signoff run signoff/cabinet_rcu.toml --only design,bench,coverage,mutants` at commit
 `23799fe`. The slice's figures come from run slice-17 (RTL of `510907f`, unchanged in the slice
 since) on the flow of `e06c188`, signed off with the pending file of commit `0b336a3`; the B0
-slice's from run b0-02 on the flow of `610b382`; and the top's sign-off figures from run top-18 (RTL of
+slice's from run b0-03 on the flow of `07b99d1`; and the top's sign-off figures from run top-18 (RTL of
 `faf5bd6`, flow of `342430a` and `7a6c54c`). Runs top-20 and top-21 are on the flow of `7b9898c`
 and `5f01618` with the RTL of `5216088` and of `23799fe`. Trials top-35 (flow of `aa5f80f`, with the anchors' use on make's
 command line and the tree's buffer list in its working copy, not committed), top-36 (flow of `8d6c8e8`), top-37 (flow of `7e5165c`) and slice-16 (flow of
@@ -140,6 +142,11 @@ Closed:
   over the limit. The clock stage balances the port
   registers after the tree, and the ECO swaps cells for same-footprint twins of another Vt, so
   no wire changes.
+- The slice's B0, signed off: SIGNOFF PASS from `signoff run signoff/rcu_slice_b0.toml
+  --record` (run b0-03). The ECO routes only the changed nets among the held A0 wires, and
+  between rounds the router's own checker reads the written database around them, since the
+  router does not count corner spacing against the held wires; the fourth round ended clean.
+  No cell moved and no spare gate was used; only M1 to M6 and V1 to V5 differ from A0.
 - The slice's power and drop. Gating each lane memory's clocks with its write and read
   requests took the slice from 61.4 to 21.1 mW on the workload.
 - Scan stitching and the shift simulation on both levels. The top's chains are reordered by
@@ -178,13 +185,8 @@ Open, with the work that comes next:
   first pass to 50,270 and setup to -193.4 ps, and was not kept. This target stays open with
   those best figures; what limits it is the band's middle, at 85 to 102% of M2 to M4 in global
   route around the line table in every trial.
-- **B0.** The slice's B0 ECO on the signed-off slice (run b0-02) reads SIGNOFF OPEN: every
-  check passes but two M3 corner-spacing markers beside the new `lost[2]` wire, which the ECO
-  router did not count against the wires it holds. Freeing more nets around the change made such
-  markers more numerous (227 at a 2 um halo), so only the changed nets are routed. Next: a check
-  of the ECO's own for those corners, so that a further round can route the neighbours it names.
-  The B0 slice's mutants stand at 29 of 30. The top's B0 trial exists only on run top-18's
-  database and misses setup.
+- **B0 of the top.** The top's B0 trial exists only on run top-18's database and misses setup;
+  it needs a routed A0 top of the current RTL. The B0 slice's mutants stand at 29 of 30.
 - **Rebuild time.** One `make signoff` from a clean checkout has not been run. The top's route
   alone took over 3 h 20 min, so the whole rebuild does not yet fit the 5.5 hours aimed at.
 - **Top timing.** On run top-18's unfinished route signoff reads -101.2 ps, from
