@@ -9,7 +9,8 @@ The return ports, the writeback bus and the credits leave through the north edge
 clocks, resets and scan through the west edge. The behaviour at the ports is specified in
 *Cabinet-RCU interface*, and the floorplan and clocking in *Cabinet-RCU specification*.
 
-The block is not signed off. The lane slice reads SIGNOFF PASS (run slice-17). The top reads
+The block is not signed off. The lane slice reads SIGNOFF PASS (run slice-17), and so does its
+B0 (run b0-03). The top reads
 SIGNOFF OPEN on a detailed route that was stopped before it finished (run top-18). The open
 items are listed in the last section.
 
@@ -574,9 +575,12 @@ At the ports B0 changes only when ``retP_ready`` is low. A port waits for a line
 fewer than four lines are free, and less often after a lane-bank conflict. The handshakes of
 *Cabinet-RCU interface* are unchanged.
 
-B0 has not been built. Its ECO and views do not exist yet. Its sign-off configurations exist,
-and only the testbench, coverage and mutants have run on its patched RTL. On random lanes the
-testbench measures a line every 8.3 cycles in B0, against 9.3 in A0.
+The slice's B0 is built and signed off: ``signoff run signoff/rcu_slice_b0.toml`` reads SIGNOFF
+PASS on run b0-03, with the same setup, hold, port skew and drop as A0's slice (+26.3 ps at SS,
++5.0 ps at FF, 36.0 ps, 0.33%). Its ECO reconnects four base-cell pins, uses no spare gate,
+and changes only M1 to M6 and V1 to V5. The top's B0 has not been built on a routed A0 top of
+the current RTL. On random lanes the testbench measures a line every 8.3 cycles in B0, against
+9.3 in A0.
 
 Open items
 ----------
