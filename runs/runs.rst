@@ -574,7 +574,19 @@ wires. Records of the runs are beside this table.
      - -9,068 after the route stage's repair
      - +9.1 after the tree; -30.7 at FF on global-route wires
      - 0 after 25 extra iterations
-     - 50,270
+     - 50,270; full route from its global route: 477 after the eleventh pass, 442 of them in
+       one 25 x 10 um spot on the owner rows, stopped in the twelfth
+     - -
+   * - top-38
+     - ``cabinet_rcu``
+     - ``23799fe``
+     - the line layout with a 320 ps transition limit in the constraints (flow of ``cae365b``),
+       slice-17's views, to detailed routing (``runs/top-38-slew-limit.rst``); trial
+     - -13.5 placed; -8.6 after the tree; -102.5 after the route stage's repair
+     - -13,545 after the route stage's repair
+     - +9.1 after the tree; +10.0 after the route stage's repair
+     - 0 after 28 extra iterations
+     - 60,764 after the first pass
      - -
    * - slice-15
      - ``rcu_slice``

@@ -88,3 +88,52 @@ moved its densest bins east, but the violations still cover the band's middle an
 would not converge from there, while setup fell by about 130 ps. The flow returns to the box
 (``ANCHOR_LAYOUT = box``); the line layout stays in ``anchors.tcl`` as an option. This is the
 fourth attempt at the zone to miss (after top-33, top-35 and top-36).
+
+Full route of top-37's global route
+-----------------------------------
+
+The detailed route was then run again from top-37's saved global route without a pass cap
+(``make -f flow/top.mk top-route`` in a checkout of ``7e5165c``, 12 threads), to read where the
+line layout's route converges. It shared the machine with trial top-38 from its fourth pass on,
+so its times after the third pass are longer than alone. Violations after each pass:
+
+.. code-block:: text
+
+   pass        0       1       2      3      4      5      6     7     8     9    10
+   violations  50,270  18,953  18,328  4,605  2,304  1,477  1,142   943   737   545   477
+   minutes     23      32      30     18     8      6      5     6     8    10    12
+
+It was stopped during its twelfth pass, 2 h 55 min in, to free the machine for placement
+trials; the route's database was not written. 442 of the 477 violations left after pass 10 lie
+in one 25 x 10 um spot, x 137.5 to 162.5 um, y 105 to 115 um, on the anchored owner rows in the
+table's middle (``scripts/drc_regions.py``, bins of 12.5 x 5 um):
+
+.. code-block:: text
+
+   y from     125   137.5   150  162.5
+     115        0       0     9      0
+     110        0     139   192      6
+     105        0      53    58      9
+     100        0       4     1      4
+
+Largest classes there: end-of-line keep-out on M2 (102), shorts on M2 (66), end-of-line
+keep-out on M3 (54), M3 spacing (43).
+
+What stands there, read on top-37's global-route database and on trial top-38's placement
+(short scripts run by hand, not part of the repository):
+
+- The bin x 150 to 175 um, y 110 to 120 um holds 1,153 cells, 62% of its area, with 17.0 signal
+  pins a um2, among them 296 ``OA22x2``, 233 ``XNOR2x2`` and 145 ``AND4x1``. The same kinds of
+  cell held run top-20's last violations (about 20 pins a um2). The slice's densest 12.5 x 5 um
+  bins reach 18.8 pins a um2 and route clean, so pin density alone does not set the limit.
+- The 516 cells of those three kinds in the spot x 137.5 to 162.5 um, y 105 to 115 um are driven
+  by buffers (1,224 of their 1,928 input pins), by ``OA22x2`` (300), by the line table's
+  ``owner_reg`` registers (130), by the anchored owner registers (96) and by the scheduler's and
+  the victim search's line selects (21): the one-hot reads of the owner fields for the
+  scheduler's candidate and the eviction victim, and their OR trees.
+- The anchored owner registers' own loads stay by their lines: on top-38's placement the owner
+  bits of lines 43, 51 and 59 drive 4 to 7 cells each, all within 6 um of their column.
+- In the zone x 150 to 175 um, y 100 to 120 um of top-38's global route, 83% of the guide
+  length belongs to the 3,336 nets with a pin inside the zone, and 17% to 531 nets that only
+  pass through. The zone's M2 to M4 stand at about 100% and M5 and M6 at about 80%, so the
+  demand there is the zone's own logic, not traffic across it.
