@@ -45,12 +45,24 @@ beside the anchors have missed (`runs/top-32-33-centre-zone.rst`,
 Top-35's second pass puts 71% of its violations around the line table's per-line state and the
 anchored owner copies, which every port's lookup, the allocator, the victim search and the
 scheduler read. In global route the band's middle stands at 85 to 102% of M2 to M4 (bins of
-25 x 10 um) in every trial, while M7 keeps about half its room. None of these changes is kept,
-and the flow stays at top-32's. The tree builder also turned out to take only the largest
-buffer of its list, so top-33's list had built the same tree as top-32. On top-37's
-global-route wires none of the slices' 1,248 input pins timed for hold is short, so the top
-meets the 40 ps minimum input delay that slice-17 relies on. The top's sign-off figures still come from
-run top-18. The slices' views are read with their own derates (the early ones at 0.95 / 1.05).
+25 x 10 um) in every trial. The tree builder also turned out to take only the largest buffer of
+its list, so top-33's list had built the same tree as top-32.
+
+Top-37's detailed route, run again from its global route without a pass cap, converged to 477
+violations after eleven passes (50,270, 18,953, 18,328, 4,605, 2,304, 1,477, ... 545, 477) and was
+stopped: 442 of them lie in one 25 x 10 um spot on the owner rows in the table's middle, where
+83% of the guide length belongs to nets with a pin in the spot (the one-hot reads of the owner
+fields for the scheduler's candidate and the eviction victim, and their OR trees, at 17 signal
+pins a um2), so the spot's own logic, not traffic across it, fills M2 to M4 there. The slews at
+the slices' pins had been invisible to the flow's repair, since the slices' views carry no
+transition limit: the top's constraints now set the specification's 320 ps on the design, which
+took setup after the route stage's repair from -193.4 to -102.5 ps (trial top-38), and the route
+stage repairs slews once more after its hold repair (`runs/top-37-line-layout.rst`,
+`runs/top-38-slew-limit.rst`). The flow now lays the owner registers out by line, as in top-37 and
+top-38. On top-37's global-route wires none of the slices' 1,248 input pins timed for hold is
+short, so the top meets the 40 ps minimum input delay that slice-17 relies on. The top's sign-off
+figures still come from run top-18. The slices' views are read with their own derates (the early
+ones at 0.95 / 1.05).
 
 The slice is signed off on the current flow (run slice-17). Its detailed route ended clean
 after nine passes (8,364 to 0), where slice-14 stood at one violation after 25 passes. The cause
@@ -98,9 +110,10 @@ since) on the flow of `e06c188`, signed off with the pending file of commit `0b3
 slice's from run b0-03 on the flow of `07b99d1`; and the top's sign-off figures from run top-18 (RTL of
 `faf5bd6`, flow of `342430a` and `7a6c54c`). Runs top-20 and top-21 are on the flow of `7b9898c`
 and `5f01618` with the RTL of `5216088` and of `23799fe`. Trials top-35 (flow of `aa5f80f`, with the anchors' use on make's
-command line and the tree's buffer list in its working copy, not committed), top-36 (flow of `8d6c8e8`), top-37 (flow of `7e5165c`) and slice-16 (flow of
-`00823bc`) ran on the RTL of `23799fe`; none of their changes but slice-16's chain reorder is
-kept, and none is signed off.
+command line and the tree's buffer list in its working copy, not committed), top-36 (flow of `8d6c8e8`), top-37 (flow of `7e5165c`, its full route from that flow's
+global route), top-38 (flow of `cae365b`) and slice-16 (flow of `00823bc`) ran on the RTL of
+`23799fe`; of their changes slice-16's chain reorder, top-37's line layout and top-38's
+transition limit are kept, and none is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -172,19 +185,17 @@ Closed:
 
 Open, with the work that comes next:
 
-- **Top routing.** Anchoring the owner registers at the core's centre took the nets across the
-  second spill memory's column from 2,032 to 1,288 and both global routes to no overflow (trial
-  top-32, slice early views). Runs top-22 to top-30 without it left at best 1,292 overflowed
-  edges. The trial's detailed route read 29,470 violations after its third pass. Three attempts
-  at the zone beside the anchors missed: holding it down (top-33), more rows for the anchors with
-  a `BUFx8` tree (top-35: 56,364 and 26,871 after the first two passes), and less global-route
-  room on M2 to M4 (top-36, global route did not end). The best figure is top-35's 26,871 after
-  the second pass. What limits it: 71% of those violations lie around the line table's
-  per-line state, which every port's lookup, the allocator, the victim search and the scheduler
-  read. A fourth attempt, the owner registers laid out by line along the band (top-37), took the
-  first pass to 50,270 and setup to -193.4 ps, and was not kept. This target stays open with
-  those best figures; what limits it is the band's middle, at 85 to 102% of M2 to M4 in global
-  route around the line table in every trial.
+- **Top routing.** Anchoring the owner registers took the nets across the second spill
+  memory's column from 2,032 to 1,288 and both global routes to no overflow (trial top-32).
+  Four attempts at the zone around the line table have missed: holding it down (top-33), more
+  rows for the anchors with a `BUFx8` tree (top-35), less global-route room on M2 to M4 (top-36,
+  global route did not end), and the owner registers laid out by line along the band (top-37).
+  Top-37's route, run on without a pass cap, converged to 477 violations after eleven passes
+  (2 h 40 min) and was stopped, the best figure so far; 442 of them lie in one 25 x 10 um spot
+  whose own logic (the one-hot reads of the owner fields and their trees) fills M2 to M4. The
+  flow now keeps the line layout. This target stays open; the next step is that spot's logic
+  itself, in the RTL or in how it is laid out. Trial top-38 (the transition limit) read 60,764
+  after its first pass with 2,112 more buffers than top-37, and its route is running.
 - **B0 of the top.** The top's B0 trial exists only on run top-18's database and misses setup;
   it needs a routed A0 top of the current RTL. The B0 slice's mutants stand at 29 of 30.
 - **Rebuild time.** One `make signoff` from a clean checkout has not been run. The top's route
@@ -249,11 +260,13 @@ Open, with the work that comes next:
     latency, which the specification does not give, would show it. The deferral for a return
     still in a slice's input register cannot be reached from the top's ports, since a read comes
     at least three cycles after the line's last dispatch.
-  - The top's repair leaves the nets from its scan inputs to the slices' `scan_in` pins over the
-    320 ps slew limit: up to 636.5 ps on top-32's global-route wires and 1,254 ps on top-37's,
-    where it is also the worst setup path (-193.4 ps).
-  - The owner registers' anchor is a fixed point in the core (138, 125 um) chosen from one
-    trial's cut counts on the slice's early views, not from the final views.
+  - The slices' views carry no transition limit on their pins, so until the top's constraints
+    set one the flow's repair left up to 753 slice inputs over 320 ps (1,254 ps at slice 2's
+    `scan_in[1]` on top-37's global-route wires). With the limit, trial top-38's route stage
+    still left 135 over after its hold repair; the further pass now in the flow cleared them on
+    that database, but no top has run with it yet.
+  - The owner registers' line layout is centred at a fixed point (138, 110 um), chosen from the
+    trials' cut counts and guide usage, not from a search.
   - Spare clusters are placed after global placement, while the strip's partial blockages are
     still in the database, and the spare script moves a site that falls on any blockage to the
     nearest cell, so the clusters above the slices' pin edges sit where the strip's cells are
