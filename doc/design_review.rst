@@ -229,9 +229,12 @@ finding, the fix and the run that covers it.
        of M4 in reserve) stopped global route from ending (``runs/top-36-route-layers.rst``).
        Trial top-37 laid the owner registers out by line along 173 um of the band: its first
        pass read 50,270, spread over the band's middle, and setup fell to -193.4 ps after the
-       route stage's repair (``runs/top-37-line-layout.rst``). None is kept. Open: four attempts
-       at the zone have missed; the best first pass is top-37's 50,270 and the best second
-       pass top-35's 26,871.
+       route stage's repair (``runs/top-37-line-layout.rst``); run on from its global route
+       without a pass cap, its route fell to 477 violations after eleven passes, 442 of them in
+       one 25 x 10 um spot whose own nets (the one-hot reads of the owner fields) hold 83% of
+       its guide length, and was stopped. The flow keeps the line layout, with the transition
+       limit in the constraints (trial top-38, ``runs/top-38-slew-limit.rst``). Open: four
+       attempts at the zone have missed; the best figure is top-37's 477 after eleven passes.
    * - CR-2
      - ``make signoff`` from a clean checkout does not fit a session while the top's route takes
        longer than one.
