@@ -72,6 +72,23 @@ Placement trials on top-38's floorplan
   serves. Its detailed placement stopped (DPL-0033) on the held copies, whose positions the
   trial's script had not legalised; it says nothing about the layout. Not kept.
 
+- Trial C: every per-line register of the line table in its line's column (the owner fields,
+  ``owner_reg``, and the allocated, complete, evicted and reading flags: 1,216 registers over 19
+  rows, 172.8 x 5.1 um at (138, 110) um), judged by the placement report's global route
+  (``make -f flow/top.mk top-grt``) against top-38's own. Placed setup before repair improved
+  (-56.2 against -142.4 ps), but on global-route wires it read -241.1 ps (550 endpoints)
+  against -160.9 ps (796), one edge overflowed against none, the densest 12.5 x 5 um bin rose to
+  23.5 signal pins a um2 at 85% of its area (top-38: 20.6 at 61%), and the band's densest
+  25 x 10 um bin stayed at 95% of M2 to M4 (top-38: 94%), moved 25 um west:
+
+  .. code-block:: text
+
+     M2-M4 mean use, y 100 and 110, x from 75 to 175 um in steps of 25
+     top-38    75  78  86  90  78     58  81  89  94  63
+     trial C   81  85  94  92  79     65  89  95  92  68
+
+  Not kept: the spot's demand moved with the registers rather than spreading.
+
 Detailed route
 --------------
 

@@ -187,14 +187,15 @@ Open, with the work that comes next:
 
 - **Top routing.** Anchoring the owner registers took the nets across the second spill
   memory's column from 2,032 to 1,288 and both global routes to no overflow (trial top-32).
-  Four attempts at the zone around the line table have missed: holding it down (top-33), more
+  Five attempts at the zone around the line table have missed: holding it down (top-33), more
   rows for the anchors with a `BUFx8` tree (top-35), less global-route room on M2 to M4 (top-36,
   global route did not end), and the owner registers laid out by line along the band (top-37).
   Top-37's route, run on without a pass cap, converged to 477 violations after eleven passes
   (2 h 40 min) and was stopped, the best figure so far; 442 of them lie in one 25 x 10 um spot
   whose own logic (the one-hot reads of the owner fields and their trees) fills M2 to M4. The
-  flow now keeps the line layout. This target stays open; the next step is that spot's logic
-  itself, in the RTL or in how it is laid out. Trial top-38 (the transition limit) read 60,764
+  flow now keeps the line layout. This target stays open; a fifth attempt, every per-line register
+  of the table in its column (trial C), moved the spot 25 um west at the same 95% of M2 to M4 in
+  global route. The next step is that spot's logic itself, in the RTL. Trial top-38 (the transition limit) read 60,764
   after its first pass with 2,112 more buffers than top-37, and its route is running.
 - **B0 of the top.** The top's B0 trial exists only on run top-18's database and misses setup;
   it needs a routed A0 top of the current RTL. The B0 slice's mutants stand at 29 of 30.
