@@ -98,5 +98,13 @@ before this record was written:
 
 .. code-block:: text
 
-   pass         0
-   violations   60,764
+   pass         0       1       2       3      4      5      6      7      8      9      10     11     12
+   violations   60,764  27,164  25,721  7,707  4,389  2,926  2,510  1,985  1,624  1,538  1,307  1,216  1,112
+
+Against top-37 (477 after pass 10) it converges more slowly; the route was still running when
+the session's work was landed, and its database will not be written.
+
+The route stage alone was run again with the second slew pass of ``grt_hold.tcl`` (flow of
+``e6b9d8b``, top-38's placement and tree, called top-39): that pass found 135 pins over the
+limit and left 17, against none in the test on top-38's database, and the stage put in the same
+1,265 hold buffers. Its database is the starting point of the next route.
