@@ -264,8 +264,8 @@ Open, with the work that comes next:
   - The slices' views carry no transition limit on their pins, so until the top's constraints
     set one the flow's repair left up to 753 slice inputs over 320 ps (1,254 ps at slice 2's
     `scan_in[1]` on top-37's global-route wires). With the limit, trial top-38's route stage
-    still left 135 over after its hold repair; the further pass now in the flow cleared them on
-    that database, but no top has run with it yet.
+    still left 135 over after its hold repair; the further pass now in the flow cleared them in a
+    test on that database, but left 17 in the route stage of top-39.
   - The owner registers' line layout is centred at a fixed point (138, 110 um), chosen from the
     trials' cut counts and guide usage, not from a search.
   - Spare clusters are placed after global placement, while the strip's partial blockages are
