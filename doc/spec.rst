@@ -693,3 +693,14 @@ Later RTL changes need such a reason too. These were made after the freeze:
        flag, and leave out the port's own request
      - a trial placement with B0's rule in the RTL missed setup by 187.0 ps (run top-alloc-03),
        because ``few_left`` settled at 548 ps against 390 ps for the offer
+   * - The line table's owner reads for the scheduler's candidate and the eviction victim, the
+       victim search's read of the victim's stamp and stale flag, and each return port's head
+       lookup gather their ORs over groups of four neighbouring lines and then over four
+       neighbouring groups, each level kept as wires, so that synthesis combines neighbouring
+       lines first; the function is unchanged (proved equal to the earlier modules by Yosys's
+       equivalence passes, and the bench's figures are the same)
+     - the top's detailed route converged to 477 violations, 442 of them in one 25 x 10 um spot
+       in the table's middle (run top-37), where synthesis had built each read gate from two lines
+       at opposite ends of the table, so that every read and lookup gate stood in the middle;
+       with the groups, global route's use fell from 37.3% to 29.7% and setup on its wires from
+       -160.9 to -74.9 ps (run top-41)

@@ -1,6 +1,6 @@
 --- a/rtl/rcu_alloc.sv
 +++ b/rtl/rcu_alloc.sv
-@@ -486,7 +486,7 @@
+@@ -541,7 +541,7 @@
    for (genvar p = 0; p < PORTS; p++) begin : g_b0
      rcu_eco_gate u_gate (
        .a      (offer[p]),

@@ -203,11 +203,71 @@ module rcu_alloc
   logic [QUERY_W-1:0]                victim_query;
 
   // head lookup
+  // Each quarter of the table compares against a copy of its own. The matches are gathered over
+  // LOOK_GROUP neighbouring lines, then over LOOK_GROUP neighbouring groups, and both levels are
+  // kept as wires, so that synthesis joins neighbouring lines first: the top lays the table out
+  // line by line, and gates that pair lines from both ends of the table all stand in its middle.
+  // A match's line number is gathered field by field: its place in the group, the group's place
+  // in the section, and the section.
+  localparam int LOOK_GROUP = 4;
+  localparam int LOOK_GROUP_W = $clog2(LOOK_GROUP);
+  localparam int LOOK_GROUPS = (LINES + LOOK_GROUP - 1) / LOOK_GROUP;
+  localparam int LOOK_SECTIONS = (LOOK_GROUPS + LOOK_GROUP - 1) / LOOK_GROUP;
+
+  logic [PORTS-1:0][LINES-1:0]                               line_open;
+  logic [PORTS-1:0][LINES-1:0]                               line_other;
+  (* keep *) logic [PORTS-1:0][LOOK_GROUPS-1:0]                group_open;
+  (* keep *) logic [PORTS-1:0][LOOK_GROUPS-1:0]                group_other;
+  (* keep *) logic [PORTS-1:0][LOOK_GROUPS-1:0][LOOK_GROUP_W-1:0] group_index;
+  (* keep *) logic [PORTS-1:0][LOOK_SECTIONS-1:0]              section_open;
+  (* keep *) logic [PORTS-1:0][LOOK_SECTIONS-1:0]              section_other;
+  (* keep *) logic [PORTS-1:0][LOOK_SECTIONS-1:0][2*LOOK_GROUP_W-1:0] section_index;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < LINES; l++) begin
+        logic warp_hit;
+
+        warp_hit = partial_lines[l] && owner_warp[l] == lookup_warp[p][l / (LINES / LOOKUP_COPIES)];
+        line_open[p][l] = warp_hit && owner_slot[l] == lookup_slot[p][l / (LINES / LOOKUP_COPIES)];
+        line_other[p][l] = warp_hit && owner_slot[l] != lookup_slot[p][l / (LINES / LOOKUP_COPIES)];
+      end
+    end
+  end
+
+  always_comb begin
+    group_open = '0;
+    group_other = '0;
+    group_index = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < LINES; l++) begin
+        group_open[p][l / LOOK_GROUP] = group_open[p][l / LOOK_GROUP] | line_open[p][l];
+        group_other[p][l / LOOK_GROUP] = group_other[p][l / LOOK_GROUP] | line_other[p][l];
+        group_index[p][l / LOOK_GROUP] = group_index[p][l / LOOK_GROUP]
+                                         | (line_open[p][l] ? LOOK_GROUP_W'(l % LOOK_GROUP) : '0);
+      end
+    end
+  end
+
+  always_comb begin
+    section_open = '0;
+    section_other = '0;
+    section_index = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < LOOK_GROUPS; g++) begin
+        section_open[p][g / LOOK_GROUP] = section_open[p][g / LOOK_GROUP] | group_open[p][g];
+        section_other[p][g / LOOK_GROUP] = section_other[p][g / LOOK_GROUP] | group_other[p][g];
+        section_index[p][g / LOOK_GROUP] = section_index[p][g / LOOK_GROUP]
+            | (group_open[p][g] ? (2*LOOK_GROUP_W)'((g % LOOK_GROUP) * LOOK_GROUP) : '0)
+            | (2*LOOK_GROUP_W)'(group_index[p][g]);
+      end
+    end
+  end
+
   // The line table and the received counts lag the update registers by a cycle, so an update
   // of the head's query or of its warp's other slot overrides what the tables say.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic [LINES-1:0]  warp_hit;
       logic [PORTS-1:0]  own_update;
       logic [PORTS-1:0]  other_update;
       logic              table_open;
@@ -222,16 +282,11 @@ module rcu_alloc
       table_open = 1'b0;
       table_line = '0;
       table_other = 1'b0;
-      for (int l = 0; l < LINES; l++) begin
-        // each quarter of the table compares against a copy of its own
-        warp_hit[l] = partial_lines[l] && owner_warp[l] == lookup_warp[p][l / (LINES / LOOKUP_COPIES)];
-        if (warp_hit[l] && owner_slot[l] == lookup_slot[p][l / (LINES / LOOKUP_COPIES)]) begin
-          table_open = 1'b1;
-          table_line = table_line | LINE_W'(l);
-        end
-        if (warp_hit[l] && owner_slot[l] != lookup_slot[p][l / (LINES / LOOKUP_COPIES)]) begin
-          table_other = 1'b1;
-        end
+      for (int s = 0; s < LOOK_SECTIONS; s++) begin
+        table_open = table_open | section_open[p][s];
+        table_other = table_other | section_other[p][s];
+        table_line = table_line | (section_open[p][s] ? LINE_W'(s * LOOK_GROUP * LOOK_GROUP) : '0)
+                     | LINE_W'(section_index[p][s]);
       end
 
       update_open_line = '0;

@@ -170,22 +170,60 @@ module rcu_line_table
   assign ages = age;
   assign stale_lines = stale;
 
-  // field reads, selected one-hot by registers
+  // Field reads, selected one-hot by registers. Each read's OR over the lines is formed over
+  // READ_GROUP neighbouring lines, then over READ_GROUP neighbouring groups, and both levels are
+  // kept as wires, so that synthesis combines neighbouring lines first. The top lays the table out
+  // line by line; a read whose gates pair lines from both ends of the table gathers them all in
+  // the table's middle, where they filled the routing layers.
+  localparam int READ_GROUP = 4;
+  localparam int READ_GROUPS = (LINES + READ_GROUP - 1) / READ_GROUP;
+  localparam int READ_SECTIONS = (READ_GROUPS + READ_GROUP - 1) / READ_GROUP;
+  localparam int FIELD_W = WARP_W + 1 + REG_W;
+
+  logic [LINES-1:0][FIELD_W-1:0]                  owner_field;
+  (* keep *) logic [READ_GROUPS-1:0][FIELD_W-1:0]   read_group;
+  (* keep *) logic [READ_GROUPS-1:0][FIELD_W-1:0]   victim_group;
+  (* keep *) logic [READ_SECTIONS-1:0][FIELD_W-1:0] read_section;
+  (* keep *) logic [READ_SECTIONS-1:0][FIELD_W-1:0] victim_section;
+
   always_comb begin
-    read_warp = '0;
-    read_slot = 1'b0;
-    read_reg = '0;
-    victim_warp = '0;
-    victim_slot = 1'b0;
-    victim_reg = '0;
     for (int l = 0; l < LINES; l++) begin
-      read_warp = read_warp | (candidate_select[l] ? owner_warp[l] : '0);
-      read_slot = read_slot | (candidate_select[l] && owner_slot[l]);
-      read_reg = read_reg | (candidate_select[l] ? owner_reg[l] : '0);
-      victim_warp = victim_warp | (victim_select[l] ? owner_warp[l] : '0);
-      victim_slot = victim_slot | (victim_select[l] && owner_slot[l]);
-      victim_reg = victim_reg | (victim_select[l] ? owner_reg[l] : '0);
+      owner_field[l] = {owner_warp[l], owner_slot[l], owner_reg[l]};
     end
+  end
+
+  always_comb begin
+    read_group = '0;
+    victim_group = '0;
+    for (int l = 0; l < LINES; l++) begin
+      read_group[l / READ_GROUP] = read_group[l / READ_GROUP]
+                                   | (candidate_select[l] ? owner_field[l] : '0);
+      victim_group[l / READ_GROUP] = victim_group[l / READ_GROUP]
+                                     | (victim_select[l] ? owner_field[l] : '0);
+    end
+  end
+
+  always_comb begin
+    read_section = '0;
+    victim_section = '0;
+    for (int g = 0; g < READ_GROUPS; g++) begin
+      read_section[g / READ_GROUP] = read_section[g / READ_GROUP] | read_group[g];
+      victim_section[g / READ_GROUP] = victim_section[g / READ_GROUP] | victim_group[g];
+    end
+  end
+
+  always_comb begin
+    logic [FIELD_W-1:0] read_field;
+    logic [FIELD_W-1:0] victim_field;
+
+    read_field = '0;
+    victim_field = '0;
+    for (int s = 0; s < READ_SECTIONS; s++) begin
+      read_field = read_field | read_section[s];
+      victim_field = victim_field | victim_section[s];
+    end
+    {read_warp, read_slot, read_reg} = read_field;
+    {victim_warp, victim_slot, victim_reg} = victim_field;
   end
 
   assign owners_warp = owner_warp;

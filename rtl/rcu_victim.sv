@@ -273,14 +273,40 @@ module rcu_victim
     end
   end
 
-  // A counted return rewrites the stamp and clears the stale flag.
+  // A counted return rewrites the stamp and clears the stale flag. The victim's stamp and flag
+  // are read over READ_GROUP neighbouring lines, then over READ_GROUP neighbouring groups, both
+  // levels kept as wires, so that synthesis joins neighbouring lines first, as the line table's
+  // reads do.
+  localparam int READ_GROUP = 4;
+  localparam int READ_GROUPS = (LINES + READ_GROUP - 1) / READ_GROUP;
+  localparam int READ_SECTIONS = (READ_GROUPS + READ_GROUP - 1) / READ_GROUP;
+
+  (* keep *) logic [READ_GROUPS-1:0][AGE_W:0]   victim_group;
+  (* keep *) logic [READ_SECTIONS-1:0][AGE_W:0] victim_section;
+
   always_comb begin
-    victim_age = '0;
-    victim_flag = 1'b0;
+    victim_group = '0;
     for (int l = 0; l < LINES; l++) begin
-      victim_age = victim_age | (victim_select[l] ? ages[l] : '0);
-      victim_flag = victim_flag | (victim_select[l] && stale_lines[l]);
+      victim_group[l / READ_GROUP] = victim_group[l / READ_GROUP]
+                                     | (victim_select[l] ? {stale_lines[l], ages[l]} : '0);
     end
+  end
+
+  always_comb begin
+    victim_section = '0;
+    for (int g = 0; g < READ_GROUPS; g++) begin
+      victim_section[g / READ_GROUP] = victim_section[g / READ_GROUP] | victim_group[g];
+    end
+  end
+
+  always_comb begin
+    logic [AGE_W:0] victim_field;
+
+    victim_field = '0;
+    for (int s = 0; s < READ_SECTIONS; s++) begin
+      victim_field = victim_field | victim_section[s];
+    end
+    {victim_flag, victim_age} = victim_field;
     victim_unchanged = victim_stale ? victim_flag : victim_age == victim_stamp;
   end
 

@@ -588,6 +588,50 @@ wires. Records of the runs are beside this table.
      - 0 after 28 extra iterations
      - 60,764 after the first pass
      - -
+   * - slice-18
+     - ``rcu_slice``
+     - ``510907f``
+     - slice-17 rebuilt from committed files in an empty build folder on a new machine, synthesis
+       to views in 72 minutes (``runs/top-40-42-read-groups.rst``); SIGNOFF PASS
+     - +26.4 signoff
+     - 0
+     - +5.0 signoff, at FF
+     - 0
+     - 8,364, 2,193, 2,068, 327, 156, 62, 22, 22, 0
+     - 1,719.7
+   * - b0-04
+     - ``rcu_slice``
+     - B0 patches on ``510907f``
+     - b0-03 rebuilt on slice-18's database (``runs/top-40-42-read-groups.rst``); SIGNOFF PASS
+       (30 checks)
+     - -
+     - -
+     - -
+     - -
+     - 0 by the router's checker after the last round; 0 by sign-off
+     - -
+   * - top-40
+     - ``cabinet_rcu``
+     - ``23799fe``
+     - the scheduler's and the victim search's one-hot selects anchored in their lines' columns,
+       slice-18's views, to global route (``runs/top-40-42-read-groups.rst``); not kept
+     - -35.0 placed; -304.5 on global-route wires
+     - -105,918 on global-route wires
+     - -
+     - 74 edges after 30 extra iterations
+     - -
+     - -
+   * - top-42
+     - ``cabinet_rcu``
+     - grouped reads (this commit)
+     - the line table's reads and the ports' lookups gathered by groups of neighbouring lines,
+       the owner layout of top-38, to global route (``runs/top-40-42-read-groups.rst``); trial
+     - -24.1 placed; -92.4 on global-route wires
+     - -9,519 on global-route wires
+     - -
+     - 0 after 14 extra iterations
+     - -
+     - -
    * - slice-15
      - ``rcu_slice``
      - ``510907f``

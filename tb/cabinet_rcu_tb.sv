@@ -1767,6 +1767,59 @@ module cabinet_rcu_tb;
     return most;
   endfunction
 
+  // The other slot's open line as the line table's own search finds it, once the update
+  // registers have passed it on. In each round the first slots of warps 0 to 27 open lines, and
+  // 16 cycles later each warp's second slot asks on port (warp + round) % 4 and must count as a
+  // second line. Rounds first park 0, 18 or 36 fillers (warps 28 and up), which complete before
+  // the second slots ask, so that the first lines stand on every part of the free list's order,
+  // and every port's lookup meets each part. At least eight lines stay free throughout, so that
+  // no grant is a second line with few left, under A0 or B0.
+  task automatic other_slot_rounds();
+    localparam int FIRSTS = 28;
+    bit [31:0] second;
+    bit [31:0] rdata;
+    int no_victims[$];
+    serve_t outcome;
+    for (int round = 0; round < 12; round++) begin
+      int first_slot = round % 2;
+      int fillers = 18 * (round / 4);
+      apb_read(ADDR_SECOND_LINES, second);
+      for (int w = FIRSTS; w < FIRSTS + fillers; w++) begin
+        open_query(query_of(w, 0), 2, random_lanes(2));
+        push_return(w % PORTS, query_of(w, 0), pick_lane(pending[query_of(w, 0)]));
+      end
+      for (int w = 0; w < FIRSTS; w++) begin
+        open_query(query_of(w, first_slot), 2, random_lanes(2));
+        push_return(w % PORTS, query_of(w, first_slot), pick_lane(pending[query_of(w, first_slot)]));
+      end
+      wait_ports_empty(400);
+      for (int w = FIRSTS; w < FIRSTS + fillers; w++)
+        push_return(w % PORTS, query_of(w, 0), pick_lane(pending[query_of(w, 0)]));
+      wait_ports_empty(400);
+      rdata = 0;
+      for (int waited = 0; waited < 40 && rdata[6:0] != 7'(LINES - FIRSTS); waited++) begin
+        cycles(20);
+        apb_read(ADDR_LINE_STATE, rdata);
+      end
+      if (rdata[6:0] != 7'(LINES - FIRSTS))
+        fail($sformatf("other-slot round %0d: %0d lines free before the second slots ask, %0d expected",
+                       round, rdata[6:0], LINES - FIRSTS));
+      cycles(16);
+      for (int w = 0; w < FIRSTS; w++) begin
+        int q = query_of(w, 1 - first_slot);
+        open_query(q, 1, random_lanes(1));
+        push_return((w + round) % PORTS, q, pick_lane(pending[q]));
+        model.hold_line(query_of(w, first_slot));
+        model.ask_line((w + round) % PORTS, q, 1);
+      end
+      outcome = model.serve(LINES - FIRSTS, no_victims, LINES);
+      wait_ports_empty(1000);
+      finish_all();
+      wait_idle(6000);
+      apb_expect(ADDR_SECOND_LINES, second + 32'(outcome.second_lines));
+    end
+  endtask
+
   task automatic test_apb();
     bit [31:0] rdata;
     bit [31:0] frozen[6];
@@ -1775,6 +1828,7 @@ module cabinet_rcu_tb;
     serve_t second_low;
     serve_t second_many;
     serve_t second_pair;
+    serve_t second_table;
     serve_t stalled;
     bit [11:0] unmapped[8] = '{12'h00c, 12'h010, 12'h0fc, 12'h10c, 12'h128, 12'h200, 12'h800, 12'hffc};
     bit [11:0] counters[6] = '{ADDR_RETURNS, ADDR_LINES_WRITTEN, ADDR_EVICTIONS, ADDR_CREDITS,
@@ -1874,6 +1928,9 @@ module cabinet_rcu_tb;
     model.ask_line(1, query_of(20, 1), 1);
     model.ask_line(2, query_of(20, 0), 1);
     second_pair = model.serve(LINES, oldest, LINES);
+    model.hold_line(query_of(11, 0));
+    model.ask_line(2, query_of(11, 1), 1);
+    second_table = model.serve(LINES - 1, oldest, LINES);
     open_idle_lines(0, 61, 0, 2);
     wait_ports_empty(200);
     cycles(8);
@@ -1897,10 +1954,24 @@ module cabinet_rcu_tb;
     push_return(1, query_of(20, 1), 1);
     push_return(2, query_of(20, 0), 0);
     wait_idle(2000);
-    apb_expect(ADDR_SECOND_LINES, 32'(second_low.second_lines + second_many.second_lines + second_pair.second_lines));
+    // warp 11's second slot asks once its first slot's line stands in the line table, past the
+    // update registers, so that the line table's own search for the other slot decides
+    open_query(query_of(11, 0), 2, 32'h3);
+    push_return(0, query_of(11, 0), 0);
+    wait_ports_empty(100);
+    cycles(16);
+    open_query(query_of(11, 1), 1, 32'h1);
+    push_return(2, query_of(11, 1), 0);
+    wait_ports_empty(100);
+    finish_all();
+    wait_idle(2000);
+    apb_expect(ADDR_SECOND_LINES, 32'(second_low.second_lines + second_many.second_lines + second_pair.second_lines
+                                      + second_table.second_lines));
     apb_expect(ADDR_SECOND_LINES_LOW, 32'(second_low.second_lines_low + second_many.second_lines_low
-                                          + second_pair.second_lines_low));
+                                          + second_pair.second_lines_low + second_table.second_lines_low));
     expect_counters("after second lines");
+    other_slot_rounds();
+    expect_counters("after the other-slot rounds");
 
     // one eviction during a writeback stall: the part waits in the spill
     for (int w = 0; w < 64; w++)

@@ -86,15 +86,19 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/strip.tcl
 # global placement (anchors.tcl), half the rows' area in use. In one box at the core's centre
 # (runs top-32 to top-36) the table's compares, updates and reads met in about 50 x 25 um, whose
 # guides read about 100% of M2 to M4 (M7: 47%), and the detailed route stalled near 27,000
-# violations there. The table is laid out by line instead: one column of seven registers for
-# each line, lines 0 to 63 from west to east over 173 um, under the spill memories and above the
-# slices' pin strip. Its first detailed pass read 50,270 violations against the box's 59,757
-# (run top-37); trial top-38 takes it with the slew limit of the constraints.
-export ANCHOR_PATTERN = ^owners_
+# violations there. The table is laid out by line instead: one column for each line, lines 0 to
+# 63 from west to east over 173 um, under the spill memories and above the slices' pin strip
+# (run top-37). Each column holds the line's owner warp and slot and the two one-hot selects that
+# read its owner, the scheduler's candidate and the eviction victim, nine registers over nine
+# rows. The RTL gathers the table's reads and each port's lookup over groups of neighbouring lines,
+# so the gates of a group stand by its columns (run top-41: global route at 29.7% against 37.3%,
+# and setup on its wires at -74.9 against -160.9 ps). The selects anchored without those groups
+# scattered the reads' gates further (trial top-40: global route at 47.5%, 74 edges over).
+export ANCHOR_PATTERN = ^(owners_|candidate_select\[|u_alloc\.victim_select\[)
 export ANCHOR_USE = 0.5
 export ANCHOR_LAYOUT = lines
-export ANCHOR_ROWS = 7
-export ANCHOR_LINE_WIDTHS = owners_warp 6 owners_slot 1
+export ANCHOR_ROWS = 9
+export ANCHOR_LINE_WIDTHS = owners_warp 6 owners_slot 1 candidate_select 1 u_alloc.victim_select 1
 export ANCHOR_CENTRE_UM = 138 110
 export STRIP_UM = 24
 export STRIP_DENSITIES = 50 70

@@ -1,0 +1,99 @@
+top-40 to top-42: the line table's reads gathered by neighbouring lines
+========================================================================
+
+The build folder was lost with its machine again, so this session started empty. The slice and
+its B0 were rebuilt from committed files first (run slice-18 and b0-04, below). Trials top-40,
+top-41 and top-42 then ran on the rebuilt slice's views, at the pinned 12 threads, each in a
+build folder of its own, beside a rebuild of the committed top flow (the placement of top-38 and
+top-39). The spot, net and guide figures below come from short scripts run by hand on the
+databases, which are not part of the repository.
+
+Rebuild of the slice: runs slice-18 and b0-04
+---------------------------------------------
+
+``make slice-views`` from an empty build folder took 72 minutes (synthesis to views). Its
+detailed route read 8,364, 2,193, 2,068, 327, 156, 62, 22, 22 and 0 violations, pass for pass
+slice-17's, and ``signoff run signoff/rcu_slice.toml`` read SIGNOFF PASS (29 checks, 8
+minutes) with setup +26.4 ps at SS and hold +5.0 ps at FF, slice-17's figures. ``make b0-slice``
+then took 14 minutes, its checker read no marker after the last round, and ``signoff run
+signoff/rcu_slice_b0.toml`` read SIGNOFF PASS (30 checks, 7 minutes).
+
+Cause read on the committed flow's placement
+--------------------------------------------
+
+The committed flow placed the top exactly as in top-38 (placed setup -142.4 ps before the
+placement's repair and -13.5 ps after it; -160.9 ps on the global-route wires). The nets with a
+pin in the spot x 137.5 to 162.5 um, y 105 to 115 um, where top-37's route had left 442 of its
+477 violations, sum to 42,623 um of half-perimeter, 71% of it on buffered nets: the anchored
+owner warp registers (237 nets, 9,328 um), the victim select (160 nets, 6,372 um) and the
+scheduler's candidate select (66 nets, 3,752 um). Traced gate by gate, the reads' first gates
+pair lines from opposite ends of the table: the ``OA22x2`` that reads the candidate's
+``owner_reg`` bit of line 5 takes the same bit of line 49, and stands at x = 153 um, between
+line 5's column at x = 66 um and line 49's at x = 186 um; its victim twin pairs line 5 with
+line 31. Synthesis had built every read and lookup tree from such pairs, so every gate of the
+reads stood in the table's middle, whatever the line layout did with the registers.
+
+Changes
+-------
+
+- top-40, the placement alone: the scheduler's ``candidate_select`` and the victim search's
+  ``victim_select`` registers anchored in their lines' columns with the owner registers (nine
+  registers a line over nine rows).
+- top-42, the RTL alone: the line table's owner reads for the candidate and the victim, the
+  victim search's read of the victim's stamp and stale flag, and each port's head lookup gather
+  their ORs over groups of four neighbouring lines and then over four neighbouring groups, each
+  level kept as wires (``(* keep *)``), so that synthesis cannot pair distant lines. The
+  function is unchanged: ``scripts/equiv_modules.sh f2b6fdb rcu_line_table rcu_victim
+  rcu_alloc`` proves each module equal to its text before the change (4,269, 1,055 and 3,328
+  equivalence points proven); given a copy of the line table with one OR of the second level
+  made an XOR, it fails with 15 unproven points. The bench's figures are unchanged. Synthesis
+  gives 50,082 cells (7,645 um2) against 48,757 (7,581 um2).
+- top-41, both.
+
+Results to global route
+-----------------------
+
+.. code-block:: text
+
+                                    committed   top-40     top-41     top-42
+   placed setup before repair, ps   -142.4      -290.7     -137.1     -179.7
+   placed setup after repair, ps    -13.5       -35.0      -6.1       -24.1
+   global route: extra iterations   28          30         15         14
+   global route: overflow edges     0           74         0          0
+   global route: use of M2 to M7    37.3%       47.5%      29.7%      31.6%
+   setup on its wires, ps           -160.9      -304.5     -74.9      -92.4
+     (endpoints)                    (796)       (1,468)    (701)      (409)
+   densest 25 x 10 um bin, mean
+     use of M2 to M4                92.5%       -          74.1%      74.3%
+   nets with a pin in the spot:
+     half-perimeter                 42,623 um   60,246 um  27,245 um  -
+
+In the committed placement three bins stand above 85% of M2 to M4 (92.5%, 87.4% and 87.2%, the
+first at M2 100.7%, M3 83.7%, M4 93.2%); in top-41 none stands above 75%, and the band's rows
+y 100 and y 110 peak at 74% and 72% against 87% and 93%:
+
+.. code-block:: text
+
+   mean use of M2 to M4, bins of 25 um from x = 0, rows y 100 and y 110
+   committed  y 100:  31  38  54  71  75  83  87  75  54  46  35
+              y 110:  16  44  57  57  80  87  93  62  55  57  22
+   top-41     y 100:  24  35  60  65  72  74  73  71  50  29  21
+              y 110:  18  42  53  44  69  72  66  49  47  37  18
+
+Anchoring the selects alone (top-40) made it worse: with the reads still pairing distant lines,
+their gates stayed in the middle and the selects' nets now ran there from every column. The
+groups alone (top-42) took most of the gain; with the selects in their columns as well
+(top-41) global route used 6% less wire and setup on its wires was 17.5 ps better. Top-41 is
+kept, and the flow and RTL of this commit are its own; ``flow/cabinet_rcu/layout.mk`` differs
+from the file that top-41 ran with in its comment alone.
+
+Mutants
+-------
+
+The change moved the text of the lookup's other-slot match, so the mutant draw took a new
+mutant there, and it survived: ``owner_slot[l] != lookup_slot`` inverted, so that the line
+table's search for the warp's other slot reads the same slot instead. The bench's second-line
+cases all let the other slot's line reach the lookup through the update registers, in the same
+or the next cycle, and never through the line table. ``test=apb`` now also opens warp 11's
+second slot 16 cycles after its first, once the first slot's line stands in the table, and
+checks the second-line counters against the reference model.
