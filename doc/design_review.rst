@@ -233,8 +233,15 @@ finding, the fix and the run that covers it.
        without a pass cap, its route fell to 477 violations after eleven passes, 442 of them in
        one 25 x 10 um spot whose own nets (the one-hot reads of the owner fields) hold 83% of
        its guide length, and was stopped. The flow keeps the line layout, with the transition
-       limit in the constraints (trial top-38, ``runs/top-38-slew-limit.rst``). Open: four
-       attempts at the zone have missed; the best figure is top-37's 477 after eleven passes.
+       limit in the constraints (trial top-38, ``runs/top-38-slew-limit.rst``). The spot's
+       cause was in synthesis: each gate of the table's one-hot reads and lookups joined two
+       lines from opposite ends of the table, so all of them stood in its middle. The RTL now
+       gathers those ORs over groups of neighbouring lines, kept as wires, and the selects stand
+       in their lines' columns (trial top-41, ``runs/top-40-42-read-groups.rst``): global route
+       at 29.7% against 37.3% with no 25 x 10 um bin over 75% of M2 to M4, the route stage in 31
+       minutes, and 38,994 and 11,222 violations after the first two detailed passes (top-37:
+       50,270 and 18,953). Open: no
+       pass after the second is recorded yet, and the route's time target is not met.
    * - CR-2
      - ``make signoff`` from a clean checkout does not fit a session while the top's route takes
        longer than one.

@@ -621,6 +621,19 @@ wires. Records of the runs are beside this table.
      - 74 edges after 30 extra iterations
      - -
      - -
+   * - top-41
+     - ``cabinet_rcu``
+     - ``d968c8e``
+     - top-42's grouped reads with the selects anchored in their lines' columns, slice-18's
+       views, flow of ``d968c8e``, to detailed routing (``runs/top-40-42-read-groups.rst``);
+       kept
+     - -6.1 placed; -74.9 on global-route wires; -33.7 after the tree; -32.8 after the route
+       stage's repair
+     - -7,124 after the route stage's repair
+     - +10.0 after the route stage's repair
+     - 0 after 15 extra iterations; route stage 0 after 16
+     - 38,994, 11,222 after the first two passes, along the table's rows
+     - -
    * - top-42
      - ``cabinet_rcu``
      - grouped reads (this commit)

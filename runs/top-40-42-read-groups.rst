@@ -87,13 +87,50 @@ groups alone (top-42) took most of the gain; with the selects in their columns a
 kept, and the flow and RTL of this commit are its own; ``flow/cabinet_rcu/layout.mk`` differs
 from the file that top-41 ran with in its comment alone.
 
+Top-41 from the tree on
+-----------------------
+
+Top-41 went on through the committed stages (``make -f flow/top.mk top-route`` in its own
+folder) while the records were written:
+
+.. code-block:: text
+
+                                          top-38 (committed flow)   top-41
+   tree: clk port registers, of the mean  -36.2 .. +39.7 ps          -27.5 .. +46.9 ps (-28.0 .. +46.3 balanced)
+   tree: setup after repair               -8.3 ps                    -33.7 ps
+   tree: hold buffers (last pass)         1,615                      3,921
+   route stage: global route              28 extra iterations        16 extra iterations, no overflow
+   route stage: slews repaired            323                        75 (94 buffers)
+   route stage: setup after repair        -102.5 ps (384)            -32.8 ps (784 endpoints)
+   route stage: hold after repair         +10.0 ps                   +10.0 ps (367 hold buffers)
+   route stage: time                      75 to 90 min               31 min
+   detailed route, first passes           60,764                     38,994, 11,222
+     (minutes)                                                       (32, 23)
+
+Top-37, the best route before, read 50,270 and 18,953 after its first two passes. Top-41's
+11,222 after the second pass lie along the table's rows, not in one spot: by 25 x 10 um bins
+the row y 100 to 110 um holds 547 to 981 in each bin from x = 50 to 200 um, and the rest of the
+band 0 to 446 each (``scripts/drc_regions.py``). The largest classes are end-of-line keep-out on
+M2 (3,870), M3 spacing (1,438), M2 shorts (1,043) and M2 end-of-line spacing (827).
+The route went on after this record was written; its later passes are not recorded here.
+
+The tree now leaves 3,921 hold buffers in its last repair pass, against 1,615 in top-38; the
+cause has not been read.
+
 Mutants
 -------
 
 The change moved the text of the lookup's other-slot match, so the mutant draw took a new
-mutant there, and it survived: ``owner_slot[l] != lookup_slot`` inverted, so that the line
-table's search for the warp's other slot reads the same slot instead. The bench's second-line
-cases all let the other slot's line reach the lookup through the update registers, in the same
-or the next cycle, and never through the line table. ``test=apb`` now also opens warp 11's
-second slot 16 cycles after its first, once the first slot's line stands in the table, and
-checks the second-line counters against the reference model.
+mutant there, and it survived (26 of 30 caught): ``owner_slot[l] != lookup_slot`` inverted for
+one port and one line (line 55 in the drawn netlist), so that the line table's search for the
+warp's other slot reads the same slot instead there. Every second-line case of the bench let the
+other slot's line reach the lookup through the update registers, in the same or the next cycle,
+never through the line table, and no case met that port and line. ``test=apb`` now also runs
+twelve rounds in which the first slots of 28 warps open lines and, 16 cycles later, each warp's
+second slot asks on port (warp + round) % 4; rounds park 0, 18 or 36 fillers first, so that the
+first lines stand on every part of the free list's order, and each round checks the
+second-line counter against the reference model. A copy of the RTL with that match inverted for
+line 55 on port 0, 1, 2 or 3 alone (built by hand, assertions left out as the mutant runs leave
+them) fails ``test=apb`` in each case, and ``signoff run signoff/cabinet_rcu.toml --only
+lock,design,bench,coverage,mutants`` at this commit reads 27 of 30 and 19 of 20 caught, lines
+99.73% and branches 99.44%. The B0 bench passes on the patched copy (16 of 16).

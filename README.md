@@ -11,7 +11,7 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 
 ![Routed lane slice, run slice-17 (signed off)](doc/images/rcu_slice_layout.png)
 
-![Placed top on the 1.82:1 outline, run top-20: density held down in the 24 um above the slices (make top-image)](doc/images/cabinet_rcu_placement.png)
+![Placed top on the 1.82:1 outline, run top-41: the line table's state and reads laid out by line along the band, units coloured by name (make top-image)](doc/images/cabinet_rcu_placement.png)
 
 ![Final top of run top-18, from a route stopped after two passes](doc/images/cabinet_rcu_layout.png)
 
@@ -22,7 +22,7 @@ The design is not signed off. The lane slice reads SIGNOFF PASS from its full `s
 top-18, whose detailed route was stopped after two passes with 24,343 violations; rtl, routing,
 DRC, LVS, setup, clocks, slews and the record fail there, each listed in `signoff/pending`.
 
-The top has no finished route on the current RTL (`23799fe`). Runs top-22 to top-30 overflowed
+Before the current RTL (`d968c8e`) the top had no finished route. Runs top-22 to top-30 overflowed
 global route at the second spill memory's column, where the line table's owner registers had
 settled. With those 448 registers anchored at the core's centre through global placement
 (trial top-32, on the slice's early views, flow of `c48f055`), 1,288 nets cross that column
@@ -64,6 +64,23 @@ short, so the top meets the 40 ps minimum input delay that slice-17 relies on. T
 figures still come from run top-18. The slices' views are read with their own derates (the early
 ones at 0.95 / 1.05).
 
+The cause of that spot was in synthesis (`runs/top-40-42-read-groups.rst`): every gate of the
+table's one-hot reads and of the ports' lookups joined two lines from opposite ends of the table
+(the candidate read's first gate for line 5 took line 49), so all of them stood in the table's
+middle, whatever the layout did with the registers. The RTL now gathers those ORs over groups of
+four neighbouring lines and then four neighbouring groups, kept as wires (reason in the
+specification's RTL freeze section; `scripts/equiv_modules.sh` proves the three modules equal to
+their earlier text), and the one-hot selects stand in their lines' columns with the owner
+registers. In trial top-41 (the flow and RTL of `d968c8e`) global route used 29.7% of M2 to M7
+against 37.3%, no 25 x 10 um bin stood above 75% of M2 to M4 (92.5% before), setup on its wires
+read -74.9 ps against -160.9 ps, the route stage took 31 minutes rather than 75 to 90 and ended
+at -32.8 ps with hold at +10.0 ps, and the detailed route read 38,994 and 11,222 violations
+after its first two passes (top-37: 50,270 and 18,953), spread along the table's rows rather than
+in one spot. The route was still running at this commit, and its later passes are not recorded here. The selects anchored without the groups made things worse
+(top-40: 74 overflowed edges), and the groups alone reached nearly the same global route (top-42).
+The slice and its B0 were rebuilt from committed files on this machine and read SIGNOFF PASS with
+slice-17's and b0-03's figures (runs slice-18 and b0-04).
+
 The slice is signed off on the current flow (run slice-17). Its detailed route ended clean
 after nine passes (8,364 to 0), where slice-14 stood at one violation after 25 passes. The cause
 of the earlier misses was the pin edge's north-west corner, 93 to 102% full after the tree and
@@ -101,11 +118,13 @@ slice-09), and the writeback register takes `wb_ready` at the last gate of its l
 port keeps four copies of its lookup register and the free list registers its picked and freed
 lines decoded (reason: the top's placed timing, runs top-18 and top-19), and the B0 condition
 nets are formed from registers of their own (reason: the B0 trial placement of run
-top-alloc-03), each listed in that section.
+top-alloc-03), and the line table's reads, the victim's stamp read and the ports' lookups gather
+their ORs over groups of neighbouring lines (reason: top-37's route and top-41's global route),
+each listed in that section.
 
 The figures below name their runs (`runs/runs.rst`). Bench, coverage and mutant figures come
-from `signoff run signoff/cabinet_rcu.toml --only design,bench,coverage,mutants` at commit
-`23799fe`. The slice's figures come from run slice-17 (RTL of `510907f`, unchanged in the slice
+from `signoff run signoff/cabinet_rcu.toml --only lock,design,bench,coverage,mutants` at
+commit `d968c8e`. The slice's figures come from run slice-17 (RTL of `510907f`, unchanged in the slice
 since) on the flow of `e06c188`, signed off with the pending file of commit `0b336a3`; the B0
 slice's from run b0-03 on the flow of `07b99d1`; and the top's sign-off figures from run top-18 (RTL of
 `faf5bd6`, flow of `342430a` and `7a6c54c`). Runs top-20 and top-21 are on the flow of `7b9898c`
@@ -113,7 +132,9 @@ and `5f01618` with the RTL of `5216088` and of `23799fe`. Trials top-35 (flow of
 command line and the tree's buffer list in its working copy, not committed), top-36 (flow of `8d6c8e8`), top-37 (flow of `7e5165c`, its full route from that flow's
 global route), top-38 (flow of `cae365b`) and slice-16 (flow of `00823bc`) ran on the RTL of
 `23799fe`; of their changes slice-16's chain reorder, top-37's line layout and top-38's
-transition limit are kept, and none is signed off.
+transition limit are kept, and none is signed off. Trials top-40 to top-42 ran on slice-18's
+views, top-41 and top-42 on the RTL of `d968c8e` and top-41 on its flow
+(`runs/top-40-42-read-groups.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -128,7 +149,7 @@ transition limit are kept, and none is signed off.
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
 | Throughput, random lanes | recorded, no limit | 9.266 | bench, test=random_lanes |
 | Cells, slice | about 24,000 (statement of work); planned size 17,400 | 8,682 at `LINES` = 64 | slice-17 |
-| Cells, top | about 18,000 (statement of work); planned size 97,400 | 48,713 at `LINES` = 64 | top-19 |
+| Cells, top | about 18,000 (statement of work); planned size 97,400 | 50,082 after synthesis at `LINES` = 64 (48,757 before the grouped reads) | top-41 |
 | SRAM macros | 36 | 36 | synth-01 |
 | Outline | about 2:1, 52% start | die 275.778 x 151.470 um, core 272.322 x 149.310 um (1.82:1), 52.4% at the floorplan; slice 52.4% | top-18 |
 | Channels between slices | at most 12 um | 5.184 um | top-18 |
@@ -137,8 +158,8 @@ transition limit are kept, and none is signed off.
 | Scan chains | at most about 1,000 flops | slice 4 of 520 to 521, shift simulation of its final netlist passes (2,345 bits); top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree; shift simulation of the final top netlist passes through all 27 chains (29,150 bits) | slice-17, top-18 |
 | Static IR drop | 1.0% slice, 2.0% top | signoff: slice 0.29% VDD, 0.33% VSS (20.9 mW); top 1.98% on each rail (141.2 mW), on the unfinished route | slice-17, top-18 |
 | Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7, globally without overflow, detailed route unfinished | slice-17, top-18 |
-| RTL coverage | 90% lines and branches | 99.72% lines, 99.44% branches | signoff at `23799fe` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | signoff at `23799fe` |
+| RTL coverage | 90% lines and branches | 99.73% lines, 99.44% branches | signoff at `d968c8e` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | signoff at `d968c8e` |
 
 Closed:
 
@@ -187,20 +208,19 @@ Open, with the work that comes next:
 
 - **Top routing.** Anchoring the owner registers took the nets across the second spill
   memory's column from 2,032 to 1,288 and both global routes to no overflow (trial top-32).
-  Five attempts at the zone around the line table have missed: holding it down (top-33), more
-  rows for the anchors with a `BUFx8` tree (top-35), less global-route room on M2 to M4 (top-36,
-  global route did not end), and the owner registers laid out by line along the band (top-37).
-  Top-37's route, run on without a pass cap, converged to 477 violations after eleven passes
-  (2 h 40 min) and was stopped, the best figure so far; 442 of them lie in one 25 x 10 um spot
-  whose own logic (the one-hot reads of the owner fields and their trees) fills M2 to M4. The
-  flow now keeps the line layout. This target stays open; a fifth attempt, every per-line register
-  of the table in its column (trial C), moved the spot 25 um west at the same 95% of M2 to M4 in
-  global route. The next step is that spot's logic itself, in the RTL. Trial top-38 (the transition limit) read 60,764
-  after its first pass with 2,112 more buffers than top-37, and its route is running.
+  Five attempts at the zone around the line table missed (top-33, top-35, top-36, top-37 and
+  trial C); top-37's route converged to 477 violations after eleven passes (2 h 40 min), 442 of
+  them in one spot where synthesis had gathered every gate of the table's reads. The sixth
+  attempt took that cause out in the RTL (grouped reads, selects in their columns, top-41):
+  global route at 29.7% with no bin over 75% of M2 to M4, and the detailed route at 38,994 and
+  11,222 after its first two passes, spread along the table's rows; the route went on beyond this commit, unrecorded. The
+  target, at most about 90 minutes of detailed routing to no violation, stays open.
 - **B0 of the top.** The top's B0 trial exists only on run top-18's database and misses setup;
   it needs a routed A0 top of the current RTL. The B0 slice's mutants stand at 29 of 30.
-- **Rebuild time.** One `make signoff` from a clean checkout has not been run. The top's route
-  alone took over 3 h 20 min, so the whole rebuild does not yet fit the 5.5 hours aimed at.
+- **Rebuild time.** One `make signoff` from a clean checkout has not been run. On this machine
+  the slice took 72 minutes from synthesis to views and its sign-off 8; the top took 13 minutes
+  from synthesis to placement, 18 for the tree and 31 for the route stage (top-41). Its detailed route's first
+  two passes took 55 minutes, so the whole rebuild does not yet fit the 5.5 hours aimed at.
 - **Top timing.** On run top-18's unfinished route signoff reads -101.2 ps, from
   `stalled[3]_reg` to `u_sched.read_state[0]_reg`, whose launch clock arrives 108 ps after its
   capture clock; the top's ECO (Vt swaps) took the flow's figure from -127.9 to -111.4 ps and
@@ -238,19 +258,19 @@ Open, with the work that comes next:
   `second_line` at 403.4 ps against 353.4 ps), since nothing in A0 times them, so a B0 gate
   would still take the claim up to about 70 ps later, against the 60 ps kept. The trial B0 ECO
   has not been run.
-- **Cell counts.** The top is 2.7 times the statement of work's estimate and the slice a third
+- **Cell counts.** The top is 2.8 times the statement of work's estimate and the slice a third
   of its own. `LINES` stays at 64, where the total is nearest the estimates; at 48 the top falls
   by 3,830 cells and each slice by 440 (record synth-01). The specification's planned sizes
   (17,400 and 97,400 cells) are twice these first counts, and the outline is frozen as a goal
   (top die at most 42,100 um2 at 1.8 to 2.2:1, slice at most 4,900 um2).
-- **Surviving mutants.** Five survive, and each was traced without a test that could show it
-  at the ports under the specification.
+- **Surviving mutants.** Four survive in the draw of `d968c8e`, and each was traced without a
+  test that could show it at the ports under the specification. (The grouped reads moved the
+  text of the lookups, and the draw took a new mutant there; it survived until `test=apb`
+  gained its other-slot rounds, which catch it.)
   - The slice bank's round-robin winner: under A0 every loss holds all four ports alike, so
     port acceptance does not change. It would show under B0's per-port holds.
   - The line table's evicted flag cleared on a free: no read start, commit or update can touch a
     line in the cycle it is freed.
-  - The scheduler's undrained-part flag of a candidate: a line read early still goes out after
-    its parts, and only the read's timing, which the specification leaves free, moves.
   - A lane memory's read clock gate with its test enable inverted: the memory's clock then runs
     every cycle, and its own read enable still decides what it reads.
   - A lane memory's read enable held high: it adds reads whose data a later read replaces
