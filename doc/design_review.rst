@@ -240,8 +240,8 @@ finding, the fix and the run that covers it.
        in their lines' columns (trial top-41, ``runs/top-40-42-read-groups.rst``): global route
        at 29.7% against 37.3% with no 25 x 10 um bin over 75% of M2 to M4, the route stage in 31
        minutes, and 38,994 and 11,222 violations after the first two detailed passes (top-37:
-       50,270 and 18,953). Open: no
-       pass after the second is recorded yet, and the route's time target is not met.
+       50,270 and 18,953); the route ended clean after nine passes in 90.7 minutes of detailed
+       routing. Open: the ECO, final GDS and sign-off on that route.
    * - CR-2
      - ``make signoff`` from a clean checkout does not fit a session while the top's route takes
        longer than one.

@@ -632,7 +632,7 @@ wires. Records of the runs are beside this table.
      - -7,124 after the route stage's repair
      - +10.0 after the route stage's repair
      - 0 after 15 extra iterations; route stage 0 after 16
-     - 38,994, 11,222 after the first two passes, along the table's rows
+     - 38,994, 11,222, 9,396, 1,054, 173, 31, 2, 2, 0: clean after the ninth pass, 90.7 min
      - -
    * - top-42
      - ``cabinet_rcu``

@@ -106,13 +106,21 @@ folder) while the records were written:
    route stage: time                      75 to 90 min               31 min
    detailed route, first passes           60,764                     38,994, 11,222
      (minutes)                                                       (32, 23)
+   detailed route, all passes             stopped after pass 12      38,994, 11,222, 9,396, 1,054,
+                                                                     173, 31, 2, 2, 0
+   detailed route, time                   -                          90.7 min (DRT-0267), stage 97 min
 
 Top-37, the best route before, read 50,270 and 18,953 after its first two passes. Top-41's
 11,222 after the second pass lie along the table's rows, not in one spot: by 25 x 10 um bins
 the row y 100 to 110 um holds 547 to 981 in each bin from x = 50 to 200 um, and the rest of the
 band 0 to 446 each (``scripts/drc_regions.py``). The largest classes are end-of-line keep-out on
 M2 (3,870), M3 spacing (1,438), M2 shorts (1,043) and M2 end-of-line spacing (827).
-The route went on after this record was written; its later passes are not recorded here.
+The route then fell to 1,054 after its fourth pass and ended with no violation after its ninth
+(``Complete detail routing``, an empty ``5_route_drc.rpt``), in 90 minutes 39 seconds of
+detailed routing by the router's own count, 97 minutes for the whole route step with the
+filler cells, at the pinned 12 threads; a CI run shared the machine for about 20 minutes of it.
+The ECO, the final GDS and the top's sign-off on this route were started after this record was
+written and are not part of it.
 
 The tree now leaves 3,921 hold buffers in its last repair pass, against 1,615 in top-38; the
 cause has not been read.

@@ -21,6 +21,8 @@ The design is not signed off. The lane slice reads SIGNOFF PASS from its full `s
 (run slice-17, flow of `e06c188`, RTL of `510907f`). The top's GDS and its full `signoff` run (SIGNOFF OPEN) still come from run
 top-18, whose detailed route was stopped after two passes with 24,343 violations; rtl, routing,
 DRC, LVS, setup, clocks, slews and the record fail there, each listed in `signoff/pending`.
+The top's first clean detailed route (trial top-41, RTL and flow of `d968c8e`, below) has not yet
+been through its ECO, final GDS or sign-off.
 
 Before the current RTL (`d968c8e`) the top had no finished route. Runs top-22 to top-30 overflowed
 global route at the second spill memory's column, where the line table's owner registers had
@@ -76,7 +78,9 @@ against 37.3%, no 25 x 10 um bin stood above 75% of M2 to M4 (92.5% before), set
 read -74.9 ps against -160.9 ps, the route stage took 31 minutes rather than 75 to 90 and ended
 at -32.8 ps with hold at +10.0 ps, and the detailed route read 38,994 and 11,222 violations
 after its first two passes (top-37: 50,270 and 18,953), spread along the table's rows rather than
-in one spot. The route was still running at this commit, and its later passes are not recorded here. The selects anchored without the groups made things worse
+in one spot, and then 9,396, 1,054, 173, 31, 2, 2 and 0: the top's first clean detailed route,
+in 90.7 minutes of detailed routing (97 for the step). Its ECO, final GDS and sign-off have not
+run yet, so the top's sign-off figures above still come from top-18. The selects anchored without the groups made things worse
 (top-40: 74 overflowed edges), and the groups alone reached nearly the same global route (top-42).
 The slice and its B0 were rebuilt from committed files on this machine and read SIGNOFF PASS with
 slice-17's and b0-03's figures (runs slice-18 and b0-04).
@@ -157,7 +161,7 @@ views, top-41 and top-42 on the RTL of `d968c8e` and top-41 on its flow
 | Spare cells | 2% of cell area, 20 um reach | slice 2.36%, farthest cell 17.7 um; top 2.19%, farthest cell 19.1 um | slice-17, top-18 |
 | Scan chains | at most about 1,000 flops | slice 4 of 520 to 521, shift simulation of its final netlist passes (2,345 bits); top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree; shift simulation of the final top netlist passes through all 27 chains (29,150 bits) | slice-17, top-18 |
 | Static IR drop | 1.0% slice, 2.0% top | signoff: slice 0.29% VDD, 0.33% VSS (20.9 mW); top 1.98% on each rail (141.2 mW), on the unfinished route | slice-17, top-18 |
-| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7, globally without overflow, detailed route unfinished | slice-17, top-18 |
+| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7; detailed route clean in top-41, not yet signed off | slice-17, top-41 |
 | RTL coverage | 90% lines and branches | 99.73% lines, 99.44% branches | signoff at `d968c8e` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | signoff at `d968c8e` |
 
@@ -213,14 +217,15 @@ Open, with the work that comes next:
   them in one spot where synthesis had gathered every gate of the table's reads. The sixth
   attempt took that cause out in the RTL (grouped reads, selects in their columns, top-41):
   global route at 29.7% with no bin over 75% of M2 to M4, and the detailed route at 38,994 and
-  11,222 after its first two passes, spread along the table's rows; the route went on beyond this commit, unrecorded. The
-  target, at most about 90 minutes of detailed routing to no violation, stays open.
+  11,222 after its first two passes, and clean after the ninth, in 90.7 minutes of detailed
+  routing (97 for the step), about the 90 minutes aimed at. Open: the ECO, final GDS and the
+  top's sign-off on this route, which have not run.
 - **B0 of the top.** The top's B0 trial exists only on run top-18's database and misses setup;
   it needs a routed A0 top of the current RTL. The B0 slice's mutants stand at 29 of 30.
 - **Rebuild time.** One `make signoff` from a clean checkout has not been run. On this machine
   the slice took 72 minutes from synthesis to views and its sign-off 8; the top took 13 minutes
-  from synthesis to placement, 18 for the tree and 31 for the route stage (top-41). Its detailed route's first
-  two passes took 55 minutes, so the whole rebuild does not yet fit the 5.5 hours aimed at.
+  from synthesis to placement, 18 for the tree, 31 for the route stage and 97 for the detailed
+  route (top-41). The top's ECO, final GDS and sign-off and the B0 top are not yet timed.
 - **Top timing.** On run top-18's unfinished route signoff reads -101.2 ps, from
   `stalled[3]_reg` to `u_sched.read_state[0]_reg`, whose launch clock arrives 108 ps after its
   capture clock; the top's ECO (Vt swaps) took the flow's figure from -127.9 to -111.4 ps and
@@ -317,6 +322,13 @@ Open, with the work that comes next:
     in its database).
   - Slice hold margins are thin: +5.0 ps at FF and +5.7 ps at SS, at a lane memory's write
     data and a scan input (slice-17).
+  - The reads' group size of four lines and the selects' place in the line columns come from
+    one reading of top-38's placement and three trials (top-40 to top-42), not from a search.
+  - Top-41's tree left 3,921 hold buffers in its last repair pass against 1,615 in top-38; the
+    cause has not been read.
+  - `scripts/equiv_modules.sh` pairs registers by name and proves by induction over two
+    cycles; a change that renames registers or needs a deeper induction fails it, and it
+    compares RTL to RTL only (the netlists are compared by sign-off's own equivalence check).
 
 `signoff/pending` lists every open item with its figure.
 
