@@ -106,8 +106,8 @@ corner markers beside the new `lost[2]` wire), its own checker reads the written
 around the routed nets after each round, and the next round also routes the nets that its
 markers name; the fourth round ended clean, with nine nets routed. The project's comparison of
 the revisions finds every instance in place and only M1 to M6 and V1 to V5 differing. The top's
-B0 trial exists only on run top-18's database and misses setup; no routed top of the current RTL
-exists for it. `make handoff` writes GDS, LEF, netlist,
+B0 trial exists only on run top-18's database and misses setup; the first routed top of the
+current RTL (top-41) has not yet been through its ECO and final stages, which the trial starts from. `make handoff` writes GDS, LEF, netlist,
 Liberty and SPEF at SS, TT and FF, both modes' SDC and the pin order for both levels and both
 revisions (`scripts/handoff.sh`); it has not run, since no final top database exists here.
 
@@ -221,7 +221,8 @@ Open, with the work that comes next:
   routing (97 for the step), about the 90 minutes aimed at. Open: the ECO, final GDS and the
   top's sign-off on this route, which have not run.
 - **B0 of the top.** The top's B0 trial exists only on run top-18's database and misses setup;
-  it needs a routed A0 top of the current RTL. The B0 slice's mutants stand at 29 of 30.
+  it starts from a final A0 top of the current RTL, which top-41's clean route has not yet
+  reached. The B0 slice's mutants stand at 29 of 30.
 - **Rebuild time.** One `make signoff` from a clean checkout has not been run. On this machine
   the slice took 72 minutes from synthesis to views and its sign-off 8; the top took 13 minutes
   from synthesis to placement, 18 for the tree, 31 for the route stage and 97 for the detailed
