@@ -119,8 +119,11 @@ The route then fell to 1,054 after its fourth pass and ended with no violation a
 (``Complete detail routing``, an empty ``5_route_drc.rpt``), in 90 minutes 39 seconds of
 detailed routing by the router's own count, 97 minutes for the whole route step with the
 filler cells, at the pinned 12 threads; a CI run shared the machine for about 20 minutes of it.
-The ECO, the final GDS and the top's sign-off on this route were started after this record was
-written and are not part of it.
+The ECO stage then ran on the extracted route (``make -f flow/top.mk top-final`` in the same
+folder). By its own timing at SS, setup read -79.5 ps before its Vt swaps and -53.9 ps after
+them (1,679 cells to a faster Vt, 371 paths still short of 5 ps), hold +1.7 ps, and 195 pins
+over the 320 ps slew limit after its swaps; it balanced 45 late clock drivers. The final GDS was
+being written when this record was closed; the top's sign-off on this route has not run.
 
 The tree now leaves 3,921 hold buffers in its last repair pass, against 1,615 in top-38; the
 cause has not been read.

@@ -218,8 +218,10 @@ Open, with the work that comes next:
   attempt took that cause out in the RTL (grouped reads, selects in their columns, top-41):
   global route at 29.7% with no bin over 75% of M2 to M4, and the detailed route at 38,994 and
   11,222 after its first two passes, and clean after the ninth, in 90.7 minutes of detailed
-  routing (97 for the step), about the 90 minutes aimed at. Open: the ECO, final GDS and the
-  top's sign-off on this route, which have not run.
+  routing (97 for the step), about the 90 minutes aimed at. The ECO's own timing on the
+  extracted route reads setup -53.9 ps after its Vt swaps (-79.5 before), hold +1.7 ps and 195
+  pins over the slew limit. Open: the final GDS and the top's sign-off on this route, which have
+  not run, and the setup and slews above.
 - **B0 of the top.** The top's B0 trial exists only on run top-18's database and misses setup;
   it starts from a final A0 top of the current RTL, which top-41's clean route has not yet
   reached. The B0 slice's mutants stand at 29 of 30.
