@@ -122,8 +122,14 @@ filler cells, at the pinned 12 threads; a CI run shared the machine for about 20
 The ECO stage then ran on the extracted route (``make -f flow/top.mk top-final`` in the same
 folder). By its own timing at SS, setup read -79.5 ps before its Vt swaps and -53.9 ps after
 them (1,679 cells to a faster Vt, 371 paths still short of 5 ps), hold +1.7 ps, and 195 pins
-over the 320 ps slew limit after its swaps; it balanced 45 late clock drivers. The final GDS was
-being written when this record was closed; the top's sign-off on this route has not run.
+over the 320 ps slew limit after its swaps; it balanced 45 late clock drivers. The final GDS
+followed (``final: 337 s``). ``signoff run signoff/cabinet_rcu.toml --only
+slack,clocks,electrical`` on it read setup -42.7 ps at SS in ``func`` (``wb_ready`` to
+``wb_data[286]_reg/D``, 149 of 18,805 endpoints), the slack group's other 41 items passing, hold
+among them, and 94 to 100 pins over the slew limit in each mode and corner (worst 373.7 ps at
+slice 0's ``dsp_record[244]`` at SS); the output budget at ``scan_out[12]`` no longer fails, so
+its pending row is removed. The clocks group had not finished when this record was closed, and
+the other groups (DRC, LVS, IR, rtl and the rest) have not run on this route.
 
 The tree now leaves 3,921 hold buffers in its last repair pass, against 1,615 in top-38; the
 cause has not been read.

@@ -219,9 +219,12 @@ Open, with the work that comes next:
   global route at 29.7% with no bin over 75% of M2 to M4, and the detailed route at 38,994 and
   11,222 after its first two passes, and clean after the ninth, in 90.7 minutes of detailed
   routing (97 for the step), about the 90 minutes aimed at. The ECO's own timing on the
-  extracted route reads setup -53.9 ps after its Vt swaps (-79.5 before), hold +1.7 ps and 195
-  pins over the slew limit. Open: the final GDS and the top's sign-off on this route, which have
-  not run, and the setup and slews above.
+  extracted route reads setup -53.9 ps after its Vt swaps (-79.5 before). On its final GDS,
+  `signoff run signoff/cabinet_rcu.toml --only slack,clocks,electrical` reads setup -42.7 ps at
+  SS (149 of 18,805 endpoints, from `wb_ready`), hold passing, and 94 to 100 pins over the slew
+  limit; its clocks group had not finished at this commit. Open: that setup and those slews, and
+  the rest of the top's sign-off (DRC, LVS, IR, rtl, the record), which has not run on this
+  route.
 - **B0 of the top.** The top's B0 trial exists only on run top-18's database and misses setup;
   it starts from a final A0 top of the current RTL, which top-41's clean route has not yet
   reached. The B0 slice's mutants stand at 29 of 30.
