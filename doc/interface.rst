@@ -29,6 +29,9 @@ Clocks and resets
      - in
      - APB reset, active low, asserted asynchronously.
 
+``clk`` may run slower than 943 ps; the ``pclk`` period must be at most 16 ``clk`` periods, so
+that the APB side sees every core reset.
+
 All other inputs are sampled on the rising edge of their clock, and all outputs change after it.
 
 Return ports
@@ -136,7 +139,8 @@ high. While ``wb_valid`` is high and ``wb_ready`` is low, every writeback output
 
 The block writes two kinds of item, a line and a spilled part. Each item goes out as exactly two
 consecutive beats: the even beat first, whose mask has only even bits set, then the odd beat,
-whose mask has only odd bits set. No other beat comes between the two beats of one item. A beat
+whose mask has only odd bits set. No other beat comes between the two beats of one item, but
+``wb_valid`` can be low for some cycles between the two beats. A beat
 can have an all-zero mask when none of its lanes belong to the item. The data in a slot whose
 two mask bits are both clear is not specified.
 
@@ -261,6 +265,9 @@ full 32-lane line every eight cycles. With returns on random lanes, two returns 
 memory in about 17.7% of cycles and the rate falls to about 9.4 cycles a line. B0 holds only the
 losing port, which gives about 8.3 cycles a line there (``test=random_lanes``).
 
+The read engine writes at most one line every six cycles, whatever its lane count, so queries of
+few lanes complete at most one every six cycles.
+
 APB port
 --------
 
@@ -306,7 +313,8 @@ APB port
 
 The port follows AMBA APB3. Registers in the APB domain complete without wait states. Core
 registers are reached over a four-phase request and acknowledge handshake through two-stage
-synchronizers, and take wait states (typically five to seven ``pclk`` cycles).
+synchronizers, and take three or four wait states at the nominal clocks, more with a slower
+``clk``.
 
 Registers
 ---------
@@ -336,7 +344,7 @@ Registers
      - ``CORE_STATE``
      - APB
      - RO
-     - 1
+     - none
      - Bit 0 is 1 while the APB side sees the core in reset.
    * - 0x100
      - ``CTRL``
@@ -385,8 +393,8 @@ Registers
      - core
      - RO
      - 0
-     - Lines granted to a query whose warp's other slot holds a line, or is granted one on a
-       lower port in the same cycle. When both slots of a warp open lines in one cycle, only
+     - Lines granted to a query whose warp's other slot holds a partial line, or is granted one
+       on a lower port in the same cycle. When both slots of a warp open lines in one cycle, only
        the higher port's grant counts.
    * - 0x124
      - ``SECOND_LINES_LOW``
@@ -398,8 +406,9 @@ Registers
 
 Counters are 32 bits wide and wrap. A write to a read-only register is ignored and completes
 without error. An access to an offset that is not in the table completes with ``apb_pslverr``
-high and has no effect. The reset value of ``CORE_STATE`` holds while the APB side waits for the
-first core reset indication after its own reset.
+high and has no effect. ``CORE_STATE`` follows the core reset through a synchronizer that no
+reset clears: it reads 1 while the APB side sees the core in reset, and an APB reset alone does
+not change it.
 
 Resets
 ------
@@ -418,17 +427,19 @@ issued before the reset arrives after it and every credit is back with the sched
 * Every line, every spilled part and the query table are dropped. ``CTRL`` and the counters
   return to their reset values.
 * The core leaves reset on the 18th rising edge of ``clk`` after ``rst_n`` rises, two edges
-  through the synchronizer and 16 more for the stretch. ``retP_ready`` rises within four
-  cycles after that, and a return presented then is accepted as the first of a new query.
+  through the synchronizer and 16 more for the stretch. ``retP_ready`` is first high at the
+  21st rising edge of ``clk`` after ``rst_n`` rises, and a return presented then is accepted as
+  the first of a new query.
 
 APB reset
 ~~~~~~~~~
 
-``presetn`` is asserted asynchronously and released through a two-stage synchronizer in the
-``pclk`` domain. It returns ``SCRATCH`` and the APB side of the handshake to their reset
+``presetn`` is asserted asynchronously and released through a two-stage synchronizer and then a
+stretch of 16 ``pclk`` cycles, so the APB logic leaves reset on the 18th rising edge of ``pclk``
+after ``presetn`` rises. It returns ``SCRATCH`` and the APB side of the handshake to their reset
 state. Returns, writebacks, credits and the core registers go on unchanged. While the APB logic
 is still in reset, ``apb_pready`` is held low, so an access started in the first cycle after
-``presetn`` rises waits and then completes normally.
+``presetn`` rises takes 17 wait states and then completes normally.
 
 An APB access and a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,7 +458,8 @@ An APB access and a core reset
   acknowledge of the previous request has fallen. The core serves a request only after it has
   seen the request low since its own reset ended.
 * An APB reset during a write to a core register can let the write reach the core. If the
-  master keeps the transfer up through the APB reset, the write is performed again after it.
+  master keeps the transfer up through the APB reset, the write is performed again after it,
+  and the access completes normally, without ``apb_pslverr``.
   Both core registers that take writes (``CTRL`` and ``COUNT_CLEAR``) give the same result when
   written twice.
 

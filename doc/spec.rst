@@ -358,8 +358,8 @@ B0 is a metal-only respin. Both changes use signals that the A0 netlist already 
    lower ports in the same cycle, is at least four. Each port's claim passes through a kept
    two-input AND (``rcu_eco_gate``) whose second input is tied high in A0. B0 feeds that input
    from one spare NAND a port, four gates in all, whose inputs are the port's kept nets
-   ``second_line`` (the warp's other slot holds a line, or a lower port asks for one for it in
-   the same cycle) and ``few_left`` (fewer than four lines would be left after one line for
+   ``second_line`` (the warp's other slot holds a partial line, or a lower port asks for one for
+   it in the same cycle) and ``few_left`` (fewer than four lines would be left after one line for
    each distinct query that the lower ports ask for). A0 counts both nets over APB for the
    ports that are granted.
 2. On a lane-bank conflict, a slice holds only the losing ports. The slice already has a
