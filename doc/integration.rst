@@ -366,10 +366,12 @@ outputs loaded with 4 fF. In functional mode ``scan_en`` and ``scan_mode`` are h
 ``rst_n`` and ``presetn`` carry no input delay. The path from each is bounded by ``set_max_delay
 -ignore_clock_latency`` of one period of its clock (943 ps and 5,000 ps), with hold not checked.
 
-In mode ``shift`` both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are held at 1, and
-each port other than the resets has 2.0 ns of input and output delay (minimum 0). Chains 0 to 25
-and the functional ports are timed against ``clk``, and chain 26 and the APB ports against
-``pclk``. Bit 4s+c of ``scan_in`` and ``scan_out`` is chain c of slice s, bits 16 to 25 are the
+In mode ``shift`` both clocks run at 10 ns and ``scan_mode`` is held at 1. Each port other than
+the resets has 2.0 ns of input and output delay (minimum 0). Chains 0 to 25 and the functional
+ports are timed against ``clk``, and chain 26 and the APB ports against ``pclk``. ``scan_en`` is
+timed against both clocks, from the port to the scan enable of every scan flop and the test
+enable of every clock gate, the lane memories' included, rising for shift and falling for
+capture. Bit 4s+c of ``scan_in`` and ``scan_out`` is chain c of slice s, bits 16 to 25 are the
 chains of the top on ``clk``, and bit 26 is the APB chain. The longest chain holds 814 flops
 (run top-18).
 
@@ -404,9 +406,9 @@ inside the block. They matter to integration only where the slice views are used
      - 300 / 20
      - 300 / 0
 
-In the shift mode of the slice the inputs have 2.0 ns (minimum 40 ps for the dispatch, read and
-beat inputs, 20 ps for ``rst_n`` and ``scan_in``) and the outputs 2.0 ns (minimum 0) against
-``clk`` at 10 ns.
+In the shift mode of the slice ``scan_mode`` is held at 1, the inputs have 2.0 ns (minimum 40 ps
+for the dispatch, read and beat inputs, 20 ps for ``rst_n``, ``scan_en`` and ``scan_in``) and the
+outputs 2.0 ns (minimum 0) against ``clk`` at 10 ns.
 
 Power
 -----

@@ -22,14 +22,14 @@ rcu_slice,cell_area_um2,1719.67
 rcu_slice,core_area_um2,4715.17
 rcu_slice,die_area_um2,4866.22
 rcu_slice,excepted_endpoints,0
-rcu_slice,exceptions,3
-rcu_slice,hold_slack_ns,0.005002
+rcu_slice,exceptions,2
+rcu_slice,hold_slack_ns,0.002001
 rcu_slice,period_ns,0.943
-rcu_slice,power_mw,20.8597
-rcu_slice,setup_slack_ns,0.026401
+rcu_slice,power_mw,20.847
+rcu_slice,setup_slack_ns,0.020056
 rcu_slice,synth_cells,8682
-rcu_slice,timed_endpoints,10202
-rcu_slice,wire_length_um,117941
+rcu_slice,timed_endpoints,12327
+rcu_slice,wire_length_um,117918
 rcu_slice_b0,bench_complete_line_max_cycles,392
 rcu_slice_b0,bench_conflict_max_wait,4
 rcu_slice_b0,bench_cycles,2637
@@ -55,11 +55,11 @@ rcu_slice_b0,cell_area_um2,1719.67
 rcu_slice_b0,core_area_um2,4715.17
 rcu_slice_b0,die_area_um2,4866.22
 rcu_slice_b0,excepted_endpoints,0
-rcu_slice_b0,exceptions,3
-rcu_slice_b0,hold_slack_ns,0.005002
+rcu_slice_b0,exceptions,2
+rcu_slice_b0,hold_slack_ns,0.002001
 rcu_slice_b0,period_ns,0.943
-rcu_slice_b0,power_mw,20.8598
-rcu_slice_b0,setup_slack_ns,0.026323
+rcu_slice_b0,power_mw,20.847
+rcu_slice_b0,setup_slack_ns,0.020044
 rcu_slice_b0,synth_cells,8682
-rcu_slice_b0,timed_endpoints,10202
-rcu_slice_b0,wire_length_um,117986
+rcu_slice_b0,timed_endpoints,12327
+rcu_slice_b0,wire_length_um,117959

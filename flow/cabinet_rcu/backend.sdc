@@ -1,8 +1,14 @@
 source $::env(TOP_FLOW_DIR)/func.sdc
 
 # scan controls
-# The flow leaves scan_en and scan_mode free so that shift paths get hold repair. Their setup
-# paths fan out to every scan flop and clock gate of the die, and in functional mode both are
-# held at 0, so only their shift timing (shift.sdc, 10 ns) is real. Setup from them is left
-# out here, and hold is kept.
-set_false_path -setup -from [get_ports {scan_en scan_mode}]
+# The flow leaves scan_en and scan_mode free, so that shift paths get hold repair.
+# scan_mode is held in both modes, at 0 in func and at 1 in shift, so setup from it is left out.
+# scan_en is timed in shift mode (shift.sdc), where the tester gives it 2.0 ns of the 10 ns
+# period. Its setup paths here take that bound, 8.0 ns from the port, in place of the functional
+# period; the functional input delay of 425 ps counts within it, so the bound is the tighter one.
+# Hold from both is kept, against clk as in func.sdc and, for scan_en, against pclk as in
+# shift.sdc.
+set_false_path -setup -from [get_ports scan_mode]
+set_max_delay 8000 -from [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival pclk] -max 425 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 -add_delay [get_ports scan_en]

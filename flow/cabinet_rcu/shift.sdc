@@ -8,8 +8,11 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# shift mode: every scan flop takes its scan input, every clock gate is open
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# shift mode: scan_mode high is the test mode that shift runs in. scan_en is left free: high it
+# selects the scan input of every scan flop and opens every clock gate, and its tree to those pins
+# is timed against the tester's budget below, both as it rises for shift and as it falls for
+# capture.
+set_case_analysis 1 [get_ports scan_mode]
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -67,7 +70,7 @@ set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[26]}]
 set_output_delay {*}$apb_edge -max 2000 [get_ports {scan_out[26]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[26]}]
 
-# functional ports, held by the tester during shift
+# functional ports, held by the tester during shift, and the scan enable
 set core_inputs [get_ports {ret*_valid ret*_warp* ret*_slot ret*_lane* ret*_count* ret*_reg* ret*_record* wb_ready scan_en scan_mode}]
 set core_outputs [get_ports {ret*_ready wb_valid wb_data* wb_mask* wb_warp* wb_reg* cr_*}]
 set_input_delay {*}$core_edge -max 2000 $core_inputs
@@ -80,6 +83,11 @@ set_input_delay {*}$apb_edge -max 2000 $apb_inputs
 set_input_delay {*}$apb_edge -min 0 $apb_inputs
 set_output_delay {*}$apb_edge -max 2000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
+# scan_en also reaches the APB registers' scan flops and clock gates, which the paths from clk
+# would reach only through the crossing's bound below, with no hold check; it carries the same
+# budget against pclk.
+set_input_delay {*}$apb_edge -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_edge -min 0 -add_delay [get_ports scan_en]
 
 # asynchronous resets
 # rst_n asserts through the core reset synchronizer's clear pins and the gates on the ready

@@ -6,9 +6,9 @@ set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # shift mode
-# scan_en high selects SI in every scan flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-# scan_mode high is the test mode that shift runs in
+# scan_mode high is the test mode that shift runs in. scan_en is left free: high it selects SI in
+# every scan flop and opens every clock gate, and its tree to those pins is timed against the
+# tester's budget below, both as it rises for shift and as it falls for capture.
 set_case_analysis 1 [get_ports scan_mode]
 
 # derates
@@ -26,9 +26,9 @@ set_load 4.0 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
-# chains, from and to the top's scan ports through the band
-set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 20 [get_ports scan_in*]
+# chains and scan enable, from and to the top's scan ports through the band
+set_input_delay {*}$outside -max 2000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 20 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
