@@ -88,6 +88,14 @@ top-image:
 	mkdir -p doc/images
 	convert $(TOP_BUILD)/cabinet_rcu_placement.png -colors 32 PNG8:doc/images/cabinet_rcu_placement.png
 
+# final layout picture for the documents, as the slice's (slice-image)
+.PHONY: top-layout-image
+top-layout-image: top-final
+	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_IMAGE=$(TOP_BUILD)/cabinet_rcu_layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/layout_image.tcl
+	mkdir -p doc/images
+	convert $(TOP_BUILD)/cabinet_rcu_layout.png -colors 32 PNG8:doc/images/cabinet_rcu_layout.png
+
 # From the clock tree on, the stages read flow/cabinet_rcu/backend.mk, which adds their settings
 # to the configuration.
 TOP_BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -672,10 +672,55 @@ wires. Records of the runs are beside this table.
      - ``510907f``
      - chains reordered, minimum input delay 40 ps on the dispatch, read and beat inputs, flow of
        ``e06c188``; detailed route clean after nine passes, ECO, views, SIGNOFF PASS
-       (``runs/slice-15-16-pin-edge.rst``); the signed-off slice
+       (``runs/slice-15-16-pin-edge.rst``); signed off until slice-19
      - +26.4 signoff
      - 0
      - +5.0 signoff, at FF
      - 0
      - 8,364, 2,193, 2,068, 327, 156, 62, 22, 22, 0
      - 1,719.7
+   * - slice-19
+     - ``rcu_slice``
+     - ``510907f``
+     - slice-17's flow rebuilt from committed files on another machine, signed off with
+       ``scan_en`` timed in shift mode (``runs/slice-19-top-43-scan-enable.rst``); SIGNOFF PASS;
+       the signed-off slice
+     - +20.1 signoff
+     - 0
+     - +2.0 signoff, at FF
+     - 0
+     - 8,522, 2,308, 2,028, 215, 33, 1, 1, 0
+     - 1,719.7
+   * - b0-05
+     - ``rcu_slice``
+     - B0 patches on ``510907f``
+     - B0 ECO on slice-19's database (``runs/slice-19-top-43-scan-enable.rst``); SIGNOFF PASS
+     - +20.0 signoff
+     - 0
+     - +2.0 signoff, at FF
+     - -
+     - 0 by sign-off
+     - 1,719.7
+   * - top-43
+     - ``cabinet_rcu``
+     - ``d968c8e``
+     - top-41's flow with ``scan_en`` bounded to the shift budget from placement on, slice-19's
+       views, to the final GDS and full sign-off (``runs/slice-19-top-43-scan-enable.rst``);
+       SIGNOFF OPEN
+     - -3.4 placed; -56.9 after the tree; -39.9 after the route stage's repair; -41.7 signoff
+     - -3,648 signoff
+     - +0.8 signoff
+     - 0 after 17 extra iterations
+     - 40,252, 11,596, 10,722, 1,066, 139, 6, 1, 1, 0; signoff DRC 216 of V1.S.3
+     - 8,701.7
+   * - b0-06
+     - ``cabinet_rcu``
+     - B0 patches on ``d968c8e``
+     - B0 ECO on top-43's final database, one routing round (``runs/slice-19-top-43-scan-enable.rst``);
+       a trial
+     - -628.5 signoff
+     - -112,900 signoff
+     - -2.1 signoff, at FF
+     - -
+     - 9 corner-spacing markers beside the new nets; 6 of M3.S.6
+     - -
