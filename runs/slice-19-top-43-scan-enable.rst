@@ -126,7 +126,10 @@ read, against the pending list as it stood:
 Every other group passes: lock, placement, grid, size, structure, design, equiv, crossings,
 macros, parasitics, corners, coverage, bench, power, gatesim, exceptions, constrained, sdc,
 mutants, levels and goals. The pending list was then brought to these figures, and rows whose
-items now pass were removed; the second run's verdict is in the README.
+items now pass were removed. A second run, ``signoff run signoff/cabinet_rcu.toml`` without
+``--record``, read SIGNOFF OPEN: 24 groups passing, the record among them (35 of 35 figures),
+and rtl, ir, drc, slack, clocks and electrical open, each on its pending row. Coverage reads
+99.73% of lines and 99.43% of branches, and the mutants 27 of 30 and 19 of 20 caught.
 
 In shift mode ``scan_en`` reaches 8,764 endpoints at the top, the four slices' ``scan_en`` pins
 among them (read from signoff's timing facts of that run). None misses:
@@ -160,7 +163,10 @@ signoff/cabinet_rcu_b0.toml --record`` reads:
    faults       the second-line fault's copy of the B0 patch still named the patch's old line;
                 corrected, both faults pass (``--only faults``)
 
-The frozen group passes: no cell moved and no layer below M1 changed. The B0 top is a trial:
+The frozen group passes: no cell moved and no layer below M1 changed. With the B0 top's items
+listed in the pending file, a second run without ``--record`` read SIGNOFF OPEN: 25 groups
+passing, faults and the record (37 of 37) among them, and rtl, routing, ir, drc, slack, clocks
+and electrical open. The B0 top is a trial:
 the setup through the claim gates is the margin listed since run b0-01 (the condition nets are
 timed by nothing in A0), and the top's B0 flow routes its nets in one round, without the
 checker rounds that the B0 slice uses.

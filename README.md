@@ -83,7 +83,7 @@ give.
 | Scan chains | at most about 1,000 flops | slice 4 of 520 to 521, shift simulation of its final netlist passes (2,345 bits); top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree; shift simulation of the final top netlist passes through all 27 chains (29,150 bits) | slice-17, top-18 |
 | Static IR drop | 1.0% slice, 2.0% top | signoff: slice 0.30% VDD, 0.33% VSS (20.8 mW); top 2.02% on VSS, over the limit, VDD within it (142.4 mW) | slice-19, top-43 |
 | Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7, clean by signoff's routing group | slice-19, top-43 |
-| RTL coverage | 90% lines and branches | 99.73% lines, 99.44% branches | signoff on top-43 |
+| RTL coverage | 90% lines and branches | 99.73% lines, 99.43% branches | signoff on top-43 |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | signoff on top-43 |
 
 Closed:
