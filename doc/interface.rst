@@ -29,8 +29,8 @@ Clocks and resets
      - in
      - APB reset, active low, asserted asynchronously.
 
-``clk`` may run slower than 943 ps; the ``pclk`` period must be at most 16 ``clk`` periods, so
-that the APB side sees every core reset.
+``clk`` may run slower than 943 ps; the ``pclk`` period must be at most 8 ``clk`` periods, so
+that the APB side sees every core reset before the core leaves it.
 
 All other inputs are sampled on the rising edge of their clock, and all outputs change after it.
 
@@ -439,7 +439,8 @@ stretch of 16 ``pclk`` cycles, so the APB logic leaves reset on the 18th rising 
 after ``presetn`` rises. It returns ``SCRATCH`` and the APB side of the handshake to their reset
 state. Returns, writebacks, credits and the core registers go on unchanged. While the APB logic
 is still in reset, ``apb_pready`` is held low, so an access started in the first cycle after
-``presetn`` rises takes 17 wait states and then completes normally.
+``presetn`` rises takes 17 wait states to a register of the APB domain, and three or four more
+to a core register, and then completes normally.
 
 An APB access and a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
