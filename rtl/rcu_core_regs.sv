@@ -109,8 +109,10 @@ module rcu_core_regs (
   end
 
   // counters
+  // The counters form one packed register, so that synthesis keeps every bit as a register
+  // under the name the RTL gives it rather than mapping the array as a memory.
   logic [2:0] increment [6];
-  logic [31:0] counter [6];
+  logic [5:0][31:0] counter;
 
   assign increment[0] = 3'(returns_event[0]) + 3'(returns_event[1]) + 3'(returns_event[2]) + 3'(returns_event[3]);
   assign increment[1] = 3'(line_written_event);
@@ -119,8 +121,8 @@ module rcu_core_regs (
   assign increment[4] = 3'(second_line_event[0]) + 3'(second_line_event[1]) + 3'(second_line_event[2]) + 3'(second_line_event[3]);
   assign increment[5] = 3'(second_line_low_event[0]) + 3'(second_line_low_event[1]) + 3'(second_line_low_event[2]) + 3'(second_line_low_event[3]);
 
-  for (genvar index = 0; index < 6; index++) begin : g_counter
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 6; index++) begin
       if (!rst_n | clear) begin
         counter[index] <= '0;
       end else begin
