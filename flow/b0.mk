@@ -132,13 +132,14 @@ b0-top-synth: b0-rtl
 	  $(B0_TOP_ORFS) VERILOG_FILES='$(B0_TOP_SOURCES)' do-yosys-canonicalize do-yosys
 
 # The claim gates' nets are found through the A0 top's synthesized netlist where the flow
-# renamed them.
+# renamed them. Rounds follow while the router or its checker reads violations, as for the slice:
+# run b0-06 routed in one round and left 9 corner-spacing markers beside the new nets.
 b0-top-final: top-final b0-slice-views
 	$(STAGE) $(B0_TOP_KEYS)/final.key $(B0_TOP_RESULTS)/6_final.gds \
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/1_2_yosys.v \
 	  $(TOP_BACKEND_SETTINGS) $(B0_SLICE_TOP_VIEWS) $(B0_SLICE_RESULTS)/6_final.gds \
 	  flow/b0/eco.tcl flow/b0/check.tcl flow/b0/top.tcl B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
-	  B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) -- \
+	  B0_ROUNDS=$(B0_ROUNDS) B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) -- \
 	  $(MAKE) --no-print-directory -f flow/b0.mk b0-top-steps
 
 b0-top-steps:
@@ -149,6 +150,17 @@ b0-top-steps:
 	  B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) \
 	  run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=7_b0_eco
 	$(B0_TOP_BACKEND_ORFS) B0_STEM=b0 run RUN_SCRIPT=flow/b0/check.tcl RUN_LOG_NAME_STEM=7_b0_check
+	rm -f $(B0_TOP_BUILD)/reports/b0_rounds_drc.rpt
+	for round in $(wordlist 2,$(B0_ROUNDS),2 3 4 5 6); do \
+	  grep -q "violation type" $(B0_TOP_BUILD)/reports/b0_route_drc.rpt || break; \
+	  cat $(B0_TOP_BUILD)/reports/b0_route_drc.rpt >> $(B0_TOP_BUILD)/reports/b0_rounds_drc.rpt; \
+	  $(B0_TOP_BACKEND_ORFS) B0_EDITS=flow/b0/top.tcl B0_SYNTH=$(TOP_RESULTS)/1_2_yosys.v \
+	    B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) B0_FREE_HALO_UM=$(B0_FREE_HALO_UM) \
+	    B0_ROUND_REPORT=$(B0_TOP_BUILD)/reports/b0_rounds_drc.rpt \
+	    run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=7_b0_eco_round$$round || exit 1; \
+	  $(B0_TOP_BACKEND_ORFS) B0_STEM=b0 run RUN_SCRIPT=flow/b0/check.tcl \
+	    RUN_LOG_NAME_STEM=7_b0_check_round$$round || exit 1; \
+	done
 	$(B0_TOP_BACKEND_ORFS) do-finish do-gds
 
 # Views of the B0 top, one corner a session, from the functional SDC, as for A0 (flow/top.mk).

@@ -14,6 +14,9 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export CTS_DETACH_MASTERS = fakeregfile_128x64
 # Clock gates over more registers than this are split by location before the tree.
 export CLOCK_GATE_SINKS = 32
+# Leaf nets of the tree whose registers span more than this, width plus height, are split by
+# location after the tree (flow/cabinet_rcu/post_cts.tcl).
+export CLOCK_LEAF_SPAN_UM = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 # Balance at the port registers (flow/common/cts_post.tcl), as in the slice, each clock against its
 # own mean: signoff holds the top's port registers within 47.15 ps of their mean arrival, and
@@ -29,6 +32,12 @@ export HOLD_SLACK_MARGIN = 10
 # global route (hold_mopup.tcl) while their setup keeps this much.
 export HOLD_MOPUP_SETUP_PS = 50
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_hold.tcl
+# Slew repair on global-route wires keeps this margin under the 320 ps limit, and wires longer
+# than ROUTE_MAX_WIRE_UM take buffers. With a margin of 10% and no length bound, run top-43
+# routed clean with no slew over the limit on its global-route wires, and signoff then read 204
+# pins over it on the extracted wires, up to 430.6 ps at the end of a 170 um wire to a slice pin.
+export SLEW_MARGIN = 25
+export ROUTE_MAX_WIRE_UM = 100
 # The worst paths are long in the RTL. Repair goes after the worst slack and every hold miss,
 # and stops at 5% of the total negative slack, which after the tree took over 20 minutes for
 # 529 endpoints and was not done.

@@ -47,6 +47,7 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # The band's straps stop this far from a slice: clear of its pins, and short of the first row.
 export SLICE_GRID_HALO_UM = 0.54
 export M5_PITCH_UM = 2.7
+export MEMORY_M5_PITCH_UM = 1.35
 export M7_STRAP_UM = 0.544
 export M7_PITCH_UM = 10.8
 export M7_OFFSET_UM = 2.0

@@ -26,7 +26,11 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 # band rails and straps
 # The M5 pairs stand twice as close as in the slice. With pairs 5.4 um apart, clusters of strong
 # buffers at the foot of the band dropped about 10 mV along the thin M1 rails alone.
+# An M2 rail runs over each M1 rail, as in the slice, so that every rail via has an M2 end-cap,
+# which the deck's V1 corner rule needs. Joined from M1 straight to M5, the rail vias met signal
+# vias corner to corner: 216 markers of V1.S.3 on run top-43.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_PITCH_UM) -offset 0.3
 
 # the band's M6 straps continue the slice's pairs north
@@ -58,7 +62,8 @@ set m9_first [expr {[lindex $top(bump_x) 0] - ($m9_gap + $m9_width) / 2.0 - [lin
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_gap -pitch $m9_pitch \
   -offset [expr {$m9_first - floor($m9_first / $m9_pitch) * $m9_pitch}] -starts_with POWER
 
-add_pdn_connect -grid top -layers {M1 M5}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # V6 and V7 cuts need 0.078 um and V8 cuts 0.114 um of pitch, beyond pdngen's default arrays.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
@@ -79,6 +84,9 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 # start 1 um inside the macro to stay clear of the signal pins on its edge.
 define_pdn_grid -name memories -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_PITCH_UM) -offset 1.0
+# The pairs stand at half the band's pitch: on run top-43 the worst static drop of the die was at
+# a spill memory, 14.1 mV against about 12 mV at the cells around it.
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(MEMORY_M5_PITCH_UM) \
+  -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

@@ -30,6 +30,22 @@ proc ::split_sinks {sinks limit} {
     [::split_sinks [lrange $sorted $half end] $limit]]
 }
 
+# Clock gates go to the fastest Vt before they are copied. On run top-43 the worst setup path
+# at SS (-41.7 ps) ended at the enable of an ICGx1 in RVT. At SS and the smallest clock slew,
+# the library gives that cell 57 to 109 ps of setup over the table's data slews, and the SLVT
+# cell 34 to 88 ps. With that swap the tree stage ended at -2.6 ps on run top-44's placement
+# (trial top-44-cts-b), against -56.9 ps on top-43's.
+set fast_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+set swapped 0
+foreach gate [$block getInsts] {
+  if {[string match ICGx1_ASAP7_75t_* [[$gate getMaster] getName]] &&
+      [[$gate getMaster] getName] ne "ICGx1_ASAP7_75t_SL"} {
+    $gate swapMaster $fast_gate
+    incr swapped
+  }
+}
+utl::info FLW 953 "$swapped clock gates to ICGx1_ASAP7_75t_SL"
+
 set gates 0
 set copies 0
 foreach gate [$block getInsts] {
