@@ -724,3 +724,38 @@ wires. Records of the runs are beside this table.
      - -
      - 9 corner-spacing markers beside the new nets; 6 of M3.S.6
      - -
+   * - top-44
+     - ``cabinet_rcu``
+     - ``3d62ab9``
+     - packed counters, M2 rails, SLVT clock gates, gates split by span (60 um), slew margin
+       25% and 100 um wire bound; stopped in detailed route since port registers read
+       -31.6 to +50.3 ps of their mean (``runs/top-44-45-clock-gates-and-grid.rst``)
+     - -8.0 placed; -17.0 after the tree; -0.05 after the route stage's repair
+     - -
+     - +8.9 after the tree; -3.4 after the route stage
+     - 0
+     - -
+     - -
+   * - top-44-cts-b
+     - ``cabinet_rcu``
+     - ``3d62ab9``
+     - top-44's placement, SLVT gates, no split by span, tree stage only, at 3 threads
+       (``runs/top-44-45-clock-gates-and-grid.rst``)
+     - -2.6 after the tree
+     - -
+     - +9.0 after the tree
+     - -
+     - -
+     - -
+   * - top-45
+     - ``cabinet_rcu``
+     - ``3d62ab9``
+     - flow ``31d3394``: top-44-cts-b's tree with leaf splits, the flow's hold margin on the
+       slices' early arcs, to the final GDS and full sign-off
+       (``runs/top-44-45-clock-gates-and-grid.rst``); SIGNOFF OPEN
+     - -2.7 after the tree; -67.3 after the route stage's repair; -26.3 signoff
+     - -54 signoff
+     - +4.7 signoff, at FF
+     - 0
+     - 42,094, 13,779, 11,518, 1,542, 437, 159, 77, 60, 60, 0; signoff DRC clean
+     - 8,941.0

@@ -11,34 +11,36 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 
 ![Routed lane slice, run slice-19 (signed off; make slice-image)](doc/images/rcu_slice_layout.png)
 
-![Placed top on the 1.82:1 outline, run top-43: the line table's state and reads laid out by line along the band, units coloured by name (make top-image)](doc/images/cabinet_rcu_placement.png)
+![Placed top on the 1.82:1 outline, run top-45: the line table's state and reads laid out by line along the band, units coloured by name (make top-image)](doc/images/cabinet_rcu_placement.png)
 
 ## Status
 
 The design is not signed off as a whole. Every figure below comes from the flow of commit
-`8846537` (RTL of `d968c8e`; the slice's RTL unchanged since `510907f`) unless a run is named,
-and the runs are recorded in `runs/runs.rst` and `runs/slice-19-top-43-scan-enable.rst`.
+`31d3394` (RTL of `3d62ab9`; the slice's RTL and database unchanged since slice-19) unless a run
+is named. The runs are recorded in `runs/runs.rst`, `runs/slice-19-top-43-scan-enable.rst` and
+`runs/top-44-45-clock-gates-and-grid.rst`.
 
-- **Slice, A0**: SIGNOFF PASS, `signoff run signoff/rcu_slice.toml --record` on run slice-19:
-  setup +20.1 ps at SS, hold +2.0 ps at FF.
+- **Slice, A0**: SIGNOFF PASS, `signoff run signoff/rcu_slice.toml` on run slice-19 (recorded
+  with `--record` at `8846537` and run again at `3d62ab9`): setup +20.1 ps at SS, hold
+  +2.0 ps at FF.
 - **Slice, B0**: SIGNOFF PASS, `signoff run signoff/rcu_slice_b0.toml --record` on run b0-05.
-- **Top, A0**: SIGNOFF OPEN on run top-43, the top's first full sign-off on a clean route.
-  LVS and routing pass. Open, each in `signoff/pending`:
-  - setup -41.7 ps at SS (347 of 18,805 endpoints);
-  - 204 pins over the slew limit;
-  - port skew 55.8 ps against 47.15 ps, and clock slew 88.6 ps against 60 ps at 10 pins;
-  - 216 DRC markers of one via rule (V1.S.3);
-  - static drop 2.02% on VSS against 2.0%;
-  - the rtl check's 96 registers.
-- **Top, B0**: a trial on top-43's final database (run b0-06), SIGNOFF OPEN. It misses setup by
-  628.5 ps through the claim gates, and leaves 9 corner-spacing markers beside its new nets.
+- **Top, A0**: SIGNOFF OPEN on run top-45 (`signoff run signoff/cabinet_rcu.toml --record`). LVS, routing, DRC, the rtl check and static drop
+  pass. Open, each in `signoff/pending`:
+  - setup -26.3 ps at SS (4 of 18,805 endpoints), and -8.7 ps from a slice's `scan_out` to
+    its port;
+  - 2 pins over the slew limit;
+  - port skew 61.1 ps at SS against 47.15 ps (TT and FF pass), and clock slew 118.4 ps against
+    60 ps at 16 pins.
+- **Top, B0**: its last sign-off ran on top-43's database (run b0-06, SIGNOFF OPEN: setup
+  -628.5 ps through the claim gates). It has not yet run on top-45's.
 - **Scan enable**: `scan_en` is timed in shift mode at both levels and both revisions, from the
   port to every scan flop's scan enable and every clock gate's test enable. At the top its paths
   take the shift budget in the flow from placement on. Sign-off reads:
-  - slice: setup +7,411 ps at SS and hold +2.6 ps at FF over 2,125 endpoints;
-  - top: setup +6,761 ps and hold +24.1 ps over 8,764 endpoints.
+  - slice: setup +7,411 ps at SS and hold +2.6 ps at FF over 2,125 endpoints (slice-19);
+  - top: shift mode over all its endpoints, setup +6,857 ps at SS and hold +4.7 ps at FF
+    (top-45).
 
-![Final top of run top-43, clean route (make top-layout-image)](doc/images/cabinet_rcu_layout.png)
+![Final top of run top-45, clean route (make top-layout-image)](doc/images/cabinet_rcu_layout.png)
 
 On this machine the slice takes about 34 minutes from synthesis to views and the top 96 minutes
 from synthesis to its final GDS, with 47 for the detailed route. The slice rebuilt from
@@ -57,34 +59,34 @@ The line table's reads, the victim's stamp read and the ports' lookups gather th
 groups of neighbouring lines (reason: top-37's route and top-41's global route). Each is listed
 in that section.
 
-Bench, coverage and mutant figures come from `signoff run signoff/cabinet_rcu.toml` on top-43
-at commit `8846537`. Earlier runs named in the table ran on the flows and RTL that their records
-give.
+Bench, coverage and mutant figures come from `signoff run signoff/cabinet_rcu.toml --record` on
+top-45 (flow `31d3394`, RTL `3d62ab9`). Earlier runs named in the table ran on the flows and RTL
+that their records give.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +20.1 ps at SS, hold +2.0 ps at FF, every mode and corner | slice-19 |
 | Port skew, slice | 47.15 ps at port registers | 38.1 / 35.6 / 35.1 ps at SS / TT / FF, none of 1,161 over | slice-19 |
-| Port skew, top | 47.15 ps at port registers | signoff: 55.8 ps at SS, 219 of 2,254 over; the clock stage's balance on placement wires read -33.2 to +26.9 ps of the mean | top-43 |
-| Core clock, top | 943 ps at SS with OCV | signoff: setup -41.7 ps at SS (347 of 18,805 endpoints; -56.9 ps after the tree, -39.9 ps after the route stage's repair), hold +0.8 ps; flat timing not run on this route | top-43 |
+| Port skew, top | 47.15 ps at port registers | signoff: 61.1 ps at SS (registers early), 81 of 2,258 over; 38.0 / 37.0 ps at TT / FF; the clock stage's balance on placement wires read -22.2 to +24.6 ps of the mean | top-45 |
+| Core clock, top | 943 ps at SS with OCV | signoff: setup -26.3 ps at SS (4 of 18,805 endpoints; -2.7 ps after the tree, -67.3 ps after the route stage's repair, -39.9 ps by the ECO's own figure), output setup -8.7 ps at a `scan_out` port, hold +4.7 ps at FF; flat timing: setup -26.3 ps, hold -18.9 ps at TT on an input-port path | top-45 |
 | Placed timing, slice | within about 5% (-47 ps) | +104.4 ps at SS, none failing: slice-10's placement read with the functional SDC, scan held, ideal clocks, placement wires | slice-10 |
 | Placed timing, top | within about 5% (-47 ps) | -5.8 ps (9 endpoints) after the placement's sizing repair, -111.5 ps before it, at 3 and at the pinned 12 threads alike, RTL and flow of `5216088` (top-18: -75.3 ps, no such repair) | top-19 |
-| APB clock, scan shift | 5.0 ns, 10 ns | signoff: shift mode passes at both levels with `scan_en` timed (slice: setup +7,411 ps, hold +2.6 ps from `scan_en`; top: +6,761 ps and +24.1 ps); the top's pclk paths pass | slice-19, top-43 |
+| APB clock, scan shift | 5.0 ns, 10 ns | signoff: shift mode passes at both levels with `scan_en` timed (slice: setup +7,411 ps, hold +2.6 ps from `scan_en`; top: shift mode +6,857 ps and +4.7 ps over all its endpoints); the top's pclk paths pass | slice-19, top-45 |
 | Slews, slice | Liberty limit 320 ps | none over at any corner, worst 302.0 ps at SS; clock slew 53.5 ps at TT against 60 ps | slice-19 |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
 | Throughput, random lanes | recorded, no limit | 9.266 | bench, test=random_lanes |
 | Cells, slice | about 24,000 (statement of work); planned size 17,400 | 8,682 at `LINES` = 64 | slice-19 |
-| Cells, top | about 18,000 (statement of work); planned size 97,400 | 50,074 after synthesis at `LINES` = 64 (48,757 before the grouped reads) | top-43 |
+| Cells, top | about 18,000 (statement of work); planned size 97,400 | 50,252 after synthesis at `LINES` = 64 (48,757 before the grouped reads) | top-45 |
 | SRAM macros | 36 | 36 | synth-01 |
 | Outline | about 2:1, 52% start | die 275.778 x 151.470 um, core 272.322 x 149.310 um (1.82:1), 52.4% at the floorplan; slice 52.4% | top-18 |
 | Channels between slices | at most 12 um | 5.184 um | top-18 |
 | SLVT share | at most 28% of cells | slice 1.0%, top 5.3% after its ECO | slice-17, top-18 |
 | Spare cells | 2% of cell area, 20 um reach | slice 2.36%, farthest cell 17.7 um; top 2.19%, farthest cell 19.1 um | slice-17, top-18 |
 | Scan chains | at most about 1,000 flops | slice 4 of 520 to 521, shift simulation of its final netlist passes (2,345 bits); top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree; shift simulation of the final top netlist passes through all 27 chains (29,150 bits) | slice-17, top-18 |
-| Static IR drop | 1.0% slice, 2.0% top | signoff: slice 0.30% VDD, 0.33% VSS (20.8 mW); top 2.02% on VSS, over the limit, VDD within it (142.4 mW) | slice-19, top-43 |
-| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7, clean by signoff's routing group | slice-19, top-43 |
-| RTL coverage | 90% lines and branches | 99.73% lines, 99.43% branches | signoff on top-43 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | signoff on top-43 |
+| Static IR drop | 1.0% slice, 2.0% top | signoff: slice 0.30% VDD, 0.33% VSS (20.8 mW); top 1.83% VSS, 1.96% VDD (143.0 mW) | slice-19, top-45 |
+| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7, clean by signoff's routing group and DRC | slice-19, top-45 |
+| RTL coverage | 90% lines and branches | 99.73% lines, 99.43% branches | signoff on top-45 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | signoff on top-45 |
 
 Closed:
 
@@ -114,8 +116,13 @@ Closed:
   no clock gate. No `wb_ready` path misses after the tree (top-wb-01, top-17).
 - The top's floorplan on M2 to M7: the 1.82:1 outline starts at 52.4% and routes globally
   without overflow (top-18, top-19).
-- The top's route: the detailed route ends clean after nine passes (top-41 and top-43), and
-  signoff's routing and LVS groups pass on top-43. The cause of the earlier misses was in
+- The top's route: the detailed route ends clean after nine or ten passes (top-41, top-43 and
+  top-45), and signoff's routing and LVS groups pass on top-43 and top-45.
+- The top's DRC, rtl check and static drop (top-45). An M2 rail over each M1 rail gives every
+  rail via the end-cap that the V1 corner rule needs (216 markers on top-43, none now). The
+  event counters are one packed register, so synthesis keeps the RTL's register names (96
+  registers differed on top-43). Denser M5 over the spill memories took VSS from 2.02% to
+  1.83%. The cause of the earlier misses was in
   synthesis, which paired lines from both ends of the table in every gate of its reads; the
   RTL now gathers those reads over neighbouring lines (`runs/top-40-42-read-groups.rst`).
 - The top's placed timing: -5.8 ps at SS (9 endpoints) against about -47 ps (top-19, at 3 and
@@ -135,30 +142,30 @@ Closed:
 
 Open, with the work that comes next:
 
-- **Top timing and slews** (top-43). Signoff reads:
-  - setup -41.7 ps at SS, from `u_alloc.guard_owner[0]_reg` to a clock gate's enable, with 347
-    of 18,805 endpoints short. The ECO's Vt swaps took the flow's own figure from -71.4 to
-    -51.8 ps and could go no further.
-  - 204 pins over the 320 ps slew limit, worst at slice 0's `dsp_record[233]` (430.6 ps). The
-    slices' views carry no transition limit, so the top's constraints set one on the design.
-  - port skew 55.8 ps against 47.15 ps (219 of 2,254 port registers over), although the clock
-    stage balanced them to -33.2 to +26.9 ps of the mean on placement wires.
-  - clock slew 88.6 ps against 60 ps at 10 of 8,629 clock pins.
-- **Top DRC.** 216 markers of V1.S.3 (corner-to-corner spacing of two V1 without an M2 end-cap)
-  around the line table's rows, a rule that the router does not count.
-- **Top IR.** Static drop on VSS is 2.02% against 2.0% (14.1 mV at slice 3's spill memory,
-  142.4 mW on the workload); VDD is within the limit.
-- **The top's rtl check.** 96 of 8,561 registers differ from the RTL: 64 bits of
-  `u_core_regs.counter` and 32 of `reg_rdata`. One register is undecided. The cause has not
-  been read.
-- **B0 of the top.** The trial on top-43's database (b0-06) uses four spare `NAND2x1` gates and
-  leaves every cell in place (signoff's frozen group passes). Open:
-  - setup misses by 628.5 ps at SS through the claim gates (see B0 grant margin);
-  - 9 corner-spacing markers and 6 of M3.S.6 lie beside its new nets, since the top's B0 flow
-    routes in one round, without the checker rounds that the B0 slice uses.
-- **Flat timing.** Not yet run on a routed top. On run top-18 it missed hold by up to 23.3 ps
-  at FF, from the slices' views being derated twice; the top's constraints now read the views'
-  late delays with no further derate and their early delays at 0.95 / 1.05.
+- **Top timing and slews** (top-45). Signoff reads:
+  - setup -26.3 ps at SS, from `u_alloc.same[2]_reg` to a clock gate's enable, 4 of 18,805
+    endpoints. Clock gates in SLVT took the tree stage from -56.9 to -2.7 ps, but the route
+    stage's repair ended at -67.3 ps and its hold repair added 2,030 buffers.
+  - -8.7 ps from slice 3's `scan_out[1]` to the port `scan_out[13]` in func mode (2 endpoints);
+    the path has not been read.
+  - 2 pins over the 320 ps slew limit (top-43: 204).
+  - port skew 61.1 ps against 47.15 ps at SS, the earliest registers
+    (`g_port[2].u_input.head_slot_reg`), although the clock stage read -22.2 to +24.6 ps of
+    the mean; TT and FF pass.
+  - clock slew 118.4 ps against 60 ps at 16 pins, `dsp_line[18..23]`. Their leaf net spans
+    94 um, and the flow's leaf split skipped it because the net also carries the tree builder's
+    dummy load, which is not a register. The split's test has not been changed.
+- **Flat timing** (top-45): setup -26.3 ps at SS, as signoff. Hold misses by up to 18.9 ps at
+  TT on input-port paths (`ret0_valid` to `g_port[0].u_input.accepted_reg`), whose budget in
+  the flat session counts from a mean arrival that the slices' own registers pull about 57 ps
+  earlier. On top-43 flat timing missed hold by 37 to 39 ps on the slices' `beat_data` paths,
+  which the views passed. The flow now reads the slices' early arcs at 0.72 of their late ones,
+  and those paths no longer miss. Why the view's clock-to-output at FF exceeds the slice
+  netlist's by about 25 ps has not been read.
+- **B0 of the top.** Its ECO has not yet run on top-45's database. On top-43's (b0-06) it used
+  four spare `NAND2x1` gates, left every cell in place, and missed setup by 628.5 ps at SS
+  through the claim gates (see B0 grant margin). The B0 top now routes in rounds with the
+  router's checker between them, as the B0 slice does.
 - **Rebuild time.** One `make signoff` from a clean checkout has not been run. On this machine:
   - the slice takes about 34 minutes to its views and 5 for its sign-off;
   - the top takes 96 minutes to its final GDS and 40 for its sign-off at 6 cores;
@@ -237,11 +244,14 @@ Open, with the work that comes next:
     scan flops is +2.6 ps at FF in shift mode.
   - The reads' group size of four lines and the selects' place in the line columns come from
     one reading of top-38's placement and three trials (top-40 to top-42), not from a search.
-  - The top's tree leaves 4,229 hold buffers in its last repair pass (top-43; 3,921 in top-41,
-    1,615 in top-38); the cause has not been read.
-  - The top's placement, before its setup repair, reads -215.8 ps in top-43 against -137.1 ps
-    in top-41, with the same RTL and slightly different slice views; the cause has not been
-    read.
+  - The top's tree leaves 4,275 hold buffers in its last repair pass and the route stage 2,030
+    more (top-45; 4,229 in top-43, 1,615 in top-38). Splitting the clock gates by span before
+    the tree left 1,659 and 210, but put port registers 50 ps late (top-44). The cause has not
+    been read.
+  - The flow's hold margin on the slices' early arcs (0.72 of the late ones) is fitted to one
+    flat-timing reading of top-43. It is not derived from the slice.
+  - The top's placement, before its setup repair, read -215.8 ps in top-43, -159.2 ps in
+    top-44 and -137.1 ps in top-41; the cause of the spread has not been read.
   - `scripts/equiv_modules.sh` pairs registers by name and proves by induction over two
     cycles; a change that renames registers or needs a deeper induction fails it, and it
     compares RTL to RTL only (the netlists are compared by sign-off's own equivalence check).
