@@ -159,3 +159,24 @@ Rebuild times
 - Route stage 31 minutes.
 - Detailed route 68 minutes (top-43: 47).
 - ECO and final 9 minutes.
+
+B0 of the top, run b0-07
+------------------------
+
+``make b0-top`` on top-45's final database, with rounds as the B0 slice takes them:
+
+- The first attempt was killed (exit 137) in the checker of its second round, while the top's
+  sign-off ran beside it. The kernel's log shows it killed for memory, with openroad at 38 GB
+  resident of the machine's 47 GB. The router's checker over the top (``flow/b0/check.tcl``)
+  takes that much on its own, which has not been read further.
+- The second attempt read 6 violations after its first round, then 1 and 1 after the next two.
+  It had not finished when this record was written.
+- No B0 top figure comes from top-45. The B0 rows of ``signoff/pending`` still give run
+  b0-06's figures on top-43.
+
+Views of the top
+----------------
+
+``make top-views`` wrote the top's LEF and its Liberty at SS, TT and FF from top-45's final
+database, one corner a session, in 2 minutes 41 seconds. ``make handoff`` has not run, since
+it needs the B0 top's views.
