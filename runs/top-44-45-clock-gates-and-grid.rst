@@ -169,8 +169,8 @@ B0 of the top, run b0-07
   sign-off ran beside it. The kernel's log shows it killed for memory, with openroad at 38 GB
   resident of the machine's 47 GB. The router's checker over the top (``flow/b0/check.tcl``)
   takes that much on its own, which has not been read further.
-- The second attempt read 6 violations after its first round, then 1 and 1 after the next two.
-  It had not finished when this record was written.
+- The second attempt's router left 6, 1 and 4 violations after its first three rounds. It was
+  stopped in the checker of its third round, to land this session's work.
 - No B0 top figure comes from top-45. The B0 rows of ``signoff/pending`` still give run
   b0-06's figures on top-43.
 

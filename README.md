@@ -33,7 +33,8 @@ is named. The runs are recorded in `runs/runs.rst`, `runs/slice-19-top-43-scan-e
     60 ps at 16 pins.
 - **Top, B0**: its last sign-off ran on top-43's database (run b0-06, SIGNOFF OPEN: setup
   -628.5 ps through the claim gates). On top-45's database (b0-07) the ECO's first attempt was
-  killed for memory in its router checker (38 GB), and the second had not finished.
+  killed for memory in its router checker (38 GB), and the second was stopped after three
+  rounds (6, 1 and 4 violations) to land this work.
 - **Scan enable**: `scan_en` is timed in shift mode at both levels and both revisions, from the
   port to every scan flop's scan enable and every clock gate's test enable. At the top its paths
   take the shift budget in the flow from placement on. Sign-off reads:
