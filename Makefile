@@ -42,29 +42,32 @@ early: slice-place top-synth
 	signoff run signoff/cabinet_rcu.toml --early build/cabinet_rcu/results/1_2_yosys.v --out build/checks/early_top
 
 # Sign-off of every level, rebuilt from a clean checkout to GDS, then the project's own checks.
-# It takes hours and runs outside CI; -k lets every check run after a failure.
+# It takes hours and runs outside CI. Each level's sign-off names the builds that it reads, and
+# -k goes on past a failure, so a level whose build or sign-off fails stops only what reads it;
+# make still exits with an error.
 .PHONY: signoff signoff-slice signoff-top signoff-slice-b0 signoff-top-b0 signoff-scripts handoff \
   top-scan-sim
-signoff: slice-final slice-views slice-scan-sim top-final top-scan-sim
+signoff:
 	$(MAKE) --no-print-directory -k signoff-slice signoff-top signoff-slice-b0 signoff-top-b0 \
 	  signoff-scripts
 
-signoff-slice:
+signoff-slice: slice-final slice-views slice-scan-sim
 	signoff run signoff/rcu_slice.toml --out build/signoff/rcu_slice
 
-signoff-top:
+signoff-top: top-final top-scan-sim
 	signoff run signoff/cabinet_rcu.toml --out build/signoff/cabinet_rcu
 
-signoff-slice-b0:
+signoff-slice-b0: b0-slice
 	signoff run signoff/rcu_slice_b0.toml --out build/signoff/rcu_slice_b0
 
-signoff-top-b0:
+signoff-top-b0: b0-top
 	signoff run signoff/cabinet_rcu_b0.toml --out build/signoff/cabinet_rcu_b0
 
 SCRIPT_CHECKS = script-flat-timing script-x-after-reset script-spares script-utilization \
   script-pin-order script-vt-share script-faults
 .PHONY: $(SCRIPT_CHECKS)
 signoff-scripts: $(SCRIPT_CHECKS)
+$(filter-out script-x-after-reset,$(SCRIPT_CHECKS)): slice-final top-final
 
 script-flat-timing:
 	scripts/flat_timing.tcl --out build/checks/flat_timing $(SLICE_RESULTS)/6_final.v \

@@ -180,12 +180,11 @@ b0-top-timing:
 
 # A0 against B0 at each level: cells in place, the spare gates of each change, and the layers
 .PHONY: script-revisions
-script-revisions:
+script-revisions: b0-slice-final b0-top-final
 	scripts/compare_revisions.tcl $(SLICE_RESULTS)/6_final.odb $(B0_SLICE_RESULTS)/6_final.odb \
 	  $(SLICE_RESULTS)/6_final.gds $(B0_SLICE_RESULTS)/6_final.gds
 	scripts/compare_revisions.tcl $(TOP_RESULTS)/6_final.odb $(B0_TOP_RESULTS)/6_final.odb \
 	  $(TOP_RESULTS)/6_final.gds $(B0_TOP_RESULTS)/6_final.gds
 
-# make signoff builds both revisions and compares them
-signoff: b0
+# make signoff compares the two revisions too
 signoff-scripts: script-revisions

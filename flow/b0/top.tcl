@@ -1,4 +1,4 @@
-# B0 in the top: each port's claim gate takes its second input from a spare NAND of the port's
+# B0 in the top: each port's claim gate takes its tied input from a spare NAND of the port's
 # second_line and few_left, in place of its tie-high cell. The tie cells stay, unloaded.
 
 # A kept net that the flow renamed (repair and buffer removal give a net the name of another) is
@@ -85,12 +85,31 @@ for {set port 0} {$port < 4} {incr port} {
   if {$gate eq "NULL"} {
     utl::error FLW 989 "claim gate of port $port not found"
   }
-  set enable [$gate findITerm B]
-  set tie_net [$enable getNet]
-  set tie_driver [$tie_net getFirstOutput]
-  if {$tie_driver eq "NULL" || [[[$tie_driver getInst] getMaster] getType] ne "CORE_TIEHIGH"} {
-    utl::error FLW 990 "[$gate getName]/B is on [$tie_net getName], which no tie-high cell drives"
+  # The gate is a two-input AND, one input on a tie-high cell's net. Which of its pins that is
+  # depends on the A0 flow, whose setup repair may swap the inputs of a commutative gate, so the
+  # tied input is found by its driver. Exactly one input must be tied high.
+  set tied {}
+  set inputs {}
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend inputs "[[$iterm getMTerm] getName] on [expr {$net eq {NULL} ? {no net} : [$net getName]}]"
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getType] eq "CORE_TIEHIGH"} {
+      lappend tied $iterm
+    }
   }
+  if {[llength $inputs] != 2 || [llength $tied] != 1} {
+    utl::error FLW 990 "[$gate getName] ([[$gate getMaster] getName]) has [llength $tied] of its\
+      [llength $inputs] inputs on a tie-high cell, not one of two: [join $inputs {, }]"
+  }
+  set enable [lindex $tied 0]
+  set tie_net [$enable getNet]
   set second_line [kept_net "u_alloc.second_line\\\[$port\\\]"]
   set few_left [kept_net "u_alloc.few_left\\\[$port\\\]"]
 
@@ -127,7 +146,8 @@ for {set port 0} {$port < 4} {incr port} {
   $nand setDoNotTouch 1
   $low setDoNotTouch 1
   lappend ::b0_nets $second_line $few_left $tie_net $low $output
-  utl::info FLW 991 [format "port %d: %s (%s) drives %s/B from %s and %s, %.1f um from the gate and drivers" \
-    $port [$nand getName] [[$nand getMaster] getName] [$gate getName] [$second_line getName] \
+  utl::info FLW 991 [format "port %d: %s (%s) drives %s/%s from %s and %s, %.1f um from the gate and drivers" \
+    $port [$nand getName] [[$nand getMaster] getName] [$gate getName] [[$enable getMTerm] getName] \
+    [$second_line getName] \
     [$few_left getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }

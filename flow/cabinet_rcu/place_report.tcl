@@ -63,7 +63,7 @@ proc timing_summary {stage} {
 }
 
 # B0 readiness: the latest arrival of each port's offer at its claim gate and of the nets that
-# B0 wires to the gate's second input
+# B0 wires to the gate's tied input
 proc named {objects name} {
   return [lsearch -all -inline -exact -index 1 [lmap object $objects {list $object [get_full_name $object]}] $name]
 }
@@ -71,8 +71,18 @@ proc named {objects name} {
 proc b0_arrivals {stage} {
   for {set port 0} {$port < 4} {incr port} {
     set line "$stage B0 port $port:"
-    set gate_pins [named [get_pins -quiet u_alloc.g_b0*/A] "u_alloc.g_b0\[$port\].u_gate/_0_/A"]
-    set offer [lmap entry $gate_pins {lindex $entry 0}]
+    # the gate's input that no tie cell drives, since repair may swap the gate's inputs
+    set offer {}
+    foreach pin_name {A B} {
+      set gate_pins [named [get_pins -quiet u_alloc.g_b0*/$pin_name] "u_alloc.g_b0\[$port\].u_gate/_0_/$pin_name"]
+      foreach entry $gate_pins {
+        set net [[sta::sta_to_db_pin [lindex $entry 0]] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}} {
+          lappend offer [lindex $entry 0]
+        }
+      }
+    }
     set drivers [list offer $offer]
     foreach net_name {second_line few_left} {
       set nets [named [get_nets -quiet u_alloc.${net_name}*] "u_alloc.$net_name\[$port\]"]
