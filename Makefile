@@ -68,6 +68,7 @@ SCRIPT_CHECKS = script-flat-timing script-x-after-reset script-spares script-uti
 .PHONY: $(SCRIPT_CHECKS)
 signoff-scripts: $(SCRIPT_CHECKS)
 $(filter-out script-x-after-reset,$(SCRIPT_CHECKS)): slice-final top-final
+script-faults: b0-slice-final
 
 script-flat-timing:
 	scripts/flat_timing.tcl --out build/checks/flat_timing $(SLICE_RESULTS)/6_final.v \

@@ -89,5 +89,13 @@ expect_failure compare_revisions "base cell dsp_hold" \
   "$(broken compare_revisions b0_base_cell_moved.tcl "$slice_b0/6_final.odb")" \
   "$slice/6_final.gds" "$slice_b0/6_final.gds"
 
+# The B0 top's edit needs exactly one input of each claim gate on a tie-high cell.
+expect_failure b0_claim_gate_untied "has 0 of its 2 inputs on a tie-high cell" \
+  env ODB="$(broken b0_claim_gate_untied b0_claim_gate_untied.tcl "$top/3_place.odb")" \
+  B0_SYNTH="$top/1_2_yosys.v" openroad -no_init -no_splash -exit scripts/b0_top_edit.tcl
+expect_failure b0_claim_gate_both_tied "has 2 of its 2 inputs on a tie-high cell" \
+  env ODB="$(broken b0_claim_gate_both_tied b0_claim_gate_both_tied.tcl "$top/3_place.odb")" \
+  B0_SYNTH="$top/1_2_yosys.v" openroad -no_init -no_splash -exit scripts/b0_top_edit.tcl
+
 echo "faults: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

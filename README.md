@@ -141,6 +141,8 @@ Closed:
   - SLVT share
   - the top's floorplan and the band's east-west tracks
   - scan shift simulation
+  - the B0 top's edit, which needs exactly one input of each claim gate on a tie-high cell
+    (`scripts/b0_top_edit.tcl` runs it alone on a database)
 
 Open, with the work that comes next:
 
@@ -284,8 +286,10 @@ This is what CI runs (`.ci/run` installs what it needs and calls it). It runs:
 - the top's synthesis
 - the early sign-off of both levels
 
-`make signoff` rebuilds both levels from a clean checkout to GDS. It then runs `signoff` on each
-level and the project's own scripts. It takes hours and runs outside CI. `make handoff` collects
+`make signoff` rebuilds both levels and both revisions from a clean checkout to GDS, runs
+`signoff` on each and then the project's own scripts. Each level's sign-off follows its own
+builds, and a failed build or sign-off stops only what reads it, so the other levels are still
+signed off; make then exits with an error. It takes hours and runs outside CI. `make handoff` collects
 the hand-off views of each level in `build/handoff`: GDS, LEF, Liberty at three corners, netlist,
 SPEF, SDC of both modes and the recorded pin order.
 
