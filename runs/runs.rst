@@ -759,3 +759,50 @@ wires. Records of the runs are beside this table.
      - 0
      - 42,094, 13,779, 11,518, 1,542, 437, 159, 77, 60, 60, 0; signoff DRC clean
      - 8,941.0
+   * - slice-20
+     - ``rcu_slice``
+     - ``3d62ab9``
+     - clean rebuild of ``93ab44f`` from an empty build folder, make signoff's targets
+       (``runs/top-46-b0-09-clean-rebuild.rst``); SIGNOFF PASS
+     - +26.4 signoff
+     - 0
+     - +2.0 signoff, at FF
+     - 0
+     - 0 by sign-off
+     - 1,719.7
+   * - b0-08
+     - ``rcu_slice``
+     - B0 patches on ``3d62ab9``
+     - B0 ECO on slice-20's database, four routing rounds (``runs/top-46-b0-09-clean-rebuild.rst``);
+       SIGNOFF PASS
+     - +26.3 signoff
+     - 0
+     - +2.0 signoff, at FF
+     - -
+     - 0 by sign-off
+     - 1,719.7
+   * - top-46
+     - ``cabinet_rcu``
+     - ``3d62ab9``
+     - clean rebuild of ``93ab44f`` (top-45's flow files) from an empty build folder, make
+       signoff's targets, to the final GDS and full sign-off
+       (``runs/top-46-b0-09-clean-rebuild.rst``); SIGNOFF FAIL in make signoff's run (setup
+       and hold rows, record)
+     - -190.7 placed before repair, -6.0 after; -43.6 after the tree; -69.3 signoff
+     - -1,153 signoff
+     - -3.8 signoff, at FF
+     - 0
+     - 0 after seven passes; signoff DRC clean
+     - 8,943.6
+   * - b0-09
+     - ``cabinet_rcu``
+     - B0 patches on ``3d62ab9``
+     - B0 ECO on top-46's final database, six routing rounds that diverged
+       (``runs/top-46-b0-09-clean-rebuild.rst``); SIGNOFF FAIL
+     - -530.1 signoff
+     - -86,960 signoff
+     - -5.9 signoff, at FF
+     - -
+     - 678 checker markers on routed nets after the last round; signoff 660 routing markers,
+       171 DRC markers, 19 LVS shorts
+     - 8,943.6

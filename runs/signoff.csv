@@ -18,20 +18,20 @@ cabinet_rcu,bench_workload_from_ns,301.8
 cabinet_rcu,bench_workload_to_ns,2346.2
 cabinet_rcu,bench_young_victim_first,45
 cabinet_rcu,bench_young_victim_next,18
-cabinet_rcu,cell_area_um2,8940.95
+cabinet_rcu,cell_area_um2,8943.59
 cabinet_rcu,core_area_um2,40660.4
 cabinet_rcu,die_area_um2,41772.1
 cabinet_rcu,die_aspect,1.82068
 cabinet_rcu,excepted_endpoints,17836
 cabinet_rcu,exceptions,18
-cabinet_rcu,hold_slack_ns,0.004749
+cabinet_rcu,hold_slack_ns,-0.0038
 cabinet_rcu,max_delays_ns,15.943
 cabinet_rcu,period_ns,0.943
-cabinet_rcu,power_mw,143.044
-cabinet_rcu,setup_slack_ns,-0.026337
+cabinet_rcu,power_mw,142.931
+cabinet_rcu,setup_slack_ns,-0.069255
 cabinet_rcu,synth_cells,50252
 cabinet_rcu,timed_endpoints,48674
-cabinet_rcu,wire_length_um,653602
+cabinet_rcu,wire_length_um,657014
 cabinet_rcu_b0,bench_complete_line_max_cycles,392
 cabinet_rcu_b0,bench_conflict_max_wait,4
 cabinet_rcu_b0,bench_cycles,2637

@@ -11,43 +11,46 @@ lane slice (`rcu_slice`) hardened once and placed four times under the top (`cab
 
 ![Routed lane slice, run slice-19 (signed off; make slice-image)](doc/images/rcu_slice_layout.png)
 
-![Placed top on the 1.82:1 outline, run top-45: the line table's state and reads laid out by line along the band, units coloured by name (make top-image)](doc/images/cabinet_rcu_placement.png)
+![Placed top on the 1.82:1 outline, run top-46: the line table's state and reads laid out by line along the band, units coloured by name (make top-image)](doc/images/cabinet_rcu_placement.png)
 
 ## Status
 
-The design is not signed off as a whole. Every figure below comes from the flow of commit
-`31d3394` (RTL of `3d62ab9`; the slice's RTL and database unchanged since slice-19) unless a run
-is named. The runs are recorded in `runs/runs.rst`, `runs/slice-19-top-43-scan-enable.rst` and
-`runs/top-44-45-clock-gates-and-grid.rst`.
+The design is not signed off as a whole. Every figure below comes from one clean rebuild: the
+targets of `make signoff` run from an empty build folder on a clean clone of commit `93ab44f`
+(RTL of `3d62ab9`), some side by side (runs slice-20, top-46, b0-08 and b0-09, recorded in
+`runs/top-46-b0-09-clean-rebuild.rst`), unless a run is named. The runs are listed in
+`runs/runs.rst`.
 
-- **Slice, A0**: SIGNOFF PASS, `signoff run signoff/rcu_slice.toml` on run slice-19 (recorded
-  with `--record` at `8846537` and run again at `3d62ab9`): setup +20.1 ps at SS, hold
-  +2.0 ps at FF.
-- **Slice, B0**: SIGNOFF PASS, `signoff run signoff/rcu_slice_b0.toml --record` on run b0-05.
-- **Top, A0**: SIGNOFF OPEN on run top-45 (`signoff run signoff/cabinet_rcu.toml --record`). LVS, routing, DRC, the rtl check and static drop
-  pass. Open, each in `signoff/pending`:
-  - setup -26.3 ps at SS (4 of 18,805 endpoints), and -8.7 ps from a slice's `scan_out` to
-    its port;
-  - 2 pins over the slew limit;
-  - port skew 61.1 ps at SS against 47.15 ps (TT and FF pass), and clock slew 118.4 ps against
-    60 ps at 16 pins.
-- **Top, B0**: its last sign-off ran on top-43's database (run b0-06, SIGNOFF OPEN: setup
-  -628.5 ps through the claim gates). On top-45's database (b0-07) the ECO's first attempt was
-  killed for memory in its router checker (38 GB), and the second was stopped after three
-  rounds (6, 1 and 4 violations) to land this work.
+- **Slice, A0**: SIGNOFF PASS (slice-20): setup +26.4 ps at SS, hold +2.0 ps at FF.
+- **Slice, B0**: SIGNOFF PASS (b0-08).
+- **Top, A0**: SIGNOFF OPEN from `signoff run signoff/cabinet_rcu.toml --record` on top-46,
+  after the pending rows took top-46's figures. In make signoff's own run it read SIGNOFF FAIL:
+  setup differed from the figure recorded from top-45, and the hold miss had no row yet. LVS,
+  routing, DRC, the rtl check and static drop pass. Open, each in `signoff/pending`:
+  - setup -69.3 ps at SS (122 of 18,805 endpoints) and hold -3.8 ps at FF (3 endpoints);
+  - 18 pins over the slew limit;
+  - port skew 63.0 ps at SS against 47.15 ps (TT and FF pass), and clock slew 117.1 ps against
+    60 ps at 18 pins.
+- **Top, B0**: SIGNOFF FAIL (b0-09). The B0 edit finds each claim gate's tied input by its
+  driver; on port 1 it is input A, since the A0 placement's repair swapped the gate's inputs.
+  Its six routing rounds diverged (12
+  to 678 checker markers on the routed nets) and left 19 LVS shorts, VDD to VSS among them, 660
+  routing markers and 171 DRC markers; setup misses by 530.1 ps at SS through the claim gates.
+  Each is a pending row.
 - **Scan enable**: `scan_en` is timed in shift mode at both levels and both revisions, from the
   port to every scan flop's scan enable and every clock gate's test enable. At the top its paths
   take the shift budget in the flow from placement on. Sign-off reads:
-  - slice: setup +7,411 ps at SS and hold +2.6 ps at FF over 2,125 endpoints (slice-19);
-  - top: shift mode over all its endpoints, setup +6,857 ps at SS and hold +4.7 ps at FF
-    (top-45).
+  - slice: setup +7,413 ps at SS and hold +2.0 ps at FF in shift mode (slice-20);
+  - top: shift mode over all its endpoints, setup +6,836 ps at SS and hold -3.8 ps at FF, the
+    functional miss above (top-46).
 
-![Final top of run top-45, clean route (make top-layout-image)](doc/images/cabinet_rcu_layout.png)
+![Final top of run top-46, clean route (make top-layout-image)](doc/images/cabinet_rcu_layout.png)
 
-On this machine the slice takes about 34 minutes from synthesis to views and the top 96 minutes
-from synthesis to its final GDS, with 47 for the detailed route. The slice rebuilt from
-committed files did not repeat slice-18 pass for pass, and the cause has not been read.
-One `make signoff` from a clean checkout has not been run.
+On this machine the slice took 42 minutes from synthesis to its views and the top 130 minutes
+from synthesis to its final GDS, with 73 for the detailed route (top-46). Rebuilds from the
+same committed files do not repeat earlier builds exactly: slice-20 read setup +26.4 ps where
+slice-19 read +20.1 ps, and top-46 read -69.3 ps where top-45 read -26.3 ps. The cause has not
+been read.
 
 RTL freeze is declared at commit `2015a4c` (see the specification, section RTL freeze). Since
 then the allocation loop was cut at the take (reason: placed timing, run top-alloc-03), the
@@ -61,34 +64,34 @@ The line table's reads, the victim's stamp read and the ports' lookups gather th
 groups of neighbouring lines (reason: top-37's route and top-41's global route). Each is listed
 in that section.
 
-Bench, coverage and mutant figures come from `signoff run signoff/cabinet_rcu.toml --record` on
-top-45 (flow `31d3394`, RTL `3d62ab9`). Earlier runs named in the table ran on the flows and RTL
+Bench, coverage and mutant figures come from the sign-off of top-46 (flow `93ab44f`, RTL
+`3d62ab9`). Earlier runs named in the table ran on the flows and RTL
 that their records give.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +20.1 ps at SS, hold +2.0 ps at FF, every mode and corner | slice-19 |
-| Port skew, slice | 47.15 ps at port registers | 38.1 / 35.6 / 35.1 ps at SS / TT / FF, none of 1,161 over | slice-19 |
-| Port skew, top | 47.15 ps at port registers | signoff: 61.1 ps at SS (registers early), 81 of 2,258 over; 38.0 / 37.0 ps at TT / FF; the clock stage's balance on placement wires read -22.2 to +24.6 ps of the mean | top-45 |
-| Core clock, top | 943 ps at SS with OCV | signoff: setup -26.3 ps at SS (4 of 18,805 endpoints; -2.7 ps after the tree, -67.3 ps after the route stage's repair, -39.9 ps by the ECO's own figure), output setup -8.7 ps at a `scan_out` port, hold +4.7 ps at FF; flat timing: setup -26.3 ps, hold -18.9 ps at TT on an input-port path | top-45 |
+| Core clock, slice | 943 ps at SS and FF, 5% OCV, extracted | signoff: setup +26.4 ps at SS, hold +2.0 ps at FF, every mode and corner | slice-20 |
+| Port skew, slice | 47.15 ps at port registers | 36.0 / 34.9 / 34.4 ps at SS / TT / FF, none of 1,161 over | slice-20 |
+| Port skew, top | 47.15 ps at port registers | signoff: 63.0 ps at SS (registers early), 54 of 2,253 over; 38.7 / 30.8 ps at TT / FF; the clock stage's balance on placement wires read -24.4 to +31.2 ps of the mean | top-46 |
+| Core clock, top | 943 ps at SS with OCV | signoff: setup -69.3 ps at SS (122 of 18,805 endpoints; -43.6 ps after the tree, -69.3 ps by the ECO's own figure), hold -3.8 ps at FF (3 endpoints); flat timing: setup -69.26 ps, hold -15.76 ps at FF on an input-port path | top-46 |
 | Placed timing, slice | within about 5% (-47 ps) | +104.4 ps at SS, none failing: slice-10's placement read with the functional SDC, scan held, ideal clocks, placement wires | slice-10 |
 | Placed timing, top | within about 5% (-47 ps) | -5.8 ps (9 endpoints) after the placement's sizing repair, -111.5 ps before it, at 3 and at the pinned 12 threads alike, RTL and flow of `5216088` (top-18: -75.3 ps, no such repair) | top-19 |
-| APB clock, scan shift | 5.0 ns, 10 ns | signoff: shift mode passes at both levels with `scan_en` timed (slice: setup +7,411 ps, hold +2.6 ps from `scan_en`; top: shift mode +6,857 ps and +4.7 ps over all its endpoints); the top's pclk paths pass | slice-19, top-45 |
-| Slews, slice | Liberty limit 320 ps | none over at any corner, worst 302.0 ps at SS; clock slew 53.5 ps at TT against 60 ps | slice-19 |
+| APB clock, scan shift | 5.0 ns, 10 ns | signoff: shift mode passes in the slice with `scan_en` timed (worst setup +7,413 ps, worst hold +2.0 ps); the top's shift mode reads setup +6,836 ps and hold -3.8 ps, its functional hold miss; the top's pclk paths pass | slice-20, top-46 |
+| Slews, slice | Liberty limit 320 ps | none over at any corner, worst 296.2 ps at SS; clock slew 55.6 ps at TT against 60 ps | slice-20 |
 | Throughput, distinct lanes | at most 8 cycles a line | 8.000 | bench, test=workload |
 | Throughput, random lanes | recorded, no limit | 9.266 | bench, test=random_lanes |
-| Cells, slice | about 24,000 (statement of work); planned size 17,400 | 8,682 at `LINES` = 64 | slice-19 |
-| Cells, top | about 18,000 (statement of work); planned size 97,400 | 50,252 after synthesis at `LINES` = 64 (48,757 before the grouped reads) | top-45 |
+| Cells, slice | about 24,000 (statement of work); planned size 17,400 | 8,682 at `LINES` = 64 | slice-20 |
+| Cells, top | about 18,000 (statement of work); planned size 97,400 | 50,252 after synthesis at `LINES` = 64 (48,757 before the grouped reads) | top-46 |
 | SRAM macros | 36 | 36 | synth-01 |
 | Outline | about 2:1, 52% start | die 275.778 x 151.470 um, core 272.322 x 149.310 um (1.82:1), 52.4% at the floorplan; slice 52.4% | top-18 |
 | Channels between slices | at most 12 um | 5.184 um | top-18 |
 | SLVT share | at most 28% of cells | slice 1.0%, top 5.3% after its ECO | slice-17, top-18 |
 | Spare cells | 2% of cell area, 20 um reach | slice 2.36%, farthest cell 17.7 um; top 2.19%, farthest cell 19.1 um | slice-17, top-18 |
 | Scan chains | at most about 1,000 flops | slice 4 of 520 to 521, shift simulation of its final netlist passes (2,345 bits); top 10 of 814 on clk, 1 of 89 on pclk, reordered by clock net after the tree; shift simulation of the final top netlist passes through all 27 chains (29,150 bits) | slice-17, top-18 |
-| Static IR drop | 1.0% slice, 2.0% top | signoff: slice 0.30% VDD, 0.33% VSS (20.8 mW); top 1.83% VSS, 1.96% VDD (143.0 mW) | slice-19, top-45 |
-| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7, clean by signoff's routing group and DRC | slice-19, top-45 |
-| RTL coverage | 90% lines and branches | 99.73% lines, 99.43% branches | signoff on top-45 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 caught; signoff proved 1 and 2 more equivalent | signoff on top-45 |
+| Static IR drop | 1.0% slice, 2.0% top | signoff: slice 0.29% VDD, 0.33% VSS (20.9 mW); top 1.84% VSS, 1.96% VDD (142.9 mW) | slice-20, top-46 |
+| Layers | slice M1-M6, top M1-M7, M8/M9 power | slice routes M2-M6 with supply pins on M6; the top routes on M2-M7, clean by signoff's routing group and DRC | slice-20, top-46 |
+| RTL coverage | 90% lines and branches | 99.73% lines, 99.43% branches | signoff on top-46 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% of the draw and 95% in control caught | signoff on top-46 |
 
 Closed:
 
@@ -103,11 +106,12 @@ Closed:
   and clock gate against the tester's 2.0 ns at both levels, and the top's flow bounds those
   paths to that budget from placement on (`8846537`).
 - The slice, signed off: SIGNOFF PASS from `signoff run signoff/rcu_slice.toml --record` (run
-  slice-19), with the flow from RTL to GDS and its ECO stage, and no slew over the limit. The clock stage balances the port
+  slice-19) and from `make signoff-slice` on the clean rebuild (slice-20), with the flow from RTL to GDS and its ECO stage, and no slew over the limit. The clock stage balances the port
   registers after the tree, and the ECO swaps cells for same-footprint twins of another Vt, so
   no wire changes.
 - The slice's B0, signed off: SIGNOFF PASS from `signoff run signoff/rcu_slice_b0.toml
-  --record` (run b0-05, on slice-19's database). The ECO routes only the changed nets among the held A0 wires, and
+  --record` (run b0-05, on slice-19's database) and from `make signoff-slice-b0` (b0-08, on
+  slice-20's). The ECO routes only the changed nets among the held A0 wires, and
   between rounds the router's own checker reads the written database around them, since the
   router does not count corner spacing against the held wires. No cell moved and no spare gate was used; only M1 to M6 and V1 to V5 differ from A0.
 - The slice's power and drop. Gating each lane memory's clocks with its write and read
@@ -118,9 +122,9 @@ Closed:
   no clock gate. No `wb_ready` path misses after the tree (top-wb-01, top-17).
 - The top's floorplan on M2 to M7: the 1.82:1 outline starts at 52.4% and routes globally
   without overflow (top-18, top-19).
-- The top's route: the detailed route ends clean after nine or ten passes (top-41, top-43 and
-  top-45), and signoff's routing and LVS groups pass on top-43 and top-45.
-- The top's DRC, rtl check and static drop (top-45). An M2 rail over each M1 rail gives every
+- The top's route: the detailed route ends clean after seven to ten passes (top-41, top-43,
+  top-45 and top-46), and signoff's routing and LVS groups pass on top-43, top-45 and top-46.
+- The top's DRC, rtl check and static drop (top-45 and top-46). An M2 rail over each M1 rail gives every
   rail via the end-cap that the V1 corner rule needs (216 markers on top-43, none now). The
   event counters are one packed register, so synthesis keeps the RTL's register names (96
   registers differed on top-43). Denser M5 over the spill memories took VSS from 2.02% to
@@ -146,38 +150,44 @@ Closed:
 
 Open, with the work that comes next:
 
-- **Top timing and slews** (top-45). Signoff reads:
-  - setup -26.3 ps at SS, from `u_alloc.same[2]_reg` to a clock gate's enable, 4 of 18,805
-    endpoints. Clock gates in SLVT took the tree stage from -56.9 to -2.7 ps, but the route
-    stage's repair ended at -67.3 ps and its hold repair added 2,030 buffers.
-  - -8.7 ps from slice 3's `scan_out[1]` to the port `scan_out[13]` in func mode (2 endpoints);
-    the path has not been read.
-  - 2 pins over the 320 ps slew limit (top-43: 204).
-  - port skew 61.1 ps against 47.15 ps at SS, the earliest registers
-    (`g_port[2].u_input.head_slot_reg`), although the clock stage read -22.2 to +24.6 ps of
-    the mean; TT and FF pass.
-  - clock slew 118.4 ps against 60 ps at 16 pins, `dsp_line[18..23]`. Their leaf net spans
-    94 um, and the flow's leaf split skipped it because the net also carries the tree builder's
-    dummy load, which is not a register. The split's test has not been changed.
-- **Flat timing** (top-45): setup -26.3 ps at SS, as signoff. Hold misses by up to 18.9 ps at
-  TT on input-port paths (`ret0_valid` to `g_port[0].u_input.accepted_reg`), whose budget in
-  the flat session counts from a mean arrival that the slices' own registers pull about 57 ps
-  earlier. On top-43 flat timing missed hold by 37 to 39 ps on the slices' `beat_data` paths,
-  which the views passed. The flow now reads the slices' early arcs at 0.72 of their late ones,
-  and those paths no longer miss. Why the view's clock-to-output at FF exceeds the slice
-  netlist's by about 25 ps has not been read.
-- **B0 of the top.** Its ECO has not yet run on top-45's database. On top-43's (b0-06) it used
-  four spare `NAND2x1` gates, left every cell in place, and missed setup by 628.5 ps at SS
-  through the claim gates (see B0 grant margin). The B0 top now routes in rounds with the
-  router's checker between them, as the B0 slice does.
-- **Rebuild time.** One `make signoff` from a clean checkout has not been run. On this machine:
-  - the slice takes about 34 minutes to its views and 5 for its sign-off;
-  - the top takes 96 minutes to its final GDS and 40 for its sign-off at 6 cores;
-  - each B0 takes under 8 minutes, and each B0 sign-off about 30.
+- **Top timing and slews** (top-46). Signoff reads:
+  - setup -69.3 ps at SS, from `stalled[0]_reg` to a clock gate's enable, 122 of 18,805
+    endpoints. The tree stage ended at -43.6 ps and the ECO's Vt swaps took its own figure from
+    -100.5 to -69.3 ps. Top-45 read -26.3 ps from the same flow files.
+  - hold -3.8 ps at FF, `u_alloc.update_line[20]_reg` to `dsp_line[14]_reg`, 3 endpoints; the
+    ECO found no cell on the path that could go slower.
+  - 18 pins over the 320 ps slew limit, worst 442.2 ps (top-45: 2).
+  - port skew 63.0 ps against 47.15 ps at SS, the earliest registers
+    (`g_port[2].u_input.head_control[14]_reg`), although the clock stage read -24.4 to +31.2 ps
+    of the mean; TT and FF pass.
+  - clock slew 117.1 ps against 60 ps at 18 pins (`g_port[0].u_input.head_control[13]_reg`),
+    not read on top-46. On top-45 the pins were `dsp_line[18..23]` on one leaf net that the
+    flow's leaf split skipped, since the net also carries the tree builder's dummy load, which
+    is not a register. The split's test has not been changed.
+- **Flat timing** (top-46): setup -69.26 ps at SS, as signoff. Hold misses by 15.76 ps at FF
+  at `g_port[0].u_input.record[103]_reg`, a path from the return inputs, and by 2.57 ps at TT
+  inside slice 2's spill unit; these paths have not been read. On top-45 the input-port paths
+  missed by 18.9 ps at TT, whose budget in the flat session counts from a mean arrival that the
+  slices' own registers pull about 57 ps earlier. Why the view's clock-to-output at FF exceeds
+  the slice netlist's by about 25 ps (top-43) has not been read.
+- **B0 of the top** (b0-09, on top-46). The edit used four spare `NAND2x1` gates and left every
+  cell in place. Its routing rounds diverge: each round frees the nets that the last one's
+  markers name, and the checker read 12, 29, 61, 153 and 678 markers on 13 to 198 routed nets.
+  The flow keeps the last round, so sign-off reads 19 LVS shorts (VDD to VSS among them), 660
+  routing markers and 171 DRC markers near (110, 107) um, and setup -530.1 ps at SS through
+  the claim gates (see B0 grant margin). On top-43 (b0-06) one round left 9 markers.
+- **Rebuild time.** The targets of `make signoff` were run from a clean checkout, some side by
+  side, so the one target's wall time is not measured. On this machine (top-46):
+  - the slice takes 42 minutes to its views and 5 for its sign-off;
+  - the top takes 130 minutes to its final GDS and about 30 for its sign-off;
+  - the B0 slice takes 6 minutes and the B0 top 76 with six rounds; each B0 sign-off takes 5
+    and about 30 minutes.
   `make handoff` has not run.
-- **Rebuilds differ between machines.** Slice-19, rebuilt from the same committed files as
-  slice-18, did not repeat it pass for pass: setup +20.1 against +26.4 ps, hold +2.0 against
-  +5.0 ps. The cause has not been read.
+- **Rebuilds differ.** Slice-19, rebuilt from the same committed files as slice-18, did not
+  repeat it pass for pass (setup +20.1 against +26.4 ps), and the clean rebuild slice-20 read
+  +26.4 ps again. Top-46 did not repeat top-45: after placement port 1's claim gate had its
+  inputs swapped, which top-45's had not, and setup reads -69.3 against -26.3 ps. The cause
+  has not been read.
 - **B0 grant margin.** The B0 hook gate (`rcu_eco_gate`) stands on each port's claim. On the
   placement of top-alloc-03 `few_left` settled at 548 ps against 390 ps for the offer, and a
   trial placement with the B0 rule in the RTL missed by 187.0 ps. The nets are now formed from
@@ -244,7 +254,7 @@ Open, with the work that comes next:
   - Timing repair's count of inserted hold buffers (RSZ-0032) reports only its last pass, so a run
     record that quotes it can understate the buffers (slice-09 quoted 36 against about 1,400
     in its database).
-  - Slice hold margins are thin: +2.0 ps at FF (slice-19). The hold from `scan_en` to the slice's
+  - Slice hold margins are thin: +2.0 ps at FF (slice-19 and slice-20). The hold from `scan_en` to the slice's
     scan flops is +2.6 ps at FF in shift mode.
   - The reads' group size of four lines and the selects' place in the line columns come from
     one reading of top-38's placement and three trials (top-40 to top-42), not from a search.
