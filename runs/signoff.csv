@@ -53,20 +53,20 @@ cabinet_rcu_b0,bench_workload_from_ns,301.8
 cabinet_rcu_b0,bench_workload_to_ns,2346.2
 cabinet_rcu_b0,bench_young_victim_first,45
 cabinet_rcu_b0,bench_young_victim_next,18
-cabinet_rcu_b0,cell_area_um2,8701.65
+cabinet_rcu_b0,cell_area_um2,8943.59
 cabinet_rcu_b0,core_area_um2,40660.4
 cabinet_rcu_b0,die_area_um2,41772.1
 cabinet_rcu_b0,die_aspect,1.82068
 cabinet_rcu_b0,excepted_endpoints,17836
 cabinet_rcu_b0,exceptions,18
-cabinet_rcu_b0,hold_slack_ns,-0.002111
+cabinet_rcu_b0,hold_slack_ns,-0.00593
 cabinet_rcu_b0,max_delays_ns,15.943
 cabinet_rcu_b0,period_ns,0.943
-cabinet_rcu_b0,power_mw,142.432
-cabinet_rcu_b0,setup_slack_ns,-0.628507
-cabinet_rcu_b0,synth_cells,50217
+cabinet_rcu_b0,power_mw,142.943
+cabinet_rcu_b0,setup_slack_ns,-0.530136
+cabinet_rcu_b0,synth_cells,50365
 cabinet_rcu_b0,timed_endpoints,48674
-cabinet_rcu_b0,wire_length_um,680051
+cabinet_rcu_b0,wire_length_um,658400
 rcu_slice,bench_complete_line_max_cycles,392
 rcu_slice,bench_conflict_max_wait,6
 rcu_slice,bench_cycles,2637

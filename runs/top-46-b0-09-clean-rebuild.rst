@@ -80,7 +80,8 @@ and the B0 top's sign-offs were run again in the project's checkout with ``--rec
 side, on the same databases: the top read SIGNOFF OPEN (26 passed; open: slack, clocks,
 electrical), with the lock check passing. The B0 top's run was killed for memory by the kernel
 (its process at 7.1 GB resident) while the top's sign-off and a CI dry run ran beside it, and
-was started again alone.
+was started again alone: SIGNOFF OPEN (25 passed; open: routing, drc, lvs, slack, clocks,
+electrical).
 
 The top, top-46 against top-45
 ------------------------------

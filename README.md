@@ -31,7 +31,9 @@ targets of `make signoff` run from an empty build folder on a clean clone of com
   - 18 pins over the slew limit;
   - port skew 63.0 ps at SS against 47.15 ps (TT and FF pass), and clock slew 117.1 ps against
     60 ps at 18 pins.
-- **Top, B0**: SIGNOFF FAIL (b0-09). The B0 edit finds each claim gate's tied input by its
+- **Top, B0**: SIGNOFF OPEN from `signoff run signoff/cabinet_rcu_b0.toml --record` on b0-09
+  (25 passed; open: routing, DRC, LVS, slack, clocks, electrical); make signoff's own run read
+  SIGNOFF FAIL before the pending rows took b0-09's figures. The B0 edit finds each claim gate's tied input by its
   driver; on port 1 it is input A, since the A0 placement's repair swapped the gate's inputs.
   Its six routing rounds diverged (12
   to 678 checker markers on the routed nets) and left 19 LVS shorts, VDD to VSS among them, 660
@@ -176,6 +178,9 @@ Open, with the work that comes next:
   The flow keeps the last round, so sign-off reads 19 LVS shorts (VDD to VSS among them), 660
   routing markers and 171 DRC markers near (110, 107) um, and setup -530.1 ps at SS through
   the claim gates (see B0 grant margin). On top-43 (b0-06) one round left 9 markers.
+- **make signoff exits with an error** while any level's sign-off fails or a script check
+  misses. From this checkout every level's sign-off runs; on top-46 the flat-timing script
+  misses (see Flat timing), so make ends with an error after the other checks.
 - **Rebuild time.** The targets of `make signoff` were run from a clean checkout, some side by
   side, so the one target's wall time is not measured. On this machine (top-46):
   - the slice takes 42 minutes to its views and 5 for its sign-off;
